@@ -1,0 +1,1037 @@
+.. ============================================================================
+.. plan.rst              Ballast-BRC specification and physical plan
+.. ============================================================================
+
+#########################
+Ballast-BRC Specification
+#########################
+
+==========
+1 Function
+==========
+
+Ballast-BRC codes the raw Bayer stream of a cinema camera so that each frame
+fits a fixed media budget. The raw formatter delivers one 2x2 Bayer quad of four
+14-bit samples per core cycle, without back-pressure. At the core clock of
+1.188 GHz this is 4.752 Gsample/s, which carries 7680x4320 at 120 fps with its
+blanking (4.75 Gsample/s).
+
+Each color plane is coded in its own lane. The lane transforms 8x8 blocks with a
+DCT, quantizes the coefficients and codes the levels with an adaptive
+Golomb-Rice code. Two trial quantizers measure what each slice of 128
+coefficients would cost at two scales while the coefficients wait in a buffer.
+From these trial sizes the spine fits a power-law size model to each slice and
+searches, for each window of 32 slices, the finest quantizer scale whose modeled
+size meets the window's bit target. The targets are drawn from the previous
+frame so that the frame lands on its budget. The lanes then code the buffered
+window at the chosen scale, and the spine merges the four coded streams slice by
+slice onto one 128-bit valid/ready output to the recording DMA. Settings are
+made through an AXI4-Lite slave.
+
+The design is hardened at two levels on ASAP7. The lane partition ``brc_lane``
+is placed four times around the spine ``brc_top``, which holds all logic shared
+between the planes. The planes are assigned to the lanes as follows.
+
+====  =====  =============  ==========  ===========
+Lane  Plane  pix_data bits  Position    Orientation
+====  =====  =============  ==========  ===========
+0     R      [13:0]         north-west  MY
+1     Gr     [27:14]        north-east  R0
+2     Gb     [41:28]        south-west  MY
+3     B      [55:42]        south-east  R0
+====  =====  =============  ==========  ===========
+
+The ports, the registers and the rules seen at the ports are specified in
+*Ballast-BRC Ports and Registers*.
+
+==================
+2 Stream structure
+==================
+
+Samples arrive in 8x8-block order, and inside a block in raster order with row
+y = 0 to 7 outer and column x = 0 to 7 inner. Plane p of each quad goes to lane
+p, and a lane receives one sample of its plane in each cycle that carries a
+quad. Rate control works on the units below, all counted per lane.
+
+======  ==========  ================  ============================================================
+Unit    Blocks      Samples per lane  Role
+======  ==========  ================  ============================================================
+Block   1           64                DCT
+Slice   2           128               Rice adaptation restarts, trial size, slice header, unit of
+                                      loss in the FIFO
+Window  64          4,096             one quantizer scale and one bit target, 32 slices per lane
+Frame   FW windows  4,096 FW          one budget and one configuration
+======  ==========  ================  ============================================================
+
+A 7680x4320 frame has 3840 x 2160 = 8,294,400 samples per plane, exactly 2,025
+windows. FW is the ``FRAME_WINDOWS`` setting, 2,025 at reset and programmable
+from 2 to 2,048. A window spans 32 slices in each of the four lanes, 128 lane
+slices in all.
+
+At 120 fps a frame period is 1.188 GHz / 120 = 9.9 million core cycles, of which
+8.29 million carry a quad. Horizontal gaps in block order last at most about
+5,300 cycles and the vertical blanking about 180,000. The spine finds frame
+boundaries in the vertical blanking, since there is no frame-start input
+(section 4.5).
+
+================
+3 Lane partition
+================
+
+3.1 Data flow and units
+-----------------------
+
+The lane has two paths. The trial path runs in step with the samples. The DCT
+feeds both trial quantizers, whose size estimators report the code length of
+each slice at ``TRIAL_A`` and ``TRIAL_B`` on the ``trial_`` port, and it writes
+all coefficients into the coefficient buffer. The final path starts on a window
+once the window's final scale has arrived on the ``scale_`` port and the
+previous window has been read. It reads the buffer at one coefficient per cycle
+through the final quantizer, the entropy coder and the bit packer into the
+coded-slice FIFO, which drains through the ``coded_`` port. The coded size of
+each window is reported on the ``stat_`` port. The final path never stalls,
+because a full FIFO drops data instead of holding the coder (section 3.7).
+
+Lane inputs are registered before use and lane outputs come from registers, and
+these port registers stand within a few microns of their pins. Coefficients
+leave the DCT in emission order i = 8u + v, with column u outer and row v inner,
+and all later units work in that order. The matrix position p = 8v + u, which is
+i with its two 3-bit halves swapped, is needed only to look up the matrix
+reciprocal.
+
+The units are listed below in data-flow order. A latency marked as set by the
+RTL is fixed in the module and documented there.
+
+====================  =========================  ==================================  ========================================
+Unit                  Module                     Function                            Pipeline
+====================  =========================  ==================================  ========================================
+Sample input          ``lane_input``             port registers, sample, block and   port registers 1 cycle, counters set by
+                                                 window counters                     the RTL
+Forward DCT           ``lane_dct``               level shift, row pass, 64-word      one coefficient per cycle, a block's
+                                                 transpose store, column pass        first coefficient after its last sample,
+                                                                                     latency set by the RTL
+Trial quantizer A, B  ``lane_trial_quant``       quantization at ``TRIAL_A`` and     6 cycles, reciprocal lookup and two
+                                                 ``TRIAL_B``                         16x16 multiplies
+Size estimator A, B   ``lane_rice_estimator``    Rice code length of each level,     slice size 4 cycles after the slice's
+                                                 summed per slice                    last level
+Coefficient buffer    ``lane_coef_buffer``       eight 256x64 macros, two windows    write reaches the macro 1 cycle after
+                                                                                     its request, read data 3 cycles after
+Final quantizer       ``lane_final_quant``       quantization at the window's final  6 cycles
+                                                 scale
+Entropy coder         ``lane_rice_coder``        Rice codes with escape, one per     4 cycles
+                                                 cycle
+Bit packer            ``lane_bit_packer``        slice header, codes into 64-bit     a beat leaves 2 cycles after the code
+                                                 words, padding                      that completes it
+Coded-slice FIFO      ``lane_slice_fifo``        one 64x256 macro, 4:1 gather, 1:4   macro read data 3 cycles after the
+                                                 split, overflow rules               request, total set by the RTL
+Configuration         ``lane_config``            pending and active copies of the    registered read, 1 cycle
+                                                 reciprocal tables
+====================  =========================  ==================================  ========================================
+
+3.2 Forward DCT
+---------------
+
+The transform is the orthonormal 8x8 DCT in fixed point with 12-bit constants,
+except that the column pass divides by two with rounding. The orthonormal
+transform of full-scale 14-bit data reaches 8 x 8,191 = 65,528, which needs 17
+signed bits. The halving keeps the coefficients in 16 signed bits, and the
+quantizer matrices are defined on the halved transform. The definition below is
+bit exact.
+
+::
+
+    C[k][n]  = round(4096 * c(k) * cos((2n + 1) * k * pi / 16))
+               c(0) = 1 / sqrt(8),  c(k) = 1 / 2 for k > 0
+    xs[y][x] = x[y][x] - 8192
+    r[y][u]  = (sum over x of C[u][x] * xs[y][x] + 2048) >>> 12
+    Y[v][u]  = sat16((sum over y of C[v][y] * r[y][u] + 4096) >>> 13)
+
+Rounding in C is half away from zero, ``>>>`` is an arithmetic shift and sat16
+clamps to the range -32,768 to 32,767. The constants are listed below.
+
+===  ======  ======  ======  ======  ======  ======  ======  ======
+k    n = 0   n = 1   n = 2   n = 3   n = 4   n = 5   n = 6   n = 7
+===  ======  ======  ======  ======  ======  ======  ======  ======
+0    1448    1448    1448    1448    1448    1448    1448    1448
+1    2009    1703    1138    400     -400    -1138   -1703   -2009
+2    1892    784     -784    -1892   -1892   -784    784     1892
+3    1703    -400    -2009   -1138   1138    2009    400     -1703
+4    1448    -1448   -1448   1448    1448    -1448   -1448   1448
+5    1138    -2009   400     1703    -1703   -400    2009    -1138
+6    784     -1892   1892    -784    -784    1892    -1892   784
+7    400     -1138   1703    -2009   2009    -1703   1138    -400
+===  ======  ======  ======  ======  ======  ======  ======  ======
+
+The largest sum of \|C\| over a row of the table is 11,584 (k = 0 and 4), so
+\|r\| never exceeds 23,168 and \|Y\| never exceeds 32,761. The saturation does
+not act, but it stays in the definition. A flat block at 16,383 gives
+Y[0][0] = 32,757 and a flat block at 0 gives -32,761.
+
+A row's eight results need its eight samples, and a column's results need all
+eight rows. A block's first coefficient leaves the DCT only after the block's
+last sample. The column pass emits one coefficient per cycle while the row pass
+works on the next block. The transpose store holds one block of 64 words,
+written in the order in which the previous block is read, which puts each write
+at or after the read of the same word.
+
+3.3 Quantization
+----------------
+
+The scale index s has 8 bits, and the step multiplier is q = 2^(s/16). Sixteen
+scale steps double the step. Each matrix entry M[p] has 8 bits and lies between
+16 and 255, and the quantizer step at position p is M[p] / 16 x q. The division
+is replaced by two rounded multiplies with reciprocals. The scale is split as
+s = 16e + f, with e = s >> 4 and f = s & 15.
+
+::
+
+    RSM[f] = min(65535, round(65536 * 2^(-f / 16)))
+    RM[p]  = min(65535, floor((floor(2^21 / M[p]) + 1) / 2))
+    a      = |c|
+    t      = (a * RM[p] + 32768) >> 16
+    l      = (t * RSM[f] + 2^(15 + e)) >> (16 + e)
+    level  = sign(c) * min(l, 32767)
+
+RM[p] is 2^20 / M[p] rounded to nearest and capped. M = 16 gives 65,535, M = 32
+gives 32,768 and M = 255 gives 4,112. The 16 scale mantissas are listed below.
+
+==  ========  ===  ========
+f   RSM[f]    f    RSM[f]
+==  ========  ===  ========
+0   65,535    8    46,341
+1   62,757    9    44,376
+2   60,097    10   42,495
+3   57,549    11   40,693
+4   55,109    12   38,968
+5   52,773    13   37,316
+6   50,535    14   35,734
+7   48,393    15   34,219
+==  ========  ===  ========
+
+The reciprocal of a scale travels as the 20-bit value {e[3:0], RSM[f][15:0]}.
+Both trial quantizers and the final quantizer use this function, at ``TRIAL_A``,
+``TRIAL_B`` and the window's final scale. Each multiply is 16 by 16 bits with
+stages of its own. The matrix reciprocal comes from a registered read of
+``lane_config`` one cycle after the coefficient's position is presented, so the
+coefficient waits one cycle for it.
+
+3.4 Adaptive Golomb-Rice code
+-----------------------------
+
+Levels are coded with a Golomb-Rice code whose parameter k adapts from one code
+to the next. The estimators and the coder share the definition below, and a
+trial size is the code length that the coder would produce at that scale.
+
+::
+
+    m      = 2 * level           if level >= 0
+             -2 * level - 1      otherwise
+    c      = bit length of m     (0 for m = 0)
+    k      = 0 at the first coefficient of every slice
+    q      = m >> k
+    code   = q ones, one zero, then the k low bits of m, MSB first    if q < 16
+             16 ones, then m in 16 bits, MSB first                    otherwise
+    length = q + 1 + k                                                if q < 16
+             32                                                       otherwise
+    k_next = (k + c) >> 1
+
+m lies between 0 and 65,534, and c between 0 and 16. The update averages k with
+the bit length of the last value, which makes k follow the local magnitude, and
+k stays between 0 and 15. A code is 1 to 32 bits long. A slice's codes take 128
+to 4,096 bits, which the estimators sum in 13 bits.
+
+Only the 4-bit k is in a one-cycle loop. The magnitude class c is computed one
+stage earlier from the registered level, and the length and the code one stage
+later from the registered k.
+
+3.5 Coefficient buffer
+----------------------
+
+The buffer holds 8,192 coefficients, two windows, in eight 256x64 single-port
+macros. Four coefficients share a 64-bit word, with coefficient 4j + k of a
+window in bits [16k+15:16k] of the window's word j. The word address a runs from
+0 to 2,047, with the macro in a[10:8] and the row in a[7:0]. Window w uses words
+1,024 (w mod 2) to 1,024 (w mod 2) + 1,023. Even windows are stored in macros 0
+to 3 and odd windows in macros 4 to 7.
+
+A free-running 2-bit phase counter orders the accesses. A word is written only
+in phase 0 and read only in phase 2. The DCT output is gathered four
+coefficients at a time, and a complete word waits in a pending register for the
+next phase 0. A word completes at most once in four cycles and waits at most
+three. One pending register is therefore enough, even when gaps in the input put
+the gather out of step with the counter. The SRAM wrapper registers each request
+at the macro's pin channel, and the macro itself is written at the clock edge
+that ends phase 1 and read at the edge that ends phase 3. The cycle table below
+shows group g of four cycles in steady state, with R(g) the word read in group
+g.
+
+=====  ========================  ========================  ========================
+Phase  Request at the wrapper    Macro access at the edge  Wrapper read data
+                                 that ends the cycle
+=====  ========================  ========================  ========================
+0      write of the gathered     none                      R(g-2), loading R(g-1)
+       word, if one is complete
+1      none                      write                     R(g-1)
+2      read of R(g)              none                      R(g-1)
+3      none                      read of R(g)              R(g-1)
+=====  ========================  ========================  ========================
+
+No macro sees more than one access in a cycle, and neither does the buffer as a
+whole. The read data of a word is at the wrapper output from phase 1 to the
+following phase 0. It is held in a select register for the four cycles from
+phase 2 to phase 1, while its coefficients leave one per cycle.
+
+A window is read once its final scale has arrived and the window before it has
+been read. The final scale arrives within the trial pipeline and the 256-cycle
+search budget after the window's last coefficient is written, about 300 cycles.
+Window w + 2 reuses the words of window w, and its writes start only after the
+4,096 coefficients of window w + 1. The read of window w therefore leads the
+overwrite by at least 4,096 - 300 = 3,796 coefficients, and reads trail writes
+by at most about 4,400 of the 8,192 coefficients.
+
+3.6 Slice bitstream
+-------------------
+
+Each slice becomes a sequence of 64-bit words sent MSB first. Word 0 is the
+slice header. The codes follow, packed MSB first from bit 63 of word 1, and zero
+padding fills the slice to a whole number of 128-bit beats counted from the
+header. A slice with b code bits takes 128 ceil((64 + b) / 128) bits. This
+ranges from 256 bits for an all-zero slice (128 codes of one bit) to 4,224 bits
+(33 beats) at 32 bits per code. The lane writes the header fields below.
+
+=======  ========  ============================================================
+Bits     Field     Value written by the lane
+=======  ========  ============================================================
+[63:56]  marker    0xB5
+[55:54]  lane      0 (the merger inserts the lane index)
+[53]     drop      1 in a drop entry, 0 in a slice
+[52:41]  window    window index in the frame, from ``scale_window``
+[40:36]  slice     slice index in the window, 0 to 31
+[35:28]  scale     final scale s of the window
+[27:16]  reserved  0
+[15:0]   count     in a drop entry the number of slices lost whole, otherwise 0
+=======  ========  ============================================================
+
+A drop entry is one beat, a header with drop = 1 followed by a zero word. Its
+window, slice and scale fields are those of the first slice lost. The merger's
+changes to the header are given in *Ballast-BRC Ports and Registers*, section 5.
+
+Only the packer's 6-bit bit position and its word parity are in a one-cycle
+loop. The shift that places a code uses the registered position.
+
+3.7 Coded-slice FIFO and overflow
+---------------------------------
+
+The FIFO is one 64x256 macro, which holds 128 beats of 128 bits, with the last
+and drop flags of each beat in flops. Four 64-bit words are gathered into each
+256-bit entry and split again on the way out. The macro thus takes at most one
+write and one read in four cycles, each in a cycle of its own. A slice that ends
+in the middle of an entry does not wait for the next slice, and no beat waits
+for later data before it can leave.
+
+Because the input has no back-pressure, the FIFO drops data when the ``coded_``
+port is held off for too long. These rules apply:
+
+* A slice is admitted at its header if the FIFO has room for one beat, and for
+  one more when a drop entry is pending. Otherwise the slice is lost whole.
+* An admitted slice whose next beat does not fit is truncated. The rest of the
+  slice is dropped, and the last beat written gets the last flag.
+* The lane counts the slices lost whole and keeps the window, slice and scale of
+  the first one. It writes one drop entry for them as soon as the FIFO has room
+  and the packer is between slices, even when no further slice follows. A drop
+  entry always goes ahead of the next admitted slice.
+* Room is counted at the start of a cycle. A beat that leaves the FIFO frees its
+  space from the next cycle on.
+* ``stat_overflow`` pulses once for each slice lost whole or truncated.
+
+A drop entry counts up to 65,535 slices. At one slice every 128 cycles this is
+about 8.4 million cycles of a stalled output, and longer stalls are outside this
+specification.
+
+The coded size of a window on ``stat_coded_bits`` is the number of bits that the
+packer produced for it, headers and padding included, whether or not the FIFO
+kept them. One lane's window takes at most 32 x 4,224 = 135,168 bits, which
+needs 18 bits.
+
+3.8 Configuration copies
+------------------------
+
+``lane_config`` holds two copies of the lane's coding tables, pending and
+active. Each copy holds the 64 matrix reciprocals RM[p] of the lane's plane and
+the reciprocals of ``TRIAL_A`` and ``TRIAL_B``, 64 x 16 + 2 x 20 = 1,064 bits.
+The spine writes the pending copy one entry per ``cfg_write``. One ``cfg_load``
+pulse at a frame boundary, while the lane is idle, copies it into the active
+copy. A frame is thus coded with one configuration throughout. The active copy
+has two registered read ports, one for the trial quantizers and one for the
+final quantizer.
+
+=======
+4 Spine
+=======
+
+4.1 Units
+---------
+
+The spine holds the units below. Its logic runs on ``core_clk``, except the AXI
+slave and the register file in ``spine_regs``, which run on ``axi_clk``.
+
+===============  =====================  ==================================================  ==============================
+Unit             Module                 Function                                            Pipeline
+===============  =====================  ==================================================  ==============================
+Clock and reset  ``spine_clock_reset``  AXI clock gate and its enable flop, reset           synchronizers 2 cycles, then 2
+                                        synchronizers, reset pipeline to the lanes, scan    stages to every lane
+                                        bypasses
+Sample input     ``spine_input``        ``pix_`` registers at the north end, frame          equal depth to every lane, set
+                                        boundaries, arming, window counting, padding,       by the RTL
+                                        sample pipeline
+Scale search     ``spine_search``       slice models, model store with staging queue,       at most 256 cycles, section
+                                        ``NUM_EVALUATORS`` evaluators, bracketing secant    4.3
+                                        search
+Window targets   ``spine_target``       2048x39 window table, frame accounting, target      one target per window, ready
+                                        divider                                             before the window's search
+Stream merger    ``spine_merger``       round-robin drain of the four ``coded_`` streams,   set by the RTL
+                                        header edits, drop expansion, ``out_`` registers
+Registers        ``spine_regs``         AXI4-Lite slave, register file, ``COMMIT``, loader  full copy in 1,800 cycles
+                                        and its divider, ``cfg_`` writes, spine active
+                                        settings
+===============  =====================  ==================================================  ==============================
+
+Trial sizes and final scales pass two register stages in the top in each
+direction, the same number for all lanes. Samples get the same number of stages
+to all lanes. The four lanes thus run in step, and their ``trial_valid`` and
+``stat_valid`` pulses coincide. The south lanes' ``smp_`` buses and the north
+lanes' ``coded_`` buses run about 160 um along the spine, and each gets a
+register stage midway (section 6.2).
+
+4.2 Size model
+--------------
+
+The search works in the log2 domain with 8 fractional bits. For slice j of a
+window (0 to 31), SA_j and SB_j are the sums of ``trial_size_a`` and
+``trial_size_b`` over the four lanes. Since a code has at least one bit, both
+sums are at least 4 x 128 = 512. The conversions are defined as follows.
+
+::
+
+    log2fx(S), S >= 1:  n    = floor(log2 S)
+                        frac = (S >> (n - 8)) & 255     if n >= 8
+                               (S << (8 - n)) & 255     otherwise
+                        L    = 256 n + frac
+    exp2fx(L), L >= 0:  n    = L >> 8
+                        frac = L & 255
+                        S    = (256 + frac) << (n - 8)  if n >= 8
+                               (256 + frac) >> (8 - n)  otherwise
+
+Both use a linear mantissa and truncate, and exp2fx(log2fx(S)) is S cut to its
+nine leading bits. The slice model and the window size at scale s are these.
+
+::
+
+    LA_j    = log2fx(SA_j),  LB_j = log2fx(SB_j)
+    d       = TRIAL_B - TRIAL_A                       (1 to 255)
+    inv_d   = floor(65536 / d)
+    slope_j = max(0, ((LA_j - LB_j) * inv_d) >> 8)
+    L_j(s)  = LA_j - ((slope_j * (s - TRIAL_A)) >>> 8),  clamped to 0 .. 6143
+    W(s)    = sum over j of exp2fx(L_j(s)) + OVH
+    WA      = sum over j of SA_j + OVH
+    WB      = sum over j of SB_j + OVH
+    OVH     = 16384
+
+This is the power law log2 S(q) = log2 S_A - b (log2 q - log2 q_A), with the
+exponent b = slope_j / 4,096. The slope is floored at zero, and a slice does not
+grow with the scale. Trial sizes count code bits only, while a coded window also
+carries a 64-bit header per lane slice and on average 64 bits of padding. OVH
+adds these for the 128 lane slices of a window, 128 x (64 + 64) = 16,384 bits,
+and modeled and coded sizes are then counted alike. WA and WB are exact sums,
+and the search uses them as its points at ``TRIAL_A`` and ``TRIAL_B``.
+
+The slice models are computed as the trial sizes arrive, one slice every 128
+cycles at full rate, into a model store that holds one window. Slice 0 of the
+next window arrives about 128 cycles and slice 1 about 256 cycles after the last
+slice of the current window. A two-entry staging queue holds them until the
+search releases the store.
+
+4.3 Scale search
+----------------
+
+The search keeps a bracket (lo, hi), in which lo is a scale whose modeled size
+exceeds the target T and hi a scale whose modeled size meets it. It starts from
+the two trial points, or from ``SCALE_MIN`` or ``SCALE_MAX`` when T lies outside
+them, and narrows the bracket with regula falsi steps. The configuration
+guarantees ``SCALE_MIN`` <= ``TRIAL_A`` < ``TRIAL_B`` <= ``SCALE_MAX``, which
+are written MIN, sA, sB and MAX below.
+
+::
+
+    if WA <= T:
+        if sA == MIN:  choose (sA, WA)
+        else:          w = W(MIN)
+                       if w <= T:  choose (MIN, w)
+                       else:       lo = (MIN, w), hi = (sA, WA)
+    elif WB > T:
+        if sB == MAX:  choose (sB, WB), nofit
+        else:          w = W(MAX)
+                       if w > T:   choose (MAX, w), nofit
+                       else:       lo = (sB, WB), hi = (MAX, w)
+    else:              lo = (sA, WA), hi = (sB, WB)
+
+    repeat N_ITER times, skipping the step while s_hi - s_lo <= 1:
+        step  = floor((W_lo - T) * (s_hi - s_lo) / (W_lo - W_hi))
+        s_new = clamp(s_lo + step, s_lo + 1, s_hi - 1)
+        w     = W(s_new)
+        if w <= T:  hi = (s_new, w)
+        else:       lo = (s_new, w)
+    choose (s_hi, W_hi)
+
+N_ITER is 5 for all values of ``NUM_EVALUATORS``. Each step interpolates
+linearly between the bracket ends and keeps the new point strictly inside the
+bracket. Since W_lo > T >= W_hi, the divisor is never zero. A flat or all-zero
+window has equal trial sizes and so never forms a bracket from them. The chosen
+scale is the finest evaluated scale that meets the target. If even ``SCALE_MAX``
+misses it, the window is coded at ``SCALE_MAX`` and ``STATUS.NOFIT`` is set. The
+chosen scale and its modeled size W_hi go to the target unit, and the scale with
+its reciprocal and window index goes to the four lanes.
+
+The search must deliver the final scale within 256 cycles, counted from the
+cycle in which the last slice's trial size enters the top to the cycle in which
+the scale enters the lanes' input registers. With E evaluators a window
+evaluation takes ceil(32/E) cycles plus the evaluator depth D, which is four
+stages and the adder tree. The step divider produces one quotient bit per cycle,
+and with a quotient below 256 a division takes Q = 8 cycles. The budget breaks
+down as follows, with the model pipeline P of the last slice set by the RTL.
+
+====================================  ================================  ================  ================
+Step                                  Cycles                            At E = 2          At E = 8
+====================================  ================================  ================  ================
+Top register stages, lanes to search  2                                 2                 2
+Model of the last slice               P                                 P                 P
+Evaluation outside the trial points   ceil(32/E) + D                    16 + D            4 + D
+Five steps                            5 (Q + ceil(32/E) + D)            5 (8 + 16 + D)    5 (8 + 4 + D)
+Top register stages, search to lanes  2                                 2                 2
+Total                                 4 + P + 6 (ceil(32/E) + D) + 5Q   140 + P + 6D      68 + P + 6D
+====================================  ================================  ================  ================
+
+With D and P below 10 cycles each, E = 2 needs at most 210 cycles, and all
+allowed values of E fit the budget.
+
+4.4 Window targets
+------------------
+
+The frame budget B is the ``FRAME_BUDGET`` setting, capped so that the average
+coded rate stays under 48 bits per cycle, B = min(``FRAME_BUDGET``, 196,608 FW)
+with 196,608 = 48 x 4,096. The target of window w shares the unspent budget in
+proportion to the sizes WA that the windows had in the previous frame. A trial
+size at a fixed scale measures the picture and not the rate decision, and the
+shares follow the content from frame to frame. The target is formed as follows.
+
+::
+
+    spent(w) = sum of coded(j) for j <= w - 2  +  modeled(w - 1)
+               spent(0) = 0,  spent(1) = modeled(0)
+    rem      = max(0, B - spent(w))
+    P_w      = WA field of table[w mod 2048]
+    T(w)     = floor(rem * P_w / P_rem)          if the table is valid and P_rem > 0
+               floor(rem / max(1, FW - w))       otherwise
+
+coded(j) is the sum of ``stat_coded_bits`` of window j over the four lanes, and
+modeled(j) is W_hi at the chosen scale. Both count headers and padding. Window
+w - 1 counts at its modeled size, because its coded size is not known when T(w)
+is formed, and the difference is corrected when the coded size arrives. The
+coded size of window w - 2 is produced about 4,400 cycles after its last sample
+and the search of window w starts at least 8,192 cycles after it, which leaves
+it always in time. rem stops at zero, and an overspent frame codes its remaining
+windows at ``SCALE_MAX``.
+
+P_rem is the previous frame's sum of WA from window w to its end. After the
+search of window w, its table entry is written, P_w is subtracted from P_rem
+(floored at zero), and WA(w) is added to the sum that becomes the next frame's
+P_rem. The table entry holds the fields below.
+
+=======  ====================
+Bits     Field
+=======  ====================
+[19:0]   WA of the window
+[27:20]  chosen scale
+[28]     nofit
+[38:29]  0
+=======  ====================
+
+WA is at most 32 x 4 x 4,096 + 16,384 = 540,672, which fits 20 bits. P_rem
+reaches 2,048 x 540,672 = 1.107e9 and needs 31 bits. B is at most
+196,608 x 2,048 = 402,653,184, which leaves rem x P_w in 49 bits and T in 29.
+One division per window is made by a sequential divider, which has the whole
+window to finish. The entry of window w is read when its target is formed and
+written after its search, and each entry is read before it is overwritten.
+
+At a frame boundary the table becomes valid for the next frame only if coding
+ran for the whole ending frame, exactly FW windows were coded, and the load at
+this boundary did not change FW. Otherwise, and after a core reset, the next
+frame is split evenly.
+
+The frame total follows from these rules. For the last window N - 1, with
+rem > 0, the target is the whole remainder, so
+
+::
+
+    total - B = e(N - 2) + e(N - 1) - (T(N - 1) - modeled(N - 1))
+
+where e(j) = coded(j) - modeled(j). A frame therefore exceeds its budget only by
+the model errors of its last two windows, and it falls short only by those
+errors and by the last window's margin under its target.
+
+4.5 Frames and arming
+---------------------
+
+A frame boundary is a run of more than ``FRAME_GAP`` consecutive cycles without
+``pix_valid``, with values below 1,024 acting as 1,024. Horizontal gaps last at
+most about 5,300 cycles and the vertical blanking about 180,000, and the reset
+value of 20,000 lies well between them. Each idle run gives one boundary, in the
+cycle in which it passes ``FRAME_GAP``.
+
+``CTRL.ENABLE`` is a level. Coding runs from the first boundary at which
+``ENABLE`` is 1 until the first boundary at which it is 0. An encoder frame thus
+coincides with a sensor frame, whenever software arms the encoder. In a coded
+frame, window 0 starts at the first quad with ``pix_window_start``. Later
+windows start every 4,096 quads by count, and the ``pix_window_start`` pulses
+are only counted. The spine sends each lane the samples and window starts of the
+coded frames only.
+
+At the boundary that ends a coded frame, a window cut short is completed with
+samples of 8,192 (mid grey, zero after the level shift). ``STATUS.FRAME_ERR`` is
+set if the number of ``pix_window_start`` pulses or of windows started differs
+from FW. Windows beyond FW are still coded, with the remaining budget as their
+target. The spine then waits for the search to finish all windows and for the
+lanes to code them, and loads the next configuration (section 4.6). Quads that
+arrive before this end-of-frame work has finished are ignored and set
+``FRAME_ERR``. The work takes at most 4,096 cycles of padding, about 4,400
+cycles to code the last window, and the load. The sensor's blanking must
+therefore exceed ``FRAME_GAP`` by 12,288 cycles, which the real blanking of
+about 180,000 cycles does by far.
+
+A core reset stops coding. If ``ENABLE`` is still 1, coding starts again at the
+first boundary after the reset ends.
+
+4.6 Configuration commit
+------------------------
+
+The register file on ``axi_clk`` holds the master copy of the settings. The core
+keeps pending and active copies, the lanes in ``lane_config`` and the spine in
+``spine_regs``, and only the active copies are used for coding. The loader on
+``core_clk`` copies the register file into the pending copies and converts on
+the way. It computes inv_d and RM[p] for the 256 matrix entries with its
+divider, and the 20-bit reciprocals of ``TRIAL_A`` and ``TRIAL_B`` from the RSM
+table. A full copy takes 1,800 cycles, within the 2,048 cycles given in
+*Ballast-BRC Ports and Registers*, section 8.
+
+Software requests a copy by writing 1 to ``CTRL.COMMIT``. While ``COMMIT`` reads
+1, setting writes are refused, which keeps later writes out of the copy. At the
+first frame boundary after the copy has finished, once the lanes are idle, the
+loader pulses ``cfg_load`` in all four lanes, loads the spine's active settings
+in the same cycle, and clears ``COMMIT``. A boundary that comes while the copy
+is still running leaves the active copies alone, and no frame is coded with a
+partial configuration. A ``COMMIT`` with inconsistent scale settings is refused,
+since the search needs
+``SCALE_MIN`` <= ``TRIAL_A`` < ``TRIAL_B`` <= ``SCALE_MAX``. ``FRAME_GAP`` is
+not a per-frame setting and takes effect as soon as a copy has finished.
+
+After a core reset the loader copies the register file as it stands, committed
+or not, and the copy becomes active at the first boundary. Until that copy has
+finished the reset value of ``FRAME_GAP`` applies. The first boundary thus comes
+at least 20,001 cycles after the reset and finds the copy complete. A ``COMMIT``
+that was pending through the reset stays 1 and clears at that first load. A new
+``COMMIT`` restarts the copy from its first step, and the copy that is loaded
+includes all writes made before it.
+
+While the AXI domain is in reset, the loader holds its copy at the first step
+and loads nothing. An AXI reset clears ``CTRL``, which withdraws a pending
+``COMMIT``. When the AXI domain leaves reset, the loader copies the register
+file's reset values, which become active at the first boundary after the copy.
+The outcomes where these requests meet are listed in *Ballast-BRC Ports and
+Registers*, section 9.
+
+4.7 Stream merger
+-----------------
+
+The merger drains the four lanes' ``coded_`` streams one slice at a time, in the
+order lane 0, 1, 2, 3, 0 and so on. It waits for the lane whose turn it is. The
+slices of one position thus leave in lane order, and a frame starts with lane 0.
+It writes the lane index into header bits [55:54]. A lane's drop entry for n
+slices becomes n header-only slices of that lane, one per turn, each one beat
+with drop = 1 and its index 0 to n - 1 within the run in bits [15:0]. The entry
+stays at the head of its lane for the n turns and is taken on the last. Each
+slice of each lane keeps its place at the output, whether it was kept, truncated
+or lost.
+
+Two 64-bit lane words form one 128-bit beat, the first in ``out_data[127:64]``.
+The output register takes a new beat only while it is empty. ``out_ready`` then
+reaches nothing but the valid flag, and the merger sends at most one beat in two
+cycles, 64 bits per cycle. The budget cap of 48 bits per cycle leaves a third
+more capacity than the average rate. The four FIFOs hold
+4 x 16,384 = 65,536 bits. With ``out_ready`` held high, a window of up to
+64 x 4,096 + 65,536 = 327,680 bits is delivered without loss. A larger window,
+which needs a target of 2.5 times the average at the reset budget, overflows.
+
+==========================
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+Both clocks come from one tree, and transfers between them are timed as
+synchronous paths.
+
+============  ======================  ==========================  ==================================
+Clock         Source                  Period                      Logic
+============  ======================  ==========================  ==================================
+``core_clk``  port ``clk``            0.8417 ns (1.188 GHz) in    lanes, spine datapath, loader,
+                                      ``func``, 10 ns in          core-domain status
+                                      ``shift``
+``axi_clk``   AXI clock gate,         1.6834 ns (594 MHz)         AXI4-Lite slave and register file
+              ``core_clk`` divided
+              by 2
+============  ======================  ==========================  ==================================
+
+The SoC's AXI fabric runs on its own 594 MHz clock, divided from the same core
+clock, and the encoder takes the phase from the SoC's clock controller through
+``axi_clk_en``. The input is high in the core cycle that ends one core period
+before each AXI rising edge. A flop that is not reset registers it and drives
+the enable of ``brc_clock_gate``. ``axi_clk`` then rises on the core edge after
+the one that registered ``axi_clk_en`` high, in phase with the fabric clock. The
+gated clock is high for half a core period, a 25% duty cycle. Since neither the
+gate nor its enable flop is reset, ``axi_clk`` runs through either reset as long
+as the SoC keeps toggling ``axi_clk_en``. In ``shift`` the gate's test enable,
+driven by ``scan_mode``, passes all core edges.
+
+5.2 Resets
+----------
+
+There is one reset for each clock domain. Each reset port passes through
+``brc_reset_sync``, two plain flops on the domain's clock without an
+asynchronous clear. Both edges of the reset thus reach the logic on a clock
+edge, two cycles after the port. All other registers use a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous reset. Registers without a
+reset hold data qualified by a valid bit that is reset. The synchronizer flops
+and the AXI clock gate's enable flop are the only other flops without one.
+
+=====  ==============  ======================  ==================================  ========================
+Reset  Port            Synchronized on         Clears                              Keeps
+=====  ==============  ======================  ==================================  ========================
+Core   ``rst_n``       ``core_clk``, then 2    spine datapath, loader, lanes,      register file, ``CTRL``,
+                       stages to each lane's   arming state, core-domain status    ``axi_clk``
+                       ``rst_n``               and counters, table validity
+AXI    ``axi_rst_n``   ``axi_clk``             AXI slave, register file with       all logic on
+                                               every setting and ``CTRL``          ``core_clk``, active
+                                                                                   copies, status
+=====  ==============  ======================  ==================================  ========================
+
+A core reset alone stops coding and discards everything in flight. The output
+stream stops at a beat, possibly inside a slice, and samples are ignored. The
+AXI slave goes on answering, setting writes are stored, and core-domain status
+reads as its reset value. When the reset ends, the loader copies the register
+file, and coding starts again at the first boundary if ``ENABLE`` is still 1,
+with targets split evenly because the table is no longer valid.
+
+An AXI reset alone returns the settings and ``CTRL`` to their reset values and
+abandons any AXI transfer in progress. The core goes on coding the current frame
+with its active configuration. Because ``ENABLE`` now reads 0, coding stops at
+the next boundary, and the reset values become active at the first boundary
+after the loader has copied them.
+
+Both resets together do both. The AXI domain leaves reset a few core cycles
+after the core when both ports rise together, and the loader waits for it, so
+the copy takes the reset values.
+
+``rst_n`` must stay low for at least 16 core cycles and ``axi_rst_n`` for at
+least 8 ``axi_clk`` cycles, which are also 16 core cycles. The synchronizer
+delays both edges by the same two cycles. The reset seen by the logic is as long
+as the one at the port, less at most one cycle lost in sampling an edge that
+falls between clock edges. The two added cycles shift the reset but do not
+shorten it. The logic needs the cycles below.
+
+==========================================================================  ===========
+What the reset must clear                                                   Core cycles
+==========================================================================  ===========
+Registers with a synchronous reset                                          1
+SRAM request registers, which are not reset and follow their reset drivers  1 more
+SRAM reads in flight, from request to read data                             3
+Status transfers to the AXI domain, held for one ``axi_clk`` cycle          2
+Sampling of an edge that falls between clock edges                          1
+Longest chain, sampling and SRAM reads                                      4
+==========================================================================  ===========
+
+The longest chain needs 4 core cycles, and 16 cycles leave a margin of four
+times. The 2-stage reset pipeline to the lanes shifts their reset by two cycles
+and does not shorten it either. The AXI domain needs one ``axi_clk`` cycle for
+sampling and one for its handshake and register flops, and the loader sees its
+reset in the next core cycle. Eight ``axi_clk`` cycles leave the same margin.
+Both lengths hold whatever the phase of ``axi_clk`` at the reset edges. The port
+timing of each reset is given in *Ballast-BRC Ports and Registers*, section 3.
+
+5.3 Modes and DFT
+-----------------
+
+The design has two timing modes. In ``func``, ``scan_mode`` and ``scan_en`` are
+0. In ``shift``, ``scan_mode`` is 1 by case analysis, ``scan_en`` is a timed
+input, and data shift at 100 MHz. In ``shift`` the AXI clock gate passes all
+core edges and the reset synchronizers are bypassed by the raw ``rst_n`` and
+``axi_rst_n``. All flops are then clocked by ``core_clk`` and controlled from
+the ports.
+
+The design has full scan. All flops are on chains, including the synchronizers
+and the ``axi_clk_en`` flop, and no chain ends on the first stage of a
+synchronizer. The ASAP7 scan flop has only an inverted output, and the chains
+invert. The scan ports stand in the RTL with their outputs tied low, and the
+chains are stitched by location after synthesis. The chains are assigned as
+follows.
+
+====================  ======  ====================================
+Level                 Chains  Top ``scan_in`` and ``scan_out``
+                              bits
+====================  ======  ====================================
+``brc_lane``, lane n  4       [4n+3:4n]
+spine                 4       [19:16]
+``brc_top``           20      [19:0]
+====================  ======  ====================================
+
+Clock gating is used throughout. Register groups that share a load enable are
+clocked through ``brc_clock_gate``, which wraps the ASAP7 integrated clock gate.
+Their test enable is ``scan_en``, which lets all gated flops shift. The AXI
+clock gate is the only gate whose test enable is ``scan_mode``.
+
+===========
+6 Floorplan
+===========
+
+6.1 Lane
+--------
+
+The lane outline follows from a utilization of 56%, counted as standard-cell
+plus macro area over core area, and an aspect ratio of 1.2. The macros take
+8 x 16.72 x 42.00 + 33.25 x 46.80 = 5,617.9 + 1,556.1 = 7,174.0 um2. At about
+0.15 um2 per cell, 25,000 cells take 3,750 um2. The core is therefore
+(7,174 + 3,750) / 0.56 = 19,507 um2, 127.5 um wide and 153.0 um tall at an
+aspect of 1.2. On the ASAP7 grid this is 2,360 sites of 0.054 um by 567 rows of
+0.27 um, 127.44 by 153.09 um. The first synthesis replaces the cell area, and
+with it the outline.
+
+The abstract is drawn in R0 with all signal pins on its west edge, on M4 and M6,
+and with its supply pins on M6 over the whole lane. Signals use M1 to M6. The
+pin groups are ordered from north to south as listed below, with ``clk`` at the
+middle of the edge to give all placements the same clock entry.
+
+==================  ====================================================  =====
+Group               Signals                                               Pins
+==================  ====================================================  =====
+``smp_``            valid, window start, 14-bit sample                    16
+``cfg_``            write, 7-bit address, 20-bit data, load               29
+``trial_``          valid, two 13-bit sizes                               27
+``scale_``          valid, 8-bit scale, 20-bit reciprocal, 12-bit window  41
+``clk``, ``rst_n``  clock and synchronous reset                           2
+``stat_``           valid, 18-bit coded size, overflow                    20
+``scan_``           enable, mode, 4 in, 4 out                             10
+``coded_``          valid, ready, 64-bit data, last                       67
+Total                                                                     212
+==================  ====================================================  =====
+
+The 212 signal pins on the 153 um edge average 0.72 um apart, 15 M4 tracks, and
+pin access does not constrain the lane.
+
+The eight buffer macros stand in two rows of four along the north and south
+edges at the east end, all in R0 with their pins facing west. Each has a routing
+channel of 5 to 6 um on its pin side that takes no cells, since rows under 14 um
+get no taps. A row takes 4 x (16.72 + 6) = 90.9 um of the 127.4 um width, which
+leaves 36.5 um at the west end. The rows are 42 um tall each, and the band
+between them is 69.1 um tall.
+
+The FIFO macro sits at the west end of that band, 15 um in from the pin edge, so
+that its gather and split registers and the ``coded_`` port registers share the
+strip between it and the pins. Each macro input is driven from a register at the
+mouth of its pin channel, within 45 um of the pin, and each macro output is
+registered before any logic. The DCT and the trial units sit in the north-west
+next to the ``smp_`` pins, the buffer control in the band between the macro
+rows, and the final quantizer, coder and packer in the south-west corner, near
+the ``coded_`` pins.
+
+6.2 Top
+-------
+
+The spine runs north to south between two columns of lanes. Lanes 0 and 2 are
+placed MY on the west side and lanes 1 and 3 R0 on the east side, and all four
+pin edges face the spine. MY keeps the north-to-south pin order, and each pin
+group stands at the same height in both lanes of a row. The channel between the
+north and south lanes is 8 um, the most that die cost allows.
+
+The spine width is not capped. It is set by the 2048x39 table, which stands
+upright in the middle of the spine, and by the logic on either side. The macro
+is 20.33 um wide, and each side gets 14.8 um, which on the west holds the
+macro's 6 um pin channel. This gives a spine of about 50 um. The die is then
+2 x 127.44 + 50 = 304.9 um wide and 2 x 153.09 + 8 = 314.2 um tall. The spine
+holds about 2,100 um2 of cells and the 3,387 um2 macro in
+50 x 314.2 = 15,710 um2, 35%, well below the lanes, since its width follows the
+macro and the buses. The planned positions are listed below.
+
+==============  ======  ============  ========================
+Instance        Plane   Orientation   Lower-left corner (um)
+==============  ======  ============  ========================
+lane 0          R       MY            (0, 161.09)
+lane 1          Gr      R0            (177.44, 161.09)
+lane 2          Gb      MY            (0, 0)
+lane 3          B       R0            (177.44, 0)
+2048x39 table           R0            (142.3, 73.8)
+==============  ======  ============  ========================
+
+The sensor input enters at the north end of the spine and the coded output and
+AXI4-Lite leave at the south end, all within the spine's width. The AXI clock
+gate and ``axi_clk_en`` sit at the south end with ``spine_regs``. The pins are
+placed as follows.
+
+======  ==============================================================  =====
+Edge    Pins                                                            Count
+======  ==============================================================  =====
+north   ``clk``, ``pix_valid``, ``pix_window_start``, ``pix_data``      59
+south   ``out_`` (131), ``s_axil_`` (106), ``scan_`` (42), ``rst_n``,   282
+        ``axi_rst_n``, ``axi_clk_en``
+======  ==============================================================  =====
+
+The 282 south pins on 50 um average 0.18 um apart, about four M5 tracks, and
+they alternate between M5 and M7. Spine signals use M2 to M7, and M8 and M9 are
+left to power.
+
+The ``coded_`` pins of the north lanes lie near the die's center, and their
+64-bit buses run about 160 um south to the merger with a register stage halfway.
+The ``smp_`` pins of the south lanes lie near the center too, and their samples
+get a register stage halfway, matched by one on the north lanes' samples. Trial
+sizes and scales are exchanged with the search beside the table, near the middle
+of the spine.
+
+=============================
+7 Clock tree and port budgets
+=============================
+
+``clk`` enters at the north edge in the middle of the spine and runs as a trunk
+down the spine to the die's center, 157 um. There it branches symmetrically to
+the four lane ``clk`` pins and to the spine's own taps. The lane's ``clk`` pin
+stands 76.5 um above the lane's lower edge. Each branch thus runs 25 um across
+the half spine and 80.5 um north or south, the same for all four lanes.
+
+The insertion limit across the hierarchy is 595 ps for ``core_clk`` and 714 ps
+for ``axi_clk``, with 100 ps of skew among the registers of each clock. The
+limits are shared out as follows.
+
+===============================================================  ============  ======
+Part                                                             Insertion     Skew
+===============================================================  ============  ======
+Top, trunk and branches to the lane ``clk`` pins and spine taps  250 ps        50 ps
+Lane, ``clk`` pin to its registers                               300 ps        50 ps
+Total for ``core_clk``, limit 595 ps and 100 ps                  550 ps        100 ps
+``axi_clk``, trunk, gate and local tree, limit 714 ps            under 714 ps  100 ps
+===============================================================  ============  ======
+
+The 45 ps left under the core limit covers the spread between the four
+placements. ``axi_clk`` takes its clock from a spine tap at the south end, and
+its extra 119 ps covers the gate and the small local tree. Each macro's clock
+pin is taken from an earlier point of the tree, 30 to 40 ps ahead of its
+registers, so that the 50 ps hold on about 3,500 macro inputs needs few buffers.
+This costs the read paths the same amount of their roughly 500 ps of slack. The
+macros' clock pins are left off the tree while it is built and joined to the
+register tree afterwards.
+
+Port budgets count from the mean clock arrival at the port registers. The top's
+budgets are fixed by the SoC. The lane's first budget gives the outside 55% of
+the core period, and it is rebudgeted once from the first flat timing, with one
+constraint set for all four placements. The inside figures below are after the
+25 ps setup uncertainty.
+
+=====  ====================================  ============  ==============  ===========
+Level  Ports                                 Clock         Outside         Left inside
+=====  ====================================  ============  ==============  ===========
+top    ``pix_`` inputs                       ``core_clk``  340 ps          476.7 ps
+top    ``out_`` outputs and ``out_ready``    ``core_clk``  380 ps          436.7 ps
+top    ``s_axil_`` inputs and outputs        ``axi_clk``   840 ps          818.4 ps
+lane   every signal port, first budget       ``core_clk``  462.9 ps (55%)  353.8 ps
+=====  ====================================  ============  ==============  ===========
+
+============
+8 Power grid
+============
+
+The supplies are VDD and VSS at 0.7 V typical. The lane grid has M1 rails and
+straps on M2 to M6, with its supply pins on M6 over the whole lane. Straps on M5
+and M6 cross the macros, whose supply pins are on M4. The top uses M1 to M6 in
+the spine, M7 stubs onto the lanes' M6 pins and an M8 and M9 mesh fed at the
+SoC's bump points.
+
+The static drop limit is 3% per rail. Because the lane's current passes the top
+mesh first, the drops of the two levels add, and the limit is shared out as 2.2%
+for the top (15.4 mV at 0.7 V) and 0.8% inside the lane (5.6 mV). The top's
+share is larger because its mesh carries the current of the whole die from the
+bumps, while a lane's grid carries only its own over at most 153 um of strap. IR
+analysis takes the macro power below.
+
+======================  =======  =========  =======
+Macro                   Each     Per lane   Die
+======================  =======  =========  =======
+``fakeram_256x64``      2.5 mW   20 mW      80 mW
+``fakeram7_64x256``     4 mW     4 mW       16 mW
+``fakeram7_2048x39``    5 mW                5 mW
+Total                            24 mW      101 mW
+======================  =======  =========  =======
+
+===================
+9 Sizes and margins
+===================
+
+The macro areas follow from the platform's macro sizes.
+
+======================  ==============  ==========  =====  ===========  ==================  ======================
+Macro                   Size (um)       Area (um2)  Count  Total (um2)  Use                 Wrapper
+======================  ==============  ==========  =====  ===========  ==================  ======================
+``fakeram_256x64``      16.72 x 42.00   702.2       32     22,471.7     coefficient buffer  ``brc_sram_256x64``
+``fakeram7_64x256``     33.25 x 46.80   1,556.1     4      6,224.4      coded-slice FIFO    ``brc_sram_64x256``
+``fakeram7_2048x39``    20.33 x 166.60  3,387.0     1      3,387.0      window table        ``brc_sram_2048x39``
+Total                                               37     32,083.1
+======================  ==============  ==========  =====  ===========  ==================  ======================
+
+Each wrapper registers the request at the macro's pin channel and the read data
+as it leaves, and read data comes three cycles after a request. The platform's
+Liberty views are typical only, with 218 ps clock-to-output and 50 ps setup and
+hold, and sign-off derates them by 10%. Figures that rest on these views are
+estimates.
+
+The planned cell counts are listed below. The first synthesis replaces them.
+
+============  ==============================  =======  ========================================================
+Level         Cells                           Macros   Main contributors
+============  ==============================  =======  ========================================================
+``brc_lane``  25,000 each, 100,000 for four   9 each   DCT 8,000, trial quantizers and estimators 5,000, packer
+                                                       3,000, configuration copies 2,128 flops
+``brc_top``   14,000                          1        search 8,000 with four evaluators, register file about
+                                                       2,150 flops
+Total placed  114,000                         37
+============  ==============================  =======  ========================================================
+
+``NUM_EVALUATORS`` in ``spine_search`` is the sizing parameter, planned 4 and
+accepted from 2 to 8. Each evaluator is a 20 by 9-bit multiply, an exp2fx
+shifter and its share of the adder tree, about 1,000 cells. The accepted range
+moves the total by about -2,000 to +4,000 cells. The parameter is set after the
+first synthesis to bring the total nearest 114,000 cells, and checked once
+against the first placed count, since the target counts cells as placed. N_ITER
+stays 5 at all values. SLVT cells make up at most 32% of the cells.
+
+The design's main margins are summarized below.
+
+==========================  ==========================================  ==================================  ========================
+Item                        Need                                        Available                           Margin
+==========================  ==========================================  ==================================  ========================
+Throughput                  4.75 Gsample/s                              4 / 0.8417 ns = 4.752 Gsample/s     0.048%
+Search latency              at most 210 cycles at E = 2                 256 cycles                          46 cycles
+Coefficient buffer          reads trail writes by about 4,400           8,192 coefficients                  about 3,800 coefficients
+Coded size of window w-2    about 4,400 cycles after its last sample    8,192 cycles                        about 3,800 cycles
+Model store                 next window's slice 1 about 256 cycles      two-entry staging queue             one entry
+                            after
+Output capacity             48 bits per cycle at the budget cap         64 bits per cycle                   one third
+End of frame                about 8,500 cycles and the load             12,288 cycles beyond ``FRAME_GAP``  about 3,700 cycles
+Configuration copy          1,800 cycles                                2,048 cycles                        248 cycles
+Clock insertion             550 ps                                      595 ps                              45 ps
+==========================  ==========================================  ==================================  ========================
