@@ -1,0 +1,202 @@
+// ============================================================================
+// lane_final_quant.sv   Final quantizer at the window's chosen scale
+// ============================================================================
+
+// A level leaves seven cycles after its coefficient enters (out_valid in
+// cycle n+7 for in_valid in cycle n). The matrix reciprocal comes one cycle
+// after its coefficient, and the scale reciprocal must hold from the slice's
+// first coefficient until the next slice starts.
+module lane_final_quant (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               in_valid,
+  input  logic signed [15:0] in_coef,
+  input  logic               in_first,
+  input  logic               in_last,
+  input  logic [15:0]        in_rm,
+  input  logic [19:0]        recip,
+
+  output logic               out_valid,
+  output logic signed [15:0] out_level,
+  output logic               out_first,
+  output logic               out_last
+);
+
+  localparam int DEPTH = 7;
+
+  // --------------------------------------------------------------------------
+  // Control pipeline
+  // --------------------------------------------------------------------------
+  logic [DEPTH-1:0] valid_pipe;
+  logic [DEPTH-1:0] first_pipe;
+  logic [DEPTH-1:0] last_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+      last_pipe  <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[DEPTH-2:0], in_valid};
+      first_pipe <= {first_pipe[DEPTH-2:0], in_valid & in_first};
+      last_pipe  <= {last_pipe[DEPTH-2:0], in_valid & in_last};
+    end
+  end
+
+  assign out_valid = valid_pipe[DEPTH-1];
+  assign out_first = first_pipe[DEPTH-1];
+  assign out_last  = last_pipe[DEPTH-1];
+
+  // --------------------------------------------------------------------------
+  // Magnitude
+  // --------------------------------------------------------------------------
+  logic [15:0]      magnitude;
+  logic [DEPTH-2:0] sign_pipe;
+
+  always_ff @(posedge clk) begin
+    magnitude <= in_coef[15] ? 16'(-in_coef) : 16'(in_coef);
+    sign_pipe <= {sign_pipe[DEPTH-3:0], in_coef[15]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Carry-save product
+  // --------------------------------------------------------------------------
+  // Each 16x16 product takes two stages: sixteen partial products and an
+  // addend are reduced to a sum and a carry vector by six levels of 3:2
+  // compressors, and the next stage adds the two. The reduction is written
+  // out so that no ripple carry ends up in the first stage.
+  function automatic logic [63:0] carry_save_product(
+    input logic [15:0] multiplicand,
+    input logic [15:0] multiplier,
+    input logic [31:0] addend
+  );
+    logic [31:0] level0 [17];
+    logic [31:0] level1 [12];
+    logic [31:0] level2 [8];
+    logic [31:0] level3 [6];
+    logic [31:0] level4 [4];
+    logic [31:0] level5 [3];
+
+    for (int row = 0; row < 16; row++)
+      level0[row] = multiplier[row] ? (32'(multiplicand) << row) : 32'd0;
+    level0[16] = addend;
+
+    for (int group = 0; group < 5; group++) begin
+      level1[2 * group]     = level0[3 * group] ^ level0[3 * group + 1] ^ level0[3 * group + 2];
+      level1[2 * group + 1] = majority(level0[3 * group], level0[3 * group + 1], level0[3 * group + 2]);
+    end
+    level1[10] = level0[15];
+    level1[11] = level0[16];
+
+    for (int group = 0; group < 4; group++) begin
+      level2[2 * group]     = level1[3 * group] ^ level1[3 * group + 1] ^ level1[3 * group + 2];
+      level2[2 * group + 1] = majority(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]);
+    end
+
+    for (int group = 0; group < 2; group++) begin
+      level3[2 * group]     = level2[3 * group] ^ level2[3 * group + 1] ^ level2[3 * group + 2];
+      level3[2 * group + 1] = majority(level2[3 * group], level2[3 * group + 1], level2[3 * group + 2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+
+    for (int group = 0; group < 2; group++) begin
+      level4[2 * group]     = level3[3 * group] ^ level3[3 * group + 1] ^ level3[3 * group + 2];
+      level4[2 * group + 1] = majority(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]);
+    end
+
+    level5[0] = level4[0] ^ level4[1] ^ level4[2];
+    level5[1] = majority(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+
+    carry_save_product = {level5[0] ^ level5[1] ^ level5[2], majority(level5[0], level5[1], level5[2])};
+  endfunction
+
+  // Carry vector of a 3:2 compressor, already weighted one bit up
+  function automatic logic [31:0] majority(
+    input logic [31:0] first,
+    input logic [31:0] second,
+    input logic [31:0] third
+  );
+    majority = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Matrix reciprocal multiply
+  // --------------------------------------------------------------------------
+  // The rounding constant of t = (a * RM + 2^15) >> 16 enters as the addend.
+  // The sum stays below 2^32, so the 32-bit vectors lose nothing.
+  logic [31:0] matrix_sum;
+  logic [31:0] matrix_carry;
+  logic [31:0] matrix_product;
+  logic [15:0] matrix_term;
+
+  always_ff @(posedge clk)
+    {matrix_sum, matrix_carry} <= carry_save_product(magnitude, in_rm, 32'd32768);
+
+  assign matrix_product = matrix_sum + matrix_carry;
+
+  always_ff @(posedge clk)
+    matrix_term <= matrix_product[31:16];
+
+  // --------------------------------------------------------------------------
+  // Slice scale
+  // --------------------------------------------------------------------------
+  // The reciprocal is taken when the slice's first coefficient moves into the
+  // scale multiply, so the levels of the previous slice still in flight keep
+  // their own window's scale.
+  // The rounding constant 2^(15+e) of l = (t * RSM + 2^(15+e)) >> (16+e) is
+  // formed here too. It enters the product as the addend, so the rounded
+  // level is a plain shift of the sum.
+  logic [19:0] slice_recip;
+  logic [31:0] slice_round;
+
+  always_ff @(posedge clk) begin
+    if (first_pipe[1]) begin
+      slice_recip <= recip;
+      slice_round <= 32'd32768 << recip[19:16];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scale reciprocal multiply
+  // --------------------------------------------------------------------------
+  logic [31:0] scale_sum;
+  logic [31:0] scale_carry;
+  logic [31:0] scale_product;
+  logic [3:0]  scale_exponent;
+  logic [15:0] scale_upper;
+  logic [3:0]  upper_exponent;
+
+  always_ff @(posedge clk) begin
+    {scale_sum, scale_carry} <= carry_save_product(matrix_term, slice_recip[15:0], slice_round);
+    scale_exponent           <= slice_recip[19:16];
+  end
+
+  assign scale_product = scale_sum + scale_carry;
+
+  always_ff @(posedge clk) begin
+    scale_upper    <= scale_product[31:16];
+    upper_exponent <= scale_exponent;
+  end
+
+  // --------------------------------------------------------------------------
+  // Exponent shift and clamp
+  // --------------------------------------------------------------------------
+  // Only e = 0 can reach 32768, which the clamp takes to 32767.
+  logic [15:0] level_shifted;
+  logic [14:0] level_magnitude;
+
+  assign level_shifted = scale_upper >> upper_exponent;
+
+  always_ff @(posedge clk)
+    level_magnitude <= level_shifted[15] ? 15'h7FFF : level_shifted[14:0];
+
+  // --------------------------------------------------------------------------
+  // Sign
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk)
+    out_level <= sign_pipe[DEPTH-2] ? -16'(level_magnitude) : 16'(level_magnitude);
+
+endmodule
