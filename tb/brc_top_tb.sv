@@ -1,0 +1,2771 @@
+// ======================================================================
+// brc_top_tb.sv            Self-checking top-level testbench
+// ======================================================================
+
+`timescale 1ns/1fs
+
+module brc_top_tb;
+
+  import brc_tb_pkg::*;
+
+  // ====================================================================
+  // Register map and constants
+  // ====================================================================
+
+  localparam logic [11:0] REG_CTRL            = 12'h000;
+  localparam logic [11:0] REG_STATUS          = 12'h004;
+  localparam logic [11:0] REG_FRAME_BUDGET    = 12'h008;
+  localparam logic [11:0] REG_FRAME_WINDOWS   = 12'h00C;
+  localparam logic [11:0] REG_FRAME_GAP       = 12'h010;
+  localparam logic [11:0] REG_TRIAL_SCALE     = 12'h014;
+  localparam logic [11:0] REG_SCALE_LIMITS    = 12'h018;
+  localparam logic [11:0] REG_OVF_COUNT       = 12'h020;
+  localparam logic [11:0] REG_FRAME_COUNT     = 12'h030;
+  localparam logic [11:0] REG_LAST_FRAME_BITS = 12'h034;
+  localparam logic [11:0] REG_MATRIX          = 12'h400;
+
+  localparam logic [31:0] RESET_FRAME_BUDGET  = 32'h1000_0000;
+  localparam logic [31:0] RESET_FRAME_WINDOWS = 32'd2025;
+  localparam logic [31:0] RESET_FRAME_GAP     = 32'd20000;
+  localparam logic [31:0] RESET_TRIAL_SCALE   = 32'h0000_3020;
+  localparam logic [31:0] RESET_SCALE_LIMITS  = 32'h0000_A000;
+
+  localparam logic [1:0]  RESP_OKAY           = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR         = 2'b10;
+
+  localparam int          STATUS_FRAME_ERR    = 0;
+  localparam int          STATUS_OVERFLOW     = 1;
+  localparam int          STATUS_ARMED        = 8;
+  localparam int          STATUS_CODING       = 9;
+
+  localparam int          READY_HIGH          = 0;
+  localparam int          READY_SPARSE        = 1;
+  localparam int          READY_RANDOM        = 2;
+  localparam int          READY_LOW           = 3;
+
+  localparam int          PATTERN_SCENE       = 0;
+  localparam int          PATTERN_NOISE_GREY  = 1;
+
+  localparam int          WINDOW_QUADS        = 4096;
+  localparam int          SLICE_QUADS         = 128;
+  localparam int          CORE_RESET_MIN      = 16;
+  localparam int          AXI_TIMEOUT         = 400;
+  localparam int          ERROR_LIMIT         = 20;
+  localparam logic [55:0] GREY_QUAD           = {4{14'd8192}};
+
+  // ====================================================================
+  // Design under test
+  // ====================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+  logic         axi_clk_en;
+  logic         pix_valid;
+  logic         pix_window_start;
+  logic [55:0]  pix_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic [127:0] out_data;
+  logic         out_last;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  brc_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .axi_clk_en       (axi_clk_en),
+    .pix_valid        (pix_valid),
+    .pix_window_start (pix_window_start),
+    .pix_data         (pix_data),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .out_data         (out_data),
+    .out_last         (out_last),
+    .s_axil_awvalid   (s_axil_awvalid),
+    .s_axil_awready   (s_axil_awready),
+    .s_axil_awaddr    (s_axil_awaddr),
+    .s_axil_wvalid    (s_axil_wvalid),
+    .s_axil_wready    (s_axil_wready),
+    .s_axil_wdata     (s_axil_wdata),
+    .s_axil_wstrb     (s_axil_wstrb),
+    .s_axil_bvalid    (s_axil_bvalid),
+    .s_axil_bready    (s_axil_bready),
+    .s_axil_bresp     (s_axil_bresp),
+    .s_axil_arvalid   (s_axil_arvalid),
+    .s_axil_arready   (s_axil_arready),
+    .s_axil_araddr    (s_axil_araddr),
+    .s_axil_rvalid    (s_axil_rvalid),
+    .s_axil_rready    (s_axil_rready),
+    .s_axil_rdata     (s_axil_rdata),
+    .s_axil_rresp     (s_axil_rresp),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  real    period_ns;
+  logic   fabric_clk;
+  longint cycle;
+  longint axi_cycle;
+
+  function automatic real core_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value))
+      value = 0.8417;
+    return value;
+  endfunction
+
+  // Core clock, first rising edge at half a period
+  initial begin
+    clk       = 1'b0;
+    cycle     = -1;
+    period_ns = core_period();
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk   = 1'b1;
+      #(period_ns / 2.0);
+      clk   = 1'b0;
+    end
+  end
+
+  // SoC fabric clock at half the core rate, rising with every other core edge
+  initial begin
+    fabric_clk = 1'b0;
+    #(core_period() / 2.0);
+    forever begin
+      fabric_clk = 1'b1;
+      #(core_period());
+      fabric_clk = 1'b0;
+      #(core_period());
+    end
+  end
+
+  // ====================================================================
+  // Reporting and watchdog
+  // ====================================================================
+
+  string  test_name;
+  int     error_count;
+  int     error_limit;
+  longint cycle_limit;
+
+  function automatic string stamp();
+    return $sformatf("t=%0.3fns cycle=%0d", $realtime, cycle);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL %s: %s", stamp(), message);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%s] %s", stamp(), message);
+  endfunction
+
+  initial begin
+    error_count = 0;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = ERROR_LIMIT;
+    cycle_limit = 300_000;
+    @(posedge clk);
+    forever begin
+      @(posedge clk);
+      if (cycle >= cycle_limit) begin
+        $display("BENCH FAIL %s: watchdog, run longer than %0d cycles", stamp(), cycle_limit);
+        $finish;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Stimulus state
+  // ====================================================================
+
+  // Requests are taken over at the next falling core edge
+  logic   rst_n_request;
+  logic   axi_rst_n_request;
+  longint core_reset_fall;
+  longint core_reset_rise;
+  longint axi_reset_fall;
+  longint axi_reset_rise;
+
+  // Stream records as in the case files, plus markers (kind 3)
+  logic [63:0] stream [$];
+  int          play_idle;
+  int          marker_seen;
+  bit          pix_random;
+  logic [43:0] stream_writes [$];
+
+  bit          pix_random_gaps;
+  int          ready_mode;
+
+  event        axi_drive_event;
+  event        axi_sample_event;
+  bit          alignment_armed;
+  logic [40:0] axi_outputs_at_drive;
+
+  // ====================================================================
+  // Input framing model
+  // ====================================================================
+  //
+  // Follows the spine's frame rules on the stimulus, so that each coded
+  // slice can be traced to its samples.
+
+  int          frame_gap_belief;
+  int          track_state;          // 0 wait for boundary, 1 between frames, 2 in frame
+  int          track_idle;
+  int          track_frame;
+  bit          track_started;
+  int          frames_seen;
+  logic [55:0] frame_quads [int][$];
+  int          frame_windows [int];
+  bit          frame_closed [int];
+  bit          frame_aborted [int];
+
+  function automatic int gap_threshold();
+    return (frame_gap_belief < 1024) ? 1024 : frame_gap_belief;
+  endfunction
+
+  function automatic void track_close();
+    int count;
+    count = frame_quads[track_frame].size();
+    while (count % WINDOW_QUADS != 0) begin
+      frame_quads[track_frame].push_back(GREY_QUAD);
+      count++;
+    end
+    frame_windows[track_frame] = count / WINDOW_QUADS;
+    frame_closed[track_frame]  = 1'b1;
+  endfunction
+
+  function automatic void track_reset();
+    if (track_state == 2) begin
+      frame_aborted[track_frame] = 1'b1;
+      frame_closed[track_frame]  = 1'b1;
+      frame_windows[track_frame] = frame_quads[track_frame].size() / WINDOW_QUADS;
+    end
+    track_state = 0;
+    track_idle  = 0;
+  endfunction
+
+  function automatic void track_step(logic valid, logic window_start, logic [55:0] quad);
+    if (!valid) begin
+      track_idle++;
+      if (track_idle == gap_threshold() + 1) begin
+        if (track_state == 2)
+          track_close();
+        track_state = 1;
+      end
+      return;
+    end
+    track_idle = 0;
+    if (track_state == 0)
+      return;
+    if (track_state == 1) begin
+      track_frame   = frames_seen;
+      frames_seen++;
+      track_state   = 2;
+      track_started = 1'b0;
+      frame_quads[track_frame]   = {};
+      frame_closed[track_frame]  = 1'b0;
+      frame_aborted[track_frame] = 1'b0;
+      frame_windows[track_frame] = 0;
+    end
+    if (!track_started) begin
+      if (!window_start)
+        return;
+      track_started = 1'b1;
+    end
+    frame_quads[track_frame].push_back(quad);
+  endfunction
+
+  // ====================================================================
+  // Quantizer matrix sets
+  // ====================================================================
+  //
+  // A set holds the matrix and scale range that the bench expects to be
+  // active. Frames from set_first_frame[n] on use set n.
+
+  int set_recip [int][256];
+  int set_entry [int][256];
+  int set_scale_min [int];
+  int set_scale_max [int];
+  longint set_budget [int];
+  int set_first_frame [$];
+  int set_of_switch [$];
+
+  function automatic void set_default(int set_id);
+    for (int i = 0; i < 256; i++) begin
+      set_entry[set_id][i] = 16;
+      set_recip[set_id][i] = matrix_reciprocal(16);
+    end
+    set_scale_min[set_id] = 0;
+    set_scale_max[set_id] = 160;
+    set_budget[set_id]    = 64'd196608 * RESET_FRAME_WINDOWS;
+  endfunction
+
+  function automatic void set_copy(int from_id, int to_id);
+    for (int i = 0; i < 256; i++) begin
+      set_entry[to_id][i] = set_entry[from_id][i];
+      set_recip[to_id][i] = set_recip[from_id][i];
+    end
+    set_scale_min[to_id] = set_scale_min[from_id];
+    set_scale_max[to_id] = set_scale_max[from_id];
+    set_budget[to_id]    = set_budget[from_id];
+  endfunction
+
+  function automatic void set_put(int set_id, int lane, int position, int value);
+    int stored;
+    stored = (value & 255) < 16 ? 16 : (value & 255);
+    set_entry[set_id][64 * lane + position] = stored;
+    set_recip[set_id][64 * lane + position] = matrix_reciprocal(stored);
+  endfunction
+
+  function automatic void set_schedule(int first_frame, int set_id);
+    set_first_frame.push_back(first_frame);
+    set_of_switch.push_back(set_id);
+  endfunction
+
+  function automatic int set_for_frame(int frame);
+    int chosen;
+    chosen = -1;
+    foreach (set_first_frame[i])
+      if (set_first_frame[i] <= frame)
+        chosen = set_of_switch[i];
+    return chosen;
+  endfunction
+
+  // ====================================================================
+  // Output stream check
+  // ====================================================================
+
+  bit           check_enabled;
+  bit           levels_enabled;
+  bit           case_compare;
+  logic [131:0] case_out [int];
+  int           case_out_count;
+  int           case_beat;
+  logic [127:0] slice_beats [$];
+  int           expected_lane;
+  int           lane_next [4];
+  int           lane_output_frame [4];
+  bit           lane_drop_run [4];
+  int           lane_drop_first [4];
+  int           lane_drop_next [4];
+  int           lane_drop_offset [4];
+  int           lane_drops [4];
+  int           lane_truncated [4];
+  int           output_bound [int];
+  longint       output_bits [int];
+  int           output_window_scale [longint];
+  longint       output_window_end [longint];
+  int           output_windows_done [int];
+  int           output_frames_done;
+  int           bound_frames [$];
+  int           next_candidate;
+  longint       beats_accepted;
+  longint       beats_discarded;
+  longint       last_beat_cycle;
+  int           expected_frames [$];
+  int           overflow_frames [$];
+  int           first_loss [int];
+
+  // After a core reset the output starts a new frame; numbering goes on
+  function automatic void output_reset();
+    int last;
+    slice_beats.delete();
+    expected_lane = 0;
+    last = -1;
+    for (int l = 0; l < 4; l++)
+      if (lane_output_frame[l] > last)
+        last = lane_output_frame[l];
+    for (int l = 0; l < 4; l++) begin
+      lane_next[l]         = -1;
+      lane_output_frame[l] = last;
+      lane_drop_run[l]     = 1'b0;
+      lane_drop_offset[l]  = 0;
+    end
+  endfunction
+
+  function automatic void output_clear_all();
+    for (int l = 0; l < 4; l++)
+      lane_output_frame[l] = -1;
+    output_reset();
+    output_bound.delete();
+    output_bits.delete();
+    output_window_scale.delete();
+    output_window_end.delete();
+    output_windows_done.delete();
+    output_frames_done = 0;
+    bound_frames.delete();
+    first_loss.delete();
+    for (int l = 0; l < 4; l++) begin
+      lane_drops[l]     = 0;
+      lane_truncated[l] = 0;
+    end
+  endfunction
+
+  function automatic int output_frame_windows(int output_frame);
+    if (output_bound.exists(output_frame) && output_bound[output_frame] >= 0 &&
+        frame_closed[output_bound[output_frame]])
+      return frame_windows[output_bound[output_frame]];
+    return 4096;
+  endfunction
+
+  function automatic bit overflow_frame(int output_frame);
+    foreach (overflow_frames[i])
+      if (overflow_frames[i] == output_frame)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Levels of one lane slice from the stimulus
+  function automatic bit reference_levels(int frame, int position, int lane, int scale,
+                                          output int levels [128]);
+    int set_id;
+    int base;
+    int samples [64];
+    int coefficients [64];
+    set_id = set_for_frame(frame);
+    if (set_id < 0 || !frame_quads.exists(frame))
+      return 1'b0;
+    base = (position / 32) * WINDOW_QUADS + (position % 32) * SLICE_QUADS;
+    if (frame_quads[frame].size() < base + SLICE_QUADS)
+      return 1'b0;
+    for (int block = 0; block < 2; block++) begin
+      for (int j = 0; j < 64; j++)
+        samples[j] = int'(frame_quads[frame][base + 64 * block + j][14 * lane +: 14]);
+      dct_block(samples, coefficients);
+      for (int i = 0; i < 64; i++)
+        levels[64 * block + i] = quantize(coefficients[i],
+                                          set_recip[set_id][64 * lane + matrix_position(i)], scale);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int first_difference(const ref int a [128], const ref int b [128]);
+    for (int i = 0; i < 128; i++)
+      if (a[i] != b[i])
+        return i;
+    return -1;
+  endfunction
+
+  // Binds an output frame to the stimulus frame whose samples it codes
+  function automatic void bind_frame(int output_frame, int position, int lane, int scale,
+                                     const ref int levels [128]);
+    int reference [128];
+    int difference;
+    int first_candidate;
+    first_candidate = -1;
+    for (int frame = next_candidate; frame < frames_seen; frame++) begin
+      if (!reference_levels(frame, position, lane, scale, reference))
+        continue;
+      if (first_candidate < 0)
+        first_candidate = frame;
+      if (first_difference(reference, levels) < 0) begin
+        output_bound[output_frame] = frame;
+        bound_frames.push_back(frame);
+        next_candidate = frame + 1;
+        return;
+      end
+    end
+    output_bound[output_frame] = -2;
+    if (first_candidate < 0) begin
+      fail($sformatf("output frame %0d lane %0d window %0d slice %0d: no stimulus frame holds it",
+                     output_frame, lane, position / 32, position % 32));
+      return;
+    end
+    void'(reference_levels(first_candidate, position, lane, scale, reference));
+    difference = first_difference(reference, levels);
+    fail($sformatf("output frame %0d lane %0d window %0d slice %0d scale %0d matches no stimulus frame; against frame %0d coefficient %0d expected %0d got %0d",
+                   output_frame, lane, position / 32, position % 32, scale, first_candidate,
+                   difference, reference[difference], levels[difference]));
+  endfunction
+
+  function automatic void check_levels(int output_frame, int position, int lane, int scale,
+                                       const ref int levels [128]);
+    int reference [128];
+    int difference;
+    int frame;
+    if (!output_bound.exists(output_frame)) begin
+      bind_frame(output_frame, position, lane, scale, levels);
+      return;
+    end
+    frame = output_bound[output_frame];
+    if (frame < 0)
+      return;
+    if (scale < set_scale_min[set_for_frame(frame)] || scale > set_scale_max[set_for_frame(frame)])
+      fail($sformatf("stimulus frame %0d window %0d: scale %0d outside %0d to %0d", frame,
+                     position / 32, scale, set_scale_min[set_for_frame(frame)],
+                     set_scale_max[set_for_frame(frame)]));
+    if (!reference_levels(frame, position, lane, scale, reference)) begin
+      fail($sformatf("output frame %0d (stimulus frame %0d) lane %0d window %0d slice %0d has no samples",
+                     output_frame, frame, lane, position / 32, position % 32));
+      return;
+    end
+    difference = first_difference(reference, levels);
+    if (difference >= 0)
+      fail($sformatf("stimulus frame %0d lane %0d window %0d slice %0d scale %0d coefficient %0d: expected level %0d got %0d",
+                     frame, lane, position / 32, position % 32, scale, difference,
+                     reference[difference], levels[difference]));
+  endfunction
+
+  // One complete slice of the output
+  function automatic void process_slice();
+    logic [63:0] header;
+    logic [63:0] words [$];
+    int          lane;
+    int          window;
+    int          slice;
+    int          scale;
+    int          index;
+    bit          drop;
+    int          beats;
+    int          position;
+    int          output_frame;
+    int          windows;
+    int          levels [128];
+    int          codes;
+    int          used_bits;
+    bit          canonical;
+    bit          complete;
+    longint      key;
+
+    beats  = slice_beats.size();
+    header = slice_beats[0][127:64];
+    lane   = int'(header[55:54]);
+    drop   = header[53];
+    window = int'(header[52:41]);
+    slice  = int'(header[40:36]);
+    scale  = int'(header[35:28]);
+    index  = int'(header[15:0]);
+
+    // header fields
+    if (header[63:56] != 8'hB5)
+      fail($sformatf("slice header %h: marker is not B5", header));
+    if (lane != expected_lane)
+      fail($sformatf("slice header %h: lane %0d out of round-robin turn, expected lane %0d",
+                     header, lane, expected_lane));
+    expected_lane = (lane + 1) % 4;
+    if (header[27:16] != 12'd0)
+      fail($sformatf("slice header %h: bits 27:16 not zero", header));
+
+    // drop runs
+    complete = 1'b0;
+    if (drop) begin
+      if (beats != 1 || slice_beats[0][63:0] != 64'd0)
+        fail($sformatf("drop slice of lane %0d: %0d beats, second word %h", lane, beats,
+                       slice_beats[0][63:0]));
+      if (lane_drop_run[lane] && index == lane_drop_next[lane] &&
+          window * 32 + slice == lane_drop_first[lane]) begin
+        lane_drop_next[lane]++;
+      end else begin
+        if (index != 0)
+          fail($sformatf("drop slice of lane %0d window %0d slice %0d: run starts at index %0d",
+                         lane, window, slice, index));
+        lane_drop_run[lane]    = 1'b1;
+        lane_drop_first[lane]  = window * 32 + slice;
+        lane_drop_next[lane]   = index + 1;
+        lane_drop_offset[lane] = 0;
+      end
+      position = window * 32 + slice + index - lane_drop_offset[lane];
+      lane_drops[lane]++;
+    end else begin
+      lane_drop_run[lane] = 1'b0;
+      if (index != 0)
+        fail($sformatf("coded slice of lane %0d window %0d slice %0d: bits 15:0 = %0d, not zero",
+                       lane, window, slice, index));
+      position = window * 32 + slice;
+    end
+
+    // order within the lane and frame boundaries
+    output_frame = lane_output_frame[lane];
+    windows      = (output_frame >= 0) ? output_frame_windows(output_frame) : 4096;
+    if (lane_next[lane] >= 0 && lane_next[lane] < windows * 32) begin
+      if (position != lane_next[lane]) begin
+        if (position == 0 && !(drop && index > 0))
+          fail($sformatf("lane %0d: output frame %0d ends after %0d of %0d slices",
+                         lane, output_frame, lane_next[lane], windows * 32));
+        else
+          fail($sformatf("lane %0d: expected window %0d slice %0d, got window %0d slice %0d%s",
+                         lane, lane_next[lane] / 32, lane_next[lane] % 32, position / 32,
+                         position % 32, drop ? $sformatf(" (drop index %0d)", index) : ""));
+      end
+    end
+    if (lane_next[lane] < 0 || lane_next[lane] >= windows * 32 || position == 0) begin
+      if (drop && index > 0 && lane_next[lane] >= windows * 32) begin
+        lane_drop_offset[lane] += windows * 32;
+        position -= windows * 32;
+      end
+      if (position != 0)
+        fail($sformatf("lane %0d: output frame starts at window %0d slice %0d",
+                       lane, position / 32, position % 32));
+      lane_output_frame[lane]++;
+      output_frame = lane_output_frame[lane];
+      if (!output_bits.exists(output_frame))
+        output_bits[output_frame] = 0;
+      position = 0;
+    end
+    lane_next[lane] = position + 1;
+    if (drop && (!first_loss.exists(output_frame) || first_loss[output_frame] > position))
+      first_loss[output_frame] = position;
+
+    // one scale per window, within the active range
+    key = longint'(output_frame) * 4096 + longint'(position / 32);
+    if (!drop || lane_drop_offset[lane] == 0) begin
+      if (!drop) begin
+        if (output_window_scale.exists(key)) begin
+          if (output_window_scale[key] != scale)
+            fail($sformatf("output frame %0d window %0d: lane %0d scale %0d, other lanes %0d",
+                           output_frame, position / 32, lane, scale, output_window_scale[key]));
+        end else
+          output_window_scale[key] = scale;
+      end
+    end
+
+    // coded payload
+    if (!drop) begin
+      words = {};
+      for (int b = 0; b < beats; b++) begin
+        if (b > 0)
+          words.push_back(slice_beats[b][127:64]);
+        words.push_back(slice_beats[b][63:0]);
+      end
+      codes = rice_decode(words, levels, used_bits, canonical);
+      if (codes < 128) begin
+        lane_truncated[lane]++;
+        if (!first_loss.exists(output_frame) || first_loss[output_frame] > position)
+          first_loss[output_frame] = position;
+        if (!overflow_frame(output_frame))
+          fail($sformatf("lane %0d window %0d slice %0d: %0d beats hold only %0d of 128 codes",
+                         lane, window, slice, beats, codes));
+      end else begin
+        complete = 1'b1;
+        if ((64 + used_bits + 127) / 128 != beats)
+          fail($sformatf("lane %0d window %0d slice %0d: %0d code bits in %0d beats",
+                         lane, window, slice, used_bits, beats));
+        for (int p = used_bits; p < words.size() * 64; p++)
+          if (payload_bit(words, p)) begin
+            fail($sformatf("lane %0d window %0d slice %0d: padding bit %0d not zero",
+                           lane, window, slice, p));
+            break;
+          end
+        if (!canonical)
+          fail($sformatf("lane %0d window %0d slice %0d: escape code for a short-code value",
+                         lane, window, slice));
+      end
+      output_bits[output_frame] += 128 * beats;
+    end
+
+    if (complete && levels_enabled)
+      check_levels(output_frame, position, lane, scale, levels);
+
+    // window and frame completion on the last lane
+    if (lane == 3 && position % 32 == 31) begin
+      output_window_end[key] = cycle;
+      output_windows_done[output_frame] = position / 32 + 1;
+      if (position + 1 == output_frame_windows(output_frame) * 32)
+        output_frames_done++;
+    end
+  endfunction
+
+  bit trace_beats;
+
+  function automatic void accept_beat(logic [127:0] data, logic last);
+    if (trace_beats)
+      note($sformatf("beat %0d last=%0b %h", beats_accepted, last, data));
+    beats_accepted++;
+    last_beat_cycle = cycle;
+    if (case_compare) begin
+      if (case_beat >= case_out_count)
+        fail($sformatf("output beat %0d beyond the %0d of the case: got last=%0b %h",
+                       case_beat, case_out_count, last, data));
+      else if (case_out[case_beat + 1][128:0] != {last, data})
+        fail($sformatf("output beat %0d: expected last=%0b %h, got last=%0b %h", case_beat,
+                       case_out[case_beat + 1][128], case_out[case_beat + 1][127:0], last, data));
+      case_beat++;
+    end
+    if (!check_enabled)
+      return;
+    slice_beats.push_back(data);
+    if (last) begin
+      process_slice();
+      slice_beats.delete();
+    end else if (slice_beats.size() > 33) begin
+      fail($sformatf("slice of more than 33 beats, header %h", slice_beats[0][127:64]));
+      slice_beats.delete();
+    end
+  endfunction
+
+  // ====================================================================
+  // Stimulus generation
+  // ====================================================================
+
+  function automatic logic [55:0] stimulus_quad(int seed, int index, int pattern);
+    logic [55:0] quad;
+    int          block;
+    int          offset;
+    int          x;
+    int          y;
+    int          value;
+    int unsigned noise;
+    block  = index / 64;
+    offset = index % 64;
+    x      = (block % 32) * 8 + offset % 8;
+    y      = (block / 32) * 8 + offset / 8;
+    for (int p = 0; p < 4; p++) begin
+      noise = mix32(32'(seed * 7919 + index * 4 + p) ^ 32'h9e3779b9);
+      if (pattern == PATTERN_NOISE_GREY)
+        value = (p == 0) ? int'(noise % 16384) : 8192;
+      else begin
+        value = 3000 + 1500 * p + 11 * x + 37 * y + int'(noise % 400);
+        if (((x / 16) + (y / 8) + seed) % 3 == 0)
+          value += 5000;
+        if ((x + seed) % 61 < 3)
+          value = 16383;
+        if (value > 16383)
+          value = 16383;
+      end
+      quad[14 * p +: 14] = 14'(value);
+    end
+    return quad;
+  endfunction
+
+  function automatic void push_idle(int cycles);
+    stream.push_back({2'b00, 30'd0, 32'(cycles)});
+  endfunction
+
+  function automatic void push_marker(int id);
+    stream.push_back({2'b11, 30'd0, 32'(id)});
+  endfunction
+
+  function automatic void push_write(logic [11:0] address, logic [31:0] data);
+    stream.push_back({2'b01, 18'd0, address, data});
+  endfunction
+
+  // A frame of quads; lost_pulse drops the window-start pulse of that window
+  function automatic void push_frame(int seed, int windows, int pattern, int lost_pulse = -1);
+    logic start;
+    for (int i = 0; i < windows * WINDOW_QUADS; i++) begin
+      start = (i % WINDOW_QUADS == 0) && (i / WINDOW_QUADS != lost_pulse);
+      stream.push_back({2'b10, start, 5'd0, stimulus_quad(seed, i, pattern)});
+    end
+  endfunction
+
+  function automatic void player_step();
+    logic [63:0] record;
+    pix_valid        = 1'b0;
+    pix_window_start = 1'b0;
+    pix_data         = {mix32(32'(cycle)), mix32(32'(cycle) ^ 32'h55)} >> 8;
+    if (pix_random) begin
+      if (play_idle > 0) begin
+        play_idle--;
+        return;
+      end
+      if (pix_random_gaps && $urandom_range(0, 999) == 0)
+        play_idle = $urandom_range(900, 2500);
+      pix_valid        = ($urandom_range(0, 9) != 0);
+      pix_window_start = pix_valid && ($urandom_range(0, 255) == 0);
+      return;
+    end
+    if (play_idle > 0) begin
+      play_idle--;
+      return;
+    end
+    while (stream.size() > 0) begin
+      record = stream.pop_front();
+      case (record[63:62])
+        2'b10: begin
+          pix_valid        = 1'b1;
+          pix_window_start = record[61];
+          pix_data         = record[55:0];
+          return;
+        end
+        2'b00: begin
+          if (record[31:0] != 0) begin
+            play_idle = int'(record[31:0]) - 1;
+            return;
+          end
+        end
+        2'b01: stream_writes.push_back(record[43:0]);
+        default: marker_seen = int'(record[31:0]);
+      endcase
+    end
+  endfunction
+
+  function automatic bit stream_done();
+    return stream.size() == 0 && play_idle == 0;
+  endfunction
+
+  // ====================================================================
+  // Per-cycle driver and monitors
+  // ====================================================================
+  //
+  // Every input changes at a falling core edge, half a period away from
+  // the edges that sample it. Core outputs are read there as well; a
+  // transfer happens at the next rising edge when valid and ready are high.
+
+  always @(negedge clk) begin
+
+    // coded output
+    case (ready_mode)
+      READY_HIGH:   out_ready = 1'b1;
+      READY_SPARSE: out_ready = ($urandom_range(0, 7) != 0);
+      READY_RANDOM: out_ready = ($urandom_range(0, 1) != 0);
+      default:      out_ready = 1'b0;
+    endcase
+    if (out_valid && out_ready) begin
+      if (!rst_n || !rst_n_request)
+        beats_discarded++;
+      else
+        accept_beat(out_data, out_last);
+    end
+
+    // resets
+    if (rst_n && !rst_n_request) begin
+      core_reset_fall = cycle;
+      output_reset();
+    end
+    if (!rst_n && rst_n_request)
+      core_reset_rise = cycle;
+    if (axi_rst_n && !axi_rst_n_request) begin
+      axi_reset_fall = cycle;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid  = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready  = 1'b0;
+      s_axil_rready  = 1'b0;
+    end
+    if (!axi_rst_n && axi_rst_n_request)
+      axi_reset_rise = cycle;
+    rst_n     = rst_n_request;
+    axi_rst_n = axi_rst_n_request;
+
+    // no output transfer offered while the core is in reset
+    if (!rst_n && cycle >= core_reset_fall + 6 && out_valid)
+      fail("out_valid high while the core is in reset");
+
+    // samples
+    player_step();
+    if (!rst_n)
+      track_reset();
+    else
+      track_step(pix_valid, pix_window_start, pix_data);
+
+    // AXI clock enable, one core cycle ahead of each fabric rising edge
+    axi_clk_en = fabric_clk;
+
+    // AXI outputs may change only on fabric rising edges
+    if (fabric_clk) begin
+      axi_cycle++;
+      axi_outputs_at_drive = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
+                              s_axil_arready, s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+      -> axi_drive_event;
+    end else begin
+      if (alignment_armed &&
+          axi_outputs_at_drive != {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
+                                   s_axil_arready, s_axil_rvalid, s_axil_rresp, s_axil_rdata})
+        fail($sformatf("AXI outputs changed on the core edge between fabric edges: %h -> %h",
+                       axi_outputs_at_drive,
+                       {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
+                        s_axil_arready, s_axil_rvalid, s_axil_rresp, s_axil_rdata}));
+      if (!axi_rst_n && cycle >= axi_reset_fall + 6 &&
+          (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail($sformatf("AXI ready high while the AXI domain is in reset (aw %0b w %0b ar %0b)",
+                       s_axil_awready, s_axil_wready, s_axil_arready));
+      -> axi_sample_event;
+    end
+  end
+
+  // ====================================================================
+  // AXI4-Lite master
+  // ====================================================================
+
+  // Requests from every part of the bench go through one server per
+  // channel, so that each channel driver exists once in the model.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          address_delay;
+    int          data_delay;
+    int          hold;
+    bit          check_response;
+    logic [1:0]  expected_response;
+    bit          check_value;
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    string       name;
+  } axi_request_t;
+
+  bit           write_busy;
+  bit           read_busy;
+  event         write_done_event;
+  event         read_done_event;
+  longint       write_accept_cycle;
+  longint       read_accept_cycle;
+  int           slverr_count;
+  axi_request_t write_queue [$];
+  axi_request_t read_queue [$];
+  int           write_issued;
+  int           write_completed;
+  int           read_issued;
+  int           read_completed;
+  logic [1:0]   write_result [int];
+  bit           write_result_done [int];
+  logic [33:0]  read_result [int];
+  bit           read_result_done [int];
+
+  // Called at a drive point with the write channel owned
+  task automatic drive_write(input axi_request_t request, output logic [1:0] response,
+                             output bit done);
+    bit     address_pending;
+    bit     data_pending;
+    bit     address_taken;
+    bit     data_taken;
+    bit     response_taken;
+    bit     response_seen;
+    logic [1:0] held_response;
+    int     waited;
+    logic [11:0] address;
+    int     address_delay;
+    int     data_delay;
+    int     response_hold;
+
+    address       = request.address;
+    address_delay = request.address_delay;
+    data_delay    = request.data_delay;
+    response_hold = request.hold;
+    done          = 1'b0;
+    response      = 2'bxx;
+    if (!axi_rst_n)
+      return;
+
+    // address and data
+    address_pending = 1'b1;
+    data_pending    = 1'b1;
+    s_axil_awaddr   = address;
+    s_axil_wdata    = request.data;
+    s_axil_wstrb    = request.strobe;
+    s_axil_awvalid  = (address_delay == 0);
+    s_axil_wvalid   = (data_delay == 0);
+    s_axil_bready   = (response_hold == 0);
+    waited          = 0;
+    while (address_pending || data_pending) begin
+      @(axi_sample_event);
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken    = s_axil_wvalid && s_axil_wready;
+      @(axi_drive_event);
+      if (!axi_rst_n)
+        return;
+      waited++;
+      if (address_taken) begin
+        s_axil_awvalid  = 1'b0;
+        address_pending = 1'b0;
+      end
+      if (data_taken) begin
+        s_axil_wvalid = 1'b0;
+        data_pending  = 1'b0;
+      end
+      if (!address_pending && !data_pending)
+        write_accept_cycle = axi_cycle - 1;
+      if (address_pending && !s_axil_awvalid && waited >= address_delay)
+        s_axil_awvalid = 1'b1;
+      if (data_pending && !s_axil_wvalid && waited >= data_delay)
+        s_axil_wvalid = 1'b1;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write %h: address or data not accepted in %0d cycles", address, waited));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+        return;
+      end
+    end
+
+    // response
+    waited        = 0;
+    response_seen = 1'b0;
+    forever begin
+      @(axi_sample_event);
+      response_taken = s_axil_bvalid && s_axil_bready;
+      if (response_seen && !s_axil_bvalid)
+        fail($sformatf("AXI write %h: bvalid withdrawn before bready", address));
+      if (response_seen && s_axil_bvalid && s_axil_bresp != held_response)
+        fail($sformatf("AXI write %h: bresp changed while held", address));
+      if (s_axil_bvalid && !response_seen) begin
+        response_seen = 1'b1;
+        held_response = s_axil_bresp;
+      end
+      if (response_taken)
+        response = s_axil_bresp;
+      @(axi_drive_event);
+      if (!axi_rst_n)
+        return;
+      waited++;
+      if (response_taken) begin
+        s_axil_bready = 1'b0;
+        break;
+      end
+      if (response_seen && waited > response_hold)
+        s_axil_bready = 1'b1;
+      if (waited > AXI_TIMEOUT + response_hold) begin
+        fail($sformatf("AXI write %h: no write response in %0d cycles", address, waited));
+        s_axil_bready = 1'b0;
+        return;
+      end
+    end
+    if (response == RESP_SLVERR)
+      slverr_count++;
+    done = 1'b1;
+  endtask
+
+  // Called at a drive point with the read channel owned
+  task automatic drive_read(input axi_request_t request, output logic [31:0] data,
+                            output logic [1:0] response, output bit done);
+    bit          address_taken;
+    bit          response_taken;
+    bit          response_seen;
+    logic [33:0] held;
+    int          waited;
+    logic [11:0] address;
+    int          response_hold;
+
+    address       = request.address;
+    response_hold = request.hold;
+    done          = 1'b0;
+    data          = 'x;
+    response      = 2'bxx;
+    if (!axi_rst_n)
+      return;
+
+    s_axil_araddr  = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready  = (response_hold == 0);
+    waited         = 0;
+    forever begin
+      @(axi_sample_event);
+      address_taken = s_axil_arvalid && s_axil_arready;
+      @(axi_drive_event);
+      if (!axi_rst_n)
+        return;
+      waited++;
+      if (address_taken) begin
+        s_axil_arvalid    = 1'b0;
+        read_accept_cycle = axi_cycle - 1;
+        break;
+      end
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read %h: address not accepted in %0d cycles", address, waited));
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+    end
+
+    waited        = 0;
+    response_seen = 1'b0;
+    forever begin
+      @(axi_sample_event);
+      response_taken = s_axil_rvalid && s_axil_rready;
+      if (response_seen && !s_axil_rvalid)
+        fail($sformatf("AXI read %h: rvalid withdrawn before rready", address));
+      if (response_seen && s_axil_rvalid && {s_axil_rresp, s_axil_rdata} != held)
+        fail($sformatf("AXI read %h: rdata or rresp changed while held (%h -> %h)", address,
+                       held, {s_axil_rresp, s_axil_rdata}));
+      if (s_axil_rvalid && !response_seen) begin
+        response_seen = 1'b1;
+        held          = {s_axil_rresp, s_axil_rdata};
+      end
+      if (response_taken) begin
+        data     = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      @(axi_drive_event);
+      if (!axi_rst_n)
+        return;
+      waited++;
+      if (response_taken) begin
+        s_axil_rready = 1'b0;
+        break;
+      end
+      if (response_seen && waited > response_hold)
+        s_axil_rready = 1'b1;
+      if (waited > AXI_TIMEOUT + response_hold) begin
+        fail($sformatf("AXI read %h: no read data in %0d cycles", address, waited));
+        s_axil_rready = 1'b0;
+        return;
+      end
+    end
+    done = 1'b1;
+  endtask
+
+
+  task automatic write_server();
+    axi_request_t request;
+    logic [1:0]   response;
+    bit           done;
+    forever begin
+      while (write_queue.size() == 0 || write_busy)
+        @(axi_drive_event);
+      write_busy = 1'b1;
+      request    = write_queue.pop_front();
+      drive_write(request, response, done);
+      if (done && request.check_response && response !== request.expected_response)
+        fail($sformatf("write %h to %h (strobe %b): response %b, expected %b", request.data,
+                       request.address, request.strobe, response, request.expected_response));
+      write_result[write_completed]      = response;
+      write_result_done[write_completed] = done;
+      write_completed++;
+      write_busy = 1'b0;
+      -> write_done_event;
+    end
+  endtask
+
+  task automatic read_server();
+    axi_request_t request;
+    logic [31:0]  data;
+    logic [1:0]   response;
+    bit           done;
+    forever begin
+      while (read_queue.size() == 0 || read_busy)
+        @(axi_drive_event);
+      read_busy = 1'b1;
+      request   = read_queue.pop_front();
+      drive_read(request, data, response, done);
+      if (done && request.check_response && response !== request.expected_response)
+        fail($sformatf("read of %h: response %b, expected %b", request.address, response,
+                       request.expected_response));
+      if (done && request.check_value &&
+          (data & request.mask) !== (request.expected_value & request.mask))
+        fail($sformatf("%s (%h): read %h, expected %h (mask %h)", request.name, request.address,
+                       data, request.expected_value, request.mask));
+      read_result[read_completed]      = {response, data};
+      read_result_done[read_completed] = done;
+      read_completed++;
+      read_busy = 1'b0;
+      -> read_done_event;
+    end
+  endtask
+
+  // done is cleared when an AXI reset cut the transfer off
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, output logic [1:0] response,
+                           output bit done, input int address_delay = 0,
+                           input int data_delay = 0, input int response_hold = 0);
+    int id;
+    id = write_issued++;
+    write_queue.push_back('{address, data, strobe, address_delay, data_delay, response_hold,
+                            1'b0, RESP_OKAY, 1'b0, 32'd0, 32'd0, ""});
+    while (write_completed <= id)
+      @(write_done_event);
+    response = write_result[id];
+    done     = write_result_done[id];
+    write_result.delete(id);
+    write_result_done.delete(id);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response, output bit done,
+                          input int response_hold = 0);
+    int id;
+    id = read_issued++;
+    read_queue.push_back('{address, 32'd0, 4'd0, 0, 0, response_hold,
+                           1'b0, RESP_OKAY, 1'b0, 32'd0, 32'd0, ""});
+    while (read_completed <= id)
+      @(read_done_event);
+    {response, data} = read_result[id];
+    done             = read_result_done[id];
+    read_result.delete(id);
+    read_result_done.delete(id);
+  endtask
+
+  // Register access, checked by the channel servers
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [1:0] expected = RESP_OKAY,
+                           input logic [3:0] strobe = 4'hF);
+    int id;
+    id = write_issued++;
+    write_queue.push_back('{address, data, strobe, 0, 0, 0, 1'b1, expected, 1'b0, 32'd0, 32'd0, ""});
+    while (write_completed <= id)
+      @(write_done_event);
+    write_result.delete(id);
+    write_result_done.delete(id);
+  endtask
+
+  task automatic reg_access(input logic [11:0] address, output logic [31:0] data,
+                            input logic [1:0] expected, input bit check_value,
+                            input logic [31:0] expected_value, input logic [31:0] mask,
+                            input string name);
+    int id;
+    id = read_issued++;
+    read_queue.push_back('{address, 32'd0, 4'd0, 0, 0, 0, 1'b1, expected, check_value,
+                           expected_value, mask, name});
+    while (read_completed <= id)
+      @(read_done_event);
+    data = read_result[id][31:0];
+    read_result.delete(id);
+    read_result_done.delete(id);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+                          input logic [1:0] expected = RESP_OKAY);
+    reg_access(address, data, expected, 1'b0, 32'd0, 32'd0, "");
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                           input string name, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_access(address, data, RESP_OKAY, 1'b1, expected, mask, name);
+  endtask
+
+  // Straight runs of register accesses are queued as data and played by
+  // one task, which keeps the compiled bench small.
+  localparam int STEP_WRITE     = 0;
+  localparam int STEP_CHECK     = 1;
+  localparam int STEP_UNCHECKED = 2;
+
+  typedef struct {
+    int          kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic [1:0]  response;
+    logic [31:0] mask;
+    string       name;
+  } register_step_t;
+
+  register_step_t register_script [$];
+
+  function automatic void script_write(logic [11:0] address, logic [31:0] data,
+                                       logic [1:0] response = RESP_OKAY,
+                                       logic [3:0] strobe = 4'hF);
+    register_script.push_back('{STEP_WRITE, address, data, strobe, response, 32'd0, ""});
+  endfunction
+
+  function automatic void script_write_unchecked(logic [11:0] address, logic [31:0] data);
+    register_script.push_back('{STEP_UNCHECKED, address, data, 4'hF, RESP_OKAY, 32'd0, ""});
+  endfunction
+
+  function automatic void script_check(logic [11:0] address, logic [31:0] expected, string name,
+                                       logic [31:0] mask = 32'hFFFF_FFFF,
+                                       logic [1:0] response = RESP_OKAY);
+    register_script.push_back('{STEP_CHECK, address, expected, 4'hF, response, mask, name});
+  endfunction
+
+  task automatic run_script();
+    register_step_t step;
+    logic [31:0]    data;
+    logic [1:0]     response;
+    bit             done;
+    while (register_script.size() != 0) begin
+      step = register_script.pop_front();
+      case (step.kind)
+        STEP_WRITE:
+          reg_write(step.address, step.data, step.response, step.strobe);
+        STEP_CHECK:
+          reg_access(step.address, data, step.response, 1'b1, step.data, step.mask, step.name);
+        default:
+          axi_write(step.address, step.data, step.strobe, response, done);
+      endcase
+    end
+  endtask
+
+  // Writes made by the case stream, in order, beside the samples
+  task automatic stream_writer();
+    logic [1:0] response;
+    bit         done;
+    logic [43:0] request;
+    forever begin
+      while (stream_writes.size() == 0)
+        @(axi_drive_event);
+      request = stream_writes.pop_front();
+      axi_write(request[43:32], request[31:0], 4'hF, response, done);
+      note($sformatf("stream write %h to %h: %s", request[31:0], request[43:32],
+                     !done ? "aborted" : (response == RESP_OKAY) ? "OKAY" : "SLVERR"));
+    end
+  endtask
+
+  // ====================================================================
+  // Run steps
+  // ====================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // parity 0: the change lands in the first core cycle of a fabric cycle
+  task automatic set_core_reset(logic value, int parity = -1);
+    do
+      @(posedge clk);
+    while (parity >= 0 && cycle % 2 != parity);
+    rst_n_request = value;
+  endtask
+
+  task automatic set_axi_reset(logic value, int parity = 0);
+    do
+      @(posedge clk);
+    while (parity >= 0 && cycle % 2 != parity);
+    axi_rst_n_request = value;
+  endtask
+
+  task automatic wait_stream_done();
+    while (!stream_done())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_marker(int id);
+    while (marker_seen < id)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_axi_idle();
+    while (write_busy || read_busy || write_queue.size() != 0 || read_queue.size() != 0 ||
+           stream_writes.size() != 0)
+      @(posedge clk);
+  endtask
+
+  // Waits until the output has been quiet for the given number of cycles
+  task automatic wait_output_quiet(int quiet);
+    while (cycle - last_beat_cycle < quiet || !stream_done())
+      @(posedge clk);
+  endtask
+
+  // Both resets asserted, then the AXI side released with the core held
+  task automatic reset_both_hold_core(int length = 40);
+    rst_n_request     = 1'b0;
+    axi_rst_n_request = 1'b0;
+    wait_cycles(length);
+    set_axi_reset(1'b1, 0);
+    wait_cycles(8);
+  endtask
+
+  task automatic matrix_write_set(int set_id);
+    for (int i = 0; i < 256; i++)
+      if (set_entry[set_id][i] != 16)
+        reg_write(REG_MATRIX + 12'(4 * i), 32'(set_entry[set_id][i]));
+  endtask
+
+  // Settings written while the core is held in reset
+  task automatic configure(int windows, int gap, logic [31:0] trial, logic [31:0] limits,
+                           logic [31:0] budget, bit enable, int set_id);
+    reg_write(REG_FRAME_WINDOWS, 32'(windows));
+    reg_write(REG_FRAME_GAP, 32'(gap));
+    reg_write(REG_TRIAL_SCALE, trial);
+    reg_write(REG_SCALE_LIMITS, limits);
+    reg_write(REG_FRAME_BUDGET, budget);
+    matrix_write_set(set_id);
+    reg_write(REG_CTRL, {31'd0, enable});
+    frame_gap_belief     = gap;
+    set_scale_min[set_id] = int'(limits[7:0]);
+    set_scale_max[set_id] = int'(limits[15:8]);
+  endtask
+
+  task automatic check_expected_frames(string what, bit compare_list = 1'b1);
+    string bound_text;
+    string wanted_text;
+    bit    same;
+    bound_text  = "";
+    wanted_text = "";
+    foreach (bound_frames[i])
+      bound_text = {bound_text, $sformatf(" %0d", bound_frames[i])};
+    foreach (expected_frames[i])
+      wanted_text = {wanted_text, $sformatf(" %0d", expected_frames[i])};
+    same = (bound_frames.size() == expected_frames.size());
+    foreach (expected_frames[i])
+      if (same && bound_frames[i] != expected_frames[i])
+        same = 1'b0;
+    if (compare_list && !same)
+      fail($sformatf("%s: coded stimulus frames [%s ], expected [%s ]", what, bound_text, wanted_text));
+    else
+      note($sformatf("%s: coded stimulus frames [%s ]", what, bound_text));
+    for (int l = 0; l < 4; l++)
+      if (lane_next[l] >= 0 && lane_output_frame[l] >= 0 &&
+          lane_next[l] != output_frame_windows(lane_output_frame[l]) * 32)
+        fail($sformatf("lane %0d: last output frame stops after %0d slices", l, lane_next[l]));
+    if (slice_beats.size() != 0)
+      fail($sformatf("output ends inside a slice (%0d beats)", slice_beats.size()));
+  endtask
+
+  task automatic check_status_bit(int bit_index, logic expected, string name);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[bit_index] !== expected)
+      fail($sformatf("STATUS.%s = %0b, expected %0b (STATUS %h)", name, status[bit_index],
+                     expected, status));
+  endtask
+
+  function automatic void script_setting_reset_values(string when);
+    script_check(REG_CTRL, 32'd0, {when, " CTRL"});
+    script_check(REG_FRAME_BUDGET, RESET_FRAME_BUDGET, {when, " FRAME_BUDGET"});
+    script_check(REG_FRAME_WINDOWS, RESET_FRAME_WINDOWS, {when, " FRAME_WINDOWS"});
+    script_check(REG_FRAME_GAP, RESET_FRAME_GAP, {when, " FRAME_GAP"});
+    script_check(REG_TRIAL_SCALE, RESET_TRIAL_SCALE, {when, " TRIAL_SCALE"});
+    script_check(REG_SCALE_LIMITS, RESET_SCALE_LIMITS, {when, " SCALE_LIMITS"});
+    for (int i = 0; i < 256; i += 17)
+      script_check(REG_MATRIX + 12'(4 * i), 32'd16, $sformatf("%s MATRIX[%0d]", when, i));
+  endfunction
+
+  function automatic void script_core_status_cleared(string when);
+    script_check(REG_STATUS, 32'd0, {when, " STATUS sticky bits"}, 32'h0000_0007);
+    for (int l = 0; l < 4; l++)
+      script_check(REG_OVF_COUNT + 12'(4 * l), 32'd0, $sformatf("%s OVF_COUNT%0d", when, l));
+    script_check(REG_FRAME_COUNT, 32'd0, {when, " FRAME_COUNT"});
+    script_check(REG_LAST_FRAME_BITS, 32'd0, {when, " LAST_FRAME_BITS"});
+  endfunction
+
+  task automatic check_setting_reset_values(string when);
+    script_setting_reset_values(when);
+    run_script();
+  endtask
+
+  task automatic check_core_status_cleared(string when);
+    script_core_status_cleared(when);
+    run_script();
+  endtask
+
+  // ====================================================================
+  // Case files
+  // ====================================================================
+
+  logic [43:0]  case_regs [int];
+  logic [63:0]  case_pix [int];
+  int           case_regs_count;
+  int           case_pix_count;
+  int           case_set;
+  int           case_switch_frame [$];
+  int           case_switch_set [$];
+  int           case_frames;
+
+  function automatic bit case_file_count(string path, output int count);
+    int fd;
+    int items;
+    count = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    items = $fscanf(fd, "%h", count);
+    $fclose(fd);
+    return items == 1;
+  endfunction
+
+  task automatic load_case(string name, output bit loaded);
+    string folder;
+    bit    present;
+    int    windows;
+    int    gap;
+    longint budget;
+    folder = {"tests/cases/", name, "/"};
+    loaded = 1'b0;
+    present = case_file_count({folder, "regs.hex"}, case_regs_count) &&
+              case_file_count({folder, "pix.hex"}, case_pix_count) &&
+              case_file_count({folder, "out.hex"}, case_out_count);
+    if (!present) begin
+      fail($sformatf("case %s: files %sregs.hex, pix.hex, out.hex missing or unreadable",
+                     name, folder));
+      return;
+    end
+    $readmemh({folder, "regs.hex"}, case_regs);
+    $readmemh({folder, "pix.hex"}, case_pix);
+    $readmemh({folder, "out.hex"}, case_out);
+    note($sformatf("case %s: %0d register writes, %0d stream records, %0d output beats",
+                   name, case_regs_count, case_pix_count, case_out_count));
+
+    // settings that the case starts from
+    case_set = 0;
+    set_default(case_set);
+    windows = int'(RESET_FRAME_WINDOWS);
+    gap     = int'(RESET_FRAME_GAP);
+    budget  = longint'(RESET_FRAME_BUDGET);
+    for (int i = 1; i <= case_regs_count; i++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      address = case_regs[i][43:32];
+      data    = case_regs[i][31:0];
+      if (address == REG_FRAME_WINDOWS)
+        windows = (data[11:0] < 2) ? 2 : (data[11:0] > 2048) ? 2048 : int'(data[11:0]);
+      if (address == REG_FRAME_GAP)
+        gap = int'(data[19:0]);
+      if (address == REG_FRAME_BUDGET)
+        budget = longint'(data);
+      if (address == REG_SCALE_LIMITS) begin
+        set_scale_min[case_set] = int'(data[7:0]);
+        set_scale_max[case_set] = int'(data[15:8]);
+      end
+      if (address >= REG_MATRIX && address < 12'h800)
+        set_put(case_set, int'(address[9:8]), int'(address[7:2]), int'(data[7:0]));
+    end
+    frame_gap_belief     = gap;
+    levels_enabled       = 1'b1;
+    set_budget[case_set] = (budget < 64'd196608 * windows) ? budget : 64'd196608 * windows;
+    case_switch_frame    = {};
+    case_switch_set      = {};
+
+    // A COMMIT made before the first quad of frame f applies from frame f+1
+    begin
+      int  frames;
+      int  idle;
+      int  trial;
+      int  limits;
+      int  next_set;
+      bit  in_frame;
+      longint committed_budget;
+      int  committed_windows;
+      frames   = 0;
+      idle     = 0;
+      in_frame = 1'b0;
+      trial    = int'(RESET_TRIAL_SCALE);
+      limits   = (set_scale_max[case_set] << 8) | set_scale_min[case_set];
+      next_set = case_set + 1;
+      set_copy(case_set, next_set);
+      committed_budget  = budget;
+      committed_windows = windows;
+      for (int i = 1; i <= case_regs_count; i++)
+        if (case_regs[i][43:32] == REG_TRIAL_SCALE)
+          trial = int'(case_regs[i][15:0]);
+      for (int i = 1; i <= case_pix_count; i++) begin
+        logic [11:0] address;
+        logic [31:0] data;
+        address = case_pix[i][43:32];
+        data    = case_pix[i][31:0];
+        case (case_pix[i][63:62])
+          2'b00: begin
+            idle += int'(case_pix[i][31:0]);
+            if (idle > ((gap < 1024) ? 1024 : gap))
+              in_frame = 1'b0;
+          end
+          2'b10: begin
+            if (!in_frame)
+              frames++;
+            in_frame = 1'b1;
+            idle     = 0;
+          end
+          2'b01: begin
+            if (address >= REG_MATRIX && address < 12'h800)
+              set_put(next_set, int'(address[9:8]), int'(address[7:2]), int'(data[7:0]));
+            if (address == REG_TRIAL_SCALE)
+              trial = int'(data[15:0]);
+            if (address == REG_SCALE_LIMITS)
+              limits = int'(data[15:0]);
+            if (address == REG_FRAME_BUDGET)
+              committed_budget = longint'(data);
+            if (address == REG_FRAME_WINDOWS)
+              committed_windows = (data[11:0] < 2) ? 2 : (data[11:0] > 2048) ? 2048 : int'(data[11:0]);
+            if (address == REG_CTRL && data[1] && limits[7:0] <= trial[7:0] &&
+                trial[7:0] < trial[15:8] && trial[15:8] <= limits[15:8]) begin
+              set_scale_min[next_set] = limits[7:0];
+              set_scale_max[next_set] = limits[15:8];
+              set_budget[next_set]    = (committed_budget < 64'd196608 * committed_windows) ?
+                                        committed_budget : 64'd196608 * committed_windows;
+              case_switch_frame.push_back(frames + 1);
+              case_switch_set.push_back(next_set);
+              next_set++;
+              set_copy(next_set - 1, next_set);
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (case_frames > 0)
+      case_prefix(case_frames);
+    loaded = 1'b1;
+  endtask
+
+  // Keeps the first frames of a loaded case: the stream up to the first
+  // quad of the next frame and the output beats before its first slice.
+  function automatic void case_prefix(int frames);
+    int  started;
+    int  idle;
+    bit  in_frame;
+    int  beat;
+    int  seen;
+    bit  slice_start;
+    logic [63:0] header;
+    started  = 0;
+    idle     = 0;
+    in_frame = 1'b0;
+    for (int i = 1; i <= case_pix_count; i++) begin
+      if (case_pix[i][63:62] == 2'b00) begin
+        idle += int'(case_pix[i][31:0]);
+        if (idle > ((frame_gap_belief < 1024) ? 1024 : frame_gap_belief))
+          in_frame = 1'b0;
+      end else if (case_pix[i][63:62] == 2'b10) begin
+        if (!in_frame) begin
+          started++;
+          if (started > frames) begin
+            case_pix_count = i - 1;
+            break;
+          end
+        end
+        in_frame = 1'b1;
+        idle     = 0;
+      end
+    end
+    seen        = 0;
+    slice_start = 1'b1;
+    for (beat = 1; beat <= case_out_count; beat++) begin
+      header = case_out[beat][127:64];
+      if (slice_start && header[55:54] == 2'd0 && header[52:36] == 17'd0 &&
+          (!header[53] || header[15:0] == 16'd0)) begin
+        seen++;
+        if (seen > frames)
+          break;
+      end
+      slice_start = case_out[beat][128];
+    end
+    case_out_count = beat - 1;
+    note($sformatf("first %0d frames of the case: %0d stream records, %0d output beats", frames,
+                   case_pix_count, case_out_count));
+  endfunction
+
+  // Plays a loaded case; the core must be in reset and the AXI side out of it
+  task automatic play_case(string name, int mode);
+    logic [31:0] value;
+    int          last_frame;
+    longint      budget;
+
+    for (int i = 1; i <= case_regs_count; i++)
+      reg_write(case_regs[i][43:32], case_regs[i][31:0]);
+    wait_axi_idle();
+    set_core_reset(1'b1);
+    ready_mode   = mode;
+    case_beat      = 0;
+    case_compare   = 1'b1;
+    next_candidate = frames_seen;
+    set_schedule(frames_seen, case_set);
+    foreach (case_switch_frame[i])
+      set_schedule(frames_seen + case_switch_frame[i], case_switch_set[i]);
+    for (int i = 1; i <= case_pix_count; i++)
+      stream.push_back(case_pix[i]);
+
+    wait_stream_done();
+    while (case_beat < case_out_count && cycle - last_beat_cycle < 8000)
+      @(posedge clk);
+    wait_cycles(2000);
+    wait_axi_idle();
+    if (case_beat != case_out_count)
+      fail($sformatf("case %s: %0d of %0d output beats received", name, case_beat, case_out_count));
+    else
+      note($sformatf("case %s: all %0d output beats match", name, case_out_count));
+    check_expected_frames({"case ", name}, 1'b0);
+
+    // counters against the output
+    last_frame = lane_output_frame[3];
+    reg_check(REG_FRAME_COUNT, 32'(output_frames_done), "FRAME_COUNT after the case");
+    if (last_frame >= 0)
+      reg_check(REG_LAST_FRAME_BITS, 32'(output_bits[last_frame]), "LAST_FRAME_BITS after the case");
+    check_status_bit(STATUS_OVERFLOW, 1'b0, "OVERFLOW");
+    reg_read(REG_STATUS, value);
+    note($sformatf("case %s: STATUS %h", name, value));
+    for (int k = 0; k <= last_frame; k++) begin
+      if (!output_bound.exists(k) || output_bound[k] < 0)
+        continue;
+      budget = set_budget[set_for_frame(output_bound[k])];
+      note($sformatf("output frame %0d: %0d bits against a frame budget of %0d (%0.2f%%)", k,
+                     output_bits[k], budget, 100.0 * real'(output_bits[k]) / real'(budget)));
+    end
+  endtask
+
+  task automatic run_case(string name, int mode);
+    bit loaded;
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+    reset_both_hold_core();
+    play_case(name, mode);
+  endtask
+
+  // ====================================================================
+  // Runs
+  // ====================================================================
+
+  // Samples coded per second from the end of window 0's output to the end
+  // of the last window's output, summed over every frame that has two
+  // windows or more. Each window stands for 4 x 4096 samples.
+  task automatic report_throughput();
+    longint samples;
+    longint cycles;
+    int     windows;
+    longint start;
+    longint stop;
+    real    rate;
+    samples = 0;
+    cycles  = 0;
+    for (int k = 0; k <= lane_output_frame[3]; k++) begin
+      if (!output_windows_done.exists(k) || output_windows_done[k] < 2)
+        continue;
+      windows  = output_windows_done[k];
+      start    = output_window_end[longint'(k) * 4096];
+      stop     = output_window_end[longint'(k) * 4096 + windows - 1];
+      samples += longint'(windows - 1) * 4 * WINDOW_QUADS;
+      cycles  += stop - start;
+      note($sformatf("workload: output frame %0d, windows 1 to %0d coded in %0d cycles (%0d per window)",
+                     k, windows - 1, stop - start, (stop - start) / (windows - 1)));
+    end
+    if (cycles == 0) begin
+      fail("workload: no output frame with two complete windows to measure");
+      return;
+    end
+    rate = real'(samples) / (real'(cycles) * period_ns);
+    $display("FIGURE gsamples_per_s %0.4f", rate);
+  endtask
+
+  task automatic run_workload();
+    run_case("workload", READY_HIGH);
+    report_throughput();
+  endtask
+
+  // Setting writes refused while COMMIT is pending
+  task automatic commit_refusal();
+    note("commit: setting writes while COMMIT is pending");
+    pix_random      = 1'b1;
+    pix_random_gaps = 1'b0;
+    script_write(REG_FRAME_GAP, 32'd1024);
+    script_write(REG_FRAME_BUDGET, 32'h0012_3456);
+    script_write(REG_CTRL, 32'h0000_0002);
+    script_check(REG_CTRL, 32'h0000_0002, "CTRL.COMMIT after the request", 32'h0000_0002);
+    script_write(REG_FRAME_BUDGET, 32'h0065_4321, RESP_SLVERR);
+    script_check(REG_FRAME_BUDGET, 32'h0012_3456, "FRAME_BUDGET after a refused write");
+    script_write(REG_FRAME_WINDOWS, 32'd7, RESP_SLVERR);
+    script_check(REG_FRAME_WINDOWS, RESET_FRAME_WINDOWS, "FRAME_WINDOWS after a refused write");
+    script_write(REG_FRAME_GAP, 32'd4000, RESP_SLVERR);
+    script_check(REG_FRAME_GAP, 32'd1024, "FRAME_GAP after a refused write");
+    script_write(REG_TRIAL_SCALE, 32'h0000_2810, RESP_SLVERR);
+    script_check(REG_TRIAL_SCALE, RESET_TRIAL_SCALE, "TRIAL_SCALE after a refused write");
+    script_write(REG_SCALE_LIMITS, 32'h0000_9001, RESP_SLVERR);
+    script_check(REG_SCALE_LIMITS, RESET_SCALE_LIMITS, "SCALE_LIMITS after a refused write");
+    for (int l = 0; l < 4; l++) begin
+      script_write(REG_MATRIX + 12'(256 * l + 4 * (13 * l + 5)), 32'd99, RESP_SLVERR);
+      script_check(REG_MATRIX + 12'(256 * l + 4 * (13 * l + 5)), 32'd16,
+                   $sformatf("MATRIX lane %0d after a refused write", l));
+    end
+    script_write(REG_CTRL, 32'h0000_0000);
+    script_check(REG_CTRL, 32'h0000_0002, "CTRL.COMMIT after writing 0", 32'h0000_0002);
+    run_script();
+
+    // the pending request completes at the next frame boundary
+    pix_random = 1'b0;
+    wait_cycles(1024 + 2200);
+    script_check(REG_CTRL, 32'h0000_0000, "CTRL.COMMIT after a frame boundary", 32'h0000_0002);
+    script_write(REG_FRAME_BUDGET, 32'h0065_4321);
+    script_check(REG_FRAME_BUDGET, 32'h0065_4321, "FRAME_BUDGET after COMMIT cleared");
+    run_script();
+  endtask
+
+  task automatic run_config();
+    bit loaded;
+    load_case("config", loaded);
+    reset_both_hold_core();
+    set_core_reset(1'b1);
+    wait_cycles(200);
+    commit_refusal();
+    if (!loaded)
+      return;
+    reset_both_hold_core();
+    play_case("config", READY_SPARSE);
+  endtask
+
+  // Coded-slice FIFOs filled past capacity, then recovery and a recording end
+  task automatic run_overflow();
+    logic [31:0] count;
+    int          lost [4];
+
+    cycle_limit = 200_000;
+    set_default(0);
+    set_schedule(0, 0);
+    reset_both_hold_core();
+    configure(2, 1024, 32'h0000_1000, 32'h0000_A000, RESET_FRAME_BUDGET, 1'b1, 0);
+    set_core_reset(1'b1);
+    ready_mode      = READY_HIGH;
+    levels_enabled  = 1'b1;
+    overflow_frames = {0, 1};
+    expected_frames = {0, 1};
+
+    // lane 0 codes noise at scale 0, about 16 beats a slice; the other lanes mid grey
+    push_idle(6000);
+    push_frame(1, 2, PATTERN_NOISE_GREY);
+    push_idle(13312);
+    push_marker(1);
+    push_frame(2, 2, PATTERN_NOISE_GREY);
+    push_idle(20000);
+
+    // frame 0: 1,300 cycles without ready while window 0 is coded
+    while (!(track_state == 2 && track_frame == 0 && frame_quads[0].size() >= 5000))
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    wait_cycles(1300);
+    ready_mode = READY_HIGH;
+
+    // frame 0: 6,000 cycles without ready while window 1 is coded
+    while (!(track_state == 1 && track_frame == 0))
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    wait_cycles(6000);
+    ready_mode = READY_HIGH;
+    wait_marker(1);
+    check_status_bit(STATUS_OVERFLOW, 1'b1, "OVERFLOW after frame 0");
+    for (int l = 0; l < 4; l++) begin
+      lost[l] = lane_drops[l] + lane_truncated[l];
+      reg_check(REG_OVF_COUNT + 12'(4 * l), 32'(lost[l]), $sformatf("OVF_COUNT%0d after frame 0", l),
+                32'h0000_FFFF);
+    end
+    reg_write(REG_STATUS, 32'd1 << STATUS_OVERFLOW);
+    check_status_bit(STATUS_OVERFLOW, 1'b0, "OVERFLOW after clearing");
+    if (lane_drops[0] == 0)
+      fail("overflow: lane 0 lost no slice whole in frame 0");
+
+    // frame 1: window 0 with ready high, then ready low from the end of its
+    // output until long after the last slice
+    while (!(output_windows_done.exists(1) && output_windows_done[1] >= 1))
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    check_status_bit(STATUS_OVERFLOW, 1'b0, "OVERFLOW after window 0 of frame 1");
+    while (!(track_state == 1 && track_idle > 12000))
+      @(posedge clk);
+    ready_mode = READY_HIGH;
+    wait_output_quiet(2000);
+    check_expected_frames("overflow");
+    if (first_loss.exists(1) && first_loss[1] < 32)
+      fail($sformatf("overflow: frame 1 lost window 0 slice %0d after recovery", first_loss[1]));
+    if (!first_loss.exists(1) || lane_drops[0] == lost[0])
+      fail("overflow: no slice lost whole at the end of the recording");
+    check_status_bit(STATUS_OVERFLOW, 1'b1, "OVERFLOW after the recording end");
+    for (int l = 0; l < 4; l++) begin
+      reg_read(REG_OVF_COUNT + 12'(4 * l), count);
+      if (count[15:0] != 16'(lane_drops[l] + lane_truncated[l]))
+        fail($sformatf("OVF_COUNT%0d = %0d, output shows %0d slices lost whole and %0d truncated",
+                       l, count[15:0], lane_drops[l], lane_truncated[l]));
+      note($sformatf("lane %0d: %0d slices lost whole, %0d truncated, OVF_COUNT %0d",
+                     l, lane_drops[l], lane_truncated[l], count[15:0]));
+    end
+    reg_write(REG_OVF_COUNT, 32'd0);
+    reg_check(REG_OVF_COUNT, 32'd0, "OVF_COUNT0 after a write");
+  endtask
+
+  // Core reset alone during samples, output and AXI traffic
+  task automatic run_reset_core();
+    bit          traffic_on;
+    int          traffic_reads;
+    logic [11:0] traffic_address [$];
+    logic [31:0] traffic_data [$];
+
+    cycle_limit = 200_000;
+    set_default(0);
+    set_put(0, 2, 9, 40);
+    set_put(0, 1, 0, 24);
+    set_schedule(0, 0);
+    set_copy(0, 1);
+    set_schedule(1, 1);
+    reset_both_hold_core();
+    configure(2, 1024, RESET_TRIAL_SCALE, RESET_SCALE_LIMITS, 32'd300000, 1'b1, 0);
+    set_core_reset(1'b1);
+    ready_mode      = READY_SPARSE;
+    levels_enabled  = 1'b1;
+    expected_frames = {0, 1};
+
+    push_idle(6000);
+    push_frame(11, 2, PATTERN_SCENE);
+    push_idle(13312);
+    push_frame(12, 2, PATTERN_SCENE);
+    push_idle(10000);
+
+    // matrix writes before the reset, while window 0 is coded
+    while (!(track_state == 2 && track_frame == 0 && frame_quads[0].size() >= 5500))
+      @(posedge clk);
+    for (int p = 0; p < 6; p++) begin
+      set_put(1, 1, p, 20 + 3 * p);
+      reg_write(REG_MATRIX + 12'(256 + 4 * p), 32'(20 + 3 * p));
+    end
+
+    // reads and writes go on through the reset
+    traffic_address = {REG_MATRIX + 12'(512), REG_MATRIX + 12'(512 + 4), REG_MATRIX + 12'(768),
+                       REG_MATRIX + 12'(4 * 9)};
+    traffic_data    = {32'd48, 32'd41, 32'd255, 32'd99};
+    set_put(1, 2, 0, 48);
+    set_put(1, 2, 1, 41);
+    set_put(1, 3, 0, 255);
+    set_put(1, 0, 9, 99);
+    traffic_on    = 1'b1;
+    traffic_reads = 0;
+    fork
+      begin
+        for (int i = 0; i < traffic_address.size(); i++) begin
+          wait_cycles(6);
+          reg_write(traffic_address[i], traffic_data[i]);
+        end
+      end
+      begin
+        while (traffic_on) begin
+          reg_check(REG_FRAME_BUDGET, 32'd300000, "FRAME_BUDGET read across the core reset");
+          reg_check(REG_MATRIX + 12'(256 + 4 * (traffic_reads % 6)), 32'(20 + 3 * (traffic_reads % 6)),
+                    "MATRIX read across the core reset");
+          traffic_reads++;
+        end
+      end
+      begin
+        wait_cycles(10);
+        note("core reset asserted");
+        set_core_reset(1'b0, 0);
+        wait_cycles(60);
+
+        // write and sample in the first cycle after the reset
+        set_core_reset(1'b1, 1);
+        set_put(1, 0, 0, 64);
+        reg_write(REG_MATRIX, 32'd64);
+        note("core reset released, DC entry of lane 0 written in the first cycle");
+        wait_cycles(40);
+        traffic_on = 1'b0;
+      end
+    join
+    wait_axi_idle();
+    note($sformatf("%0d AXI read pairs made across the core reset", traffic_reads));
+
+    // register file kept, core status cleared
+    script_check(REG_CTRL, 32'h1, "CTRL after the core reset");
+    script_check(REG_FRAME_WINDOWS, 32'd2, "FRAME_WINDOWS after the core reset");
+    script_check(REG_FRAME_GAP, 32'd1024, "FRAME_GAP after the core reset");
+    script_check(REG_MATRIX + 12'(256 * 2 + 4 * 9), 32'd40, "MATRIX lane 2 entry 9 after the core reset");
+    for (int i = 0; i < traffic_address.size(); i++)
+      script_check(traffic_address[i], traffic_data[i], "MATRIX written during the core reset");
+    script_check(REG_MATRIX, 32'd64, "MATRIX written after the core reset");
+    script_core_status_cleared("after the core reset");
+    run_script();
+    check_status_bit(STATUS_CODING, 1'b0, "CODING after the core reset");
+
+    wait_output_quiet(3000);
+    check_expected_frames("reset_core");
+    reg_check(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT after the frame that follows the core reset");
+  endtask
+
+  // AXI reset alone during coding and AXI traffic
+  task automatic run_reset_axi();
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+    bit          traffic_on;
+
+    cycle_limit = 200_000;
+    set_default(0);
+    for (int i = 0; i < 12; i++)
+      set_put(0, i % 4, (i * 23) % 64, 17 + 9 * i);
+    set_schedule(0, 0);
+    reset_both_hold_core();
+    configure(2, 1024, RESET_TRIAL_SCALE, RESET_SCALE_LIMITS, RESET_FRAME_BUDGET, 1'b1, 0);
+    set_core_reset(1'b1);
+    ready_mode      = READY_HIGH;
+    levels_enabled  = 1'b1;
+    expected_frames = {0, 1};
+
+    push_idle(6000);
+    push_frame(21, 2, PATTERN_SCENE);
+    push_idle(13312);
+    push_frame(22, 2, PATTERN_SCENE);
+    push_idle(10000);
+
+    // mid-frame 1, while window 0 is coded, with reads in flight
+    while (!(track_state == 2 && track_frame == 1 && frame_quads[1].size() >= 6000))
+      @(posedge clk);
+    reg_check(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT before the AXI reset");
+    traffic_on = 1'b1;
+    fork
+      begin
+        while (traffic_on) begin
+          axi_read(REG_FRAME_WINDOWS, value, response, done);
+          if (done && value !== 32'd2)
+            fail($sformatf("FRAME_WINDOWS read %h before the AXI reset", value));
+        end
+      end
+      begin
+        axi_write(REG_MATRIX + 12'(4 * 5), 32'd77, 4'hF, response, done);
+      end
+      begin
+        wait_cycles(7);
+        note("AXI reset asserted");
+        set_axi_reset(1'b0, 1);
+        traffic_on = 1'b0;
+        wait_cycles(40);
+        set_axi_reset(1'b1, 0);
+        note("AXI reset released");
+      end
+    join
+
+    // access in the first fabric cycle after the reset, as AXI allows
+    wait_cycles(1);
+    fork
+      reg_write(REG_FRAME_WINDOWS, 32'd2);
+      reg_check(REG_FRAME_BUDGET, RESET_FRAME_BUDGET, "FRAME_BUDGET in the first cycle after the AXI reset");
+    join
+    script_check(REG_CTRL, 32'd0, "CTRL after the AXI reset");
+    script_check(REG_FRAME_GAP, RESET_FRAME_GAP, "FRAME_GAP after the AXI reset");
+    script_check(REG_TRIAL_SCALE, RESET_TRIAL_SCALE, "TRIAL_SCALE after the AXI reset");
+    script_check(REG_SCALE_LIMITS, RESET_SCALE_LIMITS, "SCALE_LIMITS after the AXI reset");
+    for (int i = 0; i < 12; i++)
+      script_check(REG_MATRIX + 12'(4 * (64 * (i % 4) + (i * 23) % 64)), 32'd16,
+                   $sformatf("MATRIX entry after the AXI reset (%0d)", i));
+    script_check(REG_MATRIX + 12'(4 * 5), 32'd16, "MATRIX entry written as the AXI reset came");
+    script_check(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT kept through the AXI reset");
+    run_script();
+    check_status_bit(STATUS_CODING, 1'b1, "CODING after the AXI reset");
+
+    // frame 1 completes with the active settings, and ENABLE is now clear
+    wait_output_quiet(3000);
+    check_expected_frames("reset_axi");
+    reg_check(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT at the end");
+    check_status_bit(STATUS_CODING, 1'b0, "CODING after the boundary with ENABLE clear");
+  endtask
+
+  // Random AXI requests, responses not checked
+  bit random_axi_on;
+
+  task automatic random_axi_traffic();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    while (random_axi_on) begin
+      case ($urandom_range(0, 5))
+        0:       address = 12'($urandom_range(0, 13) * 4);
+        1:       address = REG_CTRL;
+        2:       address = 12'($urandom_range(0, 4095)) & 12'hFFC;
+        default: address = REG_MATRIX + (12'($urandom_range(0, 1023)) & 12'h3FC);
+      endcase
+      data = $urandom;
+      if (address == REG_CTRL)
+        data &= 32'h3;
+      if (address == REG_FRAME_WINDOWS)
+        data &= 32'h7;
+      if (address == REG_FRAME_GAP)
+        data &= 32'h7FF;
+      if ($urandom_range(0, 2) == 0)
+        axi_read(address, data, response, done);
+      else
+        axi_write(address, data, 4'($urandom_range(0, 15)), response, done);
+    end
+  endtask
+
+  // Random samples, ready and AXI requests; the AXI requests go on into
+  // whatever follows until random_axi_on is cleared.
+  task automatic random_phase(int cycles);
+    pix_random      = 1'b1;
+    pix_random_gaps = 1'b1;
+    ready_mode      = READY_RANDOM;
+    random_axi_on   = 1'b1;
+    fork
+      random_axi_traffic();
+    join_none
+    wait_cycles(cycles);
+  endtask
+
+  task automatic stop_random_axi();
+    random_axi_on = 1'b0;
+    wait_axi_idle();
+  endtask
+
+  task automatic quiet_inputs();
+    pix_random = 1'b0;
+    play_idle  = 0;
+    ready_mode = READY_HIGH;
+  endtask
+
+  // Minimum-length resets from random states, then a case
+  task automatic run_reset_both();
+    logic [31:0] kept;
+    string       name;
+    bit          loaded;
+
+    cycle_limit = 200_000;
+    if (!$value$plusargs("case=%s", name))
+      name = "workload";
+    if (case_frames == 0)
+      case_frames = 1;
+    check_enabled = 1'b0;
+    reset_both_hold_core();
+    set_core_reset(1'b1);
+    for (int phase = 0; phase < 2; phase++) begin
+
+      // core alone; AXI requests stop first so that the kept value is known
+      random_phase($urandom_range(600, 1500));
+      stop_random_axi();
+      reg_read(REG_FRAME_BUDGET, kept);
+      note($sformatf("core reset of %0d cycles, falling in core cycle %0d of the fabric cycle",
+                     CORE_RESET_MIN, phase));
+      set_core_reset(1'b0, phase);
+      quiet_inputs();
+      wait_cycles(CORE_RESET_MIN - 1);
+      set_core_reset(1'b1, -1);
+      wait_cycles(4);
+      if (core_reset_rise - core_reset_fall != CORE_RESET_MIN)
+        fail($sformatf("core reset lasted %0d cycles", core_reset_rise - core_reset_fall));
+      reg_check(REG_FRAME_BUDGET, kept, "FRAME_BUDGET kept through the core reset");
+      check_core_status_cleared("after a minimum core reset");
+
+      // AXI alone, requests in flight
+      random_phase($urandom_range(600, 1500));
+      note($sformatf("AXI reset of 8 fabric cycles, falling in core cycle %0d", phase));
+      set_axi_reset(1'b0, phase);
+      random_axi_on = 1'b0;
+      wait_cycles(CORE_RESET_MIN - 1);
+      set_axi_reset(1'b1, -1);
+      quiet_inputs();
+      wait_cycles(2);
+      wait_axi_idle();
+      if (axi_reset_rise - axi_reset_fall != CORE_RESET_MIN)
+        fail($sformatf("AXI reset lasted %0d core cycles", axi_reset_rise - axi_reset_fall));
+      check_setting_reset_values("after a minimum AXI reset");
+
+      // both together
+      random_phase($urandom_range(600, 1500));
+      note($sformatf("both resets at minimum length, falling in core cycle %0d", phase));
+      fork
+        set_core_reset(1'b0, phase);
+        set_axi_reset(1'b0, phase);
+      join
+      random_axi_on = 1'b0;
+      quiet_inputs();
+      wait_cycles(CORE_RESET_MIN - 1);
+      fork
+        set_core_reset(1'b1, -1);
+        set_axi_reset(1'b1, -1);
+      join
+      wait_axi_idle();
+      wait_cycles(4);
+      check_setting_reset_values("after minimum resets of both");
+      check_core_status_cleared("after minimum resets of both");
+    end
+
+    // AXI reset from a random state, case settings written while samples
+    // run, then a core reset from that state and the case
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+    random_phase($urandom_range(600, 1500));
+    set_axi_reset(1'b0, 1);
+    random_axi_on = 1'b0;
+    wait_cycles(CORE_RESET_MIN - 1);
+    set_axi_reset(1'b1, -1);
+    wait_axi_idle();
+    for (int i = 1; i <= case_regs_count; i++)
+      reg_write(case_regs[i][43:32], case_regs[i][31:0]);
+    wait_axi_idle();
+    set_core_reset(1'b0, 0);
+    quiet_inputs();
+    wait_cycles(CORE_RESET_MIN - 1);
+    output_clear_all();
+    check_enabled   = 1'b1;
+    case_regs_count = 0;
+    play_case(name, READY_SPARSE);
+  endtask
+
+  // Arming in mid-frame, a lost window start, disarming
+  task automatic run_arming();
+    cycle_limit = 200_000;
+    set_default(0);
+    set_schedule(0, 0);
+    reset_both_hold_core();
+    configure(2, 1024, RESET_TRIAL_SCALE, RESET_SCALE_LIMITS, RESET_FRAME_BUDGET, 1'b0, 0);
+    set_core_reset(1'b1);
+    ready_mode      = READY_SPARSE;
+    levels_enabled  = 1'b1;
+    expected_frames = {1, 2};
+
+    // frame 0 armed halfway, not coded
+    push_idle(6000);
+    for (int i = 0; i < 3000; i++) begin
+      stream.push_back({2'b10, i == 0, 5'd0, stimulus_quad(31, i, PATTERN_SCENE)});
+      if (i == 1500) begin
+        push_write(REG_CTRL, 32'd1);
+        push_marker(1);
+      end
+    end
+    push_idle(13312);
+
+    // frame 1 without the window start of window 0: coded from window 1 on
+    push_frame(32, 2, PATTERN_SCENE, 0);
+    push_marker(2);
+    push_idle(13312);
+
+    // frame 2 realigned, disarmed halfway
+    for (int i = 0; i < 2 * WINDOW_QUADS; i++) begin
+      stream.push_back({2'b10, i % WINDOW_QUADS == 0, 5'd0, stimulus_quad(33, i, PATTERN_SCENE)});
+      if (i == 3000)
+        push_write(REG_CTRL, 32'd0);
+    end
+    push_marker(3);
+    push_idle(13312);
+
+    // frame 3 not coded
+    for (int i = 0; i < 1000; i++)
+      stream.push_back({2'b10, i == 0, 5'd0, stimulus_quad(34, i, PATTERN_SCENE)});
+    push_idle(7000);
+
+    wait_marker(1);
+    wait_cycles(300);
+    check_status_bit(STATUS_ARMED, 1'b1, "ARMED after ENABLE in mid-frame");
+    check_status_bit(STATUS_CODING, 1'b0, "CODING in the frame that was armed");
+    while (!(track_state == 2 && track_frame == 1 && frame_quads[1].size() >= 2000))
+      @(posedge clk);
+    check_status_bit(STATUS_CODING, 1'b1, "CODING in the first frame after arming");
+    check_status_bit(STATUS_FRAME_ERR, 1'b0, "FRAME_ERR before the boundary of a frame with a lost window start");
+
+    wait_marker(2);
+    wait_cycles(8000);
+    check_status_bit(STATUS_FRAME_ERR, 1'b1, "FRAME_ERR after a frame without its first window start");
+    reg_write(REG_STATUS, 32'd1 << STATUS_FRAME_ERR);
+    check_status_bit(STATUS_FRAME_ERR, 1'b0, "FRAME_ERR after clearing");
+
+    wait_marker(3);
+    wait_cycles(8000);
+    check_status_bit(STATUS_FRAME_ERR, 1'b0, "FRAME_ERR after a realigned frame");
+    check_status_bit(STATUS_CODING, 1'b0, "CODING after disarming");
+    check_status_bit(STATUS_ARMED, 1'b0, "ARMED after disarming");
+    wait_output_quiet(4000);
+    check_expected_frames("arming");
+    if (frame_windows[1] != 1)
+      fail($sformatf("arming: stimulus frame 1 should hold one window, holds %0d", frame_windows[1]));
+    reg_check(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT after two coded frames");
+  endtask
+
+  // Register file: reset values, widths, errors, strobes, ordering, back-pressure
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] read_value;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    bit          done;
+    bit          read_done;
+    logic [11:0] unmapped [$];
+    logic [11:0] address;
+
+    cycle_limit = 200_000;
+    reset_both_hold_core();
+    set_core_reset(1'b1);
+
+    // samples keep flowing so that no frame boundary ends a pending COMMIT
+    pix_random      = 1'b1;
+    pix_random_gaps = 1'b0;
+    wait_cycles(100);
+
+    // reset values
+    script_setting_reset_values("at reset");
+    script_check(REG_STATUS, 32'd0, "STATUS at reset");
+    for (int l = 0; l < 4; l++)
+      script_check(REG_OVF_COUNT + 12'(4 * l), 32'd0, $sformatf("OVF_COUNT%0d at reset", l));
+    script_check(REG_FRAME_COUNT, 32'd0, "FRAME_COUNT at reset");
+    script_check(REG_LAST_FRAME_BITS, 32'd0, "LAST_FRAME_BITS at reset");
+    for (int i = 0; i < 256; i++)
+      script_check(REG_MATRIX + 12'(4 * i), 32'd16, $sformatf("MATRIX[%0d] at reset", i));
+
+    // unmapped addresses
+    unmapped = {12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h3FC, 12'h800, 12'h804,
+                12'hC00, 12'hFFC};
+    foreach (unmapped[i]) begin
+      script_check(unmapped[i], 32'd0, $sformatf("read of unmapped %h", unmapped[i]),
+                   32'hFFFF_FFFF, RESP_SLVERR);
+      script_write(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    script_setting_reset_values("after writes to unmapped addresses");
+
+    // field widths and stored values
+    script_write(REG_FRAME_BUDGET, 32'hFFFF_FFFF);
+    script_check(REG_FRAME_BUDGET, 32'hFFFF_FFFF, "FRAME_BUDGET all ones");
+    script_write(REG_FRAME_BUDGET, 32'hA5A5_5A5A);
+    script_check(REG_FRAME_BUDGET, 32'hA5A5_5A5A, "FRAME_BUDGET pattern");
+    script_write(REG_FRAME_BUDGET, 32'h0);
+    script_check(REG_FRAME_BUDGET, 32'h0, "FRAME_BUDGET zero");
+    script_write(REG_FRAME_WINDOWS, 32'hFFFF_FFFF);
+    script_check(REG_FRAME_WINDOWS, 32'd2048, "FRAME_WINDOWS all ones");
+    script_write(REG_FRAME_WINDOWS, 32'd0);
+    script_check(REG_FRAME_WINDOWS, 32'd2, "FRAME_WINDOWS 0");
+    script_write(REG_FRAME_WINDOWS, 32'd1);
+    script_check(REG_FRAME_WINDOWS, 32'd2, "FRAME_WINDOWS 1");
+    script_write(REG_FRAME_WINDOWS, 32'd2049);
+    script_check(REG_FRAME_WINDOWS, 32'd2048, "FRAME_WINDOWS 2049");
+    script_write(REG_FRAME_WINDOWS, 32'd1234);
+    script_check(REG_FRAME_WINDOWS, 32'd1234, "FRAME_WINDOWS 1234");
+    script_write(REG_FRAME_GAP, 32'hFFFF_FFFF);
+    script_check(REG_FRAME_GAP, 32'h000F_FFFF, "FRAME_GAP all ones");
+    script_write(REG_FRAME_GAP, 32'd5);
+    script_check(REG_FRAME_GAP, 32'd5, "FRAME_GAP 5");
+    script_write(REG_TRIAL_SCALE, 32'hFFFF_FFFF);
+    script_check(REG_TRIAL_SCALE, 32'h0000_FFFF, "TRIAL_SCALE all ones");
+    script_write(REG_TRIAL_SCALE, 32'h0000_5A21);
+    script_check(REG_TRIAL_SCALE, 32'h0000_5A21, "TRIAL_SCALE pattern");
+    script_write(REG_SCALE_LIMITS, 32'hFFFF_FFFF);
+    script_check(REG_SCALE_LIMITS, 32'h0000_FFFF, "SCALE_LIMITS all ones");
+    script_write(REG_SCALE_LIMITS, 32'h0000_C30F);
+    script_check(REG_SCALE_LIMITS, 32'h0000_C30F, "SCALE_LIMITS pattern");
+    script_write(REG_CTRL, 32'hFFFF_FFFD);
+    script_check(REG_CTRL, 32'h0000_0001, "CTRL with ENABLE");
+    script_write(REG_CTRL, 32'h0);
+    script_check(REG_CTRL, 32'h0, "CTRL cleared");
+    script_write(REG_STATUS, 32'hFFFF_FFFF);
+    script_check(REG_STATUS, 32'h0, "STATUS after writing ones");
+    for (int l = 0; l < 4; l++) begin
+      script_write(REG_OVF_COUNT + 12'(4 * l), 32'hFFFF_FFFF);
+      script_check(REG_OVF_COUNT + 12'(4 * l), 32'h0, $sformatf("OVF_COUNT%0d after a write", l));
+    end
+    script_write_unchecked(REG_FRAME_COUNT, 32'hFFFF_FFFF);
+    script_check(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT after a write");
+    script_write_unchecked(REG_LAST_FRAME_BITS, 32'hFFFF_FFFF);
+    script_check(REG_LAST_FRAME_BITS, 32'h0, "LAST_FRAME_BITS after a write");
+
+    // matrix: clamp, width and one distinct value per entry
+    script_write(REG_MATRIX + 12'h004, 32'hFFFF_FFFF);
+    script_check(REG_MATRIX + 12'h004, 32'd255, "MATRIX all ones");
+    script_write(REG_MATRIX + 12'h004, 32'd15);
+    script_check(REG_MATRIX + 12'h004, 32'd16, "MATRIX 15");
+    script_write(REG_MATRIX + 12'h004, 32'd0);
+    script_check(REG_MATRIX + 12'h004, 32'd16, "MATRIX 0");
+    script_write(REG_MATRIX + 12'h004, 32'h0000_0111);
+    script_check(REG_MATRIX + 12'h004, 32'd17, "MATRIX 0x111");
+    for (int i = 0; i < 256; i++)
+      script_write(REG_MATRIX + 12'(4 * i), 32'(16 + (i * 7) % 240));
+    for (int i = 0; i < 256; i++)
+      script_check(REG_MATRIX + 12'(4 * i), 32'(16 + (i * 7) % 240), $sformatf("MATRIX[%0d] own value", i));
+
+    // byte strobes
+    script_write(REG_FRAME_BUDGET, 32'h1122_3344);
+    script_write(REG_FRAME_BUDGET, 32'hAABB_CCDD, RESP_OKAY, 4'b0101);
+    script_check(REG_FRAME_BUDGET, 32'h11BB_33DD, "FRAME_BUDGET with strobes 0101");
+    script_write(REG_FRAME_BUDGET, 32'h5566_7788, RESP_OKAY, 4'b1010);
+    script_check(REG_FRAME_BUDGET, 32'h55BB_77DD, "FRAME_BUDGET with strobes 1010");
+    script_write(REG_FRAME_BUDGET, 32'h0000_0000, RESP_OKAY, 4'b0000);
+    script_check(REG_FRAME_BUDGET, 32'h55BB_77DD, "FRAME_BUDGET with no strobe");
+    script_write(REG_FRAME_WINDOWS, 32'd2025);
+    script_write(REG_FRAME_WINDOWS, 32'h0000_0305, RESP_OKAY, 4'b0001);
+    script_check(REG_FRAME_WINDOWS, 32'h0000_0705, "FRAME_WINDOWS with strobe 0001");
+    script_write(REG_FRAME_WINDOWS, 32'h0000_0F00, RESP_OKAY, 4'b0010);
+    script_check(REG_FRAME_WINDOWS, 32'd2048, "FRAME_WINDOWS with strobe 0010, clamped");
+    script_write(REG_FRAME_GAP, 32'h0000_0000);
+    script_write(REG_FRAME_GAP, 32'hFFFF_FFFF, RESP_OKAY, 4'b0100);
+    script_check(REG_FRAME_GAP, 32'h000F_0000, "FRAME_GAP with strobe 0100");
+    script_write(REG_MATRIX + 12'h008, 32'd40);
+    script_write(REG_MATRIX + 12'h008, 32'hFFFF_FF05, RESP_OKAY, 4'b1110);
+    script_check(REG_MATRIX + 12'h008, 32'd40, "MATRIX with strobes 1110");
+    script_write(REG_MATRIX + 12'h008, 32'h0000_0005, RESP_OKAY, 4'b0001);
+    script_check(REG_MATRIX + 12'h008, 32'd16, "MATRIX with strobe 0001, clamped");
+    script_write(REG_CTRL, 32'hFFFF_FFFF, RESP_OKAY, 4'b1110);
+    script_check(REG_CTRL, 32'h0, "CTRL with strobes 1110");
+    run_script();
+
+    // address before data and data before address
+    axi_write(REG_FRAME_BUDGET, 32'h0BAD_CAFE, 4'hF, response, done, 0, 4);
+    reg_check(REG_FRAME_BUDGET, 32'h0BAD_CAFE, "FRAME_BUDGET written with data late");
+    axi_write(REG_FRAME_BUDGET, 32'h0DEC_AF00, 4'hF, response, done, 5, 0);
+    reg_check(REG_FRAME_BUDGET, 32'h0DEC_AF00, "FRAME_BUDGET written with address late");
+
+    // response back-pressure
+    axi_write(REG_FRAME_BUDGET, 32'h1357_9BDF, 4'hF, response, done, 0, 0, 12);
+    if (response !== RESP_OKAY)
+      fail("write with bready held low: response not OKAY");
+    axi_read(REG_FRAME_BUDGET, value, response, done, 12);
+    if (value !== 32'h1357_9BDF || response !== RESP_OKAY)
+      fail($sformatf("read with rready held low: %h response %b", value, response));
+    back_to_back_reads();
+    back_to_back_writes();
+
+    // read and write of one address issued in one cycle
+    for (int trial = 0; trial < 2; trial++) begin
+      address   = (trial == 0) ? REG_FRAME_BUDGET : REG_MATRIX + 12'h0F0;
+      old_value = (trial == 0) ? 32'h0000_1111 : 32'd33;
+      value     = (trial == 0) ? 32'h0000_2222 : 32'd44;
+      reg_write(address, old_value);
+      fork
+        axi_write(address, value, 4'hF, response, done);
+        axi_read(address, read_value, read_response, read_done);
+      join
+      if (read_accept_cycle <= write_accept_cycle) begin
+        if (read_value !== old_value)
+          fail($sformatf("read accepted %s the write to %h returned %h, expected the old %h",
+                         read_accept_cycle == write_accept_cycle ? "with" : "before",
+                         address, read_value, old_value));
+      end else if (read_value !== value)
+        fail($sformatf("read accepted after the write to %h returned %h, expected %h",
+                       address, read_value, value));
+      note($sformatf("read and write of %h: read accepted %0d fabric cycles after the write",
+                     address, read_accept_cycle - write_accept_cycle));
+    end
+
+    // COMMIT with an inconsistent scale set is refused
+    script_write(REG_SCALE_LIMITS, RESET_SCALE_LIMITS);
+    script_write(REG_TRIAL_SCALE, 32'h0000_4050);
+    script_write(REG_CTRL, 32'h2, RESP_SLVERR);
+    script_check(REG_CTRL, 32'h0, "CTRL after a refused COMMIT (TRIAL_A above TRIAL_B)");
+    script_write(REG_TRIAL_SCALE, 32'h0000_4040);
+    script_write(REG_CTRL, 32'h2, RESP_SLVERR);
+    script_check(REG_CTRL, 32'h0, "CTRL after a refused COMMIT (TRIAL_A equal to TRIAL_B)");
+    script_write(REG_TRIAL_SCALE, 32'h0000_3020);
+    script_write(REG_SCALE_LIMITS, 32'h0000_A021);
+    script_write(REG_CTRL, 32'h2, RESP_SLVERR);
+    script_check(REG_CTRL, 32'h0, "CTRL after a refused COMMIT (SCALE_MIN above TRIAL_A)");
+    script_write(REG_SCALE_LIMITS, 32'h0000_2F00);
+    script_write(REG_CTRL, 32'h2, RESP_SLVERR);
+    script_check(REG_CTRL, 32'h0, "CTRL after a refused COMMIT (TRIAL_B above SCALE_MAX)");
+    script_write(REG_SCALE_LIMITS, RESET_SCALE_LIMITS);
+    script_write(REG_FRAME_WINDOWS, RESET_FRAME_WINDOWS);
+    script_write(REG_FRAME_BUDGET, RESET_FRAME_BUDGET);
+    for (int l = 0; l < 4; l++)
+      script_write(REG_MATRIX + 12'(256 * l + 4 * (13 * l + 5)), 32'd16);
+    script_write(REG_FRAME_GAP, RESET_FRAME_GAP);
+    run_script();
+
+    // setting writes while COMMIT is pending
+    commit_refusal();
+  endtask
+
+  // A second read presented while the first read's data is held
+  task automatic back_to_back_reads();
+    logic [31:0] data [2];
+    logic [33:0] held;
+    bit          address_taken;
+    bit          data_taken;
+    bit          held_valid;
+    int          addresses;
+    int          responses;
+    int          stalled;
+    reg_write(REG_MATRIX + 12'h010, 32'd91);
+    reg_write(REG_MATRIX + 12'h014, 32'd92);
+    while (read_busy || read_queue.size() != 0)
+      @(axi_drive_event);
+    read_busy = 1'b1;
+    s_axil_araddr  = REG_MATRIX + 12'h010;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready  = 1'b0;
+    addresses      = 0;
+    responses      = 0;
+    stalled        = 0;
+    held_valid     = 1'b0;
+    for (int t = 0; t < AXI_TIMEOUT && responses < 2; t++) begin
+      @(axi_sample_event);
+      address_taken = s_axil_arvalid && s_axil_arready;
+      data_taken    = s_axil_rvalid && s_axil_rready;
+      if (held_valid && {s_axil_rresp, s_axil_rdata} != held)
+        fail($sformatf("read data changed while rready was low: %h -> %h", held,
+                       {s_axil_rresp, s_axil_rdata}));
+      held_valid = s_axil_rvalid && !s_axil_rready;
+      held       = {s_axil_rresp, s_axil_rdata};
+      if (data_taken)
+        data[responses] = s_axil_rdata;
+      @(axi_drive_event);
+      if (address_taken) begin
+        addresses++;
+        s_axil_araddr  = REG_MATRIX + 12'h014;
+        s_axil_arvalid = (addresses < 2);
+      end
+      if (data_taken)
+        responses++;
+      if (s_axil_rvalid)
+        stalled++;
+      s_axil_rready = (stalled > 10);
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready  = 1'b0;
+    read_busy      = 1'b0;
+    if (responses < 2)
+      fail($sformatf("two reads with the first response held: %0d responses", responses));
+    else if (data[0] !== 32'd91 || data[1] !== 32'd92)
+      fail($sformatf("reads behind a held response returned %0d and %0d, expected 91 and 92",
+                     data[0], data[1]));
+  endtask
+
+  // A second write presented while the first write's response is held
+  task automatic back_to_back_writes();
+    logic [2:0] held;
+    bit         address_taken;
+    bit         data_taken;
+    bit         response_taken;
+    bit         held_valid;
+    int         addresses;
+    int         data_beats;
+    int         responses;
+    int         stalled;
+    while (write_busy || write_queue.size() != 0)
+      @(axi_drive_event);
+    write_busy = 1'b1;
+    s_axil_awaddr  = REG_MATRIX + 12'h018;
+    s_axil_wdata   = 32'd93;
+    s_axil_wstrb   = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    s_axil_bready  = 1'b0;
+    addresses      = 0;
+    data_beats     = 0;
+    responses      = 0;
+    stalled        = 0;
+    held_valid     = 1'b0;
+    for (int t = 0; t < AXI_TIMEOUT && responses < 2; t++) begin
+      @(axi_sample_event);
+      address_taken  = s_axil_awvalid && s_axil_awready;
+      data_taken     = s_axil_wvalid && s_axil_wready;
+      response_taken = s_axil_bvalid && s_axil_bready;
+      if (held_valid && {s_axil_bvalid, s_axil_bresp} != held)
+        fail("write response changed while bready was low");
+      held_valid = s_axil_bvalid && !s_axil_bready;
+      held       = {s_axil_bvalid, s_axil_bresp};
+      if (response_taken && s_axil_bresp != RESP_OKAY)
+        fail($sformatf("write behind a held response: bresp %b", s_axil_bresp));
+      @(axi_drive_event);
+      if (address_taken) begin
+        addresses++;
+        s_axil_awaddr  = REG_MATRIX + 12'h01C;
+        s_axil_awvalid = (addresses < 2);
+      end
+      if (data_taken) begin
+        data_beats++;
+        s_axil_wdata  = 32'd94;
+        s_axil_wvalid = (data_beats < 2);
+      end
+      if (response_taken)
+        responses++;
+      if (s_axil_bvalid)
+        stalled++;
+      s_axil_bready = (stalled > 10);
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
+    write_busy     = 1'b0;
+    if (responses < 2)
+      fail($sformatf("two writes with the first response held: %0d responses", responses));
+    reg_check(REG_MATRIX + 12'h018, 32'd93, "MATRIX written with bready held low");
+    reg_check(REG_MATRIX + 12'h01C, 32'd94, "MATRIX written behind a held response");
+  endtask
+
+  // ====================================================================
+  // Main
+  // ====================================================================
+
+  event   run_start_event;
+  longint start_cycle;
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    note($sformatf("%0d output beats taken, %0d during a core reset, %0d SLVERR responses",
+                   beats_accepted, beats_discarded, slverr_count));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    int     seed;
+
+    rst_n_request     = 1'b0;
+    axi_rst_n_request = 1'b0;
+    rst_n             = 1'b0;
+    axi_rst_n         = 1'b0;
+    axi_clk_en        = 1'b0;
+    pix_valid         = 1'b0;
+    pix_window_start  = 1'b0;
+    pix_data          = '0;
+    out_ready         = 1'b0;
+    s_axil_awvalid    = 1'b0;
+    s_axil_awaddr     = '0;
+    s_axil_wvalid     = 1'b0;
+    s_axil_wdata      = '0;
+    s_axil_wstrb      = '0;
+    s_axil_bready     = 1'b0;
+    s_axil_arvalid    = 1'b0;
+    s_axil_araddr     = '0;
+    s_axil_rready     = 1'b0;
+    scan_en           = 1'b0;
+    scan_mode         = 1'b0;
+    scan_in           = '0;
+    core_reset_fall   = 0;
+    core_reset_rise   = 0;
+    axi_reset_fall    = 0;
+    axi_reset_rise    = 0;
+    axi_cycle         = 0;
+    stream            = {};
+    stream_writes     = {};
+    play_idle         = 0;
+    marker_seen       = -1;
+    pix_random        = 1'b0;
+    ready_mode        = READY_HIGH;
+    pix_random_gaps   = 1'b0;
+    alignment_armed   = 1'b0;
+    write_busy        = 1'b0;
+    read_busy         = 1'b0;
+    write_issued      = 0;
+    write_completed   = 0;
+    read_issued       = 0;
+    read_completed    = 0;
+    write_accept_cycle = 0;
+    read_accept_cycle = 0;
+    slverr_count      = 0;
+    random_axi_on     = 1'b0;
+    frame_gap_belief     = int'(RESET_FRAME_GAP);
+    track_state       = 0;
+    track_idle        = 0;
+    track_frame       = -1;
+    track_started     = 1'b0;
+    frames_seen       = 0;
+    check_enabled     = 1'b1;
+    levels_enabled    = 1'b0;
+    case_compare      = 1'b0;
+    case_out_count    = 0;
+    case_beat         = 0;
+    next_candidate    = 0;
+    beats_accepted    = 0;
+    beats_discarded   = 0;
+    last_beat_cycle   = 0;
+    output_clear_all();
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    trace_beats = $test$plusargs("trace_beats");
+    if (!$value$plusargs("case_frames=%d", case_frames))
+      case_frames = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    @(posedge clk);
+    fork
+      write_server();
+      read_server();
+      stream_writer();
+    join_none
+    wait_cycles(8);
+    alignment_armed = 1'b1;
+    note($sformatf("run %s, core period %0.4f ns", test_name, period_ns));
+    start_cycle = cycle;
+
+    -> run_start_event;
+    if (!(test_name inside {"workload", "search", "budget", "flat", "config", "gaps", "overflow",
+                            "reset_core", "reset_axi", "reset_both", "arming", "regs"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+  end
+
+  // One process per run keeps each compiled routine small
+  initial begin
+    @(run_start_event);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "search") begin
+      run_case("search", READY_HIGH);
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "budget") begin
+      run_case("budget", READY_HIGH);
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "flat") begin
+      run_case("flat", READY_SPARSE);
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "config") begin
+      run_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "gaps") begin
+      run_case("gaps", READY_SPARSE);
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "overflow") begin
+      run_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "reset_axi") begin
+      run_reset_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "arming") begin
+      run_arming();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "regs") begin
+      run_regs();
+      finish_run();
+    end
+  end
+
+endmodule
