@@ -140,7 +140,6 @@ module brc_lane (
 
   lane_config u_config (
     .clk            (clk),
-    .scan_en        (scan_en),
     .cfg_write      (cfg_write_q),
     .cfg_addr       (cfg_addr_q),
     .cfg_data       (cfg_data_q),

@@ -4,7 +4,6 @@
 
 module lane_config (
   input  logic        clk,
-  input  logic        scan_en,
 
   input  logic        cfg_write,
   input  logic [6:0]  cfg_addr,
@@ -31,64 +30,37 @@ module lane_config (
   logic [19:0] pending_trial_a;
   logic [19:0] pending_trial_b;
 
+  // Entries load only on their own write, so synthesis gives each entry and
+  // the active copy their own clock gates.
   for (genvar position = 0; position < 64; position++) begin : g_pending
-    logic        entry_clk;
     logic [15:0] entry_rm;
 
-    brc_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (cfg_write & (cfg_addr == 7'(position))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk)
-      entry_rm <= cfg_data[15:0];
+    always_ff @(posedge clk)
+      if (cfg_write && cfg_addr == 7'(position))
+        entry_rm <= cfg_data[15:0];
 
     assign pending_rm[position] = entry_rm;
   end
 
-  logic trial_a_clk;
-  logic trial_b_clk;
+  always_ff @(posedge clk)
+    if (cfg_write && cfg_addr == TRIAL_A_ADDRESS)
+      pending_trial_a <= cfg_data;
 
-  brc_clock_gate u_trial_a_gate (
-    .clk         (clk),
-    .enable      (cfg_write & (cfg_addr == TRIAL_A_ADDRESS)),
-    .test_enable (scan_en),
-    .gated_clk   (trial_a_clk)
-  );
-
-  brc_clock_gate u_trial_b_gate (
-    .clk         (clk),
-    .enable      (cfg_write & (cfg_addr == TRIAL_B_ADDRESS)),
-    .test_enable (scan_en),
-    .gated_clk   (trial_b_clk)
-  );
-
-  always_ff @(posedge trial_a_clk)
-    pending_trial_a <= cfg_data;
-
-  always_ff @(posedge trial_b_clk)
-    pending_trial_b <= cfg_data;
+  always_ff @(posedge clk)
+    if (cfg_write && cfg_addr == TRIAL_B_ADDRESS)
+      pending_trial_b <= cfg_data;
 
   // --------------------------------------------------------------------------
   // Active copy
   // --------------------------------------------------------------------------
   logic [15:0] active_rm [64];
-  logic        active_clk;
 
-  brc_clock_gate u_active_gate (
-    .clk         (clk),
-    .enable      (cfg_load),
-    .test_enable (scan_en),
-    .gated_clk   (active_clk)
-  );
-
-  always_ff @(posedge active_clk) begin
-    active_rm     <= pending_rm;
-    trial_a_recip <= pending_trial_a;
-    trial_b_recip <= pending_trial_b;
-  end
+  always_ff @(posedge clk)
+    if (cfg_load) begin
+      active_rm     <= pending_rm;
+      trial_a_recip <= pending_trial_a;
+      trial_b_recip <= pending_trial_b;
+    end
 
   // --------------------------------------------------------------------------
   // Read ports

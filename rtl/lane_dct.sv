@@ -253,19 +253,14 @@ module lane_dct (
 
   assign row_value = row_hold[row_frequency];
 
+  // Each word loads only in its own write cycle, so synthesis gives every
+  // word its own clock gate.
   for (genvar word = 0; word < 64; word++) begin : g_store
-    logic               word_clk;
     logic signed [15:0] word_value;
 
-    brc_clock_gate u_word_gate (
-      .clk         (clk),
-      .enable      (row_busy & (write_address == 6'(word))),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk)
-      word_value <= row_value;
+    always_ff @(posedge clk)
+      if (row_busy && write_address == 6'(word))
+        word_value <= row_value;
 
     assign store[word] = word_value;
   end

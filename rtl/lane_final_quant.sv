@@ -129,16 +129,16 @@ module lane_final_quant (
   // The sum stays below 2^32, so the 32-bit vectors lose nothing.
   logic [31:0] matrix_sum;
   logic [31:0] matrix_carry;
-  logic [31:0] matrix_product;
+  logic [15:0] matrix_upper;
   logic [15:0] matrix_term;
 
   always_ff @(posedge clk)
     {matrix_sum, matrix_carry} <= carry_save_product(magnitude, in_rm, 32'd32768);
 
-  assign matrix_product = matrix_sum + matrix_carry;
+  assign matrix_upper = 16'((matrix_sum + matrix_carry) >> 16);
 
   always_ff @(posedge clk)
-    matrix_term <= matrix_product[31:16];
+    matrix_term <= matrix_upper;
 
   // --------------------------------------------------------------------------
   // Slice scale
@@ -164,7 +164,7 @@ module lane_final_quant (
   // --------------------------------------------------------------------------
   logic [31:0] scale_sum;
   logic [31:0] scale_carry;
-  logic [31:0] scale_product;
+  logic [15:0] scale_product;
   logic [3:0]  scale_exponent;
   logic [15:0] scale_upper;
   logic [3:0]  upper_exponent;
@@ -174,10 +174,10 @@ module lane_final_quant (
     scale_exponent           <= slice_recip[19:16];
   end
 
-  assign scale_product = scale_sum + scale_carry;
+  assign scale_product = 16'((scale_sum + scale_carry) >> 16);
 
   always_ff @(posedge clk) begin
-    scale_upper    <= scale_product[31:16];
+    scale_upper    <= scale_product;
     upper_exponent <= scale_exponent;
   end
 
