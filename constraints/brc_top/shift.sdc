@@ -1,0 +1,16 @@
+# ==============================================================================
+# shift.sdc             Top scan shift mode
+# ==============================================================================
+
+set core_period 10000.0
+source constraints/brc_top/core_clk.sdc
+
+# Scan shift: the tester holds scan_mode high, which opens every clock gate
+# and passes each raw reset around its synchronizer.
+set_case_analysis 1 [get_ports scan_mode]
+
+set axi_divided 0
+source constraints/brc_top/axi_clk.sdc
+source constraints/brc_top/boundary.sdc
+source constraints/brc_top/drive.sdc
+source constraints/brc_top/ports.sdc

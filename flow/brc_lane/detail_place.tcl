@@ -1,0 +1,55 @@
+# ==============================================================================
+# detail_place.tcl      Lane port buffers, electrical repair and legalization
+# ==============================================================================
+
+source flow/session.tcl
+source flow/brc_lane/settings.tcl
+
+read_db $build_dir/5_global_place.odb
+read_corner_libraries SS
+read_guarded_sdc constraints/brc_lane/func.sdc
+
+# The shift enable is left free here, so its net is buffered like any other
+# and its paths are repaired; the mode files hold it for sign-off.
+unset_case_analysis [get_ports scan_en]
+
+set_estimate_layers $signal_layers $clock_layers
+set_flow_dont_use
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# buffer_ports passes over inputs held by case analysis, so those get theirs here.
+set block [ord::get_db_block]
+foreach name { scan_mode } {
+  set net [[$block findBTerm $name] getNet]
+  if { [llength [$net getITerms]] } {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $name \
+      -buffer_name input_buffer_$name -net_name ${name}_buffered
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Electrical repair and legalization
+# ------------------------------------------------------------------------------
+
+repair_design
+
+# Registers that global placement pulls into a pin channel have 40 um or more
+# to travel to the nearest row at the channel's mouth.
+detailed_placement -max_displacement { 1000 200 }
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage 6_place

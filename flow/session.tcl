@@ -1,0 +1,174 @@
+# ==============================================================================
+# session.tcl           Libraries, parasitics and guarded constraints
+# ==============================================================================
+
+if { ![info exists ::env(FLOW_HOME)] } {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir    $::env(BUILD_DIR)
+set stage_start  [clock seconds]
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# The three flavours that synthesis used, and the typical-only SRAM views
+proc read_corner_libraries { corner } {
+  global platform_dir
+  suppress_message STA 1212
+  foreach flavour { L R SL } {
+    foreach group { AO INVBUF OA SIMPLE SEQ } {
+      foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*] {
+        read_liberty $file
+      }
+    }
+  }
+  foreach file [glob $platform_dir/lib/NLDM/fakeram*.lib] {
+    read_liberty $file
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitic estimates
+# ------------------------------------------------------------------------------
+
+proc set_estimate_layers { signal_layers clock_layers } {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+
+  # The platform's clock estimate assumes 51 ohm/um; the tree runs on M5 at 19.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The flow stops on a constraint that names nothing and on any endpoint,
+# input or output that the SDC leaves untimed.
+proc read_guarded_sdc { file } {
+  tee -quiet -variable sdc_log [list read_sdc $file]
+  puts $sdc_log
+  set unmatched [regexp -all -inline -line {^.*WARNING STA-\d+.*not found.*$} $sdc_log]
+  if { [llength $unmatched] } {
+    error "$file: [llength $unmatched] constraints match nothing\n[join $unmatched \n]"
+  }
+
+  tee -quiet -variable setup_log {
+    check_setup -verbose -no_clock -unconstrained_endpoints -no_input_delay \
+      -no_output_delay -loops -generated_clocks
+  }
+  if { [string trim $setup_log] ne "" } {
+    puts $setup_log
+    error "$file: check_setup is not clean"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every instance must sit on a supply net.
+proc check_supplies { } {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ni { POWER GROUND } } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType] } {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if { [llength $loose] } {
+    error "[llength $loose] supply pins are unconnected: [lrange $loose 0 9]"
+  }
+  foreach net { VDD VSS } {
+    check_power_grid -net $net
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Block instances of one master, in name order
+proc instances_of { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command { apply { { a b } { string compare -nocase [$a getName] [$b getName] } } } $found]
+}
+
+# Every macro is fixed, in R0, on the manufacturing grid, inside the core and
+# clear of every other macro.
+proc check_macros { } {
+  set block [ord::get_db_block]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
+  set core  [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ni { FIRM LOCKED COVER } } {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if { [$inst getOrient] ne "R0" } {
+      lappend faults "$name is in [$inst getOrient]"
+    }
+    if { [$box xMin] % $grid || [$box yMin] % $grid } {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      lappend faults "$name leaves the core"
+    }
+    foreach other $macros {
+      if { $other eq $inst } {
+        continue
+      }
+      set obox [$other getBBox]
+      if { [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+           [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax] } {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if { [llength $faults] } {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "Macros: [llength $macros] placed legally"
+}
+
+# ------------------------------------------------------------------------------
+# Databases
+# ------------------------------------------------------------------------------
+
+proc write_stage { name } {
+  global build_dir stage_start
+  write_db $build_dir/$name.odb
+  puts "Wrote $build_dir/$name.odb after [expr { [clock seconds] - $stage_start }] s"
+}
+
+# ------------------------------------------------------------------------------
+# Cell choice
+# ------------------------------------------------------------------------------
+
+# The same cells that synthesis left out: the smallest drives, scan flops and
+# clock gates (both placed by their own steps) and the flop without a scan twin.
+proc set_flow_dont_use { } {
+  set_dont_use { *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* }
+}
