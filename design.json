@@ -7,7 +7,7 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "brc_top_tb",
-    "files": ["tb/brc_top_tb.sv"],
+    "files": ["tb/brc_tb_pkg.sv", "tb/brc_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=search", "+test=budget", "+test=flat",

@@ -8,7 +8,7 @@
   "bench": {
     "top": "brc_top_tb",
     "files": ["rtl/brc_top.sv", "rtl/spine_*.sv", "rtl/brc_reset_sync.sv", "rtl/brc_sram_2048x39.sv",
-              "tb/brc_top_tb.sv"],
+              "tb/brc_tb_pkg.sv", "tb/brc_top_tb.sv"],
     "inc": [],
     "instance": "dut.u_lane0",
     "data": ["tests/cases"],

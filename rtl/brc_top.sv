@@ -148,7 +148,7 @@ module brc_top (
   );
 
   spine_search #(
-    .NUM_EVALUATORS (4)
+    .NUM_EVALUATORS (2)
   ) u_search (
     .clk            (clk),
     .rst_n          (core_rst_n),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module spine_search #(
-  parameter int NUM_EVALUATORS = 4
+  parameter int NUM_EVALUATORS = 2
 ) (
   input  logic               clk,
   input  logic               rst_n,
