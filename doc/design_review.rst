@@ -6,12 +6,11 @@
 Ballast-BRC Design Review
 #########################
 
-The plan was reviewed twice by engineers who had no part in it. They worked
-concrete cases through the plan, recomputed its budgets and kept only the faults
-that they could show. DR-1 to DR-11 come from the review of the first plan, and
-SR-1 to SR-6 from the review of the plan that followed it. Every fix is part of
-*Ballast-BRC Specification*, and the section numbers below refer to it. Bench
-runs are named by their test argument.
+DR-1 to DR-11 are the findings on the first plan, and SR-1 to SR-6 the
+findings on the revised plan. Each was shown by a concrete failing case. Every
+fix is part of *Ballast-BRC Specification*, and the section numbers below refer
+to it. Bench runs are named by their test argument. The findings are listed in
+the table below.
 
 =====  ========  ============================================  ========================================  ==========================
 ID     Severity  Failing case                                  Fix                                       Covered by
@@ -115,4 +114,22 @@ SR-6   medium    Resets asserted asynchronously reached logic  Both edges of eac
                  values.                                       added cycles (section 5.2).               simulation, and the
                                                                                                          crossings check of make
                                                                                                          signoff
+=====  ========  ============================================  ========================================  ==========================
+
+Open findings
+=============
+
+One weakness was found by working the size model through the reference model,
+and it is not fixed. It is listed in the table below.
+
+=====  ========  ============================================  ========================================  ==========================
+ID     Severity  Failing case                                  Status                                    Covered by
+=====  ========  ============================================  ========================================  ==========================
+OF-1   medium    The 48-bit-per-cycle cap on ``FRAME_BUDGET``  Open. A cap on each window's target near  not covered; no case
+                 bounds only the frame average. A window       64 bits per cycle (262,144 bits) would    reaches the drain rate
+                 target drawn from the table can exceed        bound it. Until then an over-rate window  (the densest case peaks
+                 262,144 bits (360,000 in the flat case), and  is handled by the overflow rules of       near 61 bits per cycle)
+                 with a low ``SCALE_MIN`` a dense window can   section 3.7, with drop slices counted in
+                 code faster than the merger drains, so the    ``OVF_COUNT``.
+                 FIFOs overflow with ``out_ready`` high.
 =====  ========  ============================================  ========================================  ==========================
