@@ -7,13 +7,17 @@ import argparse
 import os
 import random
 import sys
+from dataclasses import dataclass
 
 import brc_images as images
+import brc_model
 from brc_decoder import decode_stream
-from brc_model import (CTRL_COMMIT, CTRL_ENABLE, FIFO_BITS, LANES, REG_CTRL, REG_FRAME_BUDGET,
-                       REG_FRAME_GAP, REG_FRAME_WINDOWS, REG_SCALE_LIMITS, REG_TRIAL_SCALE,
-                       SLICES_PER_WINDOW, WINDOW_SAMPLES, encode, estimate_fifo_peak,
-                       matrix_address)
+from brc_model import (CTRL_COMMIT, CTRL_ENABLE, EMISSION_POSITIONS, FIFO_BITS, LANES, REG_CTRL,
+                       REG_FRAME_BUDGET, REG_FRAME_GAP, REG_FRAME_WINDOWS, REG_SCALE_LIMITS,
+                       REG_TRIAL_SCALE, SLICE_COEFS, SLICES_PER_WINDOW, WINDOW_OVERHEAD_BITS,
+                       WINDOW_RATE_CAP_BITS, WINDOW_SAMPLES, Encoder, TargetUnit, WindowSizeModel,
+                       encode, estimate_fifo_peak, forward_dct, matrix_address, matrix_reciprocal,
+                       quantize, rice_size, scale_reciprocal, transform_window, trial_sizes)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -191,6 +195,270 @@ def gaps_case():
     return case
 
 
+# ============================================================================
+# Knife-edge case
+# ============================================================================
+
+KNIFE_WINDOWS   = 3
+KNIFE_TRIAL_A   = 32
+KNIFE_TRIAL_B   = 48
+KNIFE_SCALE_MIN = 8
+KNIFE_SCALE_MAX = 176
+KNIFE_SHIFTS    = (-4, -3, -2, -1, 1, 2, 3, 4)
+KNIFE_NOISE_MAX = 4000.0
+KNIFE_FINE_BITS = 40
+KNIFE_REDRAWS   = 64
+
+# One matrix entry for each diagonal u + v, all with reciprocal bits 0 and 3
+# clear, so that a low reciprocal bit stuck at one still moves the trial sizes.
+KNIFE_ENTRIES = [entry for entry in range(200, 256)
+                 if matrix_reciprocal(entry) & 0b1001 == 0][:15]
+
+
+@dataclass(frozen=True)
+class KnifeEdge:
+    """Window whose target equals one trial total plus offset."""
+    frame: int
+    window: int
+    total: str
+    offset: int
+    seed: int
+    level: int
+    noise: float = 0.0
+
+
+# Window 0 of a frame is placed by the frame budget, the others by tuning the
+# noise of their content. A target on WA or WB moves the scale when that total
+# grows or the target drops, and a target one below it in the opposite case.
+KNIFE_EDGES = (
+    KnifeEdge(0, 0, "a",  0, 11, 7000, 400.0),
+    KnifeEdge(0, 1, "b", -1, 12, 9000),
+    KnifeEdge(0, 2, "b",  0, 13, 8000),
+    KnifeEdge(1, 0, "a", -1, 14, 7500, 560.0),
+    KnifeEdge(1, 1, "b",  0, 15, 8500),
+    KnifeEdge(1, 2, "a",  0, 16, 9500),
+)
+
+
+def knife_matrix():
+    return [KNIFE_ENTRIES[(position & 7) + (position >> 3)] for position in range(64)]
+
+
+def knife_scale(edge):
+    return KNIFE_TRIAL_A if edge.total == "a" else KNIFE_TRIAL_B
+
+
+def noise_window(seed, level, noise):
+    return images.window(random.Random(seed), images.busy(level=level, texture=0, noise=noise))
+
+
+def trial_total(lanes, scale, reciprocals):
+    coefs = [transform_window(samples) for samples in lanes]
+    sizes = trial_sizes(coefs, [reciprocals] * LANES, scale_reciprocal(scale))
+    return sum(sizes) + WINDOW_OVERHEAD_BITS
+
+
+def slice_bits(slice_lanes, scale, reciprocals):
+    """Trial size of one slice summed over the lanes, from 128 samples of each lane."""
+    recip = scale_reciprocal(scale)
+    bits = 0
+    for samples in slice_lanes:
+        levels = []
+        for start in (0, 64):
+            coefs = forward_dct(samples[start:start + 64])
+            levels += [quantize(coef, reciprocals[EMISSION_POSITIONS[i]], recip)
+                       for i, coef in enumerate(coefs)]
+        bits += rice_size(levels)
+    return bits
+
+
+def slice_samples(patch, lane, index, rng):
+    return [images.sample_value(patch, lane, 8 * block + x, y, rng)
+            for block in (2 * index, 2 * index + 1) for y in range(8) for x in range(8)]
+
+
+def tune_window(edge, goal, reciprocals):
+    """Noise window of the edge whose trial total equals goal exactly."""
+    scale = knife_scale(edge)
+    low = 0.0
+    high = KNIFE_NOISE_MAX
+    lanes = noise_window(edge.seed, edge.level, low)
+    total = trial_total(lanes, scale, reciprocals)
+    if total > goal or trial_total(noise_window(edge.seed, edge.level, high), scale,
+                                   reciprocals) <= goal:
+        raise AssertionError(f"knife: total {goal} out of reach for window {edge}")
+
+    # Bisection on the noise
+    for _ in range(40):
+        if goal - total <= KNIFE_FINE_BITS:
+            break
+        middle = (low + high) / 2
+        trial_lanes = noise_window(edge.seed, edge.level, middle)
+        trial = trial_total(trial_lanes, scale, reciprocals)
+        if trial <= goal:
+            low, lanes, total = middle, trial_lanes, trial
+        else:
+            high = middle
+
+    # The last bits come from new noise in the last two slices
+    residual = goal - total
+    if residual:
+        patch = images.busy(level=edge.level, texture=0, noise=low)
+        draws = {}
+        for index in (SLICES_PER_WINDOW - 1, SLICES_PER_WINDOW - 2):
+            span = slice(SLICE_COEFS * index, SLICE_COEFS * (index + 1))
+            base = slice_bits([samples[span] for samples in lanes], scale, reciprocals)
+            draws[index] = {0: None}
+            for draw in range(KNIFE_REDRAWS):
+                rng = random.Random(1000 * edge.seed + 100 * index + draw)
+                new = [slice_samples(patch, lane, index, rng) for lane in range(LANES)]
+                draws[index].setdefault(slice_bits(new, scale, reciprocals) - base, new)
+        last, before = draws[SLICES_PER_WINDOW - 1], draws[SLICES_PER_WINDOW - 2]
+        pair = next(((delta, residual - delta) for delta in sorted(last)
+                     if residual - delta in before), None)
+        if pair is None:
+            raise AssertionError(f"knife: no redraw covers {residual} bits for window {edge}")
+        lanes = [list(samples) for samples in lanes]
+        for index, delta in zip((SLICES_PER_WINDOW - 1, SLICES_PER_WINDOW - 2), pair):
+            new = draws[index][delta]
+            if new is not None:
+                for lane in range(LANES):
+                    lanes[lane][SLICE_COEFS * index:SLICE_COEFS * (index + 1)] = new[lane]
+    if trial_total(lanes, scale, reciprocals) != goal:
+        raise AssertionError(f"knife: tuning missed {goal} for window {edge}")
+    return lanes
+
+
+def knife_budget(goal, share, whole, largest):
+    """Budget B with floor(B * share / whole) == goal, the largest or the smallest."""
+    if largest:
+        return -(-(goal + 1) * whole // share) - 1
+    return -(-goal * whole // share)
+
+
+def knife_stream(budgets, windows):
+    case = Case("knife", "window targets on the search's decision boundaries", 707,
+                KNIFE_WINDOWS)
+    case.setting(REG_TRIAL_SCALE, (KNIFE_TRIAL_B << 8) | KNIFE_TRIAL_A)
+    case.setting(REG_SCALE_LIMITS, (KNIFE_SCALE_MAX << 8) | KNIFE_SCALE_MIN)
+    for lane in range(LANES):
+        for position, entry in enumerate(knife_matrix()):
+            case.setting(matrix_address(lane, position), entry)
+    case.setting(REG_FRAME_BUDGET, budgets[0])
+    case.setting(REG_CTRL, CTRL_ENABLE)
+
+    case.write(REG_FRAME_BUDGET, budgets[1])
+    case.commit()
+    for frame in range(len(budgets)):
+        case.frame(windows[KNIFE_WINDOWS * frame:KNIFE_WINDOWS * (frame + 1)])
+    return case
+
+
+def encode_case(case):
+    return encode(case.reset_writes, case.records)
+
+
+def knife_case():
+    reciprocals = [matrix_reciprocal(entry) for entry in knife_matrix()]
+    frames = max(edge.frame for edge in KNIFE_EDGES) + 1
+    budgets = [0] * frames
+    windows = [None] * (frames * KNIFE_WINDOWS)
+    for edge in KNIFE_EDGES:
+        index = edge.frame * KNIFE_WINDOWS + edge.window
+        if edge.window == 0:
+            windows[index] = noise_window(edge.seed, edge.level, edge.noise)
+            goal = trial_total(windows[index], knife_scale(edge), reciprocals) + edge.offset
+
+            # Even split in the first frame, the previous frame's WA after it
+            if edge.frame == 0:
+                share, whole = 1, KNIFE_WINDOWS
+            else:
+                previous = [trial_total(lanes, KNIFE_TRIAL_A, reciprocals)
+                            for lanes in windows[index - KNIFE_WINDOWS:index]]
+                share, whole = previous[0], sum(previous)
+            budgets[edge.frame] = knife_budget(goal, share, whole, edge.offset < 0)
+            if budgets[edge.frame] > WINDOW_RATE_CAP_BITS * KNIFE_WINDOWS:
+                raise AssertionError(f"knife: budget {budgets[edge.frame]} over the rate cap")
+        else:
+            # Targets do not depend on later windows, which stand in as copies
+            stand_in = [lanes if lanes is not None else windows[0] for lanes in windows]
+            encoder = encode_case(knife_stream(budgets, stand_in))
+            target = encoder.frames[edge.frame].windows[edge.window].target
+            windows[index] = tune_window(edge, target - edge.offset, reciprocals)
+    return knife_stream(budgets, windows)
+
+
+class ShiftedTargets(TargetUnit):
+    """Target unit whose P_rem is off by a fixed amount whenever the table is used."""
+
+    def __init__(self, shift):
+        super().__init__()
+        self.shift = shift
+
+    def end_frame(self, coded_whole, windows, frame_windows_changed):
+        super().end_frame(coded_whole, windows, frame_windows_changed)
+        if self.table_valid:
+            self.remaining_previous = max(0, self.remaining_previous + self.shift)
+
+
+def shifted_scales(case, transforms, shift_a=0, shift_b=0, shift_rest=0):
+    """Chosen scales of the case with WA, WB or P_rem off by a fixed amount."""
+
+    class ShiftedModel(WindowSizeModel):
+        def __init__(self, *arguments):
+            super().__init__(*arguments)
+            self.total_a += shift_a
+            self.total_b += shift_b
+
+    def transform(samples):
+        key = tuple(samples)
+        if key not in transforms:
+            transforms[key] = transform_window(samples)
+        return transforms[key]
+
+    # The encoder finds both by name in its own module, so they are swapped there
+    original = brc_model.WindowSizeModel, brc_model.transform_window
+    brc_model.WindowSizeModel, brc_model.transform_window = ShiftedModel, transform
+    try:
+        encoder = Encoder()
+        encoder.target_unit = ShiftedTargets(shift_rest)
+        encoder.reset_writes(case.reset_writes)
+        encoder.run(case.records)
+    finally:
+        brc_model.WindowSizeModel, brc_model.transform_window = original
+    return [w.scale for frame in encoder.frames for w in frame.windows]
+
+
+def knife_boundary(edge):
+    return f"W{edge.total.upper()}" + (f" - {-edge.offset}" if edge.offset else "")
+
+
+def check_knife(case, encoder):
+    """Every edge on its boundary, and every shift of 1 to 4 bits moves some scale."""
+    lines = []
+    for edge in KNIFE_EDGES:
+        frame = encoder.frames[edge.frame]
+        window = frame.windows[edge.window]
+        total = window.total_a if edge.total == "a" else window.total_b
+        if window.target != total + edge.offset:
+            raise AssertionError(f"knife: frame {edge.frame} window {edge.window} target "
+                                 f"{window.target} is not {knife_boundary(edge)}")
+        if edge.frame > 0 and not frame.table_valid:
+            raise AssertionError(f"knife: frame {edge.frame} does not use the table")
+        lines.append(f"  edge: frame {edge.frame} window {edge.window} target {window.target} "
+                     f"= {knife_boundary(edge)}, scale {window.scale}")
+
+    nominal = [w.scale for frame in encoder.frames for w in frame.windows]
+    transforms = {}
+    for quantity in ("shift_a", "shift_b", "shift_rest"):
+        for shift in KNIFE_SHIFTS:
+            scales = shifted_scales(case, transforms, **{quantity: shift})
+            if scales == nominal:
+                raise AssertionError(f"knife: {quantity} {shift:+d} moves no scale")
+            lines.append(f"  {quantity} {shift:+d}: scales {' '.join(map(str, scales))}")
+    return lines
+
+
 CASES = {
     "workload": workload_case,
     "search": search_case,
@@ -198,6 +466,11 @@ CASES = {
     "flat": flat_case,
     "config": config_case,
     "gaps": gaps_case,
+    "knife": knife_case,
+}
+
+CASE_CHECKS = {
+    "knife": check_knife,
 }
 
 
@@ -315,6 +588,28 @@ def readme(summaries):
             frames.append((f"``{summary['name']}``", str(frame.index), str(len(frame.windows)),
                            str(frame.budget), str(frame.bits),
                            " ".join(str(w.scale) for w in frame.windows)))
+    edges = [("Frame", "Window", "Target", "WA", "WB", "Boundary", "Scale")]
+    for summary in summaries:
+        if summary["name"] != "knife":
+            continue
+        for edge in KNIFE_EDGES:
+            window = summary["frames"][edge.frame].windows[edge.window]
+            edges.append((str(edge.frame), str(edge.window), str(window.target),
+                          str(window.total_a), str(window.total_b), knife_boundary(edge),
+                          str(window.scale)))
+    knife = [] if len(edges) == 1 else [
+        "",
+        "In ``knife`` the frame budgets and the noise of the windows after the first of",
+        "each frame are chosen so that every window target T equals a trial total of its",
+        "window (WA or WB) or one bit less. The search tests WA <= T and WB > T, so a",
+        "target on a total changes the chosen scale when the total grows or the target",
+        "drops by one bit, and a target one bit below it changes the scale in the opposite",
+        "case. Frame 1 draws its targets from the table of frame 0. The generator checks",
+        "each edge, and reruns the model with WA, WB and the previous frame's sum P_rem",
+        "moved by 1 to 4 bits either way. Each of these runs must change a chosen scale.",
+        "The edges are listed in the following table.",
+        "",
+    ] + rst_table(edges)
     return "\n".join([
         "Stream cases",
         "============",
@@ -340,7 +635,7 @@ def readme(summaries):
         "The frames of each case are coded as follows. The budget is the frame's capped",
         "budget, and the coded bits include headers and padding.",
         "",
-    ] + rst_table(frames) + [""])
+    ] + rst_table(frames) + knife + [""])
 
 
 # ============================================================================
@@ -364,6 +659,8 @@ def main():
         fifo_peak = max(estimate_fifo_peak([w.slice_bits for w in frame.windows])
                         for frame in encoder.frames)
         print(report(case, encoder, beats, fifo_peak))
+        if name in CASE_CHECKS:
+            print("\n".join(CASE_CHECKS[name](case, encoder)))
         if fifo_peak > FIFO_LIMIT_BITS or encoder.warnings:
             print(f"  case {name} is not safe for the testbench")
             failed = True

@@ -1744,6 +1744,18 @@ module brc_top_tb;
     report_throughput();
   endtask
 
+  // Case search, then case knife from a fresh reset and register setup
+  task automatic run_search();
+    bit loaded;
+    run_case("search", READY_HIGH);
+    load_case("knife", loaded);
+    if (!loaded)
+      return;
+    reset_both_hold_core();
+    output_clear_all();
+    play_case("knife", READY_HIGH);
+  endtask
+
   // Setting writes refused while COMMIT is pending
   task automatic commit_refusal();
     note("commit: setting writes while COMMIT is pending");
@@ -2683,7 +2695,7 @@ module brc_top_tb;
   initial begin
     @(run_start_event);
     if (test_name == "search") begin
-      run_case("search", READY_HIGH);
+      run_search();
       finish_run();
     end
   end
