@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile              Synthesis, floorplan, placement and checks
+# Makefile              Synthesis, placement, lane views and checks
 # ==============================================================================
 
 LEVEL      ?= brc_lane
@@ -7,6 +7,7 @@ NUM_CORES  := 8
 FLOW_HOME  ?= /opt/orfs/flow
 
 BUILD      := build/$(LEVEL)
+LANE       := build/brc_lane
 ORFS_WORK  := $(abspath $(BUILD)/orfs)
 ORFS_OUT   := $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 
@@ -21,25 +22,63 @@ SIGNOFF    := signoff run -j $(NUM_CORES)
 # The platform sets its own list, so this one goes on the command line.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-RTL        := $(wildcard rtl/*.sv)
-SDC        := $(wildcard constraints/$(LEVEL)/*.sdc)
-STAGE_TCL   = flow/session.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/$(1).tcl $(SDC)
+SDC        := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
 
-.PHONY: synth floorplan global_place place test
+# The lane views that the top is placed against, written from this database
+LANE_VIEWS := $(LANE)/brc_lane.lef $(LANE)/brc_lane_SS.lib $(LANE)/brc_lane_TT.lib $(LANE)/brc_lane_FF.lib
+VIEW_SOURCE := 6_place
+
+.PHONY: all synth floorplan global_place place views test FORCE
 .DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+
+# The checkout is laid anew for every session while build/ persists, so file
+# dates say nothing. Each stage depends on a stamp holding the hashes of its
+# input files and the flow settings, rewritten only when they change.
+STAMPS     := $(BUILD)/stamps
+TOOLS      := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+SETTINGS   := NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) DONT_USE=$(DONT_USE) TOOLS=$(TOOLS)
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $*: inputs changed"; fi
+
+# Stages read the mode files, not the views' constraints
+FLOW_SDC   := $(filter-out %/views.sdc,$(SDC))
+STAGE_INPUTS = flow/session.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/$(1).tcl $(FLOW_SDC)
+
+# An OpenROAD stage: flow/LEVEL/SCRIPT.tcl, logged under the database's name
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/$(LEVEL)/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/$(2).log; false)
+endef
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The top's database needs the lane's abstract, so until that exists the top
-# stops at its netlist.
+# ORFS decides by dates as well, so its work folder is cleared first.
 ORFS_MAKE   = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
                 WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 synth: $(BUILD)/1_synth.v $(if $(filter brc_lane,$(LEVEL)),$(BUILD)/1_synth.odb)
 
-$(BUILD)/1_synth.v: $(RTL) $(SDC) flow/synth.tcl flow/$(LEVEL)/config.mk
+# The level's RTL as its config.mk lists it, asked of ORFS only when the
+# synthesis stamp is made
+LEVEL_RTL = $(patsubst $(CURDIR)/%,%,$(filter-out VERILOG_FILES:,$(shell MAKEFLAGS= $(ORFS_MAKE) -s print-VERILOG_FILES)))
+
+.SECONDEXPANSION:
+$(STAMPS)/synth: $$(LEVEL_RTL) $(FLOW_SDC) flow/synth.tcl flow/$(LEVEL)/config.mk
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD)/logs
 	$(ORFS_MAKE) $(ORFS_OUT)/1_2_yosys.v > $(BUILD)/logs/1_synth.log 2>&1 \
 	  || (tail -40 $(BUILD)/logs/1_synth.log; false)
@@ -55,19 +94,27 @@ $(BUILD)/1_synth.odb: $(BUILD)/1_synth.v
 # Floorplan, grid and taps
 # ------------------------------------------------------------------------------
 
+# The lane starts from ORFS's database. The top links its netlist against the
+# lane's abstract, so it waits for the lane's views.
+ifeq ($(LEVEL),brc_top)
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LANE_VIEWS)
+else
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.odb
+endif
+
 floorplan: $(BUILD)/4_taps.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(call STAGE_TCL,floorplan)
-	$(OPENROAD) flow/$(LEVEL)/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/2_floorplan.log; false)
+$(STAMPS)/floorplan: $(call STAGE_INPUTS,floorplan)
+$(BUILD)/2_floorplan.odb: $(FLOORPLAN_INPUTS) $(STAMPS)/floorplan
+	$(call run_stage,floorplan,2_floorplan)
 
-$(BUILD)/3_grid.odb: $(BUILD)/2_floorplan.odb $(call STAGE_TCL,grid)
-	$(OPENROAD) flow/$(LEVEL)/grid.tcl > $(BUILD)/logs/3_grid.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/3_grid.log; false)
+$(STAMPS)/grid: $(call STAGE_INPUTS,grid)
+$(BUILD)/3_grid.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/grid
+	$(call run_stage,grid,3_grid)
 
-$(BUILD)/4_taps.odb: $(BUILD)/3_grid.odb $(call STAGE_TCL,taps)
-	$(OPENROAD) flow/$(LEVEL)/taps.tcl > $(BUILD)/logs/4_taps.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/4_taps.log; false)
+$(STAMPS)/taps: $(call STAGE_INPUTS,taps)
+$(BUILD)/4_taps.odb: $(BUILD)/3_grid.odb $(STAMPS)/taps
+	$(call run_stage,taps,4_taps)
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -75,28 +122,64 @@ $(BUILD)/4_taps.odb: $(BUILD)/3_grid.odb $(call STAGE_TCL,taps)
 
 global_place: $(BUILD)/5_global_place.odb
 
-place: $(BUILD)/6_place.odb $(BUILD)/reports/timing.rpt
+place: $(BUILD)/6_place.odb $(BUILD)/reports/timing.rpt $(if $(filter brc_top,$(LEVEL)),placed-top)
 
-$(BUILD)/5_global_place.odb: $(BUILD)/4_taps.odb $(call STAGE_TCL,global_place)
-	$(OPENROAD) flow/$(LEVEL)/global_place.tcl > $(BUILD)/logs/5_global_place.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/5_global_place.log; false)
+$(STAMPS)/global_place: $(call STAGE_INPUTS,global_place)
+$(BUILD)/5_global_place.odb: $(BUILD)/4_taps.odb $(STAMPS)/global_place
+	$(call run_stage,global_place,5_global_place)
 
-$(BUILD)/6_place.odb: $(BUILD)/5_global_place.odb $(call STAGE_TCL,detail_place)
-	$(OPENROAD) flow/$(LEVEL)/detail_place.tcl > $(BUILD)/logs/6_place.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/6_place.log; false)
+$(STAMPS)/repair_design: $(call STAGE_INPUTS,repair_design)
+$(BUILD)/6_1_repair_design.odb: $(BUILD)/5_global_place.odb $(STAMPS)/repair_design
+	$(call run_stage,repair_design,6_1_repair_design)
 
-$(BUILD)/reports/timing.rpt: $(BUILD)/6_place.odb flow/report.tcl
+$(STAMPS)/repair_timing: $(call STAGE_INPUTS,repair_timing)
+$(BUILD)/6_place.odb: $(BUILD)/6_1_repair_design.odb $(STAMPS)/repair_timing
+	$(call run_stage,repair_timing,6_place)
+
+# The top's own targets, which sign-off does not measure, are checked on
+# every placement.
+.PHONY: placed-top
+placed-top: $(BUILD)/6_place.odb
+	$(OPENROAD) scripts/check_top.tcl
+
+$(STAMPS)/report: flow/session.tcl flow/$(LEVEL)/settings.tcl flow/report.tcl $(FLOW_SDC)
+$(BUILD)/reports/timing.rpt: $(BUILD)/6_place.odb $(STAMPS)/report
 	mkdir -p $(BUILD)/reports
 	$(OPENROAD) flow/report.tcl > $(BUILD)/logs/7_report.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/7_report.log; false)
+
+# ------------------------------------------------------------------------------
+# Lane views
+# ------------------------------------------------------------------------------
+
+# Each view is written in a session of its own, so a timing view sees only
+# its own corner.
+views: $(LANE_VIEWS)
+
+ifeq ($(LEVEL),brc_lane)
+$(STAMPS)/views: flow/session.tcl flow/brc_lane/settings.tcl flow/brc_lane/views.tcl $(SDC)
+
+$(BUILD)/brc_lane.lef: $(BUILD)/$(VIEW_SOURCE).odb $(STAMPS)/views
+	VIEW=lef VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/brc_lane/views.tcl > $(BUILD)/logs/8_view_lef.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/8_view_lef.log; false)
+
+$(BUILD)/brc_lane_%.lib: $(BUILD)/$(VIEW_SOURCE).odb $(STAMPS)/views
+	VIEW=$* VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/brc_lane/views.tcl > $(BUILD)/logs/8_view_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/8_view_$*.log; false)
+else
+$(LANE_VIEWS) &: FORCE
+	$(MAKE) --no-print-directory views LEVEL=brc_lane
+endif
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
 # Each check is a make target of its own, and test runs them all and tallies.
-CHECKS := check-bench check-lane-flow check-lane-early check-top-early check-floorplan
-.PHONY: $(CHECKS)
+# Placing the top takes the lane through timing repair and views first, which
+# is more than the time that CI has, so CI holds the top on its netlist.
+CHECKS := check-bench check-lane-flow check-lane-early check-floorplan check-top-early
+.PHONY: $(CHECKS) check-top check-top-placed-early
 
 test:
 	@passed=0; failed=0; \
@@ -112,7 +195,7 @@ test:
 	test $$failed -eq 0
 
 check-bench:
-	$(SIGNOFF) signoff/brc_top.toml --only lock,design,bench --out build/signoff/ci_bench
+	$(SIGNOFF) signoff/brc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
 
 check-lane-flow:
 	$(MAKE) --no-print-directory place LEVEL=brc_lane
@@ -120,9 +203,15 @@ check-lane-flow:
 check-lane-early: check-lane-flow
 	$(SIGNOFF) signoff/brc_lane.toml --early build/brc_lane/6_place.odb --out build/signoff/ci_lane_early
 
+check-floorplan: check-lane-flow
+	CHECK_DB=build/brc_lane/6_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 check-top-early:
 	$(MAKE) --no-print-directory synth LEVEL=brc_top
 	$(SIGNOFF) signoff/brc_top.toml --early build/brc_top/1_synth.v --out build/signoff/ci_top_early
 
-check-floorplan: check-lane-flow
-	CHECK_DB=build/brc_lane/6_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-top:
+	$(MAKE) --no-print-directory place LEVEL=brc_top
+
+check-top-placed-early: check-top
+	$(SIGNOFF) signoff/brc_top.toml --early build/brc_top/6_place.odb --out build/signoff/top_placed_early

@@ -9,7 +9,7 @@ source flow/$level/settings.tcl
 
 read_db $build_dir/6_place.odb
 read_corner_libraries SS
-read_guarded_sdc constraints/$level/func.sdc
+read_guarded_sdc constraints/$level/func.sdc $sdc_allowed
 set_estimate_layers $signal_layers $clock_layers
 estimate_parasitics -placement
 
@@ -100,8 +100,9 @@ close $channel
 # Layout picture
 # ------------------------------------------------------------------------------
 
+# Standard cells are drawn only down to about 0.15 um a pixel.
 file mkdir runs
-save_image -resolution 0.12 \
+save_image -resolution 0.15 \
   -display_option { Nets/Power false } -display_option { Nets/Ground false } \
   runs/${level}_place.png
 

@@ -27,6 +27,13 @@ proc read_corner_libraries { corner } {
   foreach file [glob $platform_dir/lib/NLDM/fakeram*.lib] {
     read_liberty $file
   }
+
+  # Views of the hardened blocks that this level instantiates
+  if { [info exists ::block_libraries] } {
+    foreach file $::block_libraries {
+      read_liberty [string map [list CORNER $corner] $file]
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -47,8 +54,9 @@ proc set_estimate_layers { signal_layers clock_layers } {
 # ------------------------------------------------------------------------------
 
 # The flow stops on a constraint that names nothing and on any endpoint,
-# input or output that the SDC leaves untimed.
-proc read_guarded_sdc { file } {
+# input or output that the SDC leaves untimed, apart from the names that
+# match one of the allowed patterns.
+proc read_guarded_sdc { file { allowed {} } } {
   tee -quiet -variable sdc_log [list read_sdc $file]
   puts $sdc_log
   set unmatched [regexp -all -inline -line {^.*WARNING STA-\d+.*not found.*$} $sdc_log]
@@ -60,9 +68,28 @@ proc read_guarded_sdc { file } {
     check_setup -verbose -no_clock -unconstrained_endpoints -no_input_delay \
       -no_output_delay -loops -generated_clocks
   }
-  if { [string trim $setup_log] ne "" } {
+  set faults {}
+  foreach line [split $setup_log \n] {
+    set name [string trim $line]
+    if { $name eq "" || [string match Warning:* $name] } {
+      continue
+    }
+    set excused 0
+    foreach pattern $allowed {
+      if { [string match $pattern $name] } {
+        set excused 1
+      }
+    }
+    if { !$excused } {
+      lappend faults $name
+    }
+  }
+  if { [llength $faults] } {
     puts $setup_log
-    error "$file: check_setup is not clean"
+    error "$file: check_setup is not clean: [lrange $faults 0 9]"
+  }
+  if { [string trim $setup_log] ne "" } {
+    puts "Allowed by the flow:\n$setup_log"
   }
 }
 
@@ -87,6 +114,11 @@ proc check_supplies { } {
   if { [llength $loose] } {
     error "[llength $loose] supply pins are unconnected: [lrange $loose 0 9]"
   }
+
+  # The platform gives M8 and M9 no resistance, which stops the grid
+  # analysis; these are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   foreach net { VDD VSS } {
     check_power_grid -net $net
   }
@@ -107,9 +139,9 @@ proc instances_of { master_name } {
   return [lsort -command { apply { { a b } { string compare -nocase [$a getName] [$b getName] } } } $found]
 }
 
-# Every macro is fixed, in R0, on the manufacturing grid, inside the core and
-# clear of every other macro.
-proc check_macros { } {
+# Every macro is fixed, in an allowed orientation, on the manufacturing grid,
+# inside the core and clear of every other macro.
+proc check_macros { { orientations R0 } } {
   set block [ord::get_db_block]
   set grid  [[ord::get_db_tech] getManufacturingGrid]
   set core  [$block getCoreArea]
@@ -126,7 +158,7 @@ proc check_macros { } {
     if { [$inst getPlacementStatus] ni { FIRM LOCKED COVER } } {
       lappend faults "$name is [$inst getPlacementStatus]"
     }
-    if { [$inst getOrient] ne "R0" } {
+    if { [$inst getOrient] ni $orientations } {
       lappend faults "$name is in [$inst getOrient]"
     }
     if { [$box xMin] % $grid || [$box yMin] % $grid } {
@@ -171,4 +203,27 @@ proc write_stage { name } {
 # clock gates (both placed by their own steps) and the flop without a scan twin.
 proc set_flow_dont_use { } {
   set_dont_use { *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* }
+}
+
+# ------------------------------------------------------------------------------
+# Threshold flavours
+# ------------------------------------------------------------------------------
+
+# Share of standard cells in SLVT, taps and blocks left out
+proc slvt_share { } {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [string match TAPCELL* [$master getName]] } {
+      continue
+    }
+    incr cells
+    if { [string match *_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+  set share [expr { $cells ? double($slvt) / $cells : 0.0 }]
+  puts [format "SLVT: %d of %d cells, %.1f%%" $slvt $cells [expr { 100 * $share }]]
+  return $share
 }

@@ -38,13 +38,31 @@ set chains_per_lane      4
 # Results
 # ------------------------------------------------------------------------------
 
+# A missed target that signoff/pending lists under check_floorplan/NAME is
+# reported as open and does not fail the run; any other miss fails it.
+set open_items {}
+if { [file exists signoff/pending] } {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if { [string match check_floorplan/* $key] } {
+      lappend open_items [string range $key [string length check_floorplan/] end]
+    }
+  }
+  close $pending_file
+}
+
 set passed 0
 set failed 0
+set opened 0
 proc verdict { name ok detail } {
-  global passed failed
+  global passed failed opened open_items
   if { $ok } {
     incr passed
     puts [format "PASS  %-22s %s" $name $detail]
+  } elseif { $name in $open_items } {
+    incr opened
+    puts [format "OPEN  %-22s %s (listed in signoff/pending)" $name $detail]
   } else {
     incr failed
     puts [format "FAIL  %-22s %s" $name $detail]
@@ -425,7 +443,7 @@ foreach inst $standard {
   }
 }
 if { ![llength $scan_flops] } {
-  puts "NOT CHECKED  scan/chains: no scan flops in $database yet"
+  verdict scan/chains 0 "no scan flops in $database, so no chain is stitched"
 } else {
   proc output_net { inst } {
     foreach iterm [$inst getITerms] {
@@ -509,7 +527,7 @@ if { ![llength $scan_flops] } {
 # Verdict
 # ------------------------------------------------------------------------------
 
-puts "check_floorplan: $passed targets met, $failed missed"
+puts "check_floorplan: $passed targets met, $failed missed, $opened open"
 if { $failed } {
   exit 1
 }

@@ -2,6 +2,9 @@
 # settings.tcl          Lane floorplan and placement settings
 # ==============================================================================
 
+# Untimed names that the flow accepts
+set sdc_allowed     {}
+
 # Outline
 set utilization     0.56
 set aspect          1.2
@@ -28,3 +31,7 @@ set clock_layers    { M4 M6 }
 # Placement
 set place_density   0.60
 set tap_distance    25
+
+# Timing repair
+set setup_margin    10
+set slvt_limit      0.32

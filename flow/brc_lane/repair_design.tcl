@@ -1,5 +1,5 @@
 # ==============================================================================
-# detail_place.tcl      Lane port buffers, electrical repair and legalization
+# repair_design.tcl     Lane port buffers, electrical repair and legalization
 # ==============================================================================
 
 source flow/session.tcl
@@ -37,6 +37,13 @@ foreach name { scan_mode } {
 # Electrical repair and legalization
 # ------------------------------------------------------------------------------
 
+# Synthesis leaves one tie cell in each module, whose net reaches every
+# clock gate's test enable there. Each load gets a tie cell of its own.
+foreach { cell port } { TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H } {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 repair_design
 
 # Registers that global placement pulls into a pin channel have 40 um or more
@@ -52,4 +59,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_stage 6_place
+write_stage 6_1_repair_design
