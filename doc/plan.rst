@@ -1019,13 +1019,21 @@ first synthesis to bring the total nearest 114,000 cells, and checked once
 against the first placed count, since the target counts cells as placed. N_ITER
 stays 5 at all values. SLVT cells make up at most 32% of the cells.
 
+The first synthesis gave about 47,000 cells a lane and 40,000 for the top, so
+``NUM_EVALUATORS`` is set to 2, the accepted value nearest the planned total.
+The first placed count with repair is 42,003 cells a lane and 36,745 for the
+top, 204,757 in all (runs L5 and T4 of the run records), about 1.8 times the
+plan. The DCT (14,600), the register file (13,100) and the search (11,900) are
+each about twice their planned share, and reaching the planned size needs a
+change of architecture, which is not made.
+
 The design's main margins are summarized below.
 
 ==========================  ==========================================  ==================================  ========================
 Item                        Need                                        Available                           Margin
 ==========================  ==========================================  ==================================  ========================
 Throughput                  4.75 Gsample/s                              4 / 0.8417 ns = 4.752 Gsample/s     0.048%
-Search latency              at most 210 cycles at E = 2                 256 cycles                          46 cycles
+Search latency              222 cycles at E = 2 (measured, unit bench)  256 cycles                          34 cycles
 Coefficient buffer          reads trail writes by about 4,400           8,192 coefficients                  about 3,800 coefficients
 Coded size of window w-2    about 4,400 cycles after its last sample    8,192 cycles                        about 3,800 cycles
 Model store                 next window's slice 1 about 256 cycles      two-entry staging queue             one entry
