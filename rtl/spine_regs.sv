@@ -343,13 +343,14 @@ module spine_regs (
       clear_request <= write_apply & (write_status | write_overflow);
   end
 
+  // Each counter's mask bits are decoded with a constant index. A part-select
+  // at a variable index left the unselected bits undefined in the netlist
+  // that Yosys reads, and a clear of OVF_COUNT0 could then be lost.
   always_ff @(posedge axi_clk) begin
     if (write_apply) begin
-      clear_mask <= '0;
-      if (write_status)
-        clear_mask[2:0] <= w_data[2:0] & {3{w_strobe[0]}};
-      if (write_overflow)
-        clear_mask[3 + 2 * write_word[1:0] +: 2] <= w_strobe[1:0];
+      clear_mask[2:0] <= write_status ? (w_data[2:0] & {3{w_strobe[0]}}) : 3'b000;
+      for (int lane = 0; lane < 4; lane++)
+        clear_mask[3 + 2 * lane +: 2] <= (write_overflow && write_word[1:0] == 2'(lane)) ? w_strobe[1:0] : 2'b00;
     end
   end
 
