@@ -159,3 +159,37 @@ No clock tree, routing, extraction or fast-corner timing has been run on
 either level, and no scan chain has been stitched. The lane's Liberty views
 therefore carry ideal-clock timing from its placed database, and hold at
 either level is not yet meaningful.
+
+2. Verification runs
+====================
+
+The function checks of ``signoff`` were run on the RTL of the commit that
+decoded the OVF_COUNT clear mask with constant indices. Their results are
+listed below.
+
+==========  ======================================================================
+Check       Result
+==========  ======================================================================
+bench       12 of 12 runs pass; FIGURE gsamples_per_s 4.7523
+coverage    passes the 90% bar for lines and branches (run before the DCT change)
+mutants     28 of 30 caught over all modules, 17 of 20 in control logic
+==========  ======================================================================
+
+Before that commit the mutation check could not judge any mutant, because run
+test=overflow failed on the design as Yosys reads it. A part-select at a
+variable index in the OVF_COUNT clear mask left its other bits undefined there,
+and with random X assignment a clear of OVF_COUNT0 was lost. The draw judged
+before that (at the earlier RTL) caught 25 of 30, and the knife-edge case,
+added to test=search, caught three of its five survivors.
+
+The five survivors of the last draw are listed below. Each needs a better test.
+
+- ``spine_regs_status``: bit 29 of ``frame_count`` stuck at 0. No run codes
+  2^29 frames.
+- ``spine_search_slice_model``: bit 1 of the exponent in the log2 of trial size
+  B inverted. The branch serves sizes below 256 bits, which a slice of 128 codes
+  of four lanes never has (at least 512 bits).
+- ``lane_slice_fifo``: ``slice_open`` of lane 3 stuck at 1 (control).
+- ``lane_rice_coder``: the reset of lane 3's ``first_pipe`` lost (control).
+- ``spine_regs_loader``: ``job_start`` inverted for ``pending_scale_min``
+  (control).

@@ -50,7 +50,7 @@ typical-only views or on the lane abstract are estimates.
 | Modes | `func`, `shift`; full scan, clock gating | SDC for both modes; clock gates mapped to the kit ICG; scan not inserted yet | |
 | Size | about 114,000 cells, 37 macros as placed | 204,757 cells (4 x 42,003 + 36,745), 37 macros | runs L5, T4 |
 | Bench, coverage | passes; 90% lines and branches | 12 of 12 runs pass; coverage passes the bar | `signoff run --only bench,coverage` |
-| Mutants | 26 of 30, 14 of 20 | open: the design as Yosys reads it fails one run from a random start, so no mutant is judged | `signoff/pending` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 over all modules, 17 of 20 in control logic; five survivors listed in `runs/README.rst` | `signoff run --only mutants` |
 | Sign-off | SIGNOFF PASS at both levels | not run in full | |
 
 ## Layout of the repository
