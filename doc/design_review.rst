@@ -116,20 +116,20 @@ SR-6   medium    Resets asserted asynchronously reached logic  Both edges of eac
                                                                                                          signoff
 =====  ========  ============================================  ========================================  ==========================
 
-Open findings
-=============
+Findings from the reference model
+=================================
 
-One weakness was found by working the size model through the reference model,
-and it is not fixed. It is listed in the table below.
+One weakness was found by working the size model through the reference model.
+It is listed in the table below.
 
 =====  ========  ============================================  ========================================  ==========================
 ID     Severity  Failing case                                  Status                                    Covered by
 =====  ========  ============================================  ========================================  ==========================
-OF-1   medium    The 48-bit-per-cycle cap on ``FRAME_BUDGET``  Open. A cap on each window's target near  not covered; no case
-                 bounds only the frame average. A window       64 bits per cycle (262,144 bits) would    reaches the drain rate
-                 target drawn from the table can exceed        bound it. Until then an over-rate window  (the densest case peaks
-                 262,144 bits (360,000 in the flat case), and  is handled by the overflow rules of       near 61 bits per cycle)
-                 with a low ``SCALE_MIN`` a dense window can   section 3.7, with drop slices counted in
-                 code faster than the merger drains, so the    ``OVF_COUNT``.
-                 FIFOs overflow with ``out_ready`` high.
+OF-1   medium    The 48-bit-per-cycle cap on ``FRAME_BUDGET``  Fixed. Every window target is capped at   test=flat and test=budget,
+                 bounds only the frame average. A window       262,144 bits, what the merger drains in   whose last frames draw
+                 target drawn from the table can exceed        one window. Modeled sizes already count   targets over the cap for
+                 262,144 bits (360,000 in the flat case), and  headers and padding, so the cap needs no  windows whose scale the
+                 with a low ``SCALE_MIN`` a dense window can   further allowance. The cut bits stay in   cap sets, and the model's
+                 code faster than the merger drains, so the    the remainder for the windows that        unit test of the cap
+                 FIFOs overflow with ``out_ready`` high.       follow (section 4.4).
 =====  ========  ============================================  ========================================  ==========================

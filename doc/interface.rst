@@ -197,7 +197,8 @@ boundary at which it is 0. In a coded frame the rules are these:
   four planes.
 * ``STATUS.FRAME_ERR`` is set at the boundary if the number of
   ``pix_window_start`` pulses or of windows started differs from FW. Windows
-  beyond FW are coded, with the rest of the budget as their target.
+  beyond FW are coded, with the rest of the budget as their target, capped
+  like every window target (*Ballast-BRC Specification*, section 4.4).
 
 After the boundary the encoder pads the last window, finishes coding the frame
 and loads the next configuration. Quads that arrive before this work has
@@ -257,8 +258,10 @@ stream starts again with a slice of lane 0.
 
 Because the input has no back-pressure, a lane whose FIFO is full loses data. A
 lane's FIFO holds 128 beats. With ``out_ready`` held high, a window of up to
-327,680 coded bits in total is delivered without loss. These rules hold in all
-cases:
+327,680 coded bits in total is delivered without loss. Every window target is
+capped at the bits that the output drains in one window (*Ballast-BRC
+Specification*, section 4.4), so only a window that codes more than 65,536 bits
+above its target can exceed this size. These rules hold in all cases:
 
 * Each slice position of each lane appears at the output once and in order, as a
   whole slice, a truncated slice or a header-only slice.

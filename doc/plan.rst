@@ -530,8 +530,9 @@ shares follow the content from frame to frame. The target is formed as follows.
                spent(0) = 0,  spent(1) = modeled(0)
     rem      = max(0, B - spent(w))
     P_w      = WA field of table[w mod 2048]
-    T(w)     = floor(rem * P_w / P_rem)          if the table is valid and P_rem > 0
+    S(w)     = floor(rem * P_w / P_rem)          if the table is valid and P_rem > 0
                floor(rem / max(1, FW - w))       otherwise
+    T(w)     = min(S(w), 262144)
 
 coded(j) is the sum of ``stat_coded_bits`` of window j over the four lanes, and
 modeled(j) is W_hi at the chosen scale. Both count headers and padding. Window
@@ -541,6 +542,14 @@ coded size of window w - 2 is produced about 4,400 cycles after its last sample
 and the search of window w starts at least 8,192 cycles after it, which leaves
 it always in time. rem stops at zero, and an overspent frame codes its remaining
 windows at ``SCALE_MAX``.
+
+The share S(w) is capped at 262,144 bits, because the merger drains
+64 x 4,096 = 262,144 bits in the time of one window and the modeled sizes already
+count the 16,384 bits of headers and padding that it drains with the codes. A
+share above the cap is cut to it. Since spent counts only what the windows model
+and code, the cut bits stay in rem for the windows that follow, and only a cut
+in the last window of a frame is forgone. The cap bounds the modeled size, and a
+window that codes above its model draws on the FIFOs (section 4.7).
 
 P_rem is the previous frame's sum of WA from window w to its end. After the
 search of window w, its table entry is written, P_w is subtracted from P_rem
@@ -558,10 +567,11 @@ Bits     Field
 
 WA is at most 32 x 4 x 4,096 + 16,384 = 540,672, which fits 20 bits. P_rem
 reaches 2,048 x 540,672 = 1.107e9 and needs 31 bits. B is at most
-196,608 x 2,048 = 402,653,184, which leaves rem x P_w in 49 bits and T in 29.
-One division per window is made by a sequential divider, which has the whole
-window to finish. The entry of window w is read when its target is formed and
-written after its search, and each entry is read before it is overwritten.
+196,608 x 2,048 = 402,653,184, which leaves rem x P_w in 49 bits, S in 29 and
+T in 19. One division per window is made by a sequential divider, which has the
+whole window to finish, and the cap is applied as the quotient is registered.
+The entry of window w is read when its target is formed and written after its
+search, and each entry is read before it is overwritten.
 
 At a frame boundary the table becomes valid for the next frame only if coding
 ran for the whole ending frame, exactly FW windows were coded, and the load at
@@ -569,15 +579,17 @@ this boundary did not change FW. Otherwise, and after a core reset, the next
 frame is split evenly.
 
 The frame total follows from these rules. For the last window N - 1, with
-rem > 0, the target is the whole remainder, so
+rem > 0, the share is the whole remainder, so
 
 ::
 
     total - B = e(N - 2) + e(N - 1) - (T(N - 1) - modeled(N - 1))
+                - (rem(N - 1) - T(N - 1))
 
 where e(j) = coded(j) - modeled(j). A frame therefore exceeds its budget only by
-the model errors of its last two windows, and it falls short only by those
-errors and by the last window's margin under its target.
+the model errors of its last two windows. It falls short only by those errors,
+by the last window's margin under its target and by the cut of the last window,
+which is zero unless its remainder exceeds the cap.
 
 4.5 Frames and arming
 ---------------------
@@ -668,8 +680,9 @@ reaches nothing but the valid flag, and the merger sends at most one beat in two
 cycles, 64 bits per cycle. The budget cap of 48 bits per cycle leaves a third
 more capacity than the average rate. The four FIFOs hold
 4 x 16,384 = 65,536 bits. With ``out_ready`` held high, a window of up to
-64 x 4,096 + 65,536 = 327,680 bits is delivered without loss. A larger window,
-which needs a target of 2.5 times the average at the reset budget, overflows.
+64 x 4,096 + 65,536 = 327,680 bits is delivered without loss. Because no window
+target exceeds the drain of one window (section 4.4), a larger window needs a
+coded size more than 65,536 bits above its target.
 
 ==========================
 5 Clocks, resets and modes
@@ -1039,6 +1052,7 @@ Coded size of window w-2    about 4,400 cycles after its last sample    8,192 cy
 Model store                 next window's slice 1 about 256 cycles      two-entry staging queue             one entry
                             after
 Output capacity             48 bits per cycle at the budget cap         64 bits per cycle                   one third
+Window output               262,144 bits at the window target cap       327,680 bits, ``out_ready`` high    65,536 bits
 End of frame                about 8,500 cycles and the load             12,288 cycles beyond ``FRAME_GAP``  about 3,700 cycles
 Configuration copy          1,800 cycles                                2,048 cycles                        248 cycles
 Clock insertion             550 ps                                      595 ps                              45 ps

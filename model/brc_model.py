@@ -19,6 +19,7 @@ MID_GREY           = 8192
 HEADER_MARKER        = 0xB5
 WINDOW_OVERHEAD_BITS = 16384
 WINDOW_RATE_CAP_BITS = 196608
+WINDOW_TARGET_CAP    = 262144
 FRAME_GAP_MIN        = 1024
 LOG_SIZE_MAX         = 6143
 TABLE_ENTRIES        = 2048
@@ -340,12 +341,16 @@ class TargetUnit:
             total += self.modeled[window - 1]
         return total
 
-    def target(self, window):
+    def share(self, window):
         remaining = max(0, self.budget - self.spent(window))
         previous = self.table[window % TABLE_ENTRIES][0]
         if self.table_valid and self.remaining_previous > 0:
             return remaining * previous // self.remaining_previous
         return remaining // max(1, self.frame_windows - window)
+
+    def target(self, window):
+        # Bits cut by the cap stay in the remainder for the windows that follow
+        return min(WINDOW_TARGET_CAP, self.share(window))
 
     def record_search(self, window, result, total_a):
         previous = self.table[window % TABLE_ENTRIES][0]
@@ -608,6 +613,7 @@ class WindowRecord:
     coded_lanes: list
     slice_bits: list
     points: list
+    share: int = 0
 
 
 @dataclass
@@ -755,6 +761,7 @@ class Encoder:
             sizes_b = trial_sizes(coefs, reciprocals, recip_b)
 
             # Target and search
+            share = self.target_unit.share(w)
             target = self.target_unit.target(w)
             model = WindowSizeModel(sizes_a, sizes_b, settings.trial_a, settings.trial_b,
                                     self.num_evaluators)
@@ -778,7 +785,7 @@ class Encoder:
             frame.windows.append(WindowRecord(
                 w, target, result.scale, result.modeled, result.nofit, result.placement,
                 result.evaluations, model.total_a, model.total_b, sum(coded_lanes), coded_lanes,
-                slice_bits, result.points))
+                slice_bits, result.points, share))
 
         frame.bits = sum(window.coded for window in frame.windows)
         frame.frame_error = (pulses != settings.frame_windows

@@ -15,9 +15,10 @@ from brc_decoder import decode_stream
 from brc_model import (CTRL_COMMIT, CTRL_ENABLE, EMISSION_POSITIONS, FIFO_BITS, LANES, REG_CTRL,
                        REG_FRAME_BUDGET, REG_FRAME_GAP, REG_FRAME_WINDOWS, REG_SCALE_LIMITS,
                        REG_TRIAL_SCALE, SLICE_COEFS, SLICES_PER_WINDOW, WINDOW_OVERHEAD_BITS,
-                       WINDOW_RATE_CAP_BITS, WINDOW_SAMPLES, Encoder, TargetUnit, WindowSizeModel,
-                       encode, estimate_fifo_peak, forward_dct, matrix_address, matrix_reciprocal,
-                       quantize, rice_size, scale_reciprocal, transform_window, trial_sizes)
+                       WINDOW_RATE_CAP_BITS, WINDOW_SAMPLES, WINDOW_TARGET_CAP, Encoder, TargetUnit,
+                       WindowSizeModel, encode, estimate_fifo_peak, forward_dct, matrix_address,
+                       matrix_reciprocal, quantize, rice_size, scale_reciprocal, transform_window,
+                       trial_sizes)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -121,7 +122,7 @@ def search_case():
 
 
 def budget_case():
-    case = Case("budget", "frame totals against a tight budget", 303, 4)
+    case = Case("budget", "frame totals against a tight budget, targets over the cap", 303, 4)
     case.setting(REG_TRIAL_SCALE, (112 << 8) | 48)
     case.setting(REG_SCALE_LIMITS, (200 << 8) | 8)
     case.setting(REG_FRAME_BUDGET, 460000)
@@ -129,15 +130,31 @@ def budget_case():
     strengths = ((300.0, 900.0, 600.0, 1500.0),
                  (400.0, 800.0, 700.0, 1300.0),
                  (1200.0, 500.0, 900.0, 400.0))
-    for frame in strengths:
+    for frame, noises in enumerate(strengths):
+        if frame == 2:
+            case.write(REG_FRAME_BUDGET, WINDOW_RATE_CAP_BITS * 4)
+            cap_settings(case)
         case.frame([case.window(images.busy(level=6000 + 800 * w, texture=1200 + 300 * w, noise=n))
-                    for w, n in enumerate(frame)])
+                    for w, n in enumerate(noises)])
+
+    # Light windows first, so that the busy ones draw targets over the cap
+    case.frame([case.window(images.near_flat(level=5000)),
+                case.window(images.near_flat(level=9000)),
+                case.window(images.busy(level=8000, texture=2500, noise=600.0)),
+                case.window(images.busy(level=8000, texture=2500, noise=1500.0))])
     return case
 
 
+def cap_settings(case):
+    """Trial scales far above SCALE_MIN, where the size model overshoots."""
+    case.write(REG_TRIAL_SCALE, (160 << 8) | 96)
+    case.write(REG_SCALE_LIMITS, (200 << 8) | 0)
+    case.commit()
+
+
 def flat_case():
-    case = Case("flat", "zero, saturated flat and checkerboard windows, window count change",
-                404, 2)
+    case = Case("flat", "zero, saturated flat and checkerboard windows, window count change, "
+                "a target over the cap", 404, 2)
     case.setting(REG_CTRL, CTRL_ENABLE)
     zero = images.constant(8192)
     case.frame([case.window(zero), case.window(zero)])
@@ -146,8 +163,13 @@ def flat_case():
     case.commit()
     case.frame([case.window(images.constant(16383)), case.window(images.constant(0))])
 
+    cap_settings(case)
     case.frame([case.window(images.checkerboard()), case.window(zero),
                 case.window(images.constant(16383))])
+
+    # Targets from the table above, the last one over the cap
+    case.frame([case.window(zero), case.window(zero),
+                case.window(images.busy(level=8000, texture=2500, noise=600.0))])
     return case
 
 
@@ -459,6 +481,32 @@ def check_knife(case, encoder):
     return lines
 
 
+class UncappedTargets(TargetUnit):
+    """Target unit without the window target cap."""
+
+    def target(self, window):
+        return self.share(window)
+
+
+def check_cap(case, encoder):
+    """Some target is drawn over the cap, and lifting the cap moves some scale."""
+    capped = [(frame.index, w.index, w.share) for frame in encoder.frames for w in frame.windows
+              if w.share > WINDOW_TARGET_CAP]
+    if not capped:
+        raise AssertionError(f"{case.name}: no target is drawn over the cap")
+    uncapped = Encoder()
+    uncapped.target_unit = UncappedTargets()
+    uncapped.reset_writes(case.reset_writes)
+    uncapped.run(case.records)
+    nominal = [w.scale for frame in encoder.frames for w in frame.windows]
+    lifted = [w.scale for frame in uncapped.frames for w in frame.windows]
+    if lifted == nominal:
+        raise AssertionError(f"{case.name}: lifting the cap moves no scale")
+    case.uncapped_frames = uncapped.frames
+    lines = [f"  cap: frame {f} window {w} drawn {share}" for f, w, share in capped]
+    return lines + [f"  cap lifted: scales {' '.join(map(str, lifted))}"]
+
+
 CASES = {
     "workload": workload_case,
     "search": search_case,
@@ -471,6 +519,8 @@ CASES = {
 
 CASE_CHECKS = {
     "knife": check_knife,
+    "budget": check_cap,
+    "flat": check_cap,
 }
 
 
@@ -561,7 +611,8 @@ def report(case, encoder, beats, fifo_peak):
             lines.append(f"    window {w.index}: target {w.target:7d} WA {w.total_a:7d} "
                          f"WB {w.total_b:7d} {w.placement:6s} scale {w.scale:3d} "
                          f"modeled {w.modeled:7d} coded {w.coded:7d} evaluations {w.evaluations}"
-                         f"{' nofit' if w.nofit else ''}")
+                         f"{' nofit' if w.nofit else ''}"
+                         f"{f' drawn {w.share}' if w.share > w.target else ''}")
     errors = [100.0 * (frame.bits - frame.budget) / frame.budget for frame in encoder.frames]
     lines.append(f"  frame totals against budget: {min(errors):+.2f}% to {max(errors):+.2f}%")
     lines.append(f"  status {encoder.status()}")
@@ -597,6 +648,24 @@ def readme(summaries):
             edges.append((str(edge.frame), str(edge.window), str(window.target),
                           str(window.total_a), str(window.total_b), knife_boundary(edge),
                           str(window.scale)))
+    capped = [("Folder", "Frame", "Window", "Share S", "Target", "Scale", "Scale without the cap")]
+    for summary in summaries:
+        if summary["uncapped"] is None:
+            continue
+        for frame, lifted in zip(summary["frames"], summary["uncapped"]):
+            for w, free in zip(frame.windows, lifted.windows):
+                if w.share > w.target:
+                    capped.append((f"``{summary['name']}``", str(frame.index), str(w.index),
+                                   str(w.share), str(w.target), str(w.scale), str(free.scale)))
+    cap = [] if len(capped) == 1 else [
+        "",
+        "In ``flat`` and ``budget`` some window shares exceed the window target cap of",
+        f"{WINDOW_TARGET_CAP} bits. In the last frame of each, the trial scales stand far above",
+        "``SCALE_MIN``, where the size model overshoots, so the cap sets the scale of the",
+        "busy windows. The generator reruns the model without the cap and checks that a",
+        "chosen scale moves. The capped windows are listed in the following table.",
+        "",
+    ] + rst_table(capped)
     knife = [] if len(edges) == 1 else [
         "",
         "In ``knife`` the frame budgets and the noise of the windows after the first of",
@@ -635,7 +704,7 @@ def readme(summaries):
         "The frames of each case are coded as follows. The budget is the frame's capped",
         "budget, and the coded bits include headers and padding.",
         "",
-    ] + rst_table(frames) + knife + [""])
+    ] + rst_table(frames) + cap + knife + [""])
 
 
 # ============================================================================
@@ -667,7 +736,8 @@ def main():
         if not arguments.check_only:
             write_case(case, beats)
         summaries.append({"name": name, "purpose": case.purpose, "cycles": case.cycles,
-                          "beats": len(beats), "frames": encoder.frames})
+                          "beats": len(beats), "frames": encoder.frames,
+                          "uncapped": getattr(case, "uncapped_frames", None)})
 
     if not arguments.check_only and not arguments.names:
         with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:

@@ -281,6 +281,43 @@ class SearchTest(unittest.TestCase):
         unit.end_frame(True, 2, True)
         self.assertFalse(unit.table_valid)
 
+    def test_target_cap(self):
+        def coded_exactly(sizes, frame_budget):
+            unit = model.TargetUnit()
+            unit.start_frame(10 ** 9, len(sizes))
+            for w, size in enumerate(sizes):
+                unit.target(w)
+                unit.record_search(w, model.SearchResult(50, 1000, False, "inside", 0, []), size)
+                unit.record_coded(1000)
+            unit.end_frame(True, len(sizes), False)
+            unit.start_frame(frame_budget, len(sizes))
+            shares = []
+            for w in range(len(sizes)):
+                shares.append(unit.share(w))
+                target = unit.target(w)
+                unit.record_search(w, model.SearchResult(50, target, False, "inside", 0, []), 1000)
+                unit.record_coded(target)
+            return unit, shares
+
+        # The cut of window 1 stays in the remainder and goes to window 2
+        unit, shares = coded_exactly((100000, 500000, 100000), 589824)
+        self.assertEqual(shares, [84260, 421303, 243420])
+        self.assertEqual(unit.coded, [84260, model.WINDOW_TARGET_CAP, 243420])
+        self.assertEqual(sum(unit.coded), unit.budget)
+
+        # The cut of the last window is forgone
+        unit, shares = coded_exactly((100000, 500000), 393216)
+        self.assertEqual(shares, [65536, 327680])
+        self.assertEqual(unit.coded, [65536, model.WINDOW_TARGET_CAP])
+        self.assertEqual(sum(unit.coded), unit.budget - (shares[-1] - model.WINDOW_TARGET_CAP))
+
+        # An even split is capped alike
+        unit = model.TargetUnit()
+        unit.start_frame(393216, 2)
+        unit.record_search(0, model.SearchResult(0, 32768, False, "above", 1, []), 32768)
+        self.assertEqual(unit.share(1), 360448)
+        self.assertEqual(unit.target(1), model.WINDOW_TARGET_CAP)
+
 
 # ============================================================================
 # Registers, framing and bitstream

@@ -122,12 +122,15 @@ module spine_target (
   // Target division
   // --------------------------------------------------------------------------
 
+  localparam logic [31:0] TARGET_CAP = 32'd262144;
+
   logic          divider_start;
   logic          divider_done;
   logic [31:0]   budget_left;
   logic [11:0]   even_divisor;
   logic          use_table;
   logic [31:0]   previous_rest;
+  logic [31:0]   share;
 
   spine_target_divider u_divider (
     .clk          (clk),
@@ -137,8 +140,15 @@ module spine_target (
     .multiplier   (use_table ? table_data[19:0] : 20'd1),
     .divisor      (use_table ? previous_rest : {20'd0, even_divisor}),
     .done         (divider_done),
-    .quotient     (target_value)
+    .quotient     (share)
   );
+
+  // Bits cut by the cap are not subtracted anywhere. They stay in the
+  // remainder and reach the later windows through spent.
+  always_ff @(posedge clk) begin
+    if (divider_done)
+      target_value <= (share > TARGET_CAP) ? TARGET_CAP : share;
+  end
 
   // --------------------------------------------------------------------------
   // Target control
