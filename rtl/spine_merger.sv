@@ -145,13 +145,19 @@ module spine_merger (
   assign out_valid = beat_valid & rst_n;
 
   always_ff @(posedge clk) begin
-    if (emit && second_word) begin
+    if (emit && second_word)
       out_data <= {first_word, current_data};
-      out_last <= current_last;
-    end else if (emit) begin
+    else if (emit)
       out_data <= {header, 64'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_last <= 1'b0;
+    else if (emit && second_word)
+      out_last <= current_last;
+    else if (emit)
       out_last <= 1'b1;
-    end
   end
 
 endmodule

@@ -77,20 +77,18 @@ module spine_regs_loader (
   // Copy requests
   // --------------------------------------------------------------------------
 
-  // A copy restarts from its first step on a new COMMIT. Until the first
-  // load after a core reset the core has no configuration of its own, so the
-  // copy then also restarts on every setting write and for as long as the
-  // register file is in reset, and the first load carries the register file
-  // as it stands. Once configured, an AXI reset cancels a copy in progress or
-  // waiting for its boundary, and the core keeps its active settings.
+  // A copy restarts from its first step on a new COMMIT, and for as long as
+  // the register file is in reset, so the reset values become active at the
+  // boundary after an AXI reset. Until the first load after a core reset the
+  // core has no configuration of its own, so the copy then also restarts on
+  // every setting write, and the first load carries the register file as it
+  // stands.
   logic       commit_seen;
   logic       written_seen;
   logic [2:0] settle;
   logic       restart;
-  logic       cancel;
 
-  assign restart = (commit & ~commit_seen) | (~configured & (~register_rst_n | (setting_written & ~written_seen)));
-  assign cancel  = configured & ~register_rst_n;
+  assign restart = (commit & ~commit_seen) | ~register_rst_n | (~configured & setting_written & ~written_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,14 +134,14 @@ module spine_regs_loader (
   logic        trial_b_write;
   logic        load_now;
 
-  assign copy_go       = (settle == 3'd7) & ~restart & ~cancel;
+  assign copy_go       = (settle == 3'd7) & ~restart;
   assign job_start     = copying & (job == 9'd0) & (phase == 3'd0) & copy_go;
   assign matrix_job    = (job != 9'd0) & (job != JOB_LAST);
   assign stall         = matrix_job & ~prefetch_valid;
   assign job_load      = copying & (phase == 3'd0) & ~stall & copy_go;
   assign copy_finish   = job_load & (job == JOB_LAST);
-  assign trial_b_write = copying & (job == 9'd1) & (phase == 3'd1) & ~restart & ~cancel;
-  assign load_now      = config_load & load_armed & ~restart & ~cancel;
+  assign trial_b_write = copying & (job == 9'd1) & (phase == 3'd1) & ~restart;
+  assign load_now      = config_load & load_armed & ~restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,10 +150,6 @@ module spine_regs_loader (
       phase   <= '0;
     end else if (restart) begin
       copying <= 1'b1;
-      job     <= '0;
-      phase   <= '0;
-    end else if (cancel) begin
-      copying <= 1'b0;
       job     <= '0;
       phase   <= '0;
     end else if (copy_finish) begin
@@ -176,7 +170,7 @@ module spine_regs_loader (
       copy_ready      <= 1'b0;
       load_armed      <= 1'b0;
       copy_for_commit <= 1'b0;
-    end else if (restart || cancel) begin
+    end else if (restart) begin
       copy_ready      <= 1'b0;
       load_armed      <= 1'b0;
     end else begin
@@ -405,7 +399,7 @@ module spine_regs_loader (
   end
 
   // The frame gap applies as soon as the copy of a COMMIT, or the first copy
-  // after a core reset, is complete. A copy restarted by a plain setting
+  // after a core or AXI reset, is complete. A copy restarted by a plain setting
   // write before the first load leaves it alone, because such a write takes
   // effect only at a frame boundary.
   logic gap_update;
@@ -413,7 +407,7 @@ module spine_regs_loader (
   always_ff @(posedge clk) begin
     if (!rst_n)
       gap_update <= 1'b1;
-    else if (commit && !commit_seen)
+    else if ((commit && !commit_seen) || !register_rst_n)
       gap_update <= 1'b1;
     else if (copy_finish)
       gap_update <= 1'b0;

@@ -35,6 +35,7 @@ module brc_top_tb;
 
   localparam int          STATUS_FRAME_ERR    = 0;
   localparam int          STATUS_OVERFLOW     = 1;
+  localparam int          STATUS_NOFIT        = 2;
   localparam int          STATUS_ARMED        = 8;
   localparam int          STATUS_CODING       = 9;
 
@@ -44,7 +45,7 @@ module brc_top_tb;
   localparam int          READY_LOW           = 3;
 
   localparam int          PATTERN_SCENE       = 0;
-  localparam int          PATTERN_NOISE_GREY  = 1;
+  localparam int          PATTERN_NOISE_OUTER = 1;
 
   localparam int          WINDOW_QUADS        = 4096;
   localparam int          SLICE_QUADS         = 128;
@@ -745,8 +746,8 @@ module brc_top_tb;
     y      = (block / 32) * 8 + offset / 8;
     for (int p = 0; p < 4; p++) begin
       noise = mix32(32'(seed * 7919 + index * 4 + p) ^ 32'h9e3779b9);
-      if (pattern == PATTERN_NOISE_GREY)
-        value = (p == 0) ? int'(noise % 16384) : 8192;
+      if (pattern == PATTERN_NOISE_OUTER)
+        value = (p == 0 || p == 3) ? int'(noise % 16384) : 8192;
       else begin
         value = 3000 + 1500 * p + 11 * x + 37 * y + int'(noise % 400);
         if (((x / 16) + (y / 8) + seed) % 3 == 0)
@@ -1822,12 +1823,12 @@ module brc_top_tb;
     overflow_frames = {0, 1};
     expected_frames = {0, 1};
 
-    // lane 0 codes noise at scale 0, about 16 beats a slice; the other lanes mid grey
+    // lanes 0 and 3 code noise at scale 0, about 16 beats a slice; lanes 1 and 2 mid grey
     push_idle(6000);
-    push_frame(1, 2, PATTERN_NOISE_GREY);
+    push_frame(1, 2, PATTERN_NOISE_OUTER);
     push_idle(13312);
     push_marker(1);
-    push_frame(2, 2, PATTERN_NOISE_GREY);
+    push_frame(2, 2, PATTERN_NOISE_OUTER);
     push_idle(20000);
 
     // frame 0: 1,300 cycles without ready while window 0 is coded
@@ -1852,8 +1853,9 @@ module brc_top_tb;
     end
     reg_write(REG_STATUS, 32'd1 << STATUS_OVERFLOW);
     check_status_bit(STATUS_OVERFLOW, 1'b0, "OVERFLOW after clearing");
-    if (lane_drops[0] == 0)
-      fail("overflow: lane 0 lost no slice whole in frame 0");
+    for (int l = 0; l < 4; l += 3)
+      if (lane_drops[l] == 0)
+        fail($sformatf("overflow: lane %0d lost no slice whole in frame 0", l));
 
     // frame 1: window 0 with ready high, then ready low from the end of its
     // output until long after the last slice
@@ -1868,8 +1870,9 @@ module brc_top_tb;
     check_expected_frames("overflow");
     if (first_loss.exists(1) && first_loss[1] < 32)
       fail($sformatf("overflow: frame 1 lost window 0 slice %0d after recovery", first_loss[1]));
-    if (!first_loss.exists(1) || lane_drops[0] == lost[0])
-      fail("overflow: no slice lost whole at the end of the recording");
+    for (int l = 0; l < 4; l += 3)
+      if (!first_loss.exists(1) || lane_drops[l] == lost[l])
+        fail($sformatf("overflow: lane %0d lost no slice whole at the end of the recording", l));
     check_status_bit(STATUS_OVERFLOW, 1'b1, "OVERFLOW after the recording end");
     for (int l = 0; l < 4; l++) begin
       reg_read(REG_OVF_COUNT + 12'(4 * l), count);
@@ -1898,11 +1901,18 @@ module brc_top_tb;
     set_copy(0, 1);
     set_schedule(1, 1);
     reset_both_hold_core();
-    configure(2, 1024, RESET_TRIAL_SCALE, RESET_SCALE_LIMITS, 32'd300000, 1'b1, 0);
+    configure(2, 1024, RESET_TRIAL_SCALE, 32'h0000_3000, 32'd1000, 1'b1, 0);
     set_core_reset(1'b1);
     ready_mode      = READY_SPARSE;
     levels_enabled  = 1'b1;
     expected_frames = {0, 1};
+
+    // Every window misses a target of a few hundred bits even at SCALE_MAX,
+    // which equals TRIAL_B, so each is coded at 0x30 and sets NOFIT.
+    for (int set_id = 0; set_id < 2; set_id++) begin
+      set_scale_min[set_id] = 'h30;
+      set_scale_max[set_id] = 'h30;
+    end
 
     push_idle(6000);
     push_frame(11, 2, PATTERN_SCENE);
@@ -1937,7 +1947,7 @@ module brc_top_tb;
       end
       begin
         while (traffic_on) begin
-          reg_check(REG_FRAME_BUDGET, 32'd300000, "FRAME_BUDGET read across the core reset");
+          reg_check(REG_FRAME_BUDGET, 32'd1000, "FRAME_BUDGET read across the core reset");
           reg_check(REG_MATRIX + 12'(256 + 4 * (traffic_reads % 6)), 32'(20 + 3 * (traffic_reads % 6)),
                     "MATRIX read across the core reset");
           traffic_reads++;
@@ -1976,6 +1986,9 @@ module brc_top_tb;
     wait_output_quiet(3000);
     check_expected_frames("reset_core");
     reg_check(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT after the frame that follows the core reset");
+    check_status_bit(STATUS_NOFIT, 1'b1, "NOFIT after a frame coded above its budget");
+    reg_write(REG_STATUS, 32'd1 << STATUS_NOFIT);
+    check_status_bit(STATUS_NOFIT, 1'b0, "NOFIT after clearing");
   endtask
 
   // AXI reset alone during coding and AXI traffic
@@ -1984,24 +1997,50 @@ module brc_top_tb;
     logic [1:0]  response;
     bit          done;
     bit          traffic_on;
+    int          reset_blanking;
+    int          checked_frame;
 
     cycle_limit = 200_000;
     set_default(0);
     for (int i = 0; i < 12; i++)
       set_put(0, i % 4, (i * 23) % 64, 17 + 9 * i);
     set_schedule(0, 0);
+    set_default(1);
+    set_schedule(3, 1);
     reset_both_hold_core();
     configure(2, 1024, RESET_TRIAL_SCALE, RESET_SCALE_LIMITS, RESET_FRAME_BUDGET, 1'b1, 0);
     set_core_reset(1'b1);
     ready_mode      = READY_HIGH;
     levels_enabled  = 1'b1;
-    expected_frames = {0, 1};
+    expected_frames = {0, 1, 3};
 
     push_idle(6000);
     push_frame(21, 2, PATTERN_SCENE);
     push_idle(13312);
     push_frame(22, 2, PATTERN_SCENE);
-    push_idle(10000);
+
+    // The reset values copied after the AXI reset include FRAME_GAP, so
+    // frame 1 ends after 20,001 idle cycles. SCALE_LIMITS is written during
+    // that idle run without COMMIT, which must not reach the coding.
+    reset_blanking = int'(RESET_FRAME_GAP) + 12288;
+    push_idle(15000);
+    push_marker(1);
+    push_write(REG_SCALE_LIMITS, 32'h0000_A018);
+    push_idle(reset_blanking - 15000);
+    push_marker(2);
+
+    // Armed again, a short run of quads ends the idle run, and the next
+    // boundary starts coding frame 3 with the reset values
+    push_write(REG_CTRL, 32'h1);
+    push_idle(200);
+    for (int i = 0; i < 100; i++)
+      stream.push_back({2'b10, 1'b0, 5'd0, GREY_QUAD});
+    push_idle(int'(RESET_FRAME_GAP) + 200);
+    for (int i = 0; i < WINDOW_QUADS; i++)
+      stream.push_back({2'b10, i == 0, 5'd0, stimulus_quad(23, i, PATTERN_SCENE)});
+    for (int i = 0; i < WINDOW_QUADS; i++)
+      stream.push_back({2'b10, i == 0, 5'd0, GREY_QUAD});
+    push_idle(reset_blanking);
 
     // mid-frame 1, while window 0 is coded, with reads in flight
     while (!(track_state == 2 && track_frame == 1 && frame_quads[1].size() >= 6000))
@@ -2047,12 +2086,31 @@ module brc_top_tb;
     script_check(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT kept through the AXI reset");
     run_script();
     check_status_bit(STATUS_CODING, 1'b1, "CODING after the AXI reset");
+    frame_gap_belief = int'(RESET_FRAME_GAP);
 
     // frame 1 completes with the active settings, and ENABLE is now clear
+    wait_marker(1);
+    check_status_bit(STATUS_CODING, 1'b1, "CODING 15,000 idle cycles after frame 1, with the reset FRAME_GAP");
+    wait_marker(2);
+    reg_check(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT after frame 1");
+    check_status_bit(STATUS_CODING, 1'b0, "CODING after the boundary with ENABLE clear");
+    reg_check(REG_SCALE_LIMITS, 32'h0000_A018, "SCALE_LIMITS written without COMMIT");
+
+    // Frame 3 codes with the reset values: a matrix of 16, which the level
+    // check holds it to, and SCALE_MIN 0, which a mid-grey window always
+    // meets its target with
     wait_output_quiet(3000);
     check_expected_frames("reset_axi");
-    reg_check(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT at the end");
-    check_status_bit(STATUS_CODING, 1'b0, "CODING after the boundary with ENABLE clear");
+    reg_check(REG_FRAME_COUNT, 32'd3, "FRAME_COUNT at the end");
+    checked_frame = -1;
+    foreach (output_bound[k])
+      if (output_bound[k] == 3)
+        checked_frame = k;
+    if (checked_frame < 0 || !output_window_scale.exists(longint'(checked_frame) * 4096 + 1))
+      fail("reset_axi: window 1 of frame 3 not coded");
+    else if (output_window_scale[longint'(checked_frame) * 4096 + 1] != 0)
+      fail($sformatf("reset_axi: mid-grey window 1 of frame 3 coded at scale %0d, expected SCALE_MIN 0",
+                     output_window_scale[longint'(checked_frame) * 4096 + 1]));
   endtask
 
   // Random AXI requests, responses not checked
@@ -2225,8 +2283,9 @@ module brc_top_tb;
     push_marker(2);
     push_idle(13312);
 
-    // frame 2 realigned, disarmed halfway
-    for (int i = 0; i < 2 * WINDOW_QUADS; i++) begin
+    // frame 2 realigned, disarmed halfway, and ended 2,500 quads into its
+    // second window, which the spine pads with mid grey
+    for (int i = 0; i < WINDOW_QUADS + 2500; i++) begin
       stream.push_back({2'b10, i % WINDOW_QUADS == 0, 5'd0, stimulus_quad(33, i, PATTERN_SCENE)});
       if (i == 3000)
         push_write(REG_CTRL, 32'd0);
@@ -2263,6 +2322,8 @@ module brc_top_tb;
     check_expected_frames("arming");
     if (frame_windows[1] != 1)
       fail($sformatf("arming: stimulus frame 1 should hold one window, holds %0d", frame_windows[1]));
+    if (frame_windows[2] != 2)
+      fail($sformatf("arming: stimulus frame 2 should hold two windows, holds %0d", frame_windows[2]));
     reg_check(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT after two coded frames");
   endtask
 
