@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile              Synthesis, placement, lane views and checks
+# Makefile              Encoder build from RTL to GDS, views and checks
 # ==============================================================================
 
 LEVEL      ?= brc_lane
@@ -26,12 +26,12 @@ SDC        := $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
 
 # The lane views that the top is placed against, written from this database
 LANE_VIEWS := $(LANE)/brc_lane.lef $(LANE)/brc_lane_SS.lib $(LANE)/brc_lane_TT.lib $(LANE)/brc_lane_FF.lib
-VIEW_SOURCE := 6_place
+VIEW_SOURCE := final
 
-.PHONY: all synth floorplan global_place place views test FORCE
+.PHONY: all synth floorplan global_place place cts route final views test signoff FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # ------------------------------------------------------------------------------
 # Input stamps
@@ -108,8 +108,12 @@ $(STAMPS)/floorplan: $(call STAGE_INPUTS,floorplan)
 $(BUILD)/2_floorplan.odb: $(FLOORPLAN_INPUTS) $(STAMPS)/floorplan
 	$(call run_stage,floorplan,2_floorplan)
 
+$(STAMPS)/scan_swap: $(call STAGE_INPUTS,scan_swap) flow/scan.tcl
+$(BUILD)/2_1_scan_swap.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/scan_swap
+	$(call run_stage,scan_swap,2_1_scan_swap)
+
 $(STAMPS)/grid: $(call STAGE_INPUTS,grid)
-$(BUILD)/3_grid.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/grid
+$(BUILD)/3_grid.odb: $(BUILD)/2_1_scan_swap.odb $(STAMPS)/grid
 	$(call run_stage,grid,3_grid)
 
 $(STAMPS)/taps: $(call STAGE_INPUTS,taps)
@@ -128,8 +132,12 @@ $(STAMPS)/global_place: $(call STAGE_INPUTS,global_place)
 $(BUILD)/5_global_place.odb: $(BUILD)/4_taps.odb $(STAMPS)/global_place
 	$(call run_stage,global_place,5_global_place)
 
+$(STAMPS)/scan_stitch: $(call STAGE_INPUTS,scan_stitch) flow/scan.tcl
+$(BUILD)/5_1_scan_stitch.odb: $(BUILD)/5_global_place.odb $(STAMPS)/scan_stitch
+	$(call run_stage,scan_stitch,5_1_scan_stitch)
+
 $(STAMPS)/repair_design: $(call STAGE_INPUTS,repair_design)
-$(BUILD)/6_1_repair_design.odb: $(BUILD)/5_global_place.odb $(STAMPS)/repair_design
+$(BUILD)/6_1_repair_design.odb: $(BUILD)/5_1_scan_stitch.odb $(STAMPS)/repair_design
 	$(call run_stage,repair_design,6_1_repair_design)
 
 $(STAMPS)/repair_timing: $(call STAGE_INPUTS,repair_timing)
@@ -147,6 +155,45 @@ $(BUILD)/reports/timing.rpt: $(BUILD)/6_place.odb $(STAMPS)/report
 	mkdir -p $(BUILD)/reports
 	$(OPENROAD) flow/report.tcl > $(BUILD)/logs/7_report.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/7_report.log; false)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing, ECO and GDS
+# ------------------------------------------------------------------------------
+
+cts:   $(BUILD)/7_cts.odb
+route: $(BUILD)/9_detail_route.odb
+final: $(BUILD)/final.gds
+
+$(STAMPS)/cts: $(call STAGE_INPUTS,cts)
+$(BUILD)/7_cts.odb: $(BUILD)/6_place.odb $(STAMPS)/cts
+	$(call run_stage,cts,7_cts)
+
+$(STAMPS)/global_route: $(call STAGE_INPUTS,global_route)
+$(BUILD)/8_global_route.odb: $(BUILD)/7_cts.odb $(STAMPS)/global_route
+	$(call run_stage,global_route,8_global_route)
+
+$(STAMPS)/detail_route: $(call STAGE_INPUTS,detail_route)
+$(BUILD)/9_detail_route.odb: $(BUILD)/8_global_route.odb $(STAMPS)/detail_route
+	$(call run_stage,detail_route,9_detail_route)
+
+$(STAMPS)/eco: $(call STAGE_INPUTS,eco)
+$(BUILD)/10_eco.odb: $(BUILD)/9_detail_route.odb $(STAMPS)/eco
+	$(call run_stage,eco,10_eco)
+
+$(STAMPS)/finish: $(call STAGE_INPUTS,finish)
+$(BUILD)/final.odb: $(BUILD)/10_eco.odb $(STAMPS)/finish
+	$(call run_stage,finish,final)
+
+# The top's stream takes the lane's cell from the lane's own GDS.
+$(STAMPS)/stream: flow/stream_gds.sh
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/stream $(if $(filter brc_top,$(LEVEL)),$(LANE)/final.gds)
+	bash flow/stream_gds.sh $(LEVEL) > $(BUILD)/logs/11_stream.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/11_stream.log; false)
+
+ifeq ($(LEVEL),brc_top)
+$(LANE)/final.gds: FORCE
+	$(MAKE) --no-print-directory final LEVEL=brc_lane
+endif
 
 # ------------------------------------------------------------------------------
 # Lane views
@@ -181,9 +228,9 @@ endif
 CHECKS := check-bench check-lane-flow check-lane-early check-floorplan check-top-early
 .PHONY: $(CHECKS) check-top check-top-placed-early
 
-test:
+define tally
 	@passed=0; failed=0; \
-	for check in $(CHECKS); do \
+	for check in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    passed=$$((passed + 1)); echo "PASS $$check ($$(( $$(date +%s) - start )) s)"; \
@@ -193,6 +240,10 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+test:
+	$(call tally,$(CHECKS))
 
 check-bench:
 	$(SIGNOFF) signoff/brc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
@@ -215,3 +266,47 @@ check-top:
 
 check-top-placed-early: check-top
 	$(SIGNOFF) signoff/brc_top.toml --early build/brc_top/6_place.odb --out build/signoff/top_placed_early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every level is built to GDS and judged in full, the lane first because the
+# top's run asks for the lane's verdict on the same GDS. A level passes only
+# on SIGNOFF PASS; OPEN still lists its misses in signoff/pending.
+SIGNOFF_CHECKS := signoff-lane signoff-top flat-timing scan-flush-lane scan-flush-top \
+                  layout-lane layout-top xcheck
+.PHONY: $(SIGNOFF_CHECKS)
+
+signoff:
+	$(call tally,$(SIGNOFF_CHECKS))
+
+define judge
+	$(MAKE) --no-print-directory final LEVEL=$(1)
+	$(if $(filter brc_lane,$(1)),$(MAKE) --no-print-directory views LEVEL=brc_lane)
+	signoff run -j $(NUM_CORES) signoff/$(1).toml > build/signoff/$(1).log 2>&1 || true
+	tail -3 build/signoff/$(1).log
+	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(1)/report.json'))['verdict'] != 'PASS')"
+endef
+
+signoff-lane:
+	@mkdir -p build/signoff
+	$(call judge,brc_lane)
+
+signoff-top:
+	@mkdir -p build/signoff
+	$(call judge,brc_top)
+
+# Flat timing and the clock tree across both levels, from the netlists and
+# parasitics of the two sign-off runs
+flat-timing:
+	bash scripts/flat_timing.sh build/signoff/brc_top build/signoff/brc_lane
+
+# Layout targets that sign-off does not measure
+layout-lane:
+	$(MAKE) --no-print-directory final LEVEL=brc_lane
+	CHECK_DB=build/brc_lane/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+layout-top:
+	$(MAKE) --no-print-directory final LEVEL=brc_top
+	CHECK_DB=build/brc_top/final.odb CHECK_LANE_DB=build/brc_lane/final.odb $(OPENROAD) scripts/check_top.tcl

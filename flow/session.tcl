@@ -13,25 +13,63 @@ set stage_start  [clock seconds]
 # Libraries
 # ------------------------------------------------------------------------------
 
+# The platform's releases of each library; the fast corner also ships a
+# later RVT release, which the platform does not use.
+set library_releases { 211120 220122 220123 }
+set sram_masters     { fakeram_256x64 fakeram7_64x256 fakeram7_2048x39 }
+
+proc corner_library_files { group flavour corner } {
+  global platform_dir library_releases
+  set files {}
+  foreach release $library_releases {
+    lappend files {*}[glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${release}.lib*]
+  }
+  if { [llength $files] != 1 } {
+    error "expected one $group $flavour $corner library, found [llength $files]"
+  }
+  return $files
+}
+
 # The three flavours that synthesis used, and the typical-only SRAM views
 proc read_corner_libraries { corner } {
   global platform_dir
   suppress_message STA 1212
   foreach flavour { L R SL } {
     foreach group { AO INVBUF OA SIMPLE SEQ } {
-      foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*] {
-        read_liberty $file
-      }
+      read_liberty [corner_library_files $group $flavour $corner]
     }
   }
-  foreach file [glob $platform_dir/lib/NLDM/fakeram*.lib] {
-    read_liberty $file
+  foreach name $::sram_masters {
+    read_liberty $platform_dir/lib/NLDM/$name.lib
   }
 
   # Views of the hardened blocks that this level instantiates
   if { [info exists ::block_libraries] } {
     foreach file $::block_libraries {
       read_liberty [string map [list CORNER $corner] $file]
+    }
+  }
+}
+
+# Several corners in one session, for repair after the clock tree. A view or
+# a forwarded clock is judged with one corner loaded, never here.
+proc read_timing_corners { corners } {
+  global platform_dir
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour { L R SL } {
+      foreach group { AO INVBUF OA SIMPLE SEQ } {
+        read_liberty -corner $corner [corner_library_files $group $flavour $corner]
+      }
+    }
+    foreach name $::sram_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$name.lib
+    }
+    if { [info exists ::block_libraries] } {
+      foreach file $::block_libraries {
+        read_liberty -corner $corner [string map [list CORNER $corner] $file]
+      }
     }
   }
 }
@@ -91,6 +129,14 @@ proc read_guarded_sdc { file { allowed {} } } {
   if { [string trim $setup_log] ne "" } {
     puts "Allowed by the flow:\n$setup_log"
   }
+}
+
+# The flow leaves the shift enable free, so the shift paths into every scan
+# input get hold repair. Its setup is judged in shift mode at the 10 ns
+# period, so the flow does not time the enable's fanout at the core clock.
+proc free_scan_enable { } {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------------

@@ -1,10 +1,10 @@
 # ==============================================================================
-# check_floorplan.tcl   Placed lane against floorplan and scan targets
+# check_floorplan.tcl   Lane layout against floorplan and scan targets
 # ==============================================================================
 
-# Run from the project root:
-#   openroad -no_init -exit scripts/check_floorplan.tcl
-# CHECK_DB, CHECK_SETTINGS and CHECK_LIMITS point it at other files.
+# Run from the project root, on the placed or the final database:
+#   CHECK_DB=build/brc_lane/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# CHECK_SETTINGS and CHECK_LIMITS point it at other files.
 
 proc from_env { name default } {
   return [expr { [info exists ::env($name)] ? $::env($name) : $default }]
@@ -17,11 +17,13 @@ set limits   [from_env CHECK_LIMITS   signoff/brc_lane.limits.toml]
 # Targets
 # ------------------------------------------------------------------------------
 
-# Utilization counts standard cells, taps and macros over the core. It is set
-# to 56% from the synthesized netlist; taps and placement buffers may add up
-# to 4 points by the time the lane is placed.
+# Utilization counts standard cells, taps and macros over the core, without
+# fill and decap. The 56% is fixed by die cost and given to the whole percent,
+# so the lane must round to it at every stage. Scan flops, the clock tree and
+# hold buffers all come after the outline is sized, and must fit in that
+# half point.
 set target_utilization   0.56
-set utilization_range    { 0.555 0.600 }
+set utilization_range    { 0.555 0.565 }
 set target_aspect        1.2
 set aspect_tolerance     0.01
 set pin_order            { smp_* cfg_* trial_* scale_* clk stat_* scan_* coded_* }
@@ -81,7 +83,7 @@ foreach file [list $database $settings $limits] {
 }
 
 source $settings
-foreach name { utilization aspect pin_layers north_groups south_groups channel_width
+foreach name { utilization backend_growth aspect pin_layers north_groups south_groups channel_width
                macro_halo fifo_inset signal_layers clock_layers } {
   if { ![info exists $name] } {
     error "$settings does not set $name"
@@ -155,40 +157,78 @@ verdict settings/layers [expr { [layer_number $highest] <= [layer_number $top_la
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
-set core_width  [microns [expr { [$core xMax] - [$core xMin] }]]
-set core_height [microns [expr { [$core yMax] - [$core yMin] }]]
-set measured_aspect [expr { $core_height / $core_width }]
+# The partition that the top places is the die, with the core inside it.
+set die_width   [microns [$die dx]]
+set die_height  [microns [$die dy]]
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set measured_aspect [expr { $die_height / $die_width }]
 verdict outline/aspect [expr { abs($measured_aspect - $target_aspect) <= $aspect_tolerance }] \
-  [format "core %.2f x %.2f um, height/width %.3f" $core_width $core_height $measured_aspect]
+  [format "die %.3f x %.3f um, height/width %.3f" $die_width $die_height $measured_aspect]
 
-set cell_area 0.0
+# Fill and decap take no part in utilization, and taps take no part in the
+# cell count.
+set cell_area  0.0
+set tap_area   0.0
+set fill_area  0.0
 set macro_area 0.0
-set cells 0
+set cells      0
+set taps       0
+set fills      0
 set slvt_cells 0
-set macros {}
-set standard {}
+set macros     {}
+set standard   {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
     lappend macros $inst
-  } else {
-    set cell_area [expr { $cell_area + $area }]
-    lappend standard $inst
-    incr cells
-    if { [string match *_SL [$master getName]] } {
-      incr slvt_cells
+    continue
+  }
+  lappend standard $inst
+  switch -- [$master getType] {
+    CORE_SPACER {
+      set fill_area [expr { $fill_area + $area }]
+      incr fills
+    }
+    CORE_WELLTAP {
+      set tap_area [expr { $tap_area + $area }]
+      incr taps
+    }
+    default {
+      set cell_area [expr { $cell_area + $area }]
+      incr cells
+      if { [string match *_SL [$master getName]] } {
+        incr slvt_cells
+      }
     }
   }
 }
-set measured_utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
+if { !$cells || !$macro_area } {
+  error "$database holds $cells standard cells and [llength $macros] macros"
+}
+set core_area [expr { $core_width * $core_height }]
+set measured_utilization [expr { ($cell_area + $tap_area + $macro_area) / $core_area }]
 lassign $utilization_range low high
-verdict outline/utilization [expr { $measured_utilization >= $low && $measured_utilization <= $high }] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2; allowed %.1f%% to %.1f%%)" \
-     [expr { 100 * $measured_utilization }] $cell_area $macro_area [expr { 100 * $low }] [expr { 100 * $high }]]
 
-set slvt_share [expr { $cells ? double($slvt_cells) / $cells : 0 }]
+# Before the clock tree the outline still holds the room for its buffers and
+# the hold repair, which the floorplan sizes by backend_growth.
+set clock_tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]] } {
+    set clock_tree_built 1
+    break
+  }
+}
+if { !$clock_tree_built } {
+  set low [expr { $low / $backend_growth - 0.01 }]
+}
+verdict outline/utilization [expr { $measured_utilization >= $low && $measured_utilization < $high }] \
+  [format "%.2f%% (cells %.1f, taps %.1f, macros %.1f um2; allowed %.1f%% to under %.1f%%)" \
+     [expr { 100 * $measured_utilization }] $cell_area $tap_area $macro_area [expr { 100 * $low }] [expr { 100 * $high }]]
+
+set slvt_share [expr { double($slvt_cells) / $cells }]
 verdict cells/slvt_share [expr { $slvt_share <= $slvt_share_limit }] \
   [format "%d of %d cells SLVT, %.1f%% (limit %.0f%%)" $slvt_cells $cells [expr { 100 * $slvt_share }] [expr { 100 * $slvt_share_limit }]]
 
@@ -454,46 +494,46 @@ if { ![llength $scan_flops] } {
     return "NULL"
   }
 
-  # The next flop of a chain, through any buffers and inverters on the way
-  proc next_in_chain { net } {
-    while { $net ne "NULL" } {
-      set through ""
+  # Nets reached from a net through buffers and inverters, since repair
+  # splits a scan net's fanout into a tree
+  proc buffered_nets { net } {
+    set found {}
+    set queue [list $net]
+    while { [llength $queue] } {
+      set queue [lassign $queue net]
+      if { $net eq "NULL" || [lsearch -exact $found $net] >= 0 } {
+        continue
+      }
+      lappend found $net
       foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        if { [[$iterm getMTerm] getName] eq "SI" } {
-          return [list [$iterm getInst] $net]
-        }
-        if { [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
-          set through [$iterm getInst]
+        if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+          lappend queue [output_net [$iterm getInst]]
         }
       }
-      if { $through eq "" } {
-        break
-      }
-      set net [output_net $through]
     }
-    return [list "" $net]
+    return $found
+  }
+
+  # The next flop of a chain: the one scan-in pin in the net's tree
+  proc next_in_chain { net } {
+    set next {}
+    foreach tree_net [buffered_nets $net] {
+      foreach iterm [$tree_net getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" } {
+          lappend next [$iterm getInst]
+        }
+      }
+    }
+    return $next
   }
 
   proc reaches_port { net port } {
-    while { $net ne "NULL" } {
-      foreach bterm [$net getBTerms] {
+    foreach tree_net [buffered_nets $net] {
+      foreach bterm [$tree_net getBTerms] {
         if { [$bterm getName] eq $port } {
           return 1
         }
       }
-      set through ""
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
-          set through [$iterm getInst]
-        }
-      }
-      if { $through eq "" } {
-        return 0
-      }
-      set net [output_net $through]
     }
     return 0
   }
@@ -506,7 +546,12 @@ if { ![llength $scan_flops] } {
     set length 0
     set seen {}
     while { 1 } {
-      lassign [next_in_chain $net] flop net
+      set next [next_in_chain $net]
+      if { [llength $next] > 1 } {
+        lappend chain_faults "chain $chain forks after $length flops"
+        break
+      }
+      set flop [lindex $next 0]
       if { $flop eq "" || [dict exists $seen $flop] } {
         break
       }
@@ -524,10 +569,37 @@ if { ![llength $scan_flops] } {
 }
 
 # ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+
+set core_at_target [expr { ($cell_area + $tap_area + $macro_area) / $target_utilization }]
+set width_at_target [expr { sqrt($core_at_target / $target_aspect) }]
+puts ""
+puts [format "%-16s %s" database "$database ([expr { $routed ? {routed} : {not routed} }])"]
+puts [format "%-16s %9.3f x %7.3f um  %9.1f um2" die $die_width $die_height [expr { $die_width * $die_height }]]
+puts [format "%-16s %9.3f x %7.3f um  %9.1f um2" core $core_width $core_height $core_area]
+puts [format "%-16s %22d  %9.1f um2" "standard cells" $cells $cell_area]
+puts [format "%-16s %22d  %9.1f um2" taps $taps $tap_area]
+puts [format "%-16s %22d  %9.1f um2" "fill and decap" $fills $fill_area]
+puts [format "%-16s %22d  %9.1f um2" macros [llength $macros] $macro_area]
+puts [format "%-16s %21.2f%%" utilization [expr { 100 * $measured_utilization }]]
+puts [format "%-16s %9.3f x %7.3f um  %9.1f um2" "core at [format %.0f%% [expr { 100 * $target_utilization }]]" \
+        $width_at_target [expr { $target_aspect * $width_at_target }] $core_at_target]
+puts ""
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
-puts "check_floorplan: $passed targets met, $failed missed, $opened open"
+puts "check_floorplan: [expr { $failed ? {FAIL} : {PASS} }], $passed targets met, $failed missed, $opened open"
 if { $failed } {
   exit 1
 }

@@ -1,15 +1,15 @@
 # ==============================================================================
-# check_top.tcl         Placed top against its floorplan targets
+# check_top.tcl         Top layout against its floorplan targets
 # ==============================================================================
 
-# Run from the project root:
-#   openroad -no_init -exit scripts/check_top.tcl
-# CHECK_TOP_DB and CHECK_LANE_DB point it at other databases.
+# Run from the project root, on the placed or the final databases:
+#   CHECK_DB=build/brc_top/final.odb CHECK_LANE_DB=build/brc_lane/final.odb \
+#     openroad -no_init -exit scripts/check_top.tcl
 
 proc from_env { name default } {
   return [expr { [info exists ::env($name)] ? $::env($name) : $default }]
 }
-set top_database  [from_env CHECK_TOP_DB  build/brc_top/6_place.odb]
+set top_database  [from_env CHECK_DB      build/brc_top/6_place.odb]
 set lane_database [from_env CHECK_LANE_DB build/brc_lane/6_place.odb]
 
 # ------------------------------------------------------------------------------
@@ -176,6 +176,29 @@ foreach first $names {
 verdict lanes/channels [expr { [dict size $lanes] && ![llength $channel_faults] }] \
   [format "widest %.3f um (limit %.1f); faults: %s" $widest $channel_limit [offenders $channel_faults]]
 
+# The sides of a lane away from the spine and from its neighbour face the die
+# edge, which abuts the next block of the SoC, so those gaps are channels too.
+set edge_faults {}
+set widest 0.0
+foreach { name row column orientation } $lane_places {
+  if { ![dict exists $lanes $name] } {
+    continue
+  }
+  set box [[dict get $lanes $name] getBBox]
+  set gaps [list \
+    $column [expr { $column eq "west" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax] }] \
+    $row    [expr { $row eq "south" ? [$box yMin] - [$die yMin] : [$die yMax] - [$box yMax] }]]
+  foreach { side gap } $gaps {
+    set gap [microns $gap]
+    set widest [expr { max($widest, $gap) }]
+    if { $gap < 0 || $gap > $channel_limit } {
+      lappend edge_faults [format "%s %s %.3f um" $name $side $gap]
+    }
+  }
+}
+verdict lanes/edge_channels [expr { [dict size $lanes] && ![llength $edge_faults] }] \
+  [format "widest %.3f um to the die edge (limit %.1f); faults: %s" $widest $channel_limit [offenders $edge_faults]]
+
 # ------------------------------------------------------------------------------
 # Top pins
 # ------------------------------------------------------------------------------
@@ -243,13 +266,13 @@ verdict pins/spine [expr { $counted && ![llength $spine_faults] }] \
 # Threshold flavours
 # ------------------------------------------------------------------------------
 
-# Standard cells of the top and of every lane copy, taps left out
+# Logic cells and SLVT among them, with taps, fill and decap left out
 proc count_cells { block } {
   set cells 0
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [string match TAPCELL* [$master getName]] } {
+    if { [$master isBlock] || [$master getType] in { CORE_SPACER CORE_WELLTAP } } {
       continue
     }
     incr cells
@@ -257,24 +280,90 @@ proc count_cells { block } {
       incr slvt
     }
   }
+  if { !$cells } {
+    error "[$block getName] holds no standard cells"
+  }
   return [list $cells $slvt]
 }
 lassign [count_cells $block] top_cells top_slvt
 lassign [count_cells $lane_block] lane_cells lane_slvt
+set top_share [expr { double($top_slvt) / $top_cells }]
+verdict cells/slvt_top [expr { $top_share <= $slvt_share_limit }] \
+  [format "%d of %d top cells SLVT, %.1f%% (limit %.0f%%)" \
+     $top_slvt $top_cells [expr { 100 * $top_share }] [expr { 100 * $slvt_share_limit }]]
+
 set copies [dict size $lanes]
 set cells  [expr { $top_cells + $copies * $lane_cells }]
 set slvt   [expr { $top_slvt + $copies * $lane_slvt }]
-set share  [expr { $cells ? double($slvt) / $cells : 1.0 }]
-verdict cells/slvt_share [expr { $cells && $share <= $slvt_share_limit }] \
+set share  [expr { double($slvt) / $cells }]
+verdict cells/slvt_share [expr { $share <= $slvt_share_limit }] \
   [format "%d of %d cells SLVT, %.1f%% (top %d of %d, lane %d of %d x %d; limit %.0f%%)" \
      $slvt $cells [expr { 100 * $share }] $top_slvt $top_cells $lane_slvt $lane_cells $copies \
      [expr { 100 * $slvt_share_limit }]]
 
 # ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+# Spine utilization is taken over the core outside the lanes.
+set cell_area  0.0
+set tap_area   0.0
+set fill_area  0.0
+set table_area 0.0
+set lane_area  0.0
+set taps       0
+set fills      0
+set tables     0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [$master getName] eq $lane_master } {
+    set lane_area [expr { $lane_area + $area }]
+  } elseif { [$master isBlock] } {
+    set table_area [expr { $table_area + $area }]
+    incr tables
+  } elseif { [$master getType] eq "CORE_SPACER" } {
+    set fill_area [expr { $fill_area + $area }]
+    incr fills
+  } elseif { [$master getType] eq "CORE_WELLTAP" } {
+    set tap_area [expr { $tap_area + $area }]
+    incr taps
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+
+set core        [$block getCoreArea]
+set core_area   [expr { [microns [$core dx]] * [microns [$core dy]] }]
+set utilization [expr { ($cell_area + $tap_area + $table_area + $lane_area) / $core_area }]
+set spine_utilization [expr { ($cell_area + $tap_area + $table_area) / ($core_area - $lane_area) }]
+puts ""
+puts [format "%-16s %s" database "$top_database ([expr { $routed ? {routed} : {not routed} }])"]
+puts [format "%-16s %9.3f x %7.3f um  %9.1f um2" die [microns [$die dx]] [microns [$die dy]] \
+        [expr { [microns [$die dx]] * [microns [$die dy]] }]]
+puts [format "%-16s %9.3f x %7.3f um  %9.1f um2" core [microns [$core dx]] [microns [$core dy]] $core_area]
+puts [format "%-16s %22d  %9.1f um2" "standard cells" $top_cells $cell_area]
+puts [format "%-16s %22d  %9.1f um2" taps $taps $tap_area]
+puts [format "%-16s %22d  %9.1f um2" "fill and decap" $fills $fill_area]
+puts [format "%-16s %22d  %9.1f um2" macros $tables $table_area]
+puts [format "%-16s %22d  %9.1f um2" lanes $copies $lane_area]
+puts [format "%-16s %21.2f%%" utilization [expr { 100 * $utilization }]]
+puts [format "%-16s %21.2f%%" "outside lanes" [expr { 100 * $spine_utilization }]]
+puts ""
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
-puts "check_top: $passed targets met, $failed missed"
+puts "check_top: [expr { $failed ? {FAIL} : {PASS} }], $passed targets met, $failed missed"
 if { $failed } {
   exit 1
 }

@@ -7,8 +7,8 @@ design  = "designs/brc_lane.json"
 
 [files]
 synth = "build/brc_lane/1_synth.v"
-odb   = "build/brc_lane/6_final.odb"
-gds   = "build/brc_lane/6_final.gds"
+odb   = "build/brc_lane/final.odb"
+gds   = "build/brc_lane/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

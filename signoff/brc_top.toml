@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/brc_top/1_synth.v"
-odb   = "build/brc_top/6_final.odb"
-gds   = "build/brc_top/6_final.gds"
+odb   = "build/brc_top/final.odb"
+gds   = "build/brc_top/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -42,7 +42,7 @@ model = ["models/fakeram7_2048x39.sv"]
 [[macro]]
 name = "brc_lane"
 lef  = "build/brc_lane/brc_lane.lef"
-gds  = "build/brc_lane/6_final.gds"
+gds  = "build/brc_lane/final.gds"
 lib  = { slow = "build/brc_lane/brc_lane_SS.lib", typical = "build/brc_lane/brc_lane_TT.lib", fast = "build/brc_lane/brc_lane_FF.lib" }
 
 # ----------------------------------------------------------------------
@@ -113,6 +113,12 @@ reason = "in shift the scan-mode bypass passes each raw reset past its synchroni
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
+
+# Each spine chain changes once between axi_clk and core_clk flops
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch at the clock-domain change of each spine scan chain"
 
 [[inserted]]
 hold   = { scan_en = 0 }

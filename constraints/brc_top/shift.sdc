@@ -5,8 +5,9 @@
 set core_period 10000.0
 source constraints/brc_top/core_clk.sdc
 
-# Scan shift: the tester holds scan_mode high, which opens every clock gate
-# and passes each raw reset around its synchronizer.
+# Scan shift: the tester holds scan_mode high, which opens the AXI clock
+# gate and passes each raw reset around its synchronizer. The shift enable
+# stays free, so shift and capture are both timed at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
 
 set axi_divided 0

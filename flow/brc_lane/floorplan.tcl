@@ -17,11 +17,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------------------
 
-# Utilization counts standard cells and macros over the core.
+# Utilization counts standard cells and macros over the core. Flops count
+# at the size of their scan twins, which the scan stage swaps in, and the
+# cells at the growth that the clock tree and repairs gave the last routed
+# lane, so the final layout lands on the target.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_.*)$} [$master getName] -> drive flavour] } {
+    set master [[ord::get_db] findMaster SDFH$drive$flavour]
+  }
   set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
@@ -39,6 +45,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 
+set cell_area   [expr { $cell_area * $backend_growth }]
 set core_area   [expr { ($cell_area + $macro_area) / $utilization }]
 set core_width  [expr { $site_width * round(sqrt($core_area / $aspect) / $site_width) }]
 set core_height [expr { $row_height * round($aspect * $core_width / $row_height) }]

@@ -4,7 +4,7 @@
 
 source flow/session.tcl
 
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/2_1_scan_swap.odb
 
 # ------------------------------------------------------------------------------
 # Supply nets

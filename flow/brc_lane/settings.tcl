@@ -7,6 +7,7 @@ set sdc_allowed     {}
 
 # Outline
 set utilization     0.56
+set backend_growth  1.065
 set aspect          1.2
 set core_margin     2.160
 
@@ -35,3 +36,48 @@ set tap_distance    25
 # Timing repair
 set setup_margin    10
 set slvt_limit      0.32
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The lane has no synchronizer, so every flop is on a chain.
+set scan_chains       { 0 1 2 3 }
+set scan_excluded     {}
+set scan_port_clocks  { clk core_clk }
+set scan_clock_gates  {}
+set scan_band_width   5.4
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_root      BUFx12_ASAP7_75t_L
+set clock_buffers   { BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L }
+set balance_buffer  BUFx4_ASAP7_75t_L
+set balance_corner  FF
+set balance_step    12.0
+set macro_buffer    BUFx4_ASAP7_75t_L
+set macro_lead      { 30 40 }
+set lead_corner     FF
+set hold_margin     5
+set delay_cells     */HB*_ASAP7_75t_*
+set timing_corners  { SS FF }
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set route_adjustments { M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.25 }
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set route_iterations 64
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set fill_cells      { FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L }

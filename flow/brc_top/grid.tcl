@@ -5,7 +5,7 @@
 source flow/session.tcl
 source flow/brc_top/settings.tcl
 
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/2_1_scan_swap.odb
 
 # ------------------------------------------------------------------------------
 # Supply nets

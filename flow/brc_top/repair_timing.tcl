@@ -9,9 +9,7 @@ read_db $build_dir/6_1_repair_design.odb
 read_corner_libraries SS
 read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
 
-# The shift enable is left free here, so its net is buffered like any other
-# and its paths are repaired; the mode files hold it for sign-off.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 set_estimate_layers $signal_layers $clock_layers
 set_flow_dont_use

@@ -54,3 +54,70 @@ set tap_distance      25
 # Timing repair
 set setup_margin      10
 set slvt_limit        0.32
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Spine chains only; the lane chains sit on scan_in and scan_out 0 to 15.
+# The reset synchronizers stay plain flops, and the AXI clock gate starts
+# the second domain.
+set scan_chains       { 16 17 18 19 }
+set scan_excluded     { u_clock_reset/u_core_reset_sync/* u_clock_reset/u_axi_reset_sync/* }
+set scan_port_clocks  { clk core_clk }
+set scan_clock_gates  { u_clock_reset/u_axi_clock_gate/* axi_clk }
+set scan_band_width   5.4
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Trunk, branch and tap drivers, and the cells of the leaf trees
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set tap_buffer        BUFx12f_ASAP7_75t_L
+set tree_root_buffer  BUFx12f_ASAP7_75t_L
+set tree_buffers      { BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L }
+
+# Balancing: delay cell, its first estimate and the residue left (ps)
+set pad_buffer        BUFx2_ASAP7_75t_L
+set pad_estimate      19.0
+set pad_tolerance     6.0
+set pad_rounds        4
+
+# Lane latency is read from this corner's view
+set latency_corner    SS
+
+# Window table clock ahead of its registers (ps), from a buffer this near (um)
+set table_lead        { 30 40 }
+set table_reach       60.0
+
+# Repair after the tree
+set hold_margin       10
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Capacity held back per layer
+set route_adjustments { M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.10 }
+set route_congestion_iterations 100
+
+# Antennas
+set antenna_iterations 5
+set antenna_margin    15
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+set route_end_iteration 64
+set antenna_rounds    3
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
