@@ -122,6 +122,7 @@ module brc_top (
   logic [3:0]         spine_coded_ready;
   logic [255:0]       spine_coded_data;
   logic [3:0]         spine_coded_last;
+  logic [3:0]         spine_coded_single;
 
   spine_input u_input (
     .clk              (clk),
@@ -205,6 +206,7 @@ module brc_top (
     .coded_ready (spine_coded_ready),
     .coded_data  (spine_coded_data),
     .coded_last  (spine_coded_last),
+    .coded_single (spine_coded_single),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),
@@ -419,17 +421,24 @@ module brc_top (
     // Coded stream stage, halfway along the run to the merger
     // ------------------------------------------------------------------------
 
+    // Whether a word's count field is 0 or 1 travels with it as a stored
+    // bit, so the merger's ready, which gates the stage's entry clocks,
+    // starts from a register and not from a 15-bit compare.
+    logic coded_single;
+
+    assign coded_single = (coded_data[15:1] == 15'd0);
+
     spine_merger_stage #(
-      .WIDTH (65)
+      .WIDTH (66)
     ) u_coded_stage (
       .clk       (clk),
       .rst_n     (core_rst_n),
       .in_valid  (coded_valid),
       .in_ready  (coded_ready),
-      .in_data   ({coded_last, coded_data}),
+      .in_data   ({coded_single, coded_last, coded_data}),
       .out_valid (spine_coded_valid[lane]),
       .out_ready (spine_coded_ready[lane]),
-      .out_data  ({spine_coded_last[lane], spine_coded_data[64 * lane +: 64]})
+      .out_data  ({spine_coded_single[lane], spine_coded_last[lane], spine_coded_data[64 * lane +: 64]})
     );
 
   end

@@ -10,6 +10,7 @@ module spine_merger (
   output logic [3:0]   coded_ready,
   input  logic [255:0] coded_data,
   input  logic [3:0]   coded_last,
+  input  logic [3:0]   coded_single,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -27,14 +28,17 @@ module spine_merger (
   // zero word follows from the lane. Every lane keeps how many turns its run
   // has left, so whether a turn is the last one comes straight from
   // registers and not from the selected lane's data. The index of a turn in
-  // its run is count - 1 - left.
+  // its run is count - 1 - left. Both tests of a turn being final come from
+  // stored flags (coded_single from the coded stage, drop_done here),
+  // because ready gates the stages' entry clocks.
   logic [1:0]  lane;
   logic        drop_active [4];
   logic [3:0]  drop_final;
   logic [15:0] drop_left [4];
+  logic [3:0]  drop_done;
 
   for (genvar index = 0; index < 4; index++) begin : g_drop_final
-    assign drop_final[index] = drop_active[index] ? (drop_left[index] == 16'd0) : (coded_data[64 * index + 1 +: 15] == 15'd0);
+    assign drop_final[index] = drop_active[index] ? drop_done[index] : coded_single[index];
   end
 
   // --------------------------------------------------------------------------
@@ -121,10 +125,13 @@ module spine_merger (
     end
 
     always_ff @(posedge clk) begin
-      if (lane == 2'(index) && repeat_emit && drop_active[index])
+      if (lane == 2'(index) && repeat_emit && drop_active[index]) begin
         drop_left[index] <= drop_left[index] - 16'd1;
-      else if (lane == 2'(index) && repeat_emit)
+        drop_done[index] <= (drop_left[index] == 16'd1);
+      end else if (lane == 2'(index) && repeat_emit) begin
         drop_left[index] <= coded_data[64 * index +: 16] - 16'd2;
+        drop_done[index] <= (coded_data[64 * index +: 16] == 16'd2);
+      end
     end
   end
 
