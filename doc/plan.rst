@@ -784,33 +784,64 @@ timing of each reset is given in *Ballast-BRC Ports and Registers*, section 3.
 5.3 Modes and DFT
 -----------------
 
-The design has two timing modes. In ``func``, ``scan_mode`` and ``scan_en`` are
-0. In ``shift``, ``scan_mode`` is 1 by case analysis, ``scan_en`` is a timed
-input, and data shift at 100 MHz. In ``shift`` the AXI clock gate passes all
-core edges and the reset synchronizers are bypassed by the raw ``rst_n`` and
-``axi_rst_n``. All flops are then clocked by ``core_clk`` and controlled from
-the ports.
+The design is timed in two modes. In ``func``, ``scan_mode`` and ``scan_en``
+are held at 0. In ``shift``, ``scan_mode`` is held at 1 by case analysis and
+``scan_en`` is a timed input, so shift and capture cycles are both timed at the
+10 ns shift period. In ``shift`` the AXI clock gate passes every core edge and
+the reset synchronizers are bypassed by the raw ``rst_n`` and ``axi_rst_n``.
+Every flop is then clocked from ``clk`` and controlled from the ports.
 
-The design has full scan. All flops are on chains, including the synchronizers
-and the ``axi_clk_en`` flop, and no chain ends on the first stage of a
-synchronizer. The ASAP7 scan flop has only an inverted output, and the chains
-invert. The scan ports stand in the RTL with their outputs tied low, and the
-chains are stitched by location after synthesis. The chains are assigned as
-follows.
+The design has full scan. Every flop is on a chain except the four flops of the
+two reset synchronizers, stages ``stage1`` and ``stage2`` of
+``u_clock_reset/u_core_reset_sync`` and ``u_clock_reset/u_axi_reset_sync``.
+The ``axi_clk_en`` flop is on a chain, and the lane has no synchronizer, so all
+of its flops are on chains. The scan ports stand in the RTL with ``scan_out``
+tied low, and scan is inserted in the back end in two steps:
 
-====================  ======  ====================================
-Level                 Chains  Top ``scan_in`` and ``scan_out``
-                              bits
-====================  ======  ====================================
-``brc_lane``, lane n  4       [4n+3:4n]
-spine                 4       [19:16]
-``brc_top``           20      [19:0]
-====================  ======  ====================================
+* After the floorplan, every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of
+  the same drive and threshold under the same name. The ASAP7 scan flop has only
+  an inverted output (QN), so a chain inverts once for each flop.
+* After global placement, the chains are stitched by location. The flops are
+  split along the pin edge into one strip for each chain, equal in count, and
+  each strip is walked in bands away from the pin edge and back, so that the
+  chain starts and ends near its pins. The flops of each clock domain form one
+  piece of a chain, and a ``DLLx1`` lockup latch, which is transparent while its
+  clock is low, is inserted where a spine chain passes between ``axi_clk`` and
+  ``core_clk`` flops.
+
+The chains are listed below, with the lengths stitched in runs L6 (lane) and
+T5 (top).
+
+================  ======  ====================  ==============  ==================
+Part              Chains  Flops per chain       Lockup latches  Top ``scan_in``
+                                                                and ``scan_out``
+================  ======  ====================  ==============  ==================
+lane n            4       2,236 or 2,237        none            [4n+3:4n]
+                          (8,945 in all)
+spine             4       1,925 (7,700 in all)  1 per chain     [19:16]
+``brc_top``       20      1,925 to 2,237        4               [19:0]
+================  ======  ====================  ==============  ==================
+
+The flop counts, and with them the chain lengths, are set by the RTL. A spine
+chain is about 14% shorter than a lane chain, and the 20 chains of the top are
+balanced within 10% at each level but not across the two levels. The lane
+chains set the test time. A load or unload takes 2,237 shift cycles, 22.4 us at
+100 MHz.
 
 Clock gating is used throughout. Register groups that share a load enable are
-clocked through ``brc_clock_gate``, which wraps the ASAP7 integrated clock gate.
-Their test enable is ``scan_en``, which lets all gated flops shift. The AXI
-clock gate is the only gate whose test enable is ``scan_mode``.
+clocked through ``brc_clock_gate``, which wraps the ASAP7 integrated clock gate,
+and synthesis infers further gates from load enables. Synthesis ties the test
+enable of its own gates low, and the scan stage joins it to ``scan_en`` like
+that of the wrapper gates, so every gated flop shifts. The AXI clock gate is
+the only gate whose test enable is ``scan_mode``.
+
+The implementation flow times ``func`` and leaves ``scan_en`` free for hold
+only (``free_scan_enable``). Hold is therefore repaired on every shift path into
+a scan input, and the setup of the enable's fanout is judged in ``shift`` at
+10 ns, not at the core period. The chains are checked by the scan flush
+simulation (``scripts/scan_flush.sh``), which shifts through every chain of a
+level's netlist in Icarus and checks each element against the chain report
+that the stitch writes.
 
 ===========
 6 Floorplan
@@ -819,19 +850,49 @@ clock gate is the only gate whose test enable is ``scan_mode``.
 6.1 Lane
 --------
 
-The lane outline follows from a utilization of 56%, counted as standard-cell
-plus macro area over core area, and an aspect ratio of 1.2. The macros take
-8 x 16.72 x 42.00 + 33.25 x 46.80 = 5,617.9 + 1,556.1 = 7,174.0 um2. At about
-0.15 um2 per cell, 25,000 cells take 3,750 um2. The core is therefore
-(7,174 + 3,750) / 0.56 = 19,507 um2, 127.5 um wide and 153.0 um tall at an
-aspect of 1.2. On the ASAP7 grid this is 2,360 sites of 0.054 um by 567 rows of
-0.27 um, 127.44 by 153.09 um. The first synthesis replaces the cell area, and
-with it the outline.
+The lane outline is sized so that the final layout has a utilization of 56%,
+counted as standard-cell, tap and macro area over core area, with an aspect
+ratio of 1.2. The floorplan takes the cell area from the synthesized netlist and
+counts every flop at the size of its scan twin, since the scan swap follows the
+floorplan (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``). The
+cells that the back end adds (clock tree, repair buffers and taps) are allowed
+for by a growth factor of 1.065 on the cell area (``backend_growth``). The L6
+outline follows from these figures.
 
-The abstract is drawn in R0 with all signal pins on its west edge, on M4 and M6,
-and with its supply pins on M6 over the whole lane. Signals use M1 to M6. The
-pin groups are ordered from north to south as listed below, with ``clk`` at the
-middle of the edge to give all placements the same clock entry.
+==============================================  ====================================
+Item                                            L6
+==============================================  ====================================
+Synthesized cells (42,647)                      6,112.0 um2
+Same, 8,945 flops at scan size                  6,764.1 um2
+Times the growth factor of 1.065                7,203.7 um2
+Macros, 8 x 702.2 + 1,556.1                     7,174.0 um2
+Core at 56%, (7,203.7 + 7,174.0) / 0.56         25,674 um2
+Core on the grid at aspect 1.2                  2,709 sites of 0.054 um by 650 rows of
+                                                0.27 um, 146.286 x 175.500 um
+Die with a 2.16 um margin on each side          150.606 x 179.820 um, aspect 1.194
+==============================================  ====================================
+
+The utilization measured on L6 by the project's floorplan check is listed below.
+The placed lane stands below 56% by the room held for the back end.
+
+==============================  ======  ==========  ========  ===========
+Database                        Cells   Cell area   Taps      Utilization
+==============================  ======  ==========  ========  ===========
+Placed, after timing repair     42,170  6,803.8     77.0      54.74%
+After clock tree and repair     47,592  7,500.1     77.0      57.46%
+==============================  ======  ==========  ========  ===========
+
+After the clock tree the lane is over the 56.5% that still rounds to 56%. The
+cells added after synthesis and the taps take 813 um2 where the factor allows
+440 um2, because the hold repair inserted 3,969 buffers (section 7.1). The
+growth that L6 shows is (7,500.1 + 77.0) / 6,764.1 = 1.120. The routed and
+final utilization of L6 has not been measured.
+
+The abstract is drawn in R0 with all signal pins on its west edge, alternating
+between M4 and M6, and with its supply pins on M6 over the whole lane. Signals
+are routed on M2 to M6 and clocks on M4 to M6. ``clk`` stands at the middle of
+the edge, 89.9 um above the lower edge, to give all placements the same clock
+entry. The pin groups are ordered from north to south as listed below.
 
 ==================  ====================================================  =====
 Group               Signals                                               Pins
@@ -847,24 +908,26 @@ Group               Signals                                               Pins
 Total                                                                     212
 ==================  ====================================================  =====
 
-The 212 signal pins on the 153 um edge average 0.72 um apart, 15 M4 tracks, and
-pin access does not constrain the lane.
+The 113 pins above ``clk`` are spread over the 87.8 um between ``clk`` and the
+top of the core, 0.78 um apart, and the 98 below it 0.90 um apart. Pin access
+does not constrain the lane.
 
 The eight buffer macros stand in two rows of four along the north and south
-edges at the east end, all in R0 with their pins facing west. Each has a routing
-channel of 5 to 6 um on its pin side that takes no cells, since rows under 14 um
-get no taps. A row takes 4 x (16.72 + 6) = 90.9 um of the 127.4 um width, which
-leaves 36.5 um at the west end. The rows are 42 um tall each, and the band
-between them is 69.1 um tall.
+edges at the east end, all in R0 with their pins facing west. Each has a
+5.508 um routing channel on its pin side that takes no cells, and a 1.08 um
+halo. Row pieces shorter than 13.5 um are removed, since they cannot hold a tap.
+A macro row takes 4 x (16.72 + 5.508) = 88.9 um of the 146.3 um core width and
+leaves 57.4 um at the west end. The rows are 42 um tall, and the band between
+them is 89.8 um tall.
 
-The FIFO macro sits at the west end of that band, 15 um in from the pin edge, so
-that its gather and split registers and the ``coded_`` port registers share the
-strip between it and the pins. Each macro input is driven from a register at the
-mouth of its pin channel, within 45 um of the pin, and each macro output is
-registered before any logic. The DCT and the trial units sit in the north-west
-next to the ``smp_`` pins, the buffer control in the band between the macro
-rows, and the final quantizer, coder and packer in the south-west corner, near
-the ``coded_`` pins.
+The FIFO macro sits at the west end of that band, 15.12 um in from the core
+edge, so that its gather and split registers and the ``coded_`` port registers
+share the strip between it and the pins. Each macro input is driven from a
+register at the mouth of its pin channel, within 45 um of the pin, and each
+macro output is registered before any logic. The DCT and the trial units sit in
+the north-west next to the ``smp_`` pins, the buffer control in the band between
+the macro rows, and the final quantizer, coder and packer in the south-west
+corner, near the ``coded_`` pins.
 
 6.2 Top
 -------
@@ -872,26 +935,29 @@ the ``coded_`` pins.
 The spine runs north to south between two columns of lanes. Lanes 0 and 2 are
 placed MY on the west side and lanes 1 and 3 R0 on the east side, and all four
 pin edges face the spine. MY keeps the north-to-south pin order, and each pin
-group stands at the same height in both lanes of a row. The channel between the
-north and south lanes is 8 um, the most that die cost allows.
+group stands at the same height in both lanes of a row. The north lanes start on
+the first multiple of 0.192 um (a common M4 and M6 track) at least 2.16 um above
+the south lanes, which keeps their pins on the top's tracks. The channel between
+the north and south lanes is therefore 2.196 um, within the 8 um limit.
 
-The spine width is not capped. It is set by the 2048x39 table, which stands
-upright in the middle of the spine, and by the logic on either side. The macro
-is 20.33 um wide, and each side gets 14.8 um, which on the west holds the
-macro's 6 um pin channel. This gives a spine of about 50 um. The die is then
-2 x 127.44 + 50 = 304.9 um wide and 2 x 153.09 + 8 = 314.2 um tall. The spine
-holds about 2,100 um2 of cells and the 3,387 um2 macro in
-50 x 314.2 = 15,710 um2, 35%, well below the lanes, since its width follows the
-macro and the buses. The planned positions are listed below.
+The spine width is not capped. The 2048x39 table stands upright at the die's
+center in a column that also holds a 5.508 um routing channel and a 1.08 um halo
+on each side, 20.33 + 2 x (5.508 + 1.08) = 33.5 um wide. Beside it the spine
+holds the top's cells at 45% utilization. With 5,175.6 um2 of cells at
+synthesis (T5) and a die 362.07 um tall, this needs
+(5,175.6 / 0.45 + 33.5 x 166.6) / 362.07 = 47.2 um, which the east lanes' 0.192 um
+step rounds up to a spine of 47.346 um. The die is rounded up to whole sites
+and rows, and the core equals the die. The T5 outline is listed below.
 
 ==============  ======  ============  ========================
 Instance        Plane   Orientation   Lower-left corner (um)
 ==============  ======  ============  ========================
-lane 0          R       MY            (0, 161.09)
-lane 1          Gr      R0            (177.44, 161.09)
+lane 0          R       MY            (0, 182.016)
+lane 1          Gr      R0            (197.952, 182.016)
 lane 2          Gb      MY            (0, 0)
-lane 3          B       R0            (177.44, 0)
-2048x39 table           R0            (142.3, 73.8)
+lane 3          B       R0            (197.952, 0)
+2048x39 table           R0            (164.106, 97.200)
+die                                   348.570 x 362.070 um
 ==============  ======  ============  ========================
 
 The sensor input enters at the north end of the spine and the coded output and
@@ -907,54 +973,123 @@ south   ``out_`` (131), ``s_axil_`` (106), ``scan_`` (42), ``rst_n``,   282
         ``axi_rst_n``, ``axi_clk_en``
 ======  ==============================================================  =====
 
-The 282 south pins on 50 um average 0.18 um apart, about four M5 tracks, and
-they alternate between M5 and M7. Spine signals use M2 to M7, and M8 and M9 are
-left to power.
+The pins of each edge are spread evenly over the spine, 2.16 um in from each
+lane edge, and alternate between M5 and M7. The 282 south pins stand 0.153 um
+apart, so each layer carries a pin every 0.306 um. ``clk`` stands in the middle
+of the north pins. Spine signals use M2 to M7, and M8 and M9 are left to power.
 
 The ``coded_`` pins of the north lanes lie near the die's center, and their
-64-bit buses run about 160 um south to the merger with a register stage halfway.
-The ``smp_`` pins of the south lanes lie near the center too, and their samples
-get a register stage halfway, matched by one on the north lanes' samples. Trial
-sizes and scales are exchanged with the search beside the table, near the middle
-of the spine.
+64-bit buses run about 200 um south to the merger with a register stage
+halfway. The ``smp_`` pins of the south lanes lie near the center too, and their
+samples get a register stage halfway, matched by one on the north lanes'
+samples. Trial sizes and scales are exchanged with the search beside the table,
+near the middle of the spine.
 
 =============================
 7 Clock tree and port budgets
 =============================
 
-``clk`` enters at the north edge in the middle of the spine and runs as a trunk
-down the spine to the die's center, 157 um. There it branches symmetrically to
-the four lane ``clk`` pins and to the spine's own taps. The lane's ``clk`` pin
-stands 76.5 um above the lane's lower edge. Each branch thus runs 25 um across
-the half spine and 80.5 um north or south, the same for all four lanes.
+7.1 Lane
+--------
+
+The lane's tree is built on the placed lane from ``clk`` to its 8,945 registers
+and 159 clock gates. Before the tree is built, the SRAM clock pins are taken off
+the clock net, because the tree builder would otherwise give them a tree of
+their own. The builder makes H-trees with sink clustering, from a
+``BUFx12_ASAP7_75t_L`` root through ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers
+of the low-leakage threshold, one for the ungated registers and one behind each
+clock gate, and balances their latency with delay buffers.
+
+The builder keeps each gated branch within a few ps, but the branch means spread
+by 39.2 ps at FF around the median register (174.1 ps), which would cost
+thousands of hold buffers. Each branch that is early against the median gets one
+``BUFx4`` behind its clock gate for every 12 ps of difference, rounded. In L6
+this took 27 buffers and brought the spread to 26.4 ps.
+
+Each SRAM clock pin is then hung on the ungated tree through a ``BUFx4`` of its
+own at the mouth of its pin channel. The net that feeds the buffer is chosen
+from the ungated tree so that the pin leads the mean clock arrival of the
+registers that drive the macro's inputs by 30 to 40 ps at FF, where the hold of
+the macro inputs binds. The lead is taken from the read paths, which start at
+the macro clock pin, and it grows at SS.
+
+The constraints are then read again, so that port budgets count from the mean
+arrival of the built tree. Setup and then hold are repaired at SS and FF
+together, with a setup margin of 10 ps and a hold margin of 5 ps, and delay
+cells are allowed for hold repair only. The results of L6 are listed below. They
+are timed with placement parasitics, not extracted ones.
+
+=====================================  ================  ================
+Figure (L6)                            SS                FF
+=====================================  ================  ================
+Insertion, latest register             339.8 ps          192.4 ps
+Earliest register                      270.3 ps          157.6 ps
+Skew over 8,945 registers              69.6 ps           34.8 ps
+SRAM clock lead, 9 macros              41.8 to 73.5 ps   30.2 to 35.8 ps
+Setup slack before repair              -9.4 ps           +242.7 ps
+Hold slack before repair               -46.5 ps          -30.6 ps
+Setup slack after repair               +10.1 ps          +222.3 ps
+Hold slack after repair                +8.2 ps           +0.8 ps
+=====================================  ================  ================
+
+Setup repair inserted 8 buffers and resized 5 cells. Hold repair found 4,234
+endpoints, the worst of them a scan input, and inserted 3,969 buffers. It
+reached +5.0 ps, and legalization left +0.8 ps at FF.
+
+7.2 Top
+-------
+
+``clk`` enters at the north edge in the middle of the spine. A trunk runs from
+the pin down the spine to the table's north end and from there to the two cell
+columns beside the table at the die's center. In each column a node stands level
+with the ``clk`` pin of each lane and drives that pin directly, a few microns
+away. The same node feeds two taps for the spine's registers in its quadrant,
+one for the free registers and one for the clock gates, and a leaf tree is
+built below each tap and each gate. The four branches are the same up to the
+lane pins. The AXI clock gate is fed from the trunk through a branch of its own
+down the spine to the south end, so that its long wire stays off the
+symmetric part.
+
+A lane pin is aimed one lane latency ahead of the spine's registers, and the
+lane latency is read from the lane's SS Liberty view as the mean of its
+shortest and longest clock paths. Every group of sinks (each lane pin, each
+tap's registers) is then delayed to the latest one with buffers, so the tree
+only grows. The table's clock pin is hung on the ungated tree like the lane's
+SRAM clock pins, 30 to 40 ps ahead of its registers. Hold is repaired with a
+margin of 10 ps. No top tree has been built yet, and no figure of it exists.
+
+7.3 Insertion and skew
+----------------------
 
 The insertion limit across the hierarchy is 595 ps for ``core_clk`` and 714 ps
 for ``axi_clk``, with 100 ps of skew among the registers of each clock. The
-limits are shared out as follows.
+lane's share is taken from L6 at SS, and the top gets the rest, as follows.
 
-===============================================================  ============  ======
-Part                                                             Insertion     Skew
-===============================================================  ============  ======
-Top, trunk and branches to the lane ``clk`` pins and spine taps  250 ps        50 ps
-Lane, ``clk`` pin to its registers                               300 ps        50 ps
-Total for ``core_clk``, limit 595 ps and 100 ps                  550 ps        100 ps
-``axi_clk``, trunk, gate and local tree, limit 714 ps            under 714 ps  100 ps
-===============================================================  ============  ======
+==================================================  ============  ======
+Part                                                Insertion     Skew
+==================================================  ============  ======
+Lane, ``clk`` pin to its registers (L6, SS)         339.8 ps      69.6 ps
+Top, trunk and branches to the lane ``clk`` pins    about 255 ps  30 ps
+Total for ``core_clk``                              595 ps        100 ps
+``axi_clk``, trunk, gate and local tree             under 714 ps  100 ps
+==================================================  ============  ======
 
-The 45 ps left under the core limit covers the spread between the four
-placements. ``axi_clk`` takes its clock from a spine tap at the south end, and
-its extra 119 ps covers the gate and the small local tree. Each macro's clock
-pin is taken from an earlier point of the tree, 30 to 40 ps ahead of its
-registers, so that the 50 ps hold on about 3,500 macro inputs needs few buffers.
-This costs the read paths the same amount of their roughly 500 ps of slack. The
-macros' clock pins are left off the tree while it is built and joined to the
-register tree afterwards.
+The spine's registers are clocked about one lane latency after the lane pins,
+inside the range of the lane's registers, so the top's 255 ps is the latest
+arrival at a lane pin. The lane's own skew leaves the top 30 ps for the spread
+of the four lane pins and of the spine's registers beyond the lane's range. The
+shares use the whole of both limits, and the lane figures come from placement
+parasitics.
+
+7.4 Port budgets
+----------------
 
 Port budgets count from the mean clock arrival at the port registers. The top's
 budgets are fixed by the SoC. The lane's first budget gives the outside 55% of
-the core period, and it is rebudgeted once from the first flat timing, with one
-constraint set for all four placements. The inside figures below are after the
-25 ps setup uncertainty.
+the core period on every port group, with one constraint set for all four
+placements. It is rebudgeted once from the first flat timing, and the budgets
+before and after are recorded in *Ballast-BRC Integration Notes*, section 4.
+The inside figures below are after the 25 ps setup uncertainty.
 
 =====  ====================================  ============  ==============  ===========
 Level  Ports                                 Clock         Outside         Left inside
@@ -962,6 +1097,8 @@ Level  Ports                                 Clock         Outside         Left 
 top    ``pix_`` inputs                       ``core_clk``  340 ps          476.7 ps
 top    ``out_`` outputs and ``out_ready``    ``core_clk``  380 ps          436.7 ps
 top    ``s_axil_`` inputs and outputs        ``axi_clk``   840 ps          818.4 ps
+top    ``axi_clk_en``                        ``core_clk``  420 ps          396.7 ps
+top    ``scan_`` inputs and outputs          ``core_clk``  336.7 ps (40%)  480.0 ps
 lane   every signal port, first budget       ``core_clk``  462.9 ps (55%)  353.8 ps
 =====  ====================================  ============  ==============  ===========
 
@@ -969,18 +1106,35 @@ lane   every signal port, first budget       ``core_clk``  462.9 ps (55%)  353.8
 8 Power grid
 ============
 
-The supplies are VDD and VSS at 0.7 V typical. The lane grid has M1 rails and
-straps on M2 to M6, with its supply pins on M6 over the whole lane. Straps on M5
-and M6 cross the macros, whose supply pins are on M4. The top uses M1 to M6 in
-the spine, M7 stubs onto the lanes' M6 pins and an M8 and M9 mesh fed at the
-SoC's bump points.
+The supplies are VDD and VSS at 0.7 V typical and 0.63 V at the slow corner.
+The lane grid has M1 and M2 rails along the rows and straps on M5 and M6 at a
+5.4 um pitch. The M6 straps are the lane's supply pins and cover the whole lane,
+so the top can connect to them anywhere over it. The M5 straps cross the
+macros, whose supply pins are M4 bars, with a via at every crossing. The spine
+has the same rails and straps. M7 straps at a 10.8 um pitch run over the whole
+die and land on the lanes' M6 pins, and M8 and M9 form a mesh of 1.6 um straps
+with a pair at every 21.6 um, which are the top's supply pins.
+
+The mesh is fed from the SoC's bumps, which are not part of this design. IR
+analysis of the top assumes the bump pattern below, which is given to sign-off
+as the supply sources. The SoC's bump plan must be at least as dense over the
+encoder, or the top's drop must be analysed again.
+
+* Each rail has a bump every 43.2 um in both directions, on every second M9
+  strap of that rail.
+* The rows of VSS bumps are offset from those of VDD by half a pitch, 21.6 um.
+* Each bump feeds the M9 strap under it at three points 6 um apart along the
+  strap, across its 16 um pad.
+
+``scripts/bump_map.tcl`` writes these sources from the top's grid.
 
 The static drop limit is 3% per rail. Because the lane's current passes the top
 mesh first, the drops of the two levels add, and the limit is shared out as 2.2%
 for the top (15.4 mV at 0.7 V) and 0.8% inside the lane (5.6 mV). The top's
 share is larger because its mesh carries the current of the whole die from the
-bumps, while a lane's grid carries only its own over at most 153 um of strap. IR
-analysis takes the macro power below.
+bumps, while a lane's grid carries only its own, over at most 180 um of strap.
+IR analysis takes the macro power below. No IR analysis has been run at either
+level.
 
 ======================  =======  =========  =======
 Macro                   Each     Per lane   Die

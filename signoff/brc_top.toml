@@ -132,3 +132,394 @@ reason = "scan flops are swapped in and their chains stitched on the placed data
 
 [power]
 workload = "test=workload"
+
+# Feed points of the SoC's supply bumps on the top's M9 mesh, as written by
+# scripts/bump_map.tcl from the top's grid database
+sources.VDD = [
+  ["M9", 7.200, 23.835],
+  ["M9", 7.200, 29.835],
+  ["M9", 7.200, 35.835],
+  ["M9", 7.200, 67.035],
+  ["M9", 7.200, 73.035],
+  ["M9", 7.200, 79.035],
+  ["M9", 7.200, 110.235],
+  ["M9", 7.200, 116.235],
+  ["M9", 7.200, 122.235],
+  ["M9", 7.200, 153.435],
+  ["M9", 7.200, 159.435],
+  ["M9", 7.200, 165.435],
+  ["M9", 7.200, 196.635],
+  ["M9", 7.200, 202.635],
+  ["M9", 7.200, 208.635],
+  ["M9", 7.200, 239.835],
+  ["M9", 7.200, 245.835],
+  ["M9", 7.200, 251.835],
+  ["M9", 7.200, 283.035],
+  ["M9", 7.200, 289.035],
+  ["M9", 7.200, 295.035],
+  ["M9", 7.200, 326.235],
+  ["M9", 7.200, 332.235],
+  ["M9", 7.200, 338.235],
+  ["M9", 50.400, 23.835],
+  ["M9", 50.400, 29.835],
+  ["M9", 50.400, 35.835],
+  ["M9", 50.400, 67.035],
+  ["M9", 50.400, 73.035],
+  ["M9", 50.400, 79.035],
+  ["M9", 50.400, 110.235],
+  ["M9", 50.400, 116.235],
+  ["M9", 50.400, 122.235],
+  ["M9", 50.400, 153.435],
+  ["M9", 50.400, 159.435],
+  ["M9", 50.400, 165.435],
+  ["M9", 50.400, 196.635],
+  ["M9", 50.400, 202.635],
+  ["M9", 50.400, 208.635],
+  ["M9", 50.400, 239.835],
+  ["M9", 50.400, 245.835],
+  ["M9", 50.400, 251.835],
+  ["M9", 50.400, 283.035],
+  ["M9", 50.400, 289.035],
+  ["M9", 50.400, 295.035],
+  ["M9", 50.400, 326.235],
+  ["M9", 50.400, 332.235],
+  ["M9", 50.400, 338.235],
+  ["M9", 93.600, 23.835],
+  ["M9", 93.600, 29.835],
+  ["M9", 93.600, 35.835],
+  ["M9", 93.600, 67.035],
+  ["M9", 93.600, 73.035],
+  ["M9", 93.600, 79.035],
+  ["M9", 93.600, 110.235],
+  ["M9", 93.600, 116.235],
+  ["M9", 93.600, 122.235],
+  ["M9", 93.600, 153.435],
+  ["M9", 93.600, 159.435],
+  ["M9", 93.600, 165.435],
+  ["M9", 93.600, 196.635],
+  ["M9", 93.600, 202.635],
+  ["M9", 93.600, 208.635],
+  ["M9", 93.600, 239.835],
+  ["M9", 93.600, 245.835],
+  ["M9", 93.600, 251.835],
+  ["M9", 93.600, 283.035],
+  ["M9", 93.600, 289.035],
+  ["M9", 93.600, 295.035],
+  ["M9", 93.600, 326.235],
+  ["M9", 93.600, 332.235],
+  ["M9", 93.600, 338.235],
+  ["M9", 136.800, 23.835],
+  ["M9", 136.800, 29.835],
+  ["M9", 136.800, 35.835],
+  ["M9", 136.800, 67.035],
+  ["M9", 136.800, 73.035],
+  ["M9", 136.800, 79.035],
+  ["M9", 136.800, 110.235],
+  ["M9", 136.800, 116.235],
+  ["M9", 136.800, 122.235],
+  ["M9", 136.800, 153.435],
+  ["M9", 136.800, 159.435],
+  ["M9", 136.800, 165.435],
+  ["M9", 136.800, 196.635],
+  ["M9", 136.800, 202.635],
+  ["M9", 136.800, 208.635],
+  ["M9", 136.800, 239.835],
+  ["M9", 136.800, 245.835],
+  ["M9", 136.800, 251.835],
+  ["M9", 136.800, 283.035],
+  ["M9", 136.800, 289.035],
+  ["M9", 136.800, 295.035],
+  ["M9", 136.800, 326.235],
+  ["M9", 136.800, 332.235],
+  ["M9", 136.800, 338.235],
+  ["M9", 180.000, 23.835],
+  ["M9", 180.000, 29.835],
+  ["M9", 180.000, 35.835],
+  ["M9", 180.000, 67.035],
+  ["M9", 180.000, 73.035],
+  ["M9", 180.000, 79.035],
+  ["M9", 180.000, 110.235],
+  ["M9", 180.000, 116.235],
+  ["M9", 180.000, 122.235],
+  ["M9", 180.000, 153.435],
+  ["M9", 180.000, 159.435],
+  ["M9", 180.000, 165.435],
+  ["M9", 180.000, 196.635],
+  ["M9", 180.000, 202.635],
+  ["M9", 180.000, 208.635],
+  ["M9", 180.000, 239.835],
+  ["M9", 180.000, 245.835],
+  ["M9", 180.000, 251.835],
+  ["M9", 180.000, 283.035],
+  ["M9", 180.000, 289.035],
+  ["M9", 180.000, 295.035],
+  ["M9", 180.000, 326.235],
+  ["M9", 180.000, 332.235],
+  ["M9", 180.000, 338.235],
+  ["M9", 223.200, 23.835],
+  ["M9", 223.200, 29.835],
+  ["M9", 223.200, 35.835],
+  ["M9", 223.200, 67.035],
+  ["M9", 223.200, 73.035],
+  ["M9", 223.200, 79.035],
+  ["M9", 223.200, 110.235],
+  ["M9", 223.200, 116.235],
+  ["M9", 223.200, 122.235],
+  ["M9", 223.200, 153.435],
+  ["M9", 223.200, 159.435],
+  ["M9", 223.200, 165.435],
+  ["M9", 223.200, 196.635],
+  ["M9", 223.200, 202.635],
+  ["M9", 223.200, 208.635],
+  ["M9", 223.200, 239.835],
+  ["M9", 223.200, 245.835],
+  ["M9", 223.200, 251.835],
+  ["M9", 223.200, 283.035],
+  ["M9", 223.200, 289.035],
+  ["M9", 223.200, 295.035],
+  ["M9", 223.200, 326.235],
+  ["M9", 223.200, 332.235],
+  ["M9", 223.200, 338.235],
+  ["M9", 266.400, 23.835],
+  ["M9", 266.400, 29.835],
+  ["M9", 266.400, 35.835],
+  ["M9", 266.400, 67.035],
+  ["M9", 266.400, 73.035],
+  ["M9", 266.400, 79.035],
+  ["M9", 266.400, 110.235],
+  ["M9", 266.400, 116.235],
+  ["M9", 266.400, 122.235],
+  ["M9", 266.400, 153.435],
+  ["M9", 266.400, 159.435],
+  ["M9", 266.400, 165.435],
+  ["M9", 266.400, 196.635],
+  ["M9", 266.400, 202.635],
+  ["M9", 266.400, 208.635],
+  ["M9", 266.400, 239.835],
+  ["M9", 266.400, 245.835],
+  ["M9", 266.400, 251.835],
+  ["M9", 266.400, 283.035],
+  ["M9", 266.400, 289.035],
+  ["M9", 266.400, 295.035],
+  ["M9", 266.400, 326.235],
+  ["M9", 266.400, 332.235],
+  ["M9", 266.400, 338.235],
+  ["M9", 309.600, 23.835],
+  ["M9", 309.600, 29.835],
+  ["M9", 309.600, 35.835],
+  ["M9", 309.600, 67.035],
+  ["M9", 309.600, 73.035],
+  ["M9", 309.600, 79.035],
+  ["M9", 309.600, 110.235],
+  ["M9", 309.600, 116.235],
+  ["M9", 309.600, 122.235],
+  ["M9", 309.600, 153.435],
+  ["M9", 309.600, 159.435],
+  ["M9", 309.600, 165.435],
+  ["M9", 309.600, 196.635],
+  ["M9", 309.600, 202.635],
+  ["M9", 309.600, 208.635],
+  ["M9", 309.600, 239.835],
+  ["M9", 309.600, 245.835],
+  ["M9", 309.600, 251.835],
+  ["M9", 309.600, 283.035],
+  ["M9", 309.600, 289.035],
+  ["M9", 309.600, 295.035],
+  ["M9", 309.600, 326.235],
+  ["M9", 309.600, 332.235],
+  ["M9", 309.600, 338.235]
+]
+sources.VSS = [
+  ["M9", 4.000, 45.435],
+  ["M9", 4.000, 51.435],
+  ["M9", 4.000, 57.435],
+  ["M9", 4.000, 88.635],
+  ["M9", 4.000, 94.635],
+  ["M9", 4.000, 100.635],
+  ["M9", 4.000, 131.835],
+  ["M9", 4.000, 137.835],
+  ["M9", 4.000, 143.835],
+  ["M9", 4.000, 175.035],
+  ["M9", 4.000, 181.035],
+  ["M9", 4.000, 187.035],
+  ["M9", 4.000, 218.235],
+  ["M9", 4.000, 224.235],
+  ["M9", 4.000, 230.235],
+  ["M9", 4.000, 261.435],
+  ["M9", 4.000, 267.435],
+  ["M9", 4.000, 273.435],
+  ["M9", 4.000, 304.635],
+  ["M9", 4.000, 310.635],
+  ["M9", 4.000, 316.635],
+  ["M9", 4.000, 347.835],
+  ["M9", 4.000, 353.835],
+  ["M9", 4.000, 359.835],
+  ["M9", 47.200, 45.435],
+  ["M9", 47.200, 51.435],
+  ["M9", 47.200, 57.435],
+  ["M9", 47.200, 88.635],
+  ["M9", 47.200, 94.635],
+  ["M9", 47.200, 100.635],
+  ["M9", 47.200, 131.835],
+  ["M9", 47.200, 137.835],
+  ["M9", 47.200, 143.835],
+  ["M9", 47.200, 175.035],
+  ["M9", 47.200, 181.035],
+  ["M9", 47.200, 187.035],
+  ["M9", 47.200, 218.235],
+  ["M9", 47.200, 224.235],
+  ["M9", 47.200, 230.235],
+  ["M9", 47.200, 261.435],
+  ["M9", 47.200, 267.435],
+  ["M9", 47.200, 273.435],
+  ["M9", 47.200, 304.635],
+  ["M9", 47.200, 310.635],
+  ["M9", 47.200, 316.635],
+  ["M9", 47.200, 347.835],
+  ["M9", 47.200, 353.835],
+  ["M9", 47.200, 359.835],
+  ["M9", 90.400, 45.435],
+  ["M9", 90.400, 51.435],
+  ["M9", 90.400, 57.435],
+  ["M9", 90.400, 88.635],
+  ["M9", 90.400, 94.635],
+  ["M9", 90.400, 100.635],
+  ["M9", 90.400, 131.835],
+  ["M9", 90.400, 137.835],
+  ["M9", 90.400, 143.835],
+  ["M9", 90.400, 175.035],
+  ["M9", 90.400, 181.035],
+  ["M9", 90.400, 187.035],
+  ["M9", 90.400, 218.235],
+  ["M9", 90.400, 224.235],
+  ["M9", 90.400, 230.235],
+  ["M9", 90.400, 261.435],
+  ["M9", 90.400, 267.435],
+  ["M9", 90.400, 273.435],
+  ["M9", 90.400, 304.635],
+  ["M9", 90.400, 310.635],
+  ["M9", 90.400, 316.635],
+  ["M9", 90.400, 347.835],
+  ["M9", 90.400, 353.835],
+  ["M9", 90.400, 359.835],
+  ["M9", 133.600, 45.435],
+  ["M9", 133.600, 51.435],
+  ["M9", 133.600, 57.435],
+  ["M9", 133.600, 88.635],
+  ["M9", 133.600, 94.635],
+  ["M9", 133.600, 100.635],
+  ["M9", 133.600, 131.835],
+  ["M9", 133.600, 137.835],
+  ["M9", 133.600, 143.835],
+  ["M9", 133.600, 175.035],
+  ["M9", 133.600, 181.035],
+  ["M9", 133.600, 187.035],
+  ["M9", 133.600, 218.235],
+  ["M9", 133.600, 224.235],
+  ["M9", 133.600, 230.235],
+  ["M9", 133.600, 261.435],
+  ["M9", 133.600, 267.435],
+  ["M9", 133.600, 273.435],
+  ["M9", 133.600, 304.635],
+  ["M9", 133.600, 310.635],
+  ["M9", 133.600, 316.635],
+  ["M9", 133.600, 347.835],
+  ["M9", 133.600, 353.835],
+  ["M9", 133.600, 359.835],
+  ["M9", 176.800, 45.435],
+  ["M9", 176.800, 51.435],
+  ["M9", 176.800, 57.435],
+  ["M9", 176.800, 88.635],
+  ["M9", 176.800, 94.635],
+  ["M9", 176.800, 100.635],
+  ["M9", 176.800, 131.835],
+  ["M9", 176.800, 137.835],
+  ["M9", 176.800, 143.835],
+  ["M9", 176.800, 175.035],
+  ["M9", 176.800, 181.035],
+  ["M9", 176.800, 187.035],
+  ["M9", 176.800, 218.235],
+  ["M9", 176.800, 224.235],
+  ["M9", 176.800, 230.235],
+  ["M9", 176.800, 261.435],
+  ["M9", 176.800, 267.435],
+  ["M9", 176.800, 273.435],
+  ["M9", 176.800, 304.635],
+  ["M9", 176.800, 310.635],
+  ["M9", 176.800, 316.635],
+  ["M9", 176.800, 347.835],
+  ["M9", 176.800, 353.835],
+  ["M9", 176.800, 359.835],
+  ["M9", 220.000, 45.435],
+  ["M9", 220.000, 51.435],
+  ["M9", 220.000, 57.435],
+  ["M9", 220.000, 88.635],
+  ["M9", 220.000, 94.635],
+  ["M9", 220.000, 100.635],
+  ["M9", 220.000, 131.835],
+  ["M9", 220.000, 137.835],
+  ["M9", 220.000, 143.835],
+  ["M9", 220.000, 175.035],
+  ["M9", 220.000, 181.035],
+  ["M9", 220.000, 187.035],
+  ["M9", 220.000, 218.235],
+  ["M9", 220.000, 224.235],
+  ["M9", 220.000, 230.235],
+  ["M9", 220.000, 261.435],
+  ["M9", 220.000, 267.435],
+  ["M9", 220.000, 273.435],
+  ["M9", 220.000, 304.635],
+  ["M9", 220.000, 310.635],
+  ["M9", 220.000, 316.635],
+  ["M9", 220.000, 347.835],
+  ["M9", 220.000, 353.835],
+  ["M9", 220.000, 359.835],
+  ["M9", 263.200, 45.435],
+  ["M9", 263.200, 51.435],
+  ["M9", 263.200, 57.435],
+  ["M9", 263.200, 88.635],
+  ["M9", 263.200, 94.635],
+  ["M9", 263.200, 100.635],
+  ["M9", 263.200, 131.835],
+  ["M9", 263.200, 137.835],
+  ["M9", 263.200, 143.835],
+  ["M9", 263.200, 175.035],
+  ["M9", 263.200, 181.035],
+  ["M9", 263.200, 187.035],
+  ["M9", 263.200, 218.235],
+  ["M9", 263.200, 224.235],
+  ["M9", 263.200, 230.235],
+  ["M9", 263.200, 261.435],
+  ["M9", 263.200, 267.435],
+  ["M9", 263.200, 273.435],
+  ["M9", 263.200, 304.635],
+  ["M9", 263.200, 310.635],
+  ["M9", 263.200, 316.635],
+  ["M9", 263.200, 347.835],
+  ["M9", 263.200, 353.835],
+  ["M9", 263.200, 359.835],
+  ["M9", 306.400, 45.435],
+  ["M9", 306.400, 51.435],
+  ["M9", 306.400, 57.435],
+  ["M9", 306.400, 88.635],
+  ["M9", 306.400, 94.635],
+  ["M9", 306.400, 100.635],
+  ["M9", 306.400, 131.835],
+  ["M9", 306.400, 137.835],
+  ["M9", 306.400, 143.835],
+  ["M9", 306.400, 175.035],
+  ["M9", 306.400, 181.035],
+  ["M9", 306.400, 187.035],
+  ["M9", 306.400, 218.235],
+  ["M9", 306.400, 224.235],
+  ["M9", 306.400, 230.235],
+  ["M9", 306.400, 261.435],
+  ["M9", 306.400, 267.435],
+  ["M9", 306.400, 273.435],
+  ["M9", 306.400, 304.635],
+  ["M9", 306.400, 310.635],
+  ["M9", 306.400, 316.635],
+  ["M9", 306.400, 347.835],
+  ["M9", 306.400, 353.835],
+  ["M9", 306.400, 359.835]
+]
