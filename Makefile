@@ -186,8 +186,10 @@ $(BUILD)/final.odb: $(BUILD)/10_eco.odb $(STAMPS)/finish
 
 # The top's stream takes the lane's cell from the lane's own GDS.
 $(STAMPS)/stream: flow/stream_gds.sh
-$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/stream $(if $(filter brc_top,$(LEVEL)),$(LANE)/final.gds)
-	bash flow/stream_gds.sh $(LEVEL) > $(BUILD)/logs/11_stream.log 2>&1 \
+STREAM_BLOCKS := $(if $(filter brc_top,$(LEVEL)),$(LANE)/brc_lane.lef $(LANE)/final.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/stream $(STREAM_BLOCKS)
+	bash flow/stream_gds.sh $(LEVEL) $(BUILD)/final.def $@ $(STREAM_BLOCKS) > $(BUILD)/logs/11_stream.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/11_stream.log; false)
 
 ifeq ($(LEVEL),brc_top)
@@ -246,7 +248,7 @@ test:
 	$(call tally,$(CHECKS))
 
 check-bench:
-	$(SIGNOFF) signoff/brc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+	$(SIGNOFF) signoff/brc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
 
 check-lane-flow:
 	$(MAKE) --no-print-directory place LEVEL=brc_lane

@@ -80,4 +80,7 @@ set route_iterations 64
 # Finish
 # ------------------------------------------------------------------------------
 
-set fill_cells      { FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L }
+# One pair a flavour, since a filler must match the implant of its row segment
+set fill_cells      { FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                      FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL }

@@ -100,17 +100,17 @@ set hold_margin       10
 
 # Capacity held back per layer
 set route_adjustments { M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.10 }
-set route_congestion_iterations 100
+set congestion_rounds 100
 
 # Antennas
-set antenna_iterations 5
+set antenna_passes    5
 set antenna_margin    15
 
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-set route_end_iteration 64
+set route_iterations  64
 set antenna_rounds    3
 
 # ------------------------------------------------------------------------------

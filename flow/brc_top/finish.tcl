@@ -1,0 +1,46 @@
+# ==============================================================================
+# finish.tcl            Top fill, final checks, database, netlist and DEF
+# ==============================================================================
+
+source flow/session.tcl
+source flow/brc_top/settings.tcl
+
+read_db $build_dir/10_eco.odb
+read_timing_corners { SS FF }
+set ::clock_tree_built 1
+read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+check_macros { R0 MY }
+
+# ------------------------------------------------------------------------------
+# Final timing
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner { SS FF } {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+check_antennas -report_file $build_dir/reports/final_antennas.rpt
+slvt_share
+
+# ------------------------------------------------------------------------------
+# Hand-off files
+# ------------------------------------------------------------------------------
+
+write_stage final
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
