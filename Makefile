@@ -176,11 +176,11 @@ $(STAMPS)/detail_route: $(call STAGE_INPUTS,detail_route)
 $(BUILD)/9_detail_route.odb: $(BUILD)/8_global_route.odb $(STAMPS)/detail_route
 	$(call run_stage,detail_route,9_detail_route)
 
-$(STAMPS)/eco: $(call STAGE_INPUTS,eco)
+$(STAMPS)/eco: $(call STAGE_INPUTS,eco) flow/routed.tcl flow/extract.tcl
 $(BUILD)/10_eco.odb: $(BUILD)/9_detail_route.odb $(STAMPS)/eco
 	$(call run_stage,eco,10_eco)
 
-$(STAMPS)/finish: $(call STAGE_INPUTS,finish)
+$(STAMPS)/finish: $(call STAGE_INPUTS,finish) flow/routed.tcl flow/extract.tcl
 $(BUILD)/final.odb: $(BUILD)/10_eco.odb $(STAMPS)/finish
 	$(call run_stage,finish,final)
 

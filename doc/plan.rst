@@ -44,6 +44,10 @@ Lane  Plane  pix_data bits  Position    Orientation
 The ports, the registers and the rules seen at the ports are specified in
 *Ballast-BRC Ports and Registers*.
 
+The RTL is frozen at commit ``d421d82`` (merger ready from stored flags). A
+later RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
+
 ==================
 2 Stream structure
 ==================

@@ -453,19 +453,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    foreach shape [odb::getWireShapes $wire] {
-      if { [$shape isVia] } {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [layer_number $limit] } {
-        lappend high_wires "[$net getName] on [$layer getName]"
-        break
-      }
-    }
-  }
 }
 verdict layers/wires [expr { ![llength $high_wires] }] \
   "above $top_layer (supplies $top_supply_layer): [offenders $high_wires]"

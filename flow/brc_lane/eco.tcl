@@ -4,6 +4,7 @@
 
 source flow/session.tcl
 source flow/brc_lane/settings.tcl
+source flow/routed.tcl
 
 read_db $build_dir/9_detail_route.odb
 read_timing_corners $timing_corners
@@ -21,9 +22,7 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # The platform has one rule set, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/9_detail_route.spef
+extract_in_own_session $build_dir/9_detail_route.odb $build_dir/9_detail_route.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/9_detail_route.spef
 }
@@ -150,11 +149,7 @@ puts "ECO: $swaps threshold swaps"
 # Result
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_eco.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/10_eco.spef
-}
+# Swaps keep every wire, so the routed parasitics still hold.
 report_corners "After ECO"
 
 write_stage 10_eco

@@ -4,6 +4,7 @@
 
 source flow/session.tcl
 source flow/brc_lane/settings.tcl
+source flow/routed.tcl
 
 read_db $build_dir/10_eco.odb
 
@@ -32,9 +33,6 @@ if { ![design_is_routed] } {
 
 write_verilog $build_dir/final.v
 write_def     $build_dir/final.def
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef    $build_dir/final.spef
-
 write_stage final
+
+extract_in_own_session $build_dir/final.odb $build_dir/final.spef

@@ -4,6 +4,7 @@
 
 source flow/session.tcl
 source flow/brc_top/settings.tcl
+source flow/routed.tcl
 
 read_db $build_dir/9_detail_route.odb
 read_timing_corners { SS FF }
@@ -25,16 +26,10 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so both corners read one file.
-proc extract_both_corners { file } {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
-  foreach corner { SS FF } {
-    read_spef -corner $corner $file
-  }
+extract_in_own_session $build_dir/9_detail_route.odb $build_dir/9_detail_route.spef
+foreach corner { SS FF } {
+  read_spef -corner $corner $build_dir/9_detail_route.spef
 }
-extract_both_corners $build_dir/9_detail_route.spef
 
 proc setup_misses { } {
   return [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
@@ -140,7 +135,7 @@ for { set round 0 } { $round < $swap_rounds } { incr round } {
 puts "ECO: $swaps threshold swaps"
 
 if { $hold_before } {
-  extract_both_corners $build_dir/10_eco.spef
+  # Swaps keep every wire, so the routed parasitics still hold.
   report_worst_slack -max
   report_worst_slack -min
   report_tns

@@ -4,6 +4,7 @@
 
 source flow/session.tcl
 source flow/brc_top/settings.tcl
+source flow/routed.tcl
 
 read_db $build_dir/10_eco.odb
 read_timing_corners { SS FF }
@@ -21,12 +22,14 @@ check_supplies
 check_macros { R0 MY }
 
 # ------------------------------------------------------------------------------
-# Final timing
+# Hand-off files and final timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_stage final
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
+
+extract_in_own_session $build_dir/final.odb $build_dir/final.spef
 foreach corner { SS FF } {
   read_spef -corner $corner $build_dir/final.spef
 }
@@ -36,11 +39,3 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 check_antennas -report_file $build_dir/reports/final_antennas.rpt
 slvt_share
-
-# ------------------------------------------------------------------------------
-# Hand-off files
-# ------------------------------------------------------------------------------
-
-write_stage final
-write_verilog $build_dir/final.v
-write_def $build_dir/final.def

@@ -1,0 +1,118 @@
+.. ============================================================================
+.. lane_backend.rst      Run L6, lane from scan insertion to GDS
+.. ============================================================================
+
+=================================
+Run L6: lane from scan to GDS
+=================================
+
+1. Result
+=========
+
+Run L6 takes the lane from the netlist of the frozen RTL through scan
+insertion, placement, clock tree, routing and ECO to GDS with
+``make final LEVEL=brc_lane`` at 8 threads. Routing is clean and timing meets
+at SS and FF after extraction. The lane misses its utilization target, because
+hold repair added more cells than the outline was sized for.
+
+The figures at each stage are listed below. Setup and hold up to the tree are
+ideal-clock figures at SS. From the tree on they come from sessions with SS and
+FF loaded together, on estimated parasitics up to global route and on the
+router's extracted parasitics after it.
+
+=================  ========  ========  ======  =========  ========  ======  =====  ======  =======
+Stage              Setup SS  Setup FF  Hold    Hold FF    Overflow  DRC     Cells  SLVT    Runtime
+                   (ps)      (ps)      SS (ps) (ps)
+=================  ========  ========  ======  =========  ========  ======  =====  ======  =======
+placed             +22.4               +10.3                                42,170 26.0%   3 min
+clock tree         +10.1     +222.3    +8.2    +0.8                         47,592 23.0%   6.5 min
+global route       +10.5     +196.5    +9.7    +0.2       0                 48,501 22.6%   5 min
+detailed route     +10.1     +202.8    +4.5    -2.3                0        48,501         78 min
+ECO                +10.1     +202.8    +4.5    +0.3                0        48,501 22.6%   2 min
+=================  ========  ========  ======  =========  ========  ======  =====  ======  =======
+
+2. Scan
+=======
+
+All 8,945 flops were swapped to SDFH, and the stitch put them on four chains of
+2,236 and 2,237 flops, ordered through bands of 5.4 um from the west edge. The
+chains hold 4.8 to 5.3 mm of scan wire. The flush simulation
+(``scripts/scan_flush.sh brc_lane``) shifted 2,413 cycles through the final
+netlist, and all four chains passed.
+
+::
+
+   Scan stitch: 8945 flops on 4 chains, pins on the west edge
+     chain 0     2237 flops  0 latches   2237 inversions     5256 um
+   2413 cycles shifted, 8945 elements read at 32 cycles, 0 of 4 chains failed
+   SCAN FLUSH PASS
+
+3. Clock tree
+=============
+
+The tree has a BUFx12 root at the mid-edge ``clk`` pin. The gated branches came
+out of the tree builder 40 ps apart at FF, which would have cost thousands of
+hold buffers, so 27 balance buffers were put behind the early gates. Each SRAM
+clock pin was then hung on the ungated tree through a buffer of its own. The
+tap was chosen by measuring, so the pin leads its registers by 30 to 36 ps at
+FF, where the macro inputs' hold binds. At SS the same taps lead by 42 to 74 ps.
+
+::
+
+   Clock tree SS: insertion 339.8 ps, shortest 270.3 ps, skew 69.6 ps over 8945 registers
+   Clock tree FF: insertion 192.4 ps, shortest 157.6 ps, skew 34.8 ps over 8945 registers
+   SRAM clock lead u_buffer/g_macro\[0\].u_sram/u_macro: SS 73.5 FF 35.8 ps
+
+Before repair, hold was -46.5 ps at SS and -30.6 ps at FF. Repair at both
+corners added 3,969 hold cells with the delay cells allowed for that step,
+against 5,409 in a trial without the branch balance and with the SRAM lead set
+at SS.
+
+4. Routing and ECO
+==================
+
+Global routing had no overflow, with M3 at 40% and M2 at 36% use. Detailed
+routing began with 12,714 violations, mostly end-of-line keep-outs on M2, and
+ended clean after 78 minutes.
+
+After extraction, 11 endpoints missed hold at FF by up to 2.3 ps, most of them a
+scan flop's output wired straight to the next scan input. A first ECO removed
+the wires of the 18 nets that its hold buffers touched and routed them again.
+The router took all 481,557 guides into its first pass, reported 573,593
+violations at 30% and stopped with DRT-0206 after 15 minutes. The ECO stage
+therefore moves one cell of each failing path to a slower threshold flavour,
+which keeps the footprint and pins, so no wire changes. It picks the cell with
+the most setup slack at its output, above a 50 ps margin. Eleven swaps took FF
+hold to +0.3 ps with setup unchanged.
+
+::
+
+   ECO: setup 10.1 ps, hold -2.3 ps, 0 slew and capacitance violations
+   ECO round 0: 11 hold misses, 11 cells moved to a slower flavour
+   After ECO FF: setup 202.8 ps, TNS 0.0 ps, hold 0.3 ps
+
+5. Utilization
+==============
+
+The outline was sized from the synthesized area, with flops at their scan
+size, times a growth of 1.065 for taps, repair and the tree. Hold repair at the
+tree and at global route added 4,731 cells, and the routed lane holds 7,593 um2
+of standard cells against the 7,204 um2 allowed for. The lane therefore
+measures 57.82% against the target of 56%
+(``scripts/check_floorplan.tcl``, listed in ``signoff/pending``).
+
+::
+
+   FAIL  outline/utilization    57.82% (cells 7593.2, taps 77.0, macros 7174.0 um2; allowed 55.5% to under 56.5%)
+
+The next outline takes a growth of 1.12. Most of the hold cells sit on shift
+paths between clock branches, whose means still differ by up to 26 ps at FF,
+so chains ordered within one branch should remove most of them.
+
+6. Not checked here
+===================
+
+Shift-mode timing is not repaired by the flow's stages, which time the
+functional constraints only. Sign-off found hold misses of 1.2 ps at TT and FF
+on ``scan_en`` into one scan-enable pin in shift mode. The run's sign-off
+results are in the table of runs.
