@@ -5,191 +5,83 @@ Ballast-BRC physical runs
 1. Runs
 =======
 
-The lane and the top are placed by the project's own stages after ORFS
-synthesis, at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps
-of setup uncertainty. Clocks are ideal up to placement, so the hold column
-shows ideal-clock hold at SS only. Nothing has been routed yet, so overflow and
-DRC counts do not exist for any run. Cells count placed standard cells without
-taps, and area is their area. The top's figures rest on the lane's abstract and
-its Liberty views written from the placed lane, and every figure that involves
-an SRAM rests on its typical-only view, so these are estimates.
+The lane and the top are built by the project's own stages after ORFS
+synthesis. Up to placement, clocks are ideal and timing is at SS alone. From
+the clock tree on, the flow times SS and FF together, on estimated parasitics
+up to global route and on extracted parasitics after routing. The top's
+figures rest on the lane's abstract, and every figure that involves an SRAM
+rests on its typical-only view, so these are estimates. Sign-off verdicts are
+listed in section 3.
 
-The runs that were made are listed below in order. The RTL column names the
-version of the lane RTL by the change that it carried.
+The runs that were made are listed below in order. WNS and TNS are setup at
+SS, hold is the worst of SS and FF once the tree exists (SS alone before it),
+cells are standard cells without taps and fill, and area is their area.
 
-.. list-table::
-   :header-rows: 1
+=====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
+Run    Level     RTL                         Stage reached         WNS      TNS (ps)    Hold     Overflow  DRC    Cells   Area    Record
+                                                                   (ps)                 (ps)                              (um2)
+=====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
+L1     lane      DCT before the pipeline     placed                -74.2    -5,305.5    +4.2     --        --     46,941  6,294   lane_setup_repair.rst
+L2     lane      DCT pipeline cut            placed, views         +10.8    0           +4.2     --        --     43,883          lane_setup_repair.rst
+T0     top       lane abstract before L1     floorplan, stopped                                                                   top_floorplan.rst
+L3     lane      trial quantizer change      placed, views         +34.0    0           +4.2     --        --     41,152          lane_setup_repair.rst
+T1     top       as L3                       placed                +11.7    0           +5.1     --        --     36,392          top_placement.rst
+L4     lane      second DCT change           placed, views         +38.1    0           +4.2     --        --     41,800  6,038   top_placement.rst
+T2     top       as L4                       placed                +16.5    0           +3.7     --        --     36,371  5,082   top_placement.rst
+T3     top       as L4                       placed                +16.5    0           +3.7     --        --     36,373          top_placement.rst
+L5     lane      as L4                       placed, views         +38.1    0           +4.2     --        --     42,003  6,047   top_placement.rst
+T4     top       as L4                       placed, checked       +16.5    0           +3.7     --        --     36,745  5,098   check_top.rst
+L6     lane      frozen (d421d82)            GDS, sign-off run     +10.1    0           +0.3     0         0      48,501  7,593   lane_backend.rst
+T5     top       target cap, scan            placed                +11.8    0           +6.1     --        --     37,013          top_backend.rst
+T6     top       frozen (d421d82)            see top_backend.rst                                                                  top_backend.rst
+=====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
-   * - Run
-     - Level
-     - RTL
-     - Stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - Hold (ps)
-     - Cells
-     - SLVT
-     - Area (um2)
-     - Record
-   * - L1
-     - brc_lane
-     - DCT before the pipeline cut
-     - placed, repaired
-     - -74.2
-     - -5,305.5
-     - +4.2
-     - 46,941
-     - 24.4%
-     - 6,294
-     - lane_setup_repair.rst
-   * - L2
-     - brc_lane
-     - DCT pipeline cut
-     - placed, views
-     - +10.8
-     - 0
-     - +4.2
-     - 43,883
-     - 23.6%
-     - not kept
-     - lane_setup_repair.rst
-   * - T0
-     - brc_top
-     - lane abstract from before L1
-     - floorplan (stopped twice)
-     - none
-     - none
-     - none
-     - none
-     - none
-     - none
-     - top_floorplan.rst
-   * - L3
-     - brc_lane
-     - trial quantizer change
-     - placed, views
-     - +34.0
-     - 0
-     - +4.2
-     - 41,152
-     - 26.6%
-     - not kept
-     - lane_setup_repair.rst
-   * - T1
-     - brc_top
-     - as L3
-     - placed, report stopped
-     - +11.7
-     - 0
-     - +5.1
-     - 36,392
-     - 20.8%
-     - not kept
-     - top_placement.rst
-   * - L4
-     - brc_lane
-     - second DCT change
-     - placed, views
-     - +38.1
-     - 0
-     - +4.2
-     - 41,800
-     - 26.2%
-     - 6,038
-     - top_placement.rst
-   * - T2
-     - brc_top
-     - as L4
-     - placed, reported
-     - +16.5
-     - 0
-     - +3.7
-     - 36,371
-     - 20.6%
-     - 5,082
-     - top_placement.rst
-   * - T3
-     - brc_top
-     - as L4
-     - placed, reported
-     - +16.5
-     - 0
-     - +3.7
-     - 36,373
-     - 20.6%
-     - not kept
-     - top_placement.rst
-   * - L5
-     - brc_lane
-     - as L4
-     - placed, views
-     - +38.1
-     - 0
-     - +4.2
-     - 42,003
-     - 26.1%
-     - 6,047
-     - top_placement.rst
-   * - T4
-     - brc_top
-     - as L4
-     - placed, reported, checked
-     - +16.5
-     - 0
-     - +3.7
-     - 36,745
-     - 20.4%
-     - 5,098
-     - top_placement.rst, check_top.rst
+L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
+synchronizer flops is a scan flop. T5 was placed against views of the placed,
+untreed lane, so only its placement is kept as a record. L6's DRC column is
+the router's own count; sign-off's rule decks are in section 3.
 
 2. Current layouts
 ==================
 
-The layout pictures of the latest runs are ``brc_lane_place.png`` (L5) and
-``brc_top_place.png`` (T4). In the top, the four lanes are drawn as their
-abstracts.
+The layout pictures of the routed lane are ``brc_lane_layout.png`` (all
+routing layers up to M6) and ``brc_lane_clock.png`` (clock nets only), both
+from run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
+the placements before scan.
 
-The whole design in T4 holds 204,757 placed cells (36,745 in the top and
-42,003 in each of the four lanes), of which 25.1% are SLVT.
+3. Sign-off runs
+================
 
-3. Not run
-==========
+SIGNOFF_SECTION
 
-No clock tree, routing, extraction or fast-corner timing has been run on
-either level, and no scan chain has been stitched. The lane's Liberty views
-therefore carry ideal-clock timing from its placed database, and hold at
-either level is not yet meaningful.
-
-2. Verification runs
+4. Verification runs
 ====================
 
-The function checks of ``signoff`` were run on the RTL of the commit that
-decoded the OVF_COUNT clear mask with constant indices. Their results are
-listed below.
+The function checks of ``signoff`` were run on the frozen RTL (commit
+``d421d82``) with ``signoff run signoff/brc_top.toml --only
+lock,design,bench,coverage,mutants``. Their results are listed below.
 
 ==========  ======================================================================
 Check       Result
 ==========  ======================================================================
-bench       12 of 12 runs pass; FIGURE gsamples_per_s 4.7523
-coverage    passes the 90% bar for lines and branches (run before the DCT change)
-mutants     28 of 30 caught over all modules, 17 of 20 in control logic
+bench       15 of 15 items pass (12 runs); FIGURE gsamples_per_s 4.7523
+coverage    passes the bar of 90% of lines and branches
+mutants     28 of 30 caught over all modules, 19 of 20 in control logic
+xcheck      ``scripts/xcheck.sh`` passes: no control output unknown after reset
 ==========  ======================================================================
 
-Before that commit the mutation check could not judge any mutant, because run
-test=overflow failed on the design as Yosys reads it. A part-select at a
-variable index in the OVF_COUNT clear mask left its other bits undefined there,
-and with random X assignment a clear of OVF_COUNT0 was lost. The draw judged
-before that (at the earlier RTL) caught 25 of 30, and the knife-edge case,
-added to test=search, caught three of its five survivors.
+The three survivors cannot be caught by any run, for the reasons below.
 
-The five survivors of the last draw are listed below. Each needs a better test.
+- ``spine_regs_status``: bit 29 of ``frame_count`` stuck at 0. FRAME_COUNT is
+  read-only and reaches bit 29 only after 2^29 coded frames.
+- ``spine_search_slice_model``: bit 1 of the exponent in the log2 of trial
+  size B inverted. That branch serves sizes below 256 bits, and a slice of
+  128 codes in four lanes always has at least 512.
+- ``lane_rice_coder``: the reset of lane 3's ``first_pipe`` lost. A first flag
+  that survives a reset always travels with a valid bit that the reset has
+  cleared, and every reader gates it with that valid.
 
-- ``spine_regs_status``: bit 29 of ``frame_count`` stuck at 0. No run codes
-  2^29 frames.
-- ``spine_search_slice_model``: bit 1 of the exponent in the log2 of trial size
-  B inverted. The branch serves sizes below 256 bits, which a slice of 128 codes
-  of four lanes never has (at least 512 bits).
-- ``lane_slice_fifo``: ``slice_open`` of lane 3 stuck at 1 (control).
-- ``lane_rice_coder``: the reset of lane 3's ``first_pipe`` lost (control).
-- ``spine_regs_loader``: ``job_start`` inverted for ``pending_scale_min``
-  (control).
+Two earlier survivors were caught by better runs: lane 3's ``slice_open``
+stuck at 1 by test=overflow, which now overflows lanes 0 and 3, and the
+loader's inverted ``job_start`` by test=reset_axi, which checks that the reset
+values become active after an AXI reset.
