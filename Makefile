@@ -312,3 +312,22 @@ layout-lane:
 layout-top:
 	$(MAKE) --no-print-directory final LEVEL=brc_top
 	CHECK_DB=build/brc_top/final.odb CHECK_LANE_DB=build/brc_lane/final.odb $(OPENROAD) scripts/check_top.tcl
+
+# Shift through every chain of the final netlists
+scan-flush-lane:
+	$(MAKE) --no-print-directory final LEVEL=brc_lane
+	bash scripts/scan_flush.sh brc_lane
+
+scan-flush-top:
+	$(MAKE) --no-print-directory final LEVEL=brc_top
+	bash scripts/scan_flush.sh brc_top
+
+# No control output unknown after reset, in four-state simulation
+xcheck:
+	bash scripts/xcheck.sh
+
+# The lane's slack per port group under its own budgets, for the rebudget
+.PHONY: lane-port-slack
+lane-port-slack:
+	$(MAKE) --no-print-directory final LEVEL=brc_lane
+	BUILD_DIR=build/brc_lane $(OPENROAD) scripts/lane_port_slack.tcl

@@ -814,7 +814,7 @@ tied low, and scan is inserted in the back end in two steps:
   ``core_clk`` flops.
 
 The chains are listed below, with the lengths stitched in runs L6 (lane) and
-T5 (top).
+T6 (top).
 
 ================  ======  ====================  ==============  ==================
 Part              Chains  Flops per chain       Lockup latches  Top ``scan_in``
@@ -822,12 +822,12 @@ Part              Chains  Flops per chain       Lockup latches  Top ``scan_in``
 ================  ======  ====================  ==============  ==================
 lane n            4       2,236 or 2,237        none            [4n+3:4n]
                           (8,945 in all)
-spine             4       1,925 (7,700 in all)  1 per chain     [19:16]
-``brc_top``       20      1,925 to 2,237        4               [19:0]
+spine             4       1,930 (7,720 in all)  1 per chain     [19:16]
+``brc_top``       20      1,930 to 2,237        4               [19:0]
 ================  ======  ====================  ==============  ==================
 
 The flop counts, and with them the chain lengths, are set by the RTL. A spine
-chain is about 14% shorter than a lane chain, and the 20 chains of the top are
+chain is about 14% shorter than a lane chain (1,930 against 2,237), and the 20 chains of the top are
 balanced within 10% at each level but not across the two levels. The lane
 chains set the test time. A load or unload takes 2,237 shift cycles, 22.4 us at
 100 MHz.

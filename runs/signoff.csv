@@ -1,0 +1,15 @@
+name,figure,value
+brc_lane,bench_cycles,71736
+brc_lane,bench_gsamples_per_s,4.7523
+brc_lane,cell_area_um2,7593.22
+brc_lane,core_area_um2,25673.2
+brc_lane,die_area_um2,27082
+brc_lane,excepted_endpoints,0
+brc_lane,exceptions,3
+brc_lane,hold_slack_ns,-0.001177
+brc_lane,period_ns,0.8417
+brc_lane,power_mw,71.5581
+brc_lane,setup_slack_ns,0.010117
+brc_lane,synth_cells,42647
+brc_lane,timed_endpoints,47018
+brc_lane,wire_length_um,319353
