@@ -33,13 +33,14 @@ L5     lane      as L4                       placed, views         +38.1    0   
 T4     top       as L4                       placed, checked       +16.5    0           +3.7     --        --     36,745  5,098   check_top.rst
 L6     lane      frozen (d421d82)            GDS, sign-off run     +10.1    0           +0.3     0         0      48,501  7,593   lane_backend.rst
 T5     top       target cap, scan            placed                +11.8    0           +6.1     --        --     37,013          top_backend.rst
-T6     top       frozen (d421d82)            see top_backend.rst                                                                  top_backend.rst
+T6     top       frozen (d421d82)            detailed route, open  -39.1    -204.1      --       0         1,073  46,652          top_backend.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
 synchronizer flops is a scan flop. T5 was placed against views of the placed,
-untreed lane, so only its placement is kept as a record. L6's DRC column is
-the router's own count; sign-off's rule decks are in section 3.
+untreed lane, so only its placement is kept as a record. The DRC column is
+the router's own count (for T6, when its routing was stopped); sign-off's
+rule decks are in section 3. T6's setup figures are from global route.
 
 2. Current layouts
 ==================
@@ -52,7 +53,32 @@ the placements before scan.
 3. Sign-off runs
 ================
 
-SIGNOFF_SECTION
+The lane of run L6 was judged twice in full with ``signoff run
+signoff/brc_lane.toml``. The first run found 15,071 M2 minimum-area and 14,663
+V1 enclosure markers and 9 M2 shapes missing from the GDS, because the ECO and
+finish stages extracted parasitics in the session whose database they wrote,
+which drops the router's patches. With extraction in a session of its own the
+second run (recorded with ``--record`` in ``signoff.csv``) gave the results
+below.
+
+================  =====================================================================
+Check             Result of the second run
+================  =====================================================================
+passed            lock, size, design, equiv, placement, crossings, grid, lvs, drc,
+                  routing, parasitics, electrical, corners, exceptions, constrained,
+                  clocks, sdc, power (71.6 mW), bench, macros, coverage, gatesim,
+                  mutants
+structure         fails: ``scan_mode`` is a lane input that no lane logic reads
+slack             fails: hold in shift at TT and FF, -1.2 ps on ``scan_en`` into one
+                  scan enable pin; setup +10.1 ps and hold +4.5 ps in func
+ir                fails: VSS 2.61% against the lane's 0.8% share; VDD passes
+rtl               fails: 311 registers of the DCT's column pass differ in the random
+                  comparison, with 455 RTL registers without a partner
+verdict           SIGNOFF FAIL; every failing item is now listed in
+                  ``signoff/pending``
+================  =====================================================================
+
+The top has not been judged by ``signoff run``, and no flat timing exists yet.
 
 4. Verification runs
 ====================

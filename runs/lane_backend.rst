@@ -20,16 +20,16 @@ ideal-clock figures at SS. From the tree on they come from sessions with SS and
 FF loaded together, on estimated parasitics up to global route and on the
 router's extracted parasitics after it.
 
-=================  ========  ========  ======  =========  ========  ======  =====  ======  =======
-Stage              Setup SS  Setup FF  Hold    Hold FF    Overflow  DRC     Cells  SLVT    Runtime
-                   (ps)      (ps)      SS (ps) (ps)
-=================  ========  ========  ======  =========  ========  ======  =====  ======  =======
-placed             +22.4               +10.3                                42,170 26.0%   3 min
-clock tree         +10.1     +222.3    +8.2    +0.8                         47,592 23.0%   6.5 min
-global route       +10.5     +196.5    +9.7    +0.2       0                 48,501 22.6%   5 min
-detailed route     +10.1     +202.8    +4.5    -2.3                0        48,501         78 min
-ECO                +10.1     +202.8    +4.5    +0.3                0        48,501 22.6%   2 min
-=================  ========  ========  ======  =========  ========  ======  =====  ======  =======
+==============  ========  ========  =======  =======  ========  =====  ======  =====  =======
+Stage           Setup SS  Setup FF  Hold SS  Hold FF  Overflow  DRC    Cells   SLVT   Runtime
+                (ps)      (ps)      (ps)     (ps)
+==============  ========  ========  =======  =======  ========  =====  ======  =====  =======
+placed          +22.4               +10.3                              42,170  26.0%  3 min
+clock tree      +10.1     +222.3    +8.2     +0.8                      47,592  23.0%  6.5 min
+global route    +10.5     +196.5    +9.7     +0.2     0                48,501  22.6%  5 min
+detail route    +10.1     +202.8    +4.5     -2.3               0      48,501         78 min
+ECO             +10.1     +202.8    +4.5     +0.3               0      48,501  22.6%  2 min
+==============  ========  ========  =======  =======  ========  =====  ======  =====  =======
 
 2. Scan
 =======

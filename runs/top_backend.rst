@@ -1,0 +1,86 @@
+.. ============================================================================
+.. top_backend.rst       Runs T5 and T6, top with scan to routing
+.. ============================================================================
+
+=====================================
+Runs T5 and T6: top with scan
+=====================================
+
+1. Runs
+=======
+
+Run T5 placed the top with scan against views of the placed lane, which have
+no clock tree. Its clock tree stage stops on such views, because the top's
+tree needs the lane's insertion, so T5 ended at placement (+11.8 ps at SS,
+ideal clocks, 37,013 cells). Its first placement, before the merger change
+below, had shown -228 ps on the coded stages' clock-gate enables.
+
+Run T6 takes the top from the frozen RTL toward GDS with
+``make final LEVEL=brc_top`` at 8 threads, against the views of the routed
+lane L6. Its detailed routing started with 13,378 violations and had 1,073
+left after four passes (95 minutes) when this record was written, so ECO,
+fill, GDS, sign-off and flat timing have not run on the top. The figures at each stage are listed below. Up to placement they are
+ideal-clock at SS. From the tree on the stage's session loads SS and FF
+together, where a divided clock takes the slow corner's latency at both, so
+the hold column there overstates misses from ``core_clk`` to ``axi_clk``.
+
+=============  ========  =======  ========  =====  ======  ======  =========
+Stage          Setup SS  Hold     Overflow  DRC    Cells   SLVT    Runtime
+               (ps)      (ps)
+=============  ========  =======  ========  =====  ======  ======  =========
+placed         +13.2     +7.1                      37,037  16.5%   9 min
+clock tree     +1.5      +9.4                      46,652  13.3%   9 min
+global route   -39.1     -186.4   0                                2 min
+detail route                                1,073                  95 min
+=============  ========  =======  ========  =====  ======  ======  =========
+
+2. Merger ready
+===============
+
+The top's first tree run showed setup misses of up to -57 ps at SS on the
+clock-gate enables of ``g_lane[*].u_coded_stage``. The merger's ready, which
+gates the stage's entry clocks, came from a 15-bit compare of the selected
+lane's count field through about 20 logic levels, and a gate's clock pin
+arrives ahead of the registers that it clocks. The compare was moved ahead of
+the stage, where it travels with the word as a stored bit (commit
+``d421d82``). In T6 the worst path before repair at the tree still ends there
+(-170 ps with the tree's clock-gate latency), and repair closed it to +1.5 ps.
+
+3. Clock tree
+=============
+
+The trunk runs from the north ``clk`` pin to the spine's center (88 ps at SS)
+and branches to four quadrant nodes beside the lane pins (217 ps), which drive
+the lane ``clk`` pins (219 to 220 ps) and the spine's free and gated taps. The
+lane views give a latency of 169 to 312 ps, so 240.5 ps is allowed for, and
+the spine's taps land at 460 ps. The AXI branch lands 48 ps late (510 ps), and
+the window table's clock pin leads its 39 registers by 31.7 ps.
+
+::
+
+   Lane latency at SS: 169.0 to 312.0 ps, 240.5 ps allowed for
+   Clock arrival node_north_west      216.3 ps, lane pin   219.0 ps
+   Clock arrival axi                  509.8 ps
+   Clock arrival table                439.1 ps, registers   470.8 ps
+
+Hold repair after the tree inserted 7,926 buffers, which took the top from
+37,037 to 46,652 cells. The flat insertion and skew across the hierarchy are
+measured by ``scripts/flat_timing.sh`` on the final netlists.
+
+4. Global route
+===============
+
+Global routing had no overflow (21.3% of the resources used, M7 2.3%). Setup
+read -39.1 ps at SS with global-route parasitics, and one slew violation stood
+on the scan enable tree (368 ps against 320 ps at a flop's SE pin). The stage
+repairs no timing, and the ECO stage repairs hold only.
+
+5. Not run
+==========
+
+The top's ECO, finish and GDS stages, its ``signoff run``, the flat timing
+and clock-tree measurement across both levels (``scripts/flat_timing.sh``),
+the scan flush through all 20 chains and the rebudget of the lane's ports,
+which follows the first flat timing, all wait for the routed top. The scan
+flush of the top passed on the scratch stitch before the merger change
+(1,917 flops a chain), not on T6.

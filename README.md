@@ -12,17 +12,20 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 (9 SRAM macros) is placed four times, mirrored around the spine `brc_top`
 (one 2048x39 macro), 37 macros in all.
 
-![Placed lane partition](runs/brc_lane_place.png)
+![Routed lane partition, run L6](runs/brc_lane_small.png)
 
-**Status: not signed off.** The RTL, the reference model and the testbench
-are complete and the bench passes; both levels are synthesized and placed
-with timing met at the slow corner before the clock tree. Scan insertion,
-clock trees, routing, GDS, flat timing and the full sign-off run are the next
-work, and no figure after placement exists yet. Each open item of the checks
-that have run is listed in `signoff/pending`. The placed size is about 1.8
-times the planned 114,000 cells (the DCT, the register file and the search
-are each about twice their plan); `NUM_EVALUATORS` is at its lowest accepted
-value, 2, and a smaller design needs a reviewed architecture change.
+**Status: not signed off.** The RTL is frozen (commit `d421d82`), and the
+bench, coverage, mutants and the four-state check pass on it. Both levels
+have full scan. The lane has been taken to GDS (run L6) and judged by a full
+`signoff run`: routing, DRC, LVS, equivalence, gate-level simulation, timing
+in every mode at SS, TT and FF, power and the bench pass, and four checks fail
+(a lane port that nothing reads, 1.2 ps of shift-mode hold, 2.6% of VSS drop
+against the lane's 0.8% share, and the random register comparison with the
+RTL in the DCT's column pass). The lane also misses its 56% utilization at
+57.8%. The top (run T6) is placed, has its clock tree and is globally routed with no overflow; its detailed routing had 1,073 violations left after four passes when this revision was made, so the top has no GDS, no sign-off run and no flat timing yet. Each miss stands in `signoff/pending` with its figure and
+cause. The placed size is about 1.8 times the planned 114,000 cells (the DCT,
+the register file and the search are each about twice their plan), and a
+smaller design needs a reviewed architecture change.
 
 ## Targets and results
 
@@ -33,25 +36,25 @@ typical-only views or on the lane abstract are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +38.1 ps, top +16.5 ps after placement with repair, ideal clocks | runs L5, T4 |
-| Hold (10 ps uncertainty), SS and FF | slack >= 0 | SS ideal-clock only: lane +4.2 ps, top +3.7 ps; FF not run | runs L5, T4 |
-| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | constrained as a generated clock at the AXI clock gate; timed in T4 with ideal clocks | run T4 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +10.1 ps (sign-off, extracted); top -39.1 ps at global route | run L6 sign-off, run T6 |
+| Hold (10 ps uncertainty), SS and FF | slack >= 0 | lane func +4.5 ps (SS), +0.3 ps (FF); lane shift -1.2 ps (TT, FF); top not judged (two-corner flow session only) | run L6 sign-off, run T6 |
+| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | run T6 |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7523 Gsample/s | bench run test=workload |
 | Window search latency | <= 256 cycles | 222 cycles worst case (218 in `spine_search` at NUM_EVALUATORS 2, plus 4 register stages) | unit bench of `spine_search` |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
-| Lane utilization | 56% | 56.5% (standard cells and macros over core) | run L5, `scripts/check_floorplan.tcl` |
-| Lane aspect, pin side | 1.2, spine-facing edge | 173.1 / 144.9 um = 1.19, every signal pin on the west edge | run L5 |
-| Channel between partitions | <= 8 um | 2.2 um | run T4, `scripts/check_top.tcl` |
-| Sensor input north, output and AXI south | edges within the spine | met | run T4 |
-| Routing layers | lane M1-M6, top to M7, M8/M9 power | set in the flow; nothing routed yet | |
-| SLVT share | <= 32% of cells | 25.1% (lane 26.1%, top 20.4%) | runs L5, T4 |
-| Skew, insertion delay | 100 ps; 595 ps (714 ps `axi_clk`) | not measured: no clock tree yet | |
-| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | not measured | |
-| Modes | `func`, `shift`; full scan, clock gating | SDC for both modes; clock gates mapped to the kit ICG; scan not inserted yet | |
-| Size | about 114,000 cells, 37 macros as placed | 204,757 cells (4 x 42,003 + 36,745), 37 macros | runs L5, T4 |
-| Bench, coverage | passes; 90% lines and branches | 12 of 12 runs pass; coverage passes the bar | `signoff run --only bench,coverage` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 over all modules, 17 of 20 in control logic; five survivors listed in `runs/README.rst` | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at both levels | not run in full | |
+| Lane utilization | 56% | 57.82% (missed; hold repair outgrew the outline's allowance) | run L6, `scripts/check_floorplan.tcl` |
+| Lane aspect, pin side | 1.2, spine-facing edge | 179.8 / 150.6 um = 1.194, every signal pin on the west edge | run L6 |
+| Channel between partitions | <= 8 um | 2.2 um (lanes 2.196 um apart) | runs T5, T6, `scripts/check_top.tcl` |
+| Sensor input north, output and AXI south | edges within the spine | met | run T6 |
+| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane routed on M2-M6, no wire above M6 (sign-off routing passes); top global route uses M2-M7 | runs L6, T6 |
+| SLVT share | <= 32% of cells | lane 22.6%; top 13.3% after the tree | runs L6, T6 |
+| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | not measured across the hierarchy (needs the routed top); lane alone 339.8 ps insertion and 69.6 ps skew at SS, top tree targets 460 ps at the spine's taps | `scripts/flat_timing.sh` |
+| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane VDD passes, VSS 2.61% (missed); top not run | run L6 sign-off |
+| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains (lane 4 x 2,236 to 2,237, spine 4 x 1,930 with a lockup latch each); scan flush passes on the routed lane | run L6, `scripts/scan_flush.sh` |
+| Size | about 114,000 cells, 37 macros as placed | lane 48,501 cells routed, top 46,652 after the tree: 240,656 cells, 37 macros | runs L6, T6 |
+| Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass; coverage passes the bar | `signoff run --only bench,coverage` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 over all modules, 19 of 20 in control logic; three survivors unreachable, listed in `runs/README.rst` | `signoff run --only mutants` |
+| Sign-off | SIGNOFF PASS at both levels | lane FAIL with the four misses above (20 checks pass); top not run | `make signoff` parts, see `runs/README.rst` |
 
 ## Layout of the repository
 
@@ -61,12 +64,12 @@ typical-only views or on the lane abstract are estimates.
 | `models/` | behavioral models of the three SRAM macros |
 | `model/` | bit-exact Python reference model, decoder and case generator |
 | `tests/cases/` | generated test cases (stimulus, register writes, expected output) |
-| `tb/` | self-checking top-level testbench (twelve runs) |
+| `tb/` | self-checking top-level testbench (twelve runs), four-state check, scan flush bench |
 | `constraints/` | SDC by level, clock, interface and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the project's own Tcl stages per level |
-| `scripts/` | the project's own checks (floorplan and scan targets, top geometry) |
+| `scripts/` | the project's own checks (layout targets, flat timing, scan flush, four-state check), bump map, layout pictures |
 | `signoff/` | sign-off configuration per level, locked limits, open items |
-| `doc/` | specification, ports and registers, design review |
+| `doc/` | specification, ports and registers, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
@@ -81,12 +84,22 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: `signoff run --only lock,design,bench,mutants` on the top, the lane flow through placement with its guards, `signoff run --early` on the placed lane and the top's netlist, and the floorplan and scan target check; ends with `N passed, N failed` |
-| `make place LEVEL=brc_lane` | lane synthesis, floorplan, grid, taps, placement and timing repair |
-| `make views LEVEL=brc_lane` | lane abstract (LEF, Liberty per corner) |
-| `make place LEVEL=brc_top` | top floorplan and placement against the lane abstract |
+| `make test` | the CI checks: `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane flow through placement with its guards, `signoff run --early` on the placed lane and the top's netlist, and the floorplan and scan target check; ends with `N passed, N failed` |
+| `make final LEVEL=brc_lane` | lane synthesis, floorplan, scan swap, grid, placement, scan stitch, repair, clock tree, routing, ECO, fill and GDS |
+| `make views LEVEL=brc_lane` | lane abstract (LEF, Liberty per corner) from the routed lane |
+| `make final LEVEL=brc_top` | the same for the top, against the lane's views, with the lane's GDS merged |
+| `make signoff` | both levels to GDS, `signoff run` on each, flat timing and clock tree across the hierarchy, scan flush at both levels, layout targets and the four-state check; ends with `N passed, N failed` |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/test_model.py` | the model's self-test |
 
 `build/` holds every result and is rebuilt from committed files; a stage is
 redone when the content of its inputs changes.
+
+`make signoff` passes only on SIGNOFF PASS at both levels and on every own
+check. The project's own checks cover what `signoff` does not measure:
+`scripts/flat_timing.sh` (flat timing and clock tree across both levels in
+`sta`), `scripts/scan_flush.sh` (shift through every chain), `scripts/xcheck.sh`
+(no unknown control output after reset, Icarus), and
+`scripts/check_floorplan.tcl` and `scripts/check_top.tcl` (utilization, aspect,
+pin side, channels, SLVT). Each was seen to fail once on a bad input
+(`runs/check_layout.rst`, `tb/README.rst`).
