@@ -9,6 +9,14 @@ proc extract_in_own_session { database spef } {
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 }
 
+# The timing of a written database, from a session of its own
+# (flow/routed_timing.tcl): corners, and Tcl for the flow's own exceptions
+proc time_in_own_session { title level database spef corners { exceptions "" } } {
+  exec env ROUTED_TITLE=$title ROUTED_LEVEL=$level ROUTED_DB=$database ROUTED_SPEF=$spef \
+    ROUTED_CORNERS=$corners ROUTED_EXCEPTIONS=$exceptions BUILD_DIR=$::env(BUILD_DIR) \
+    openroad -no_init -exit flow/routed_timing.tcl >@ stdout 2>@ stderr
+}
+
 # ------------------------------------------------------------------------------
 # Hold repair by threshold flavour
 # ------------------------------------------------------------------------------
@@ -50,11 +58,12 @@ proc data_cells { pins } {
   return $found
 }
 
-# Options after the margin go to find_timing_paths (a corner, for one)
-proc repair_hold_by_flavour { rounds paths setup_margin args } {
+# Every hold slack below the target (ps) is repaired. Options after the
+# target go to find_timing_paths (a corner, for one).
+proc repair_hold_by_flavour { rounds paths setup_margin hold_target args } {
   set swaps 0
   for { set round 0 } { $round < $rounds } { incr round } {
-    set ends [find_timing_paths -path_delay min -group_path_count $paths -slack_max 0 {*}$args]
+    set ends [find_timing_paths -path_delay min -group_path_count $paths -slack_max $hold_target {*}$args]
     if { ![llength $ends] } {
       break
     }
@@ -89,7 +98,7 @@ proc repair_hold_by_flavour { rounds paths setup_margin args } {
       $inst swapMaster [slower_master [$inst getMaster]]
     }
     incr swaps [llength $chosen]
-    puts "ECO round $round: [llength $ends] hold misses, [llength $chosen] cells moved to a slower flavour"
+    puts "ECO round $round: [llength $ends] hold slacks under $hold_target ps, [llength $chosen] cells moved to a slower flavour"
     if { ![llength $chosen] } {
       break
     }

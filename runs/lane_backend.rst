@@ -91,6 +91,25 @@ hold to +0.3 ps with setup unchanged.
    ECO round 0: 11 hold misses, 11 cells moved to a slower flavour
    After ECO FF: setup 202.8 ps, TNS 0.0 ps, hold 0.3 ps
 
+The ECO stage was then given a hold target of 6 ps, since flat timing across
+the top reads hold inside a block a few picoseconds worse than the block alone,
+and was run again on the same routed database. It moved 237 cells, nearly all
+of them scan flops whose output feeds the next scan input, from L to R.
+
+::
+
+   ECO round 0: 234 hold slacks under 6 ps, 228 cells moved to a slower flavour
+   ECO round 3: 3 hold slacks under 6 ps, 0 cells moved to a slower flavour
+   After ECO SS: setup 10.1 ps, TNS 0.0 ps, hold 8.1 ps
+   After ECO FF: setup 202.8 ps, TNS 0.0 ps, hold 5.5 ps
+
+In the session that made the swaps, timing read -964.9 ps of setup at SS
+after the last round, while a new session on the written database reads
++10.1 ps, and the same path as before the swaps. The stage therefore times its
+result from the written database in a session of its own
+(``flow/routed_timing.tcl``). The views, GDS and sign-off run of the lane
+that the top now uses come from this second ECO.
+
 5. Utilization
 ==============
 
@@ -109,10 +128,38 @@ The next outline takes a growth of 1.12. Most of the hold cells sit on shift
 paths between clock branches, whose means still differ by up to 26 ps at FF,
 so chains ordered within one branch should remove most of them.
 
-6. Not checked here
-===================
+6. Sign-off
+===========
 
-Shift-mode timing is not repaired by the flow's stages, which time the
-functional constraints only. Sign-off found hold misses of 1.2 ps at TT and FF
-on ``scan_en`` into one scan-enable pin in shift mode. The run's sign-off
-results are in the table of runs.
+The lane after the second ECO was judged in full with ``signoff run
+signoff/brc_lane.toml``. Three of the first run's four misses were traced, and
+two of them closed in the sign-off configuration.
+
+- The random register comparison (rtl) had failed on 311 points of the DCT.
+  Synthesis turns each eight-entry array of ``lane_dct`` into a memory, widens
+  it into two words and names the bits after the words, so a netlist name such
+  as ``u_dct/column_term[1][13]`` holds the RTL's ``column_term[4][13]``. The
+  check paired the registers by name and refuted the pairs. With the 14 arrays
+  listed under ``[[retimed]]`` the check passes, 42 of 28,065 points resting on
+  its random runs.
+- ``scan_mode`` is on the lane's port list but read by no lane logic, since the
+  lane has no reset synchronizer and its clock gates take ``scan_en``. It is
+  listed as an unread input under ``[[allow]]``.
+- The VSS drop of 2.61% (VDD 0.5%) sits on one ground rail at y = 132.840 um
+  below the north-east buffer macro. pdngen leaves out every core-grid via
+  that touches a macro grid's 1.08 um halo. With macros on a 2.16 um step the
+  halo's lower edge always falls on a VSS rail, so that rail has no via stack
+  to M5 for its last 65 um (13 of 28 stacks), and the rail below the FIFO macro
+  lacks 7. With the 22 stacks copied into a scratch copy of the routed lane,
+  sign-off's own VSS script read 0.56%. A lower halo of 0.945 um puts the edge
+  mid-row and, in a pdngen run on the scan database, restored exactly those
+  stacks. It waits for the next lane run.
+- Shift-mode hold still misses by 1.5 ps at FF and 1.3 ps at TT on ``scan_en``
+  into the scan enable of ``stat_coded_bits[9]``. Port budgets refer to the
+  register nearest the mean clock arrival over the corners loaded, so the
+  flow's two-corner session refers ``scan_en`` to another register than
+  sign-off's one-corner run does, and the ECO saw this path above its target.
+  The next lane run repairs port hold in one-corner sessions.
+
+The open items are listed in ``signoff/pending``. The run's figures are in the
+table of runs and in ``runs/signoff.csv``.

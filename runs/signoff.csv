@@ -6,9 +6,9 @@ brc_lane,core_area_um2,25673.2
 brc_lane,die_area_um2,27082
 brc_lane,excepted_endpoints,0
 brc_lane,exceptions,3
-brc_lane,hold_slack_ns,-0.001177
+brc_lane,hold_slack_ns,-0.001498
 brc_lane,period_ns,0.8417
-brc_lane,power_mw,71.5581
+brc_lane,power_mw,71.5522
 brc_lane,setup_slack_ns,0.010117
 brc_lane,synth_cells,42647
 brc_lane,timed_endpoints,47018

@@ -65,6 +65,29 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched on the placed database"
 
+# The lane keeps the plan's full scan port list, but has no reset
+# synchronizer, and its clock gates take scan_en as their test enable.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan port of the plan's lane interface that no lane logic needs"
+
+# ----------------------------------------------------------------------
+# Register names
+# ----------------------------------------------------------------------
+
+# Synthesis widens each eight-entry DCT array into two words, so a bit's
+# name in the netlist reads as another entry's bit in the RTL.
+[[retimed]]
+registers = ["u_dct.row_input_choice", "u_dct.row_input_invert",
+             "u_dct.row_term", "u_dct.row_term_invert",
+             "u_dct.row_low", "u_dct.row_carry", "u_dct.row_high",
+             "u_dct.read_choice", "u_dct.read_invert",
+             "u_dct.column_term", "u_dct.column_term_invert",
+             "u_dct.column_low", "u_dct.column_carry", "u_dct.column_high",
+             "*coef_position"]
+reason = "synthesis widens the DCT's eight-entry arrays into two words and renames their bits; coef_position is merged into coef_index"
+
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------

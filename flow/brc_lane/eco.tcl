@@ -49,8 +49,15 @@ set electrical  [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
   $setup_slack $hold_slack $electrical]
 
+# Hold is repaired to a target above zero: flat timing across the top reads
+# hold inside a lane a few picoseconds worse than the lane alone, and the
+# flow cannot time shift mode, where the test enable holds the clock gates
+# open, so the lane's shift-mode hold is only seen at sign-off (the first
+# lane run missed it there by 1.2 ps on scan_en).
+set hold_target 6
+
 # A clean database passes through unchanged.
-if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 } {
+if { $setup_slack >= 0 && $hold_slack >= $hold_target && $electrical == 0 } {
   puts "ECO: nothing to fix"
   write_stage 10_eco
   exit
@@ -60,13 +67,13 @@ if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 } {
 # Fixes
 # ------------------------------------------------------------------------------
 
-repair_hold_by_flavour 20 500 50 -corner FF
+repair_hold_by_flavour 20 500 50 $hold_target -corner FF
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
-# Swaps keep every wire, so the routed parasitics still hold.
-report_corners "After ECO"
-
+# Swaps keep every wire, so the routed parasitics still hold. The result is
+# timed from the written database in a session of its own.
 write_stage 10_eco
+time_in_own_session "After ECO" brc_lane $build_dir/10_eco.odb $build_dir/9_detail_route.spef $timing_corners
