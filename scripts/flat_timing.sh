@@ -14,7 +14,7 @@ cd "$(dirname "$0")/.."
 export FLAT_TOP_RUN=${1:-${FLAT_TOP_RUN:-build/signoff/brc_top}}
 export FLAT_LANE_RUN=${2:-${FLAT_LANE_RUN:-build/signoff/brc_lane}}
 export FLAT_OUT=${FLAT_OUT:-build/sta/flat}
-timing_corners=${FLAT_CORNERS:-SS FF}
+timing_corners=${FLAT_CORNERS:-SS TT FF}
 tree_corners=${FLAT_TREE_CORNERS:-SS FF TT}
 modes=${FLAT_MODES:-func shift}
 

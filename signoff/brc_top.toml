@@ -5,6 +5,9 @@
 include = "signoff/brc_top.limits.toml"
 design  = "design.json"
 
+# The top holds four lanes flat in its decks, so every tool gets more time.
+patience = 3
+
 [files]
 synth = "build/brc_top/1_synth.v"
 odb   = "build/brc_top/final.odb"

@@ -49,19 +49,15 @@ puts "ECO: $setup_before setup and $hold_before hold endpoints below zero"
 # Fixes
 # ------------------------------------------------------------------------------
 
-repair_hold_by_flavour 20 500 50
-
-if { $hold_before } {
-  # Swaps keep every wire, so the routed parasitics still hold.
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  puts "ECO: [setup_misses] setup and [hold_misses] hold endpoints below zero after the swaps"
-} else {
-  puts "ECO: nothing to fix"
-}
+# A small target above zero, as in the lane, for the flow's two-corner timing
+# against sign-off's one corner at a time.
+repair_hold_by_flavour 20 500 50 4
 
 check_supplies
 check_macros { R0 MY }
 
+# Swaps keep every wire, so the routed parasitics still hold. The result is
+# timed from the written database in a session of its own.
 write_stage 10_eco
+time_in_own_session "After ECO" brc_top $build_dir/10_eco.odb $build_dir/9_detail_route.spef { SS FF } \
+  "set_false_path -hold -from \[get_clocks core_clk\] -to \[get_clocks axi_clk\]"

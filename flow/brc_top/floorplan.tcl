@@ -82,10 +82,10 @@ set row_height [microns [$site getHeight]]
 set north_y     [snap_up [expr { $lane_height + $lane_gap }] $lane_step]
 set die_height  [snap_up [expr { $north_y + $lane_height }] $row_height]
 
-# The spine holds the logic at its utilization beside a column for the table
-# and its two routing channels.
+# The spine holds the logic, grown by the back end, at its utilization beside
+# a column for the table and its two routing channels.
 set column_width [expr { $table_width + 2 * ($channel_width + $macro_halo) }]
-set spine_width  [expr { ($cell_area / $spine_utilization + $column_width * $table_height) / $die_height }]
+set spine_width  [expr { ($cell_area * $spine_growth / $spine_utilization + $column_width * $table_height) / $die_height }]
 set east_x       [snap_up [expr { $lane_width + $spine_width }] $lane_step]
 set spine_width  [expr { $east_x - $lane_width }]
 set die_width    [snap_up [expr { $east_x + $lane_width }] $site_width]

@@ -36,6 +36,29 @@ global_route -congestion_iterations $congestion_rounds \
   -congestion_report_file $reports/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
+# Hold repair on route parasitics
+# ------------------------------------------------------------------------------
+
+# Routed clock wires move the lane pins' arrivals. Run T7 read hold misses of
+# up to 32 ps at global route on the lanes' scan inputs, the window table's
+# data pins and shift hops, all of which had passed after the tree, and the
+# routed ECO stage can only swap thresholds. As at the tree, transfers from
+# core_clk to axi_clk are left to one-corner timing.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+
+# Timing below shows every transfer again.
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+
+# ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 

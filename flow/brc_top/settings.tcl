@@ -24,6 +24,10 @@ set lanes {
 set lane_gap          2.160
 set lane_step         0.192
 set spine_utilization 0.45
+# Cell area from synthesis to the routed spine: run T6 grew from 5,195 um2 at
+# synthesis to 6,697 um2 after the tree and its hold repair, and a spine
+# sized on the synthesis area reached 61% and stalled detailed routing.
+set spine_growth      1.29
 
 # Pins
 set pin_layers        { M5 M7 }
@@ -48,7 +52,10 @@ set signal_layers     { M2 M7 }
 set clock_layers      { M4 M7 }
 
 # Placement
-set place_density     0.60
+# Target density of global placement, under the spine's final 45% less the
+# growth still to come (T6 ended at 61% over the spine after the tree, and up
+# to 92% in 4 x 10 um windows at its north and south ends)
+set place_density     0.50
 set tap_distance      25
 
 # Timing repair
@@ -91,15 +98,18 @@ set latency_corner    SS
 set table_lead        { 30 40 }
 set table_reach       60.0
 
-# Repair after the tree
-set hold_margin       10
+# Repair after the tree. T6's 10 ps gave 7,926 hold buffers, about one per
+# shift hop; the routed ECO stage repairs hold to its own target.
+set hold_margin       5
 
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
-# Capacity held back per layer
-set route_adjustments { M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.10 }
+# Capacity held back per layer. Run T6 routed globally without overflow but
+# left detailed routing with most violations at pin access on M2 and M3
+# (end-of-line keep-out and spacing), so those two keep more tracks free.
+set route_adjustments { M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.10 }
 set congestion_rounds 100
 
 # Antennas
