@@ -86,7 +86,7 @@ set die_height  [snap_up [expr { $north_y + $lane_height }] $row_height]
 # a column for the table and its two routing channels.
 set column_width [expr { $table_width + 2 * ($channel_width + $macro_halo) }]
 set spine_width  [expr { ($cell_area * $spine_growth / $spine_utilization + $column_width * $table_height) / $die_height }]
-set east_x       [snap_up [expr { $lane_width + $spine_width }] $lane_step]
+set east_x       [snap_up [expr { $lane_width + $spine_width }] $edge_step]
 set spine_width  [expr { $east_x - $lane_width }]
 set die_width    [snap_up [expr { $east_x + $lane_width }] $site_width]
 

@@ -27,7 +27,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins { M8 M9 }
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+# The first M6 pair stands 2 um in from the south edge: at 0.5 um it left the
+# dense south pins no room to turn, and T7's router kept 51 violations there.
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.013
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch $m7_pitch  -offset 2.0
 add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $mesh_pitch -offset 4.0
 add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $mesh_pitch -offset 4.0

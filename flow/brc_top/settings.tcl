@@ -23,6 +23,11 @@ set lanes {
 # Outline
 set lane_gap          2.160
 set lane_step         0.192
+# The east lanes' pin edge sits on a multiple of 0.144 um, so that the spine's
+# nearest M3 and M5 tracks lie 27 and 36 nm from it, as at the west lanes
+# (27 and 30 nm). In T7 an M3 track 15 nm from that edge left 37 routing
+# violations against the east lanes' obstructions on M4 and M6.
+set edge_step         0.144
 set spine_utilization 0.45
 # Cell area from synthesis to the routed spine: run T6 grew from 5,195 um2 at
 # synthesis to 6,697 um2 after the tree and its hold repair, and a spine
@@ -120,7 +125,10 @@ set antenna_margin    15
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-set route_iterations  64
+# T7 came down to 96 violations in five passes and then gained a few per
+# seven-minute pass, so the stage stops after twelve and leaves the rest to
+# the router's report and sign-off's decks.
+set route_iterations  12
 set antenna_rounds    3
 
 # ------------------------------------------------------------------------------
