@@ -31,16 +31,19 @@ T2     top       as L4                       placed                +16.5    0   
 T3     top       as L4                       placed                +16.5    0           +3.7     --        --     36,373          top_placement.rst
 L5     lane      as L4                       placed, views         +38.1    0           +4.2     --        --     42,003  6,047   top_placement.rst
 T4     top       as L4                       placed, checked       +16.5    0           +3.7     --        --     36,745  5,098   check_top.rst
-L6     lane      frozen (d421d82)            GDS, sign-off run     +10.1    0           +0.3     0         0      48,501  7,593   lane_backend.rst
+L6     lane      frozen (d421d82)            GDS, sign-off run     +10.1    0           +5.5     0         0      48,501  7,593   lane_backend.rst
 T5     top       target cap, scan            placed                +11.8    0           +6.1     --        --     37,013          top_backend.rst
 T6     top       frozen (d421d82)            detailed route, open  -39.1    -204.1      --       0         1,073  46,652          top_backend.rst
+T7     top       frozen (d421d82)            detailed route, open  +20.6    0           --       0         88     44,390          top_backend.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
 synchronizer flops is a scan flop. T5 was placed against views of the placed,
 untreed lane, so only its placement is kept as a record. The DRC column is
 the router's own count (for T6, when its routing was stopped); sign-off's
-rule decks are in section 3. T6's setup figures are from global route.
+rule decks are in section 3. T6's and T7's setup figures are from global
+route, T7's from a new session on its database. L6's hold is that of its
+second ECO stage, which repairs to a 6 ps target (``lane_backend.rst``).
 
 2. Current layouts
 ==================
@@ -53,13 +56,12 @@ the placements before scan.
 3. Sign-off runs
 ================
 
-The lane of run L6 was judged twice in full with ``signoff run
+The lane of run L6 was judged three times in full with ``signoff run
 signoff/brc_lane.toml``. The first run found 15,071 M2 minimum-area and 14,663
 V1 enclosure markers and 9 M2 shapes missing from the GDS, because the ECO and
 finish stages extracted parasitics in the session whose database they wrote,
 which drops the router's patches. With extraction in a session of its own the
-second run (recorded with ``--record`` in ``signoff.csv``) gave the results
-below.
+second run gave the results below.
 
 ================  =====================================================================
 Check             Result of the second run
@@ -76,6 +78,23 @@ rtl               fails: 311 registers of the DCT's column pass differ in the ra
                   comparison, with 455 RTL registers without a partner
 verdict           SIGNOFF FAIL; every failing item is now listed in
                   ``signoff/pending``
+================  =====================================================================
+
+The lane was then given a second ECO with a 6 ps hold target and judged a
+third time, with two entries added to ``signoff/brc_lane.toml``: the DCT's
+widened arrays under ``[[retimed]]``, whose renamed bits the register
+comparison had paired wrongly, and ``scan_mode`` under ``[[allow]]``
+(``lane_backend.rst``, section 6). That run is recorded in ``signoff.csv``.
+
+================  =====================================================================
+Check             Result of the third run
+================  =====================================================================
+passed            25 checks, the second run's and now structure and rtl (42 of
+                  28,065 points of rtl rest on its random runs)
+slack             open: hold in shift, -1.5 ps at FF and -1.3 ps at TT on ``scan_en``
+                  into the scan enable of ``stat_coded_bits[9]``
+ir                open: VSS 2.61%, cause found (vias missing at a macro halo's edge)
+verdict           SIGNOFF OPEN
 ================  =====================================================================
 
 The top has not been judged by ``signoff run``, and no flat timing exists yet.

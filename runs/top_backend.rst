@@ -1,9 +1,9 @@
 .. ============================================================================
-.. top_backend.rst       Runs T5 and T6, top with scan to routing
+.. top_backend.rst       Runs T5 to T8, top with scan to routing
 .. ============================================================================
 
 =====================================
-Runs T5 and T6: top with scan
+Runs T5 to T8: top with scan
 =====================================
 
 1. Runs
@@ -75,7 +75,52 @@ read -39.1 ps at SS with global-route parasitics, and one slew violation stood
 on the scan enable tree (368 ps against 320 ps at a flop's SE pin). The stage
 repairs no timing, and the ECO stage repairs hold only.
 
-5. Not run
+5. Run T7: spine and hold repair
+================================
+
+T6's spine had been sized on the synthesized cell area at 45%. After the tree
+it held 6,697 um2 of cells on 11,037 um2 of rows (61%), packed at its north
+and south ends, where 4 x 10 um windows reached 92% and about 25 pins per
+um2. T7 changed the following and was built from the floorplan.
+
+- The spine is sized on the synthesized area times the growth measured in T6
+  (1.29), which widens it from 47.3 to 56.6 um and the die to 357.8 um.
+- Global placement aims at a density of 0.50 instead of 0.60.
+- Global routing holds back 45% of M2 and 30% of M3 (was 30% and 20%).
+- The tree's hold repair takes a margin of 5 ps instead of 10 ps, as in the
+  lane, which cut its buffers from 7,926 to 5,372.
+- A trial of these settings to global route showed hold misses of up to
+  32 ps that appear only with routed clock wires (lane scan inputs, the
+  window table's data pins, shift hops). Global routing now repairs hold once
+  more and routes the new cells incrementally (201 buffers).
+
+T7's global route had no overflow, and a new session on its database read
++20.6 ps of setup at SS. Detailed routing went from 11,956 violations to 1,671,
+905, 134 and 96 in its first five passes (90 minutes), and then gained only a
+few in each further pass of about seven minutes. Its report after ten passes
+held 88 violations in two places.
+
+::
+
+   37  east lanes' pin edge (x = 207.1 um): M4 and M6 spacing and shorts
+       against the obstruction of u_lane1 and u_lane3
+   51  south pins (y < 0.8 um): M5, M6 and M7 spacing and end-of-line rules
+       against the first M6 supply pair (0.513 to 1.185 um)
+
+The west lanes' edge shows none. Its nearest M3 and M5 tracks inside the spine
+lie 27 and 30 nm from the edge, while at the east edge (207.168 um) an M3 track
+lay 15 nm from it. T7 was stopped at its eleventh pass and did not write a
+routed database.
+
+6. Run T8
+=========
+
+T8 places the east lanes on a multiple of 0.144 um (207.216 um), where the
+nearest M3 and M5 tracks lie 27 and 36 nm from the edge, moves the M6 supply
+pairs 1.5 um up so that the first starts 2 um from the south edge, and stops
+detailed routing after 12 passes.
+
+7. Not run
 ==========
 
 The top's ECO, finish and GDS stages, its ``signoff run``, the flat timing
