@@ -163,3 +163,32 @@ two of them closed in the sign-off configuration.
 
 The open items are listed in ``signoff/pending``. The run's figures are in the
 table of runs and in ``runs/signoff.csv``.
+
+7. Trial of the next outline
+============================
+
+The two lane fixes were tried to global route in a scratch copy of the flow,
+from L6's synthesized netlist at 6 threads: ``backend_growth`` 1.12 and a
+lower macro-grid halo of 0.945 um. The stages ran unchanged otherwise, and
+nothing of the trial is in the built lane. Its figures beside L6's are listed
+below.
+
+========================================  ===================  ===================
+Figure                                    L6                   Trial
+========================================  ===================  ===================
+die (um)                                  150.606 x 179.820    152.496 x 182.250
+aspect                                    1.194                1.195
+hold buffers at the tree, global route    3,969, 762           3,841, 1,127
+cells after global route                  48,501               48,709
+utilization after global route            57.82%               56.39%
+setup, hold at SS after global route      +10.5, +9.7 ps       +9.8, +13.1 ps
+hold at FF after global route             +0.2 ps              +1.6 ps
+overflow                                  0                    0
+VSS rails with every via stack            2 short              all 420
+========================================  ===================  ===================
+
+``scripts/check_floorplan.tcl`` passed all 22 targets on the trial's globally
+routed database. It leaves 0.11 points under the utilization ceiling, about
+280 cells, so a growth of about 1.13 would center the lane in its window.
+Detailed routing, the ECO and sign-off were not run on it, so the restored
+stacks at the north macros' pin channels are unchecked by the router.

@@ -118,7 +118,50 @@ routed database.
 T8 places the east lanes on a multiple of 0.144 um (207.216 um), where the
 nearest M3 and M5 tracks lie 27 and 36 nm from the edge, moves the M6 supply
 pairs 1.5 um up so that the first starts 2 um from the south edge, and stops
-detailed routing after 12 passes.
+detailed routing after 12 passes. It went from the floorplan to GDS with
+``make final LEVEL=brc_top`` at 8 threads. Its figures at each stage are
+listed below, in sessions that load SS and FF together up to global route, and
+from a new session on the written database after the ECO.
+
+=============  ========  =======  ========  =====  ======  ======  =========
+Stage          Setup SS  Hold     Overflow  DRC    Cells   SLVT    Runtime
+               (ps)      (ps)
+=============  ========  =======  ========  =====  ======  ======  =========
+placed         +14.9     +8.5                      37,216  16.4%   7 min
+clock tree     +9.4      +4.9                      44,241                6 min
+global route                      0                44,544          2 min
+detail route                                63                     102 min
+ECO            -52.9     +3.0 FF                                   2 min
+=============  ========  =======  ========  =====  ======  ======  =========
+
+The tree's hold repair inserted 5,312 buffers and global routing 303 more.
+Detailed routing went from 10,954 violations to 1,389, 758 and 75 in four
+passes and ended at 63 after twelve. The south pins are clean, and every one of
+the 63 lies at the east lanes' pin edge. There the spine's VSS M6 stripes end
+0.104 um from the lane, against 1.46 um for VDD and 0.83 and 1.03 um at the
+west lanes, so the lane pins on M6 beside a stripe end cannot be reached
+cleanly. The next top run keeps the core grid off the lanes with a halo on the
+lanes' macro grid.
+
+The ECO stage moved 69 cells to a slower flavour. The setup figure in the
+table is a transfer from ``core_clk`` to ``axi_clk``, whose capture latency a
+two-corner session takes from the fast corner; sign-off, one corner at a
+time, reads -32.5 ps at SS on a ``core_clk`` path instead (section 7).
+Global routing and the ECO repair no slew on the top, and 281 pins exceed the
+320 ps limit after routing, most of them in ``u_search``.
+
+The final top holds 44,544 standard cells (6,619.9 um2) and 4,647 taps beside
+the four lanes (4 x 48,501 cells) and the window table, 238,548 standard cells
+in all. Its die is 357.858 x 362.070 um, and the core outside the lanes is used
+to 47.75%. ``scripts/check_top.tcl`` passes all 11 targets on it (channels
+2.196 um, SLVT 21.0% over both levels). The scan flush
+(``scripts/scan_flush.sh brc_top``) shifted 2,541 cycles through the final
+netlists of both levels, and all 20 chains passed. Its first run, on T8's
+globally routed database, showed that the tree stage
+names 19 buffers after the nets they drive, which Icarus rejects, so the ECO
+stage renames those nets with a suffix.
+
+The layout is ``brc_top_layout.png`` (all layers, from ``final.gds``).
 
 7. Not run
 ==========

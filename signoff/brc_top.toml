@@ -123,6 +123,30 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch at the clock-domain change of each spine scan chain"
 
+# The register file answers OKAY or SLVERR only, and its registers are words.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "AXI4-Lite response bit 0 is 0 for both OKAY and SLVERR, the only responses given"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "byte offset within a 32-bit register; every access is a whole word"
+
+# ----------------------------------------------------------------------
+# Register names
+# ----------------------------------------------------------------------
+
+# Synthesis widens each coded stage's entry array into wider words and names
+# the bits after the words. Flat synthesis also merges equal registers, so
+# the top bit of the spine's and the lanes' scale_recip copies is one
+# register, and the loader's cfg_data keeps no register of its own name.
+[[retimed]]
+registers = ["g_lane*.u_coded_stage.entry", "*scale_recip", "scale_recip_shared",
+             "u_regs.u_loader.cfg_data"]
+reason    = "synthesis widens the coded stages' entry arrays and renames their bits, and merges equal scale_recip and cfg_data registers"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

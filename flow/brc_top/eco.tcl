@@ -53,6 +53,16 @@ puts "ECO: $setup_before setup and $hold_before hold endpoints below zero"
 # against sign-off's one corner at a time.
 repair_hold_by_flavour 20 500 50 4
 
+# The tree stage names 19 trunk, arm, node and tap buffers after the nets
+# that they drive. Verilog keeps one name space for both, so simulators
+# reject the netlist; the nets take a suffix.
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if { $net ne "NULL" } {
+    $net rename "[$inst getName]_net"
+  }
+}
+
 check_supplies
 check_macros { R0 MY }
 

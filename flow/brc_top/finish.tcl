@@ -15,7 +15,10 @@ read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
 # Fill
 # ------------------------------------------------------------------------------
 
-filler_placement $fill_cells
+# The ECO's threshold swaps leave R and SL cells, whose implant only a filler
+# of the same flavour can abut.
+filler_placement [concat $fill_cells \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
 check_placement -verbose
 global_connect
 check_supplies

@@ -12,20 +12,31 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 (9 SRAM macros) is placed four times, mirrored around the spine `brc_top`
 (one 2048x39 macro), 37 macros in all.
 
-![Routed lane partition, run L6](runs/brc_lane_small.png)
+![Routed top with its four lanes, run T8](runs/brc_top_small.png)
 
 **Status: not signed off.** The RTL is frozen (commit `d421d82`), and the
 bench, coverage, mutants and the four-state check pass on it. Both levels
-have full scan. The lane has been taken to GDS (run L6) and judged by a full
-`signoff run`: routing, DRC, LVS, equivalence, gate-level simulation, timing
-in every mode at SS, TT and FF, power and the bench pass, and four checks fail
-(a lane port that nothing reads, 1.2 ps of shift-mode hold, 2.6% of VSS drop
-against the lane's 0.8% share, and the random register comparison with the
-RTL in the DCT's column pass). The lane also misses its 56% utilization at
-57.8%. The top (run T6) is placed, has its clock tree and is globally routed with no overflow; its detailed routing had 1,073 violations left after four passes when this revision was made, so the top has no GDS, no sign-off run and no flat timing yet. Each miss stands in `signoff/pending` with its figure and
-cause. The placed size is about 1.8 times the planned 114,000 cells (the DCT,
-the register file and the search are each about twice their plan), and a
-smaller design needs a reviewed architecture change.
+have full scan, and the scan flush passes through all 20 chains of the final
+netlists. Both levels have been taken to GDS and judged by a full
+`signoff run`.
+
+- The lane (run L6) is OPEN: 25 checks pass, including routing, DRC, LVS,
+  equivalence, the register comparison with the RTL, gate-level simulation,
+  power and func timing at SS, TT and FF. Open are 1.5 ps of shift-mode hold on
+  `scan_en` and 2.6% of VSS drop against the lane's 0.8% share, whose cause is
+  found (supply vias missing at a macro halo's edge). The lane also misses its
+  56% utilization at 57.8%.
+- The top (run T8) fails: 63 routing violations at the east lanes' pin edge,
+  with one VSS short, 266 to 275 slew violations in the search unit, setup
+  -32.5 ps at SS on one register path, hold misses of up to -106 ps (scan
+  inputs and core-to-AXI copies into `axi_clk` flops, which the flow left
+  unrepaired), and 4.5% of static drop against its 2.2% share.
+
+Each miss stands in `signoff/pending` with its figure and cause, and a trial
+of the lane's next outline and grid is recorded in `runs/lane_backend.rst`.
+The placed size is 238,548 standard cells, about 2.1 times the planned
+114,000 (the DCT, the register file and the search are each about twice their
+plan), and a smaller design needs a reviewed architecture change.
 
 ## Targets and results
 
@@ -36,22 +47,22 @@ typical-only views or on the lane abstract are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +10.1 ps (sign-off, extracted); top -39.1 ps at global route | run L6 sign-off, run T6 |
-| Hold (10 ps uncertainty), SS and FF | slack >= 0 | lane func +4.5 ps (SS), +0.3 ps (FF); lane shift -1.2 ps (TT, FF); top not judged (two-corner flow session only) | run L6 sign-off, run T6 |
-| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | run T6 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +10.1 ps; top -32.5 ps on 4 endpoints (missed; no setup repair after the tree) | L6 and T8 sign-off |
+| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane func +4.5 ps (SS), +5.5 ps (FF), shift -1.5 ps (FF, missed); top -105.7 ps (SS), -69.9 ps (FF) into `axi_clk` flops (missed) | L6 and T8 sign-off |
+| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree; setup in `axi_clk` passes at sign-off | T8 sign-off |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7523 Gsample/s | bench run test=workload |
 | Window search latency | <= 256 cycles | 222 cycles worst case (218 in `spine_search` at NUM_EVALUATORS 2, plus 4 register stages) | unit bench of `spine_search` |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
-| Lane utilization | 56% | 57.82% (missed; hold repair outgrew the outline's allowance) | run L6, `scripts/check_floorplan.tcl` |
+| Lane utilization | 56% | 57.82% (missed; hold repair outgrew the outline's allowance); 56.39% at global route in a trial of the next outline | run L6, `scripts/check_floorplan.tcl` |
 | Lane aspect, pin side | 1.2, spine-facing edge | 179.8 / 150.6 um = 1.194, every signal pin on the west edge | run L6 |
-| Channel between partitions | <= 8 um | 2.2 um (lanes 2.196 um apart) | runs T5, T6, `scripts/check_top.tcl` |
-| Sensor input north, output and AXI south | edges within the spine | met | run T6 |
-| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane routed on M2-M6, no wire above M6 (sign-off routing passes); top global route uses M2-M7 | runs L6, T6 |
-| SLVT share | <= 32% of cells | lane 22.6%; top 13.3% after the tree | runs L6, T6 |
+| Channel between partitions | <= 8 um | 2.2 um (lanes 2.196 um apart) | run T8, `scripts/check_top.tcl` |
+| Sensor input north, output and AXI south | edges within the spine | met | run T8, `scripts/check_top.tcl` |
+| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6 (clean); top on M2-M7 with 63 router violations left at the east lanes' pin edge (missed) | L6 and T8 sign-off |
+| SLVT share | <= 32% of cells | lane 22.6%, top 13.9%, 21.0% over both levels | runs L6, T8, `scripts/check_top.tcl` |
 | Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | not measured across the hierarchy (needs the routed top); lane alone 339.8 ps insertion and 69.6 ps skew at SS, top tree targets 460 ps at the spine's taps | `scripts/flat_timing.sh` |
-| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane VDD passes, VSS 2.61% (missed); top not run | run L6 sign-off |
-| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains (lane 4 x 2,236 to 2,237, spine 4 x 1,930 with a lockup latch each); scan flush passes on the routed lane | run L6, `scripts/scan_flush.sh` |
-| Size | about 114,000 cells, 37 macros as placed | lane 48,501 cells routed, top 46,652 after the tree: 240,656 cells, 37 macros | runs L6, T6 |
+| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane VDD passes, VSS 2.61% (missed, cause found); top 4.50% VSS, 4.56% VDD (missed) | L6 and T8 sign-off |
+| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains (lane 4 x 2,236 to 2,237, spine 4 x 1,930 with a lockup latch each); scan flush passes through all 20 chains of the final netlists | runs L6, T8, `scripts/scan_flush.sh` |
+| Size | about 114,000 cells, 37 macros as placed | 238,548 standard cells (lane 48,501 x 4, top 44,544), 37 macros | runs L6, T8 |
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass; coverage passes the bar | `signoff run --only bench,coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 over all modules, 19 of 20 in control logic; three survivors unreachable, listed in `runs/README.rst` | `signoff run --only mutants` |
 | Sign-off | SIGNOFF PASS at both levels | lane FAIL with the four misses above (20 checks pass); top not run | `make signoff` parts, see `runs/README.rst` |
