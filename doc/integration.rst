@@ -128,10 +128,38 @@ Group          Ports                                                  Direction 
 =============  =====================================================  =========  ==================
 
 The lane is rebudgeted once, from the first flat timing of both levels with
-extracted parasitics, in all four placements. That timing needs a routed top,
-and the rebudget has not been made. The rebudget gives each group one new
-budget, changed alike for all four placements, and it is recorded beside the
-first budget together with the worst flat slack of each lane instance.
+extracted parasitics, in all four placements. That timing was made on the
+final netlists of runs L6 and T8 (``scripts/flat_timing.sh``, func mode at SS).
+For each group the lane alone gives the slack left inside under the first
+budget, and the worst flat slack over the four placements less that figure is
+the slack left outside. The new budget moves half the difference between the
+two to the side that has less, so that both keep the same slack. The first and
+new budgets are listed below, with the slack figures they come from.
+
+=============  =========  ========  ===========  ===========  ==========  =========
+Group          Direction  First     Lane alone   Flat, worst  Outside     New
+                          (ps)      slack (ps)   slack (ps)   slack (ps)  (ps)
+=============  =========  ========  ===========  ===========  ==========  =========
+``smp_``       in         462.9     139.7        367.7        228.0       418.7
+``cfg_``       in         462.9     96.6         179.3        82.7        469.9
+``trial_``     out        462.9     213.2        474.8        261.6       438.7
+``scale_``     in         462.9     90.4         175.1        84.7        465.8
+``rst_n``      in         462.9     129.8        343.1        213.3       421.1
+``stat_``      out        462.9     165.3        489.0        323.7       383.7
+``coded_``     out        462.9     167.3        156.5        -10.8       552.0
+``coded_``     in         462.9     116.9        --           --          462.9
+``scan_``      in, out    462.9     --           -24.6        --          462.9
+=============  =========  ========  ===========  ===========  ==========  =========
+
+The flat figure of ``coded_`` covers both directions, and its worst path runs
+from the lane's FIFO to the coded stage's clock-gate enable, so it is taken as
+the output's. ``coded_ready`` and the scan group keep their first budgets. The
+scan group's flat miss is a scan input into a lane's first scan flop, timed in
+func mode, where the scan enable holds 0, and ``lane_port_slack.tcl`` does not
+measure that group alone. Every flat hold slack through the lane groups is at
+least 53 ps at SS. The lane figures are from its final database after the
+second ECO. The new budgets apply from the lane's next run, since the lane of
+run L6 and the views that the top used were built with the first budgets.
 
 =======
 5 Power

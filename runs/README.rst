@@ -35,6 +35,7 @@ L6     lane      frozen (d421d82)            GDS, sign-off run     +10.1    0   
 T5     top       target cap, scan            placed                +11.8    0           +6.1     --        --     37,013          top_backend.rst
 T6     top       frozen (d421d82)            detailed route, open  -39.1    -204.1      --       0         1,073  46,652          top_backend.rst
 T7     top       frozen (d421d82)            detailed route, open  +20.6    0           --       0         88     44,390          top_backend.rst
+T8     top       frozen (d421d82)            GDS, sign-off run     -32.5    -69.4       -105.7   0         63     44,544  6,620   top_backend.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -44,11 +45,13 @@ the router's own count (for T6, when its routing was stopped); sign-off's
 rule decks are in section 3. T6's and T7's setup figures are from global
 route, T7's from a new session on its database. L6's hold is that of its
 second ECO stage, which repairs to a 6 ps target (``lane_backend.rst``).
+T8's timing figures are sign-off's, and its DRC figure is the router's.
 
 2. Current layouts
 ==================
 
-The layout pictures of the routed lane are ``brc_lane_layout.png`` (all
+The layout picture of the routed top with its lanes is ``brc_top_layout.png``
+(run T8). The layout pictures of the routed lane are ``brc_lane_layout.png`` (all
 routing layers up to M6) and ``brc_lane_clock.png`` (clock nets only), both
 from run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
@@ -97,7 +100,35 @@ ir                open: VSS 2.61%, cause found (vias missing at a macro halo's e
 verdict           SIGNOFF OPEN
 ================  =====================================================================
 
-The top has not been judged by ``signoff run``, and no flat timing exists yet.
+The top of run T8 was judged in full with ``signoff run signoff/brc_top.toml``
+(recorded in ``signoff.csv``), against the lane's third run. Its results are
+listed below.
+
+================  =====================================================================
+Check             Result
+================  =====================================================================
+passed            lock, size, placement, crossings, design, grid, parasitics, corners,
+                  bench, exceptions, constrained, clocks, sdc, macros, coverage, equiv,
+                  power (303.3 mW), gatesim, mutants, goals
+structure         fails: two AXI response bits are constant and four address bits
+                  unread; passes in a later ``--only structure`` run with both
+                  listed under ``[[allow]]``
+rtl               fails: 544 registers of the coded stages' widened entry arrays
+                  paired wrongly, as in the lane's DCT; passes in a later ``--only
+                  rtl`` run with ``[[retimed]]`` entries (91 of 24,423 points rest on
+                  random runs, and 80 lane inputs of ``scale_recip`` are X in the
+                  RTL's random runs and so not compared there)
+routing, drc,     fail: 63 router violations, 58 deck markers (M6 bends and spacing)
+lvs               and one VSS short, all at the east lanes' pin edge
+electrical        fails: 256 to 275 pins over the 320 ps slew limit, in ``u_search``
+slack             fails: setup -32.5 ps at SS (4 endpoints), hold -105.7 ps at SS and
+                  -69.9 ps at FF into ``axi_clk`` flops (82 endpoints at FF)
+ir                fails: VSS 4.50%, VDD 4.56% against the top's 2.2% share
+levels            open, because the lane is open
+verdict           SIGNOFF FAIL
+================  =====================================================================
+
+Every failing item is listed in ``signoff/pending`` with its cause.
 
 4. Verification runs
 ====================

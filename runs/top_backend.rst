@@ -150,10 +150,11 @@ time, reads -32.5 ps at SS on a ``core_clk`` path instead (section 7).
 Global routing and the ECO repair no slew on the top, and 281 pins exceed the
 320 ps limit after routing, most of them in ``u_search``.
 
-The final top holds 44,544 standard cells (6,619.9 um2) and 4,647 taps beside
-the four lanes (4 x 48,501 cells) and the window table, 238,548 standard cells
-in all. Its die is 357.858 x 362.070 um, and the core outside the lanes is used
-to 47.75%. ``scripts/check_top.tcl`` passes all 11 targets on it (channels
+The final top holds 44,544 standard cells (6,619.9 um2) and 4,647 taps
+(135.5 um2) beside the four lanes (4 x 27,082.0 um2, each with 48,501 cells)
+and the window table (3,387.0 um2), 238,548 standard cells in all. Its die and
+core are both 357.858 x 362.070 um (129,569.6 um2), and the core outside the
+lanes is used to 47.75%. ``scripts/check_top.tcl`` passes all 11 targets on it (channels
 2.196 um, SLVT 21.0% over both levels). The scan flush
 (``scripts/scan_flush.sh brc_top``) shifted 2,541 cycles through the final
 netlists of both levels, and all 20 chains passed. Its first run, on T8's
@@ -163,12 +164,59 @@ stage renames those nets with a suffix.
 
 The layout is ``brc_top_layout.png`` (all layers, from ``final.gds``).
 
-7. Not run
+7. Sign-off and flat timing
+===========================
+
+``signoff run signoff/brc_top.toml`` judged T8 in 30 minutes at 12 jobs. Its
+results are in the table of sign-off runs (``README.rst``, section 3) and its
+misses in ``signoff/pending``. Its timing reads the lane through the lane's
+views, so the flat timing across both levels was run next with
+``scripts/flat_timing.sh`` on the two sign-off runs' netlists and parasitics,
+each lane instance's parasitics read by ``-path``. Every run failed, and its
+worst slacks are listed below (ps).
+
+======  =====  =====================  ===================  =====================
+Mode    Corner Setup, overall         Hold, spine          Hold inside a lane
+======  =====  =====================  ===================  =====================
+func    SS     -32.5                  -61.0                +10.2
+func    TT     +75.4                  -44.4                +10.2
+func    FF     +142.5                 -41.3                +3.7
+shift   SS     +274.0                 -61.0                +10.2
+shift   TT     +1,414.9               -44.4                +10.2
+shift   FF     +2,086.3               -41.3                +3.7
+======  =====  =====================  ===================  =====================
+
+The clock tree was measured in func from the port ``clk`` to every register
+and macro clock pin at each corner. Insertion stays within its limits, and the
+skew over all ``core_clk`` registers does not.
+
+======  ==================  ==================  ==================  ===============
+Corner  ``core_clk`` range  ``core_clk`` skew   Inside a lane       ``axi_clk``
+        (ps)                (ps)                (ps)                range (ps)
+======  ==================  ==================  ==================  ===============
+SS      348.9 to 512.7      163.8               135.3               435.3 to 456.5
+TT      275.9 to 399.0      123.1               96.8                329.4 to 350.8
+FF      230.6 to 336.2      105.5               76.6                269.7 to 293.6
+======  ==================  ==================  ==================  ===============
+
+The spread inside each lane (135.3 ps at SS) already exceeds the limit, so
+the next lane tree must balance its gated branches more tightly before the
+top can meet it. The lane's own report_clock_skew, which pairs launching and
+capturing registers, had read 69.6 ps.
+
+The setup miss at SS is the register path that sign-off reports too, and the
+lanes' scan group adds -24.6 ps in func from a top scan input into a lane's
+first scan flop. The spine's hold misses are those of sign-off (scan inputs
+and core-to-AXI copies into ``axi_clk`` flops). Hold inside the lanes is
+1.8 ps worse at FF than the lane alone (+5.5 ps). Each run also reports 28
+drivers without parasitics as a fault: the four unread address inputs, and
+24 cells whose output meets its only load without a wire (the window table's
+tie-offs and one estimator cell in each lane). The port-group slacks feed the
+lane's rebudget (*Ballast-BRC Integration Notes*, section 4).
+
+8. Not run
 ==========
 
-The top's ECO, finish and GDS stages, its ``signoff run``, the flat timing
-and clock-tree measurement across both levels (``scripts/flat_timing.sh``),
-the scan flush through all 20 chains and the rebudget of the lane's ports,
-which follows the first flat timing, all wait for the routed top. The scan
-flush of the top passed on the scratch stitch before the merger change
-(1,917 flops a chain), not on T6.
+A setup and slew repair on the routed top, hold repair into the ``axi_clk``
+flops, and the east lane edge's grid fix wait for the next top run. The
+rebudget applies from the next lane run.

@@ -31,6 +31,12 @@ netlists. Both levels have been taken to GDS and judged by a full
   -32.5 ps at SS on one register path, hold misses of up to -106 ps (scan
   inputs and core-to-AXI copies into `axi_clk` flops, which the flow left
   unrepaired), and 4.5% of static drop against its 2.2% share.
+- Flat timing across both levels (`scripts/flat_timing.sh`) fails in every
+  mode and corner: the top's setup and hold misses above, and a clock skew of
+  105.5 to 163.8 ps over all `core_clk` registers against 100 ps. Insertion
+  delay is within its limits (512.7 ps at SS). The lane's port rebudget that
+  follows from it is in `doc/integration.rst` and applies from the lane's next
+  run.
 
 Each miss stands in `signoff/pending` with its figure and cause, and a trial
 of the lane's next outline and grid is recorded in `runs/lane_backend.rst`.
@@ -59,13 +65,13 @@ typical-only views or on the lane abstract are estimates.
 | Sensor input north, output and AXI south | edges within the spine | met | run T8, `scripts/check_top.tcl` |
 | Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6 (clean); top on M2-M7 with 63 router violations left at the east lanes' pin edge (missed) | L6 and T8 sign-off |
 | SLVT share | <= 32% of cells | lane 22.6%, top 13.9%, 21.0% over both levels | runs L6, T8, `scripts/check_top.tcl` |
-| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | not measured across the hierarchy (needs the routed top); lane alone 339.8 ps insertion and 69.6 ps skew at SS, top tree targets 460 ps at the spine's taps | `scripts/flat_timing.sh` |
+| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | insertion met: `core_clk` 512.7 ps, `axi_clk` 456.5 ps at SS; skew missed: 163.8 ps (SS), 123.1 ps (TT), 105.5 ps (FF) over the 41,283 `core_clk` registers, 135.3 ps inside each lane | flat timing of L6 and T8, `scripts/flat_timing.sh` |
 | Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane VDD passes, VSS 2.61% (missed, cause found); top 4.50% VSS, 4.56% VDD (missed) | L6 and T8 sign-off |
 | Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains (lane 4 x 2,236 to 2,237, spine 4 x 1,930 with a lockup latch each); scan flush passes through all 20 chains of the final netlists | runs L6, T8, `scripts/scan_flush.sh` |
 | Size | about 114,000 cells, 37 macros as placed | 238,548 standard cells (lane 48,501 x 4, top 44,544), 37 macros | runs L6, T8 |
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass; coverage passes the bar | `signoff run --only bench,coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 over all modules, 19 of 20 in control logic; three survivors unreachable, listed in `runs/README.rst` | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at both levels | lane FAIL with the four misses above (20 checks pass); top not run | `make signoff` parts, see `runs/README.rst` |
+| Sign-off | SIGNOFF PASS at both levels | lane OPEN (25 checks pass; shift hold and VSS drop open); top FAIL (20 checks pass; routing, DRC, LVS, slew, setup, hold and drop missed) | L6 and T8 sign-off runs, `runs/README.rst` |
 
 ## Layout of the repository
 
