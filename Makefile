@@ -164,11 +164,12 @@ cts:   $(BUILD)/7_cts.odb
 route: $(BUILD)/9_detail_route.odb
 final: $(BUILD)/final.gds
 
-$(STAMPS)/cts: $(call STAGE_INPUTS,cts)
+# The top's tree stage repairs hold in sessions of one mode and corner each.
+$(STAMPS)/cts: $(call STAGE_INPUTS,cts) $(if $(filter brc_top,$(LEVEL)),flow/routed.tcl flow/routed_timing.tcl flow/hold_session.tcl)
 $(BUILD)/7_cts.odb: $(BUILD)/6_place.odb $(STAMPS)/cts
 	$(call run_stage,cts,7_cts)
 
-$(STAMPS)/global_route: $(call STAGE_INPUTS,global_route)
+$(STAMPS)/global_route: $(call STAGE_INPUTS,global_route) $(if $(filter brc_top,$(LEVEL)),flow/routed.tcl flow/hold_session.tcl)
 $(BUILD)/8_global_route.odb: $(BUILD)/7_cts.odb $(STAMPS)/global_route
 	$(call run_stage,global_route,8_global_route)
 
@@ -176,7 +177,7 @@ $(STAMPS)/detail_route: $(call STAGE_INPUTS,detail_route)
 $(BUILD)/9_detail_route.odb: $(BUILD)/8_global_route.odb $(STAMPS)/detail_route
 	$(call run_stage,detail_route,9_detail_route)
 
-$(STAMPS)/eco: $(call STAGE_INPUTS,eco) flow/routed.tcl flow/extract.tcl flow/routed_timing.tcl
+$(STAMPS)/eco: $(call STAGE_INPUTS,eco) flow/routed.tcl flow/extract.tcl flow/routed_timing.tcl flow/hold_session.tcl
 $(BUILD)/10_eco.odb: $(BUILD)/9_detail_route.odb $(STAMPS)/eco
 	$(call run_stage,eco,10_eco)
 

@@ -21,8 +21,15 @@ if { [info exists sdc_allowed] } {
 }
 free_scan_enable
 eval $::env(ROUTED_EXCEPTIONS)
-foreach corner $corners {
-  read_spef -corner $corner $::env(ROUTED_SPEF)
+# Without a SPEF the database is not yet routed, and wires are estimated
+# from placement.
+if { $::env(ROUTED_SPEF) eq "" } {
+  set_estimate_layers $signal_layers $clock_layers
+  estimate_parasitics -placement
+} else {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ROUTED_SPEF)
+  }
 }
 
 foreach corner $corners {
@@ -37,3 +44,6 @@ puts [format "%s: %d setup and %d hold endpoints below zero, %d slew and capacit
   [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]] \
   [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]] \
   [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]]
+if { [slvt_share] > $slvt_limit } {
+  error "SLVT share is over [expr { 100 * $slvt_limit }]%"
+}

@@ -342,6 +342,27 @@ proc output_net { inst } {
   return $net
 }
 
+# The clock branch of a register: the clock gate above its clock pin,
+# through buffers and inverters, or the domain's free tree
+proc clock_branch_of { iterm } {
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      return free
+    }
+    set inst [$driver getInst]
+    set master [master_name $inst]
+    if { [string match ICG* $master] } {
+      return [$inst getName]
+    }
+    if { ![regexp {^(BUF|HB|(CK)?INV)} $master] } {
+      return free
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Flops are split along the pin edge into one strip per chain, equal in
 # count. Each strip is walked in bands that run away from the pin edge and
 # back, an even number of them, so that a chain starts and ends at that edge.
@@ -406,22 +427,38 @@ proc stitch_scan_chains { chains band_width } {
       lappend walk [list {*}$flop $band_index [expr { $band_index % 2 ? -$depth : $depth }]]
     }
     set walk [lsort -integer -index 4 [lsort -integer -index 5 $walk]]
+    set branch_pieces 0
+    set flop_branch {}
 
-    # Each domain in one piece
+    # Each domain in one piece, and inside it each clock branch in one piece,
+    # both in the order the walk first meets them. Neighbours on a branch
+    # share the branch's last clock net, so shift paths between them see
+    # little skew and need few hold cells.
     set domains {}
+    set branches {}
     foreach flop $walk {
-      if { [lindex $flop 3] ni $domains } {
-        lappend domains [lindex $flop 3]
+      set domain [lindex $flop 3]
+      if { $domain ni $domains } {
+        lappend domains $domain
       }
+      set branch [clock_branch_of [[lindex $flop 0] findITerm CLK]]
+      if { ![dict exists $branches $domain] || $branch ni [dict get $branches $domain] } {
+        dict lappend branches $domain $branch
+      }
+      lappend flop_branch $branch
     }
     set ordered {}
     foreach domain $domains {
-      foreach flop $walk {
-        if { [lindex $flop 3] eq $domain } {
-          lappend ordered $flop
+      foreach branch [dict get $branches $domain] {
+        foreach flop $walk branch_of $flop_branch {
+          if { [lindex $flop 3] eq $domain && $branch_of eq $branch } {
+            lappend ordered $flop
+          }
         }
       }
+      incr branch_pieces [llength [dict get $branches $domain]]
     }
+    unset flop_branch
 
     # Scan inputs joined in order
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -450,7 +487,7 @@ proc stitch_scan_chains { chains band_width } {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     release_tied_port $scan_out
     $scan_out connect $net
-    puts [format "  chain %-3d %6d flops  %d bands  domains %s" $chain [llength $ordered] $bands $domains]
+    puts [format "  chain %-3d %6d flops  %d bands  %d branch pieces  domains %s" $chain [llength $ordered] $bands $branch_pieces $domains]
   }
   puts "Scan stitch: $latch_count lockup latches"
 }

@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 50000                  # twice the planned 25,000
+cells = 43000                  # trial synthesis, 42,647 at NUM_EVALUATORS 2
 
 [limits]
 ir_drop_pct = 0.8              # lane share of the 3% per rail
@@ -28,3 +28,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at 56% utilization: 14,844 um2 of cells, taps and macros in the
+# routed lane of run L6, over 0.56, with that run's core margin
+[[goal]]
+figure = "die_area_um2"
+max = 28000

@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 28000                  # twice the planned 14,000 of the spine
+cells = 40000                  # trial synthesis of the spine, 37,903 at freeze
 
 [limits]
 ir_drop_pct = 2.2              # top share of the 3% per rail

@@ -92,40 +92,82 @@ proc branch_means { } {
 }
 
 # The builder keeps each gated branch within a few ps, but the branches'
-# means spread over 40 ps at FF, which costs thousands of hold buffers.
-# Branches that are early against the median register get buffers behind
-# their clock gate.
-lassign [branch_means] means median spread
-puts [format "Clock branches at %s: %d, median register %.1f ps, spread %.1f ps" \
-  $balance_corner [dict size $means] $median $spread]
-
-set added 0
-dict for { gate mean } $means {
-  set arrival [lindex $mean 0]
-  if { $gate eq "ungated" } {
-    continue
-  }
-  set chain [expr { int(round(($median - $arrival) / $balance_step)) }]
-  set output ""
+# means spread over 40 ps at FF (run L6), and that spread was most of the
+# lane's register skew across the hierarchy. Every gated branch that is early
+# against the latest branch gets buffers behind its clock gate, so the tree
+# only grows. The buffers' delay is learnt from each pass, and a pass is
+# repeated while a branch stays early by more than half a buffer.
+proc gate_output { gate } {
   foreach iterm [$gate getITerms] {
     if { [$iterm isOutputSignal] } {
-      set output $iterm
+      return $iterm
     }
-  }
-  lassign [$gate getLocation] x y
-  for { set stage 0 } { $stage < $chain } { incr stage } {
-    insert_buffer -net [[$output getNet] getName] -buffer_cell $balance_buffer \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name clock_balance_buffer -net_name clock_balance
-    [$output getNet] setSigType CLOCK
-    incr added
   }
 }
 
+proc report_branches { title } {
+  global balance_corner
+  lassign [branch_means] means median spread
+  set latest ""
+  dict for { branch mean } $means {
+    if { $latest eq "" || [lindex $mean 0] > [lindex $latest 1] } {
+      set latest [list $branch [lindex $mean 0]]
+    }
+  }
+  puts [format "Clock branches %s at %s: %d, median register %.1f ps, latest branch %.1f ps, register spread %.1f ps" \
+    $title $balance_corner [dict size $means] $median [lindex $latest 1] $spread]
+  return [list $means [lindex $latest 1]]
+}
+
+set added 0
+set step  $balance_step
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  lassign [report_branches "pass $pass"] means target
+  set added_now 0
+  set delays {}
+  dict for { gate mean } $means {
+    set arrival [lindex $mean 0]
+    if { $gate eq "ungated" } {
+      continue
+    }
+    set chain [expr { int(round(($target - $arrival) / $step)) }]
+    if { $chain <= 0 } {
+      continue
+    }
+    set output [gate_output $gate]
+    lassign [$gate getLocation] x y
+    for { set stage 0 } { $stage < $chain } { incr stage } {
+      insert_buffer -net [[$output getNet] getName] -buffer_cell $balance_buffer \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name clock_balance_buffer -net_name clock_balance
+      [$output getNet] setSigType CLOCK
+      incr added_now
+    }
+    dict set delays $gate [list $arrival $chain]
+  }
+  incr added $added_now
+  if { !$added_now } {
+    break
+  }
+
+  # Delay per buffer, from the branches that took some
+  estimate_parasitics -placement
+  lassign [branch_means] after
+  set sum 0.0
+  set count 0
+  dict for { gate entry } $delays {
+    lassign $entry before chain
+    set sum [expr { $sum + ([lindex [dict get $after $gate] 0] - $before) }]
+    incr count $chain
+  }
+  if { $count && $sum > 0 } {
+    set step [expr { $sum / $count }]
+  }
+  puts [format "Clock balance pass %d: %d buffers, %.1f ps a buffer" $pass $added_now $step]
+}
+
 estimate_parasitics -placement
-lassign [branch_means] means median spread
-puts [format "Clock branches at %s: %d buffers added, median register %.1f ps, spread %.1f ps" \
-  $balance_corner $added $median $spread]
+report_branches "after $added buffers"
 
 # ------------------------------------------------------------------------------
 # SRAM clock taps

@@ -50,30 +50,27 @@ puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violatio
   $setup_slack $hold_slack $electrical]
 
 # Hold is repaired to a target above zero: flat timing across the top reads
-# hold inside a lane a few picoseconds worse than the lane alone, and the
-# flow cannot time shift mode, where the test enable holds the clock gates
-# open, so the lane's shift-mode hold is only seen at sign-off (the first
-# lane run missed it there by 1.2 ps on scan_en).
+# hold inside a lane a few picoseconds worse than the lane alone.
 set hold_target 6
-
-# A clean database passes through unchanged.
-if { $setup_slack >= 0 && $hold_slack >= $hold_target && $electrical == 0 } {
-  puts "ECO: nothing to fix"
-  write_stage 10_eco
-  exit
-}
 
 # ------------------------------------------------------------------------------
 # Fixes
 # ------------------------------------------------------------------------------
 
-repair_hold_by_flavour 20 500 50 $hold_target -corner FF
+# Hold is repaired in sessions of one mode and one corner each, as sign-off
+# times it: with two corners loaded, a port's budget counts from another
+# clock arrival than sign-off's (run L6 missed shift hold on scan_en by
+# 1.5 ps at sign-off), and only a shift session times the shift enable.
+# A clean session passes its database through unchanged.
+set repaired [repair_hold_per_session brc_lane $build_dir/9_detail_route.odb \
+  $build_dir/9_detail_route.spef flavour { func FF shift FF func TT shift TT } $hold_target 50]
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
 # Swaps keep every wire, so the routed parasitics still hold. The result is
-# timed from the written database in a session of its own.
-write_stage 10_eco
+# timed from the written database in sessions of their own.
+file copy -force $repaired $build_dir/10_eco.odb
+puts "Wrote $build_dir/10_eco.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
 time_in_own_session "After ECO" brc_lane $build_dir/10_eco.odb $build_dir/9_detail_route.spef $timing_corners

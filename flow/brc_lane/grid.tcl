@@ -35,9 +35,13 @@ add_pdn_connect -grid core -layers { M5 M6 }
 # ------------------------------------------------------------------------------
 
 # The SRAM supply pins are M4 bars across each macro; the M5 straps of the
-# core grid cross them and take a via at every crossing.
+# core grid cross them and take a via at every crossing. The halo is given as
+# left, bottom, right and top. pdngen leaves out the core grid's via stacks
+# that fall on the halo's edge, and a lower edge 1.08 um below a macro falls
+# on a VSS rail (run L6: VSS drop 2.61%), so the lower halo is 0.945 um, which
+# ends between two rails.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient R0 \
-  -cells { fakeram_256x64 fakeram7_64x256 } -halo { 1.08 1.08 1.08 1.08 }
+  -cells { fakeram_256x64 fakeram7_64x256 } -halo { 1.08 0.945 1.08 1.08 }
 add_pdn_connect -grid sram -layers { M4 M5 }
 
 pdngen

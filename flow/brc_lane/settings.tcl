@@ -7,7 +7,7 @@ set sdc_allowed     {}
 
 # Outline
 set utilization     0.56
-set backend_growth  1.065
+set backend_growth  1.13
 set aspect          1.2
 set core_margin     2.160
 
@@ -55,8 +55,8 @@ set scan_band_width   5.4
 set clock_root      BUFx12_ASAP7_75t_L
 set clock_buffers   { BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L }
 set balance_buffer  BUFx4_ASAP7_75t_L
-set balance_corner  FF
-set balance_step    12.0
+set balance_corner  SS
+set balance_step    20.0
 set macro_buffer    BUFx4_ASAP7_75t_L
 set macro_lead      { 30 40 }
 set lead_corner     FF

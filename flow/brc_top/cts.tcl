@@ -120,7 +120,8 @@ proc add_clock_buffer { name master_name x y input_net } {
   $inst setLocation $row_x $row_y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  # Verilog keeps one name space for cells and nets, so the net takes a suffix.
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -507,15 +508,6 @@ puts "Clock tree: $tree_cells cells held"
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# With both corners loaded, OpenSTA gives axi_clk the slow corner's latency
-# up to its clock gate at the fast corner too. Transfers from core_clk to
-# axi_clk then show about 150 ps of hold miss that one-corner timing does
-# not, so they are left to one-corner timing. The other direction is seen
-# too pessimistic and is repaired anyway, since its short register copies
-# have most of a period to spare.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
@@ -532,8 +524,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
-if { [slvt_share] > $slvt_limit } {
-  error "SLVT share is over [expr { 100 * $slvt_limit }]%"
-}
+write_stage 7_cts_setup
 
-write_stage 7_cts
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# With both corners loaded, OpenSTA gives axi_clk the slow corner's latency
+# up to its clock gate at the fast corner too, which overstates hold from
+# core_clk to axi_clk by about 150 ps there (run T6), and the port budgets
+# count from another arrival than sign-off's. Hold is therefore repaired in
+# sessions of one mode and one corner each, as sign-off times it.
+set repaired [repair_hold_per_session brc_top $build_dir/7_cts_setup.odb "" buffer \
+  { func SS shift SS func FF shift FF func TT shift TT } $hold_margin $setup_margin]
+file copy -force $repaired $build_dir/7_cts.odb
+puts "Wrote $build_dir/7_cts.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
+time_in_own_session "After tree" brc_top $build_dir/7_cts.odb "" { SS FF }
+

@@ -12,11 +12,6 @@ set ::clock_tree_built 1
 read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
 free_scan_enable
 
-# With both corners loaded, transfers from core_clk to axi_clk show hold
-# misses that one-corner timing does not (see the clock tree stage), so they
-# are neither counted nor repaired here.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_flow_dont_use
 set block [ord::get_db_block]
@@ -49,25 +44,34 @@ puts "ECO: $setup_before setup and $hold_before hold endpoints below zero"
 # Fixes
 # ------------------------------------------------------------------------------
 
-# A small target above zero, as in the lane, for the flow's two-corner timing
-# against sign-off's one corner at a time.
-repair_hold_by_flavour 20 500 50 4
+# Setup, slew and capacitance first, by faster flavours of the same footprint
+repair_setup_by_flavour 10 500 0
+repair_slew_by_flavour 4
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -max_fanout
 
-# The tree stage names 19 trunk, arm, node and tap buffers after the nets
-# that they drive. Verilog keeps one name space for both, so simulators
-# reject the netlist; the nets take a suffix.
+# A net named as a cell breaks the netlist's one name space.
 foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if { $net ne "NULL" } {
-    $net rename "[$inst getName]_net"
+  if { [$block findNet [$inst getName]] ne "NULL" } {
+    error "net [$inst getName] shares its name with a cell"
   }
 }
 
 check_supplies
 check_macros { R0 MY }
+write_stage 10_eco_setup
+
+# Hold in sessions of one mode and one corner each, as sign-off times it,
+# to a small target above zero
+set repaired [repair_hold_per_session brc_top $build_dir/10_eco_setup.odb \
+  $build_dir/9_detail_route.spef flavour { func FF shift FF func TT shift TT func SS shift SS } 4 50]
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
 
 # Swaps keep every wire, so the routed parasitics still hold. The result is
 # timed from the written database in a session of its own.
-write_stage 10_eco
-time_in_own_session "After ECO" brc_top $build_dir/10_eco.odb $build_dir/9_detail_route.spef { SS FF } \
-  "set_false_path -hold -from \[get_clocks core_clk\] -to \[get_clocks axi_clk\]"
+file copy -force $repaired $build_dir/10_eco.odb
+puts "Wrote $build_dir/10_eco.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
+time_in_own_session "After ECO" brc_top $build_dir/10_eco.odb $build_dir/9_detail_route.spef { SS FF }

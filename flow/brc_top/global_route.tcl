@@ -4,6 +4,7 @@
 
 source flow/session.tcl
 source flow/brc_top/settings.tcl
+source flow/routed.tcl
 
 read_db $build_dir/7_cts.odb
 read_timing_corners { SS FF }
@@ -36,52 +37,45 @@ global_route -congestion_iterations $congestion_rounds \
   -congestion_report_file $reports/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
-# Hold repair on route parasitics
+# Repair on route parasitics
 # ------------------------------------------------------------------------------
 
-# Routed clock wires move the lane pins' arrivals. Run T7 read hold misses of
-# up to 32 ps at global route on the lanes' scan inputs, the window table's
-# data pins and shift hops, all of which had passed after the tree, and the
-# routed ECO stage can only swap thresholds. As at the tree, transfers from
-# core_clk to axi_clk are left to one-corner timing.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-global_route -start_incremental
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-check_placement -verbose
-
-# Timing below shows every transfer again.
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-# The kit has no diode cell, so the repair hops layers.
-if { [check_antennas -report_file $reports/global_route_antennas.rpt] } {
-  repair_antennas -jumper_only -iterations $antenna_passes -ratio_margin $antenna_margin
-  check_antennas -report_file $reports/global_route_antennas.rpt
-}
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Timing on routed parasitics
-# ------------------------------------------------------------------------------
-
+# Slew, capacitance and setup are repaired here with both corners loaded. In
+# run T8 the routed top had 256 to 275 slew misses in the search and a setup
+# miss of 32.5 ps, where the tree stage had left none, and no stage after
+# the tree repaired either.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
 global_connect
 check_supplies
 check_macros { R0 MY }
+write_stage 8_global_route_setup
 
-write_guides $build_dir/8_global_route.guide
-write_stage 8_global_route
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Routed clock wires move the lane pins' arrivals: run T7 read hold misses of
+# up to 32 ps here that had passed after the tree. Hold is repaired in
+# sessions of one mode and one corner each, as at the tree, and each session
+# routes globally again. The last one repairs antennas.
+set repaired [repair_hold_per_session brc_top $build_dir/8_global_route_setup.odb "" route \
+  { func SS shift SS func FF shift FF } $hold_margin $setup_margin]
+file copy -force $repaired $build_dir/8_global_route.odb
+puts "Wrote $build_dir/8_global_route.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"

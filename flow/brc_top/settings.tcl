@@ -50,7 +50,11 @@ set row_min_width     4.0
 
 # Grid
 set m7_pitch          10.8
-set mesh_pitch        21.6
+# M8 and M9 carry the die's current from the bumps. At 1.6 um every 21.6 um
+# run T8 dropped 4.5%, against 2.2% allowed, so each rail has a 3.2 um strap
+# every 10.8 um (Ballast-BRC Design Plan, section 8).
+set mesh_width        3.2
+set mesh_pitch        10.8
 
 # Layers
 set signal_layers     { M2 M7 }
