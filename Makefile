@@ -3,7 +3,9 @@
 # ==============================================================================
 
 LEVEL      ?= brc_lane
-NUM_CORES  := 8
+# Threads, pinned per level so that runs repeat: the top routes beside no
+# other level's run.
+NUM_CORES  := $(if $(filter brc_top,$(LEVEL)),12,8)
 FLOW_HOME  ?= /opt/orfs/flow
 
 BUILD      := build/$(LEVEL)
@@ -199,26 +201,61 @@ $(LANE)/final.gds: FORCE
 endif
 
 # ------------------------------------------------------------------------------
-# Lane views
+# Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each view is written in a session of its own, so a timing view sees only
-# its own corner.
-views: $(LANE_VIEWS)
+# Every view comes from the level's final database. Each Liberty corner and
+# each mode's SDC is written in an OpenROAD session of its own, so a timing
+# view sees only its own corner.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES   := $(BUILD)/final.gds $(BUILD)/$(LEVEL).lef $(BUILD)/final.v \
+                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib $(BUILD)/$(LEVEL)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(BUILD)/$(LEVEL)_$(mode).sdc)
 
-ifeq ($(LEVEL),brc_lane)
-$(STAMPS)/views: flow/session.tcl flow/brc_lane/settings.tcl flow/brc_lane/views.tcl $(SDC)
+views: $(VIEW_FILES)
 
-$(BUILD)/brc_lane.lef: $(BUILD)/$(VIEW_SOURCE).odb $(STAMPS)/views
-	VIEW=lef VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/brc_lane/views.tcl > $(BUILD)/logs/8_view_lef.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/8_view_lef.log; false)
+# The finish stage writes the netlist and parasitics beside its database.
+$(BUILD)/$(VIEW_SOURCE).v $(BUILD)/$(VIEW_SOURCE).spef: $(BUILD)/$(VIEW_SOURCE).odb ;
 
-$(BUILD)/brc_lane_%.lib: $(BUILD)/$(VIEW_SOURCE).odb $(STAMPS)/views
-	VIEW=$* VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/brc_lane/views.tcl > $(BUILD)/logs/8_view_$*.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/8_view_$*.log; false)
-else
+# The abstract reads no constraints. The timing views read views.sdc and the
+# files that it shares with the modes, but neither mode file nor the drivers.
+VIEW_SCRIPTS := flow/session.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/views.tcl
+$(STAMPS)/view_lef: $(VIEW_SCRIPTS)
+$(STAMPS)/view_lib: $(VIEW_SCRIPTS) $(filter-out %/func.sdc %/shift.sdc %/drive.sdc,$(SDC))
+$(STAMPS)/view_sdc: $(VIEW_SCRIPTS) $(FLOW_SDC)
+
+# The top times its lanes through the lane's view of the same corner, and
+# writes its mode SDC with the slow corner loaded.
+ifeq ($(LEVEL),brc_top)
+VIEW_LANE_LIB := $(LANE)/brc_lane_%.lib
+MODE_LANE_LIB := $(LANE)/brc_lane_SS.lib
+endif
+
+define run_view
+	@mkdir -p $(BUILD)/logs
+	VIEW=$(1) VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/$(LEVEL)/views.tcl > $(BUILD)/logs/12_view_$(1).log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/12_view_$(1).log; false)
+endef
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/$(VIEW_SOURCE).odb $(STAMPS)/view_lef
+	$(call run_view,lef)
+
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/$(VIEW_SOURCE).odb $(BUILD)/$(VIEW_SOURCE).spef $(STAMPS)/view_lib $(VIEW_LANE_LIB)
+	$(call run_view,$*)
+
+$(BUILD)/$(LEVEL)_%.sdc: $(BUILD)/$(VIEW_SOURCE).odb $(BUILD)/$(VIEW_SOURCE).spef $(STAMPS)/view_sdc $(MODE_LANE_LIB)
+	$(call run_view,$*)
+
+# The platform has one set of extraction rules, so the finish stage's single
+# extraction serves every corner and is handed off under each corner's name.
+$(BUILD)/$(LEVEL)_%.spef: $(BUILD)/$(VIEW_SOURCE).spef
+	cp $< $@
+
+# The top's floorplan needs the lane's abstract and Liberty, not its other views.
+ifeq ($(LEVEL),brc_top)
 $(LANE_VIEWS) &: FORCE
-	$(MAKE) --no-print-directory views LEVEL=brc_lane
+	$(MAKE) --no-print-directory LEVEL=brc_lane $(LANE_VIEWS)
 endif
 
 # ------------------------------------------------------------------------------

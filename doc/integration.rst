@@ -14,99 +14,167 @@ Ballast-BRC is handed to chip integration as the hard block ``brc_top``. It
 contains four placed instances of the hardened lane ``brc_lane`` and the spine
 between them (*Ballast-BRC Specification*, sections 1 and 6). Both levels are
 built from the repository's own checkout with the installed tools, and every
-file below is written under ``build/`` by the make target beside it.
+file below is written under ``build/`` by the make target beside it. LEVEL
+stands for ``brc_top`` or ``brc_lane``.
 
 ======================================  ========  ==========================================  ==================================
 File                                    Level     Path                                        Target
 ======================================  ========  ==========================================  ==================================
-GDS, with the lane's GDS merged         top       ``build/brc_top/final.gds``                 ``make final LEVEL=brc_top``
-GDS                                     lane      ``build/brc_lane/final.gds``                ``make final LEVEL=brc_lane``
-Abstract LEF                            lane      ``build/brc_lane/brc_lane.lef``             ``make views LEVEL=brc_lane``
-Liberty at SS, TT and FF                lane      ``build/brc_lane/brc_lane_SS.lib`` and so   ``make views LEVEL=brc_lane``
-                                                  on
-Netlist                                 each      ``build/LEVEL/final.v``                     ``make final LEVEL=LEVEL``
-SPEF                                    each      ``build/LEVEL/final.spef``                  ``make final LEVEL=LEVEL``
+GDS, with the lane's GDS merged         top       ``build/brc_top/final.gds``                 ``make views LEVEL=brc_top``
+GDS                                     lane      ``build/brc_lane/final.gds``                ``make views LEVEL=brc_lane``
+Abstract LEF                            each      ``build/LEVEL/LEVEL.lef``                   ``make views LEVEL=LEVEL``
+Liberty at SS, TT and FF                each      ``build/LEVEL/LEVEL_SS.lib``,               ``make views LEVEL=LEVEL``
+                                                  ``LEVEL_TT.lib`` and ``LEVEL_FF.lib``
+Netlist                                 each      ``build/LEVEL/final.v``                     ``make views LEVEL=LEVEL``
+SPEF at SS, TT and FF                   each      ``build/LEVEL/LEVEL_SS.spef``,              ``make views LEVEL=LEVEL``
+                                                  ``LEVEL_TT.spef`` and ``LEVEL_FF.spef``
+SDC of ``func`` and ``shift``, flat     each      ``build/LEVEL/LEVEL_func.sdc`` and          ``make views LEVEL=LEVEL``
+                                                  ``LEVEL_shift.sdc``
 DEF                                     each      ``build/LEVEL/final.def``                   ``make final LEVEL=LEVEL``
 Scan chain report                       each      ``build/LEVEL/scan_chains.rpt``             ``make place LEVEL=LEVEL``
-SDC, ``func`` and ``shift``             each      ``constraints/LEVEL/func.sdc`` and          checked in
+SDC sources of ``func`` and ``shift``   each      ``constraints/LEVEL/func.sdc`` and          checked in
                                                   ``shift.sdc``
 Sign-off of both levels                 both      ``build/signoff/``                          ``make signoff``
 ======================================  ========  ==========================================  ==================================
 
+``make views`` writes every view of its level from the level's final
+database. Each Liberty corner is written in an OpenROAD session with only that
+corner's libraries loaded, so that no view takes another corner's delays. The
+platform has one set of extraction rules, so the one extraction of the finish
+stage serves every corner, and the three SPEF files hold the same parasitics.
+The SDC of each mode is written flat by ``write_sdc`` from the routed
+database. The checked-in mode files count the port budgets from the mean clock
+arrival at the registers, which they take from the SDC procedures of the
+installed ``signoff`` command (``at_mean_arrival``), so they are read with
+that command installed. The written SDC holds the resolved delays and does not
+need it.
+
 ``make final LEVEL=brc_top`` builds the lane to GDS first, because the top's
-stream takes the lane's cell from the lane's own GDS. The platform's SRAM
-macros are abstracts without layout, so the GDS holds no SRAM content. The SPEF
-of each level is extracted with the platform's rules at one RC corner, and it
-serves both timing corners.
+stream takes the lane's cell from the lane's own GDS.
 
-The lane views are written from the routed lane, one corner in each OpenROAD
-session, so that a view sees only its own corner's libraries. They are timed on
-the routed lane's SPEF with the built clock tree, so they carry the lane's clock
-insertion, under the lane's view constraints. These are the functional
-constraints without input drivers, because the top brings its own, and with
-``scan_en`` free, so the views keep the arcs of the shift enable and the scan
-inputs.
+The lane's timing views are timed on the routed lane's SPEF with the built
+clock tree, so they carry the lane's clock insertion, under the lane's view
+constraints. These are the functional constraints without input drivers,
+because the top brings its own, and with ``scan_en`` free, so the views keep
+the arcs of the shift enable and the scan inputs. The lane has one constraint
+set for all four placements, with no per-instance override. Each mode file
+reads the clock, boundary, driver and port files of its level.
 
-The lane has one constraint set for all four placements, with no per-instance
-override. Each mode file reads the clock, boundary, driver and port files of its
-level. The port files count budgets from the mean clock arrival at the
-registers, which they take from the SDC procedures of the installed
-``signoff`` command (``at_mean_arrival``), so they are read with that command
-installed.
+===================
+2 Outline and lanes
+===================
 
-==========================
-2 Clocks, resets and modes
-==========================
+The figures of this section are read from the floorplan of run T9 and from the
+lane of run L7. The die of ``brc_top`` is 361.476 um wide and 367.470 um tall,
+and its core is the whole die, so the lanes reach the die's edges. The lane's
+outline is 152.820 um by 182.520 um, with its core 2.160 um inside each edge.
+The spine between the lane columns is 55.836 um wide, from x = 152.820 um to
+208.656 um, and the 2.184 um channel between the north and south lanes takes no
+cells. The window table stands upright in the middle of the spine.
 
-The SoC must provide the inputs below. The core clock and its derived AXI clock
-come from one tree, and no clock of the design is asynchronous.
+The lanes and the table are placed as listed below. Every instance is locked,
+and coordinates are in um from the die's lower-left corner.
 
-================  ==================================  ==================================
-Input             ``func``                            ``shift``
-================  ==================================  ==================================
-``clk``           1.188 GHz (0.8417 ns)               100 MHz (10 ns)
-``axi_clk_en``    phase of the SoC's 594 MHz AXI      not used, the AXI clock gate
-                  clock, from a ``core_clk``          passes every core edge
-                  register, at most 420 ps after
-                  the core edge
-``rst_n``         asynchronous, active low            held high while shifting
-``axi_rst_n``     asynchronous, active low            held high while shifting
-``scan_mode``     0, static                           1, static
-``scan_en``       0                                   timed at the shift clock
-================  ==================================  ==================================
+============================  ======================  =====  ==========  ===========  ================  ================  ==============
+Instance                      Master                  Plane  Position    Orientation  Lower left        Upper right       Pin edge
+============================  ======================  =====  ==========  ===========  ================  ================  ==============
+``u_lane0``                   ``brc_lane``            R      north-west  MY           0.000, 184.704    152.820, 367.224  east, 152.820
+``u_lane1``                   ``brc_lane``            Gr     north-east  R0           208.656, 184.704  361.476, 367.224  west, 208.656
+``u_lane2``                   ``brc_lane``            Gb     south-west  MY           0.000, 0.000      152.820, 182.520  east, 152.820
+``u_lane3``                   ``brc_lane``            B      south-east  R0           208.656, 0.000    361.476, 182.520  west, 208.656
+``u_target/u_table/u_macro``  ``fakeram7_2048x39``                       R0           170.532, 99.360   190.862, 265.960
+============================  ======================  =====  ==========  ===========  ================  ================  ==============
 
-The waveform of ``axi_clk_en`` is given in *Ballast-BRC Ports and Registers*,
-section 3.1. It must keep toggling during both resets, since the AXI reset is
-synchronized on ``axi_clk``. The minimum length of each reset is given in
-*Ballast-BRC Ports and Registers*, section 3.2. In ``shift`` the raw resets
-bypass their synchronizers and reach the registers directly, so they are
-controlled inputs of the test.
+=======
+3 Pins
+=======
 
-======
-3 Scan
-======
+3.1 Top
+-------
 
-The top has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, with
-``scan_en`` as shift enable and ``scan_mode`` as test mode. Bits [4n+3:4n]
-belong to lane n and bits [19:16] to the spine. The chains and their lengths
-are listed in *Ballast-BRC Specification*, section 5.3. The longest chain has
-2,237 flops, so a load takes 2,237 shift cycles, 22.4 us at 100 MHz.
+Every signal pin of ``brc_top`` lies within the spine, on the north or the
+south edge. Along each edge the pins alternate between M5 and M7 and are
+spread evenly from 2.160 um inside one lane edge to 2.160 um inside the other,
+each on a track of its layer. A pin reaches 0.480 um into the die and is
+0.024 um wide on M5 and 0.032 um wide on M7. The groups follow each other
+along the edge in the order of the table, and within a group the pins follow
+the dictionary order of their names. The 341 signal pins of T9 are summarized
+below, with the pin centers along the edge.
 
-Every scan flop inverts, and a lockup latch does not, so a chain inverts once
-for each of its flops. The chain reports list every element of each chain in
-shift order with its clock domain, and the chain's flop, latch and inversion
-counts. The four flops of the reset synchronizers are not on any chain.
+==============  ======  ======  =====  ====================  =========
+Group           Edge    Layers  Count  Centers, x (um)       Span (um)
+==============  ======  ======  =====  ====================  =========
+``pix_``        north   M5, M7  58     155.004 to 206.508    51.504
+``clk``         north   M7      1      180.752
+``s_axil_``     south   M5, M7  106    155.004 to 174.224    19.220
+``axi_clk_en``  south   M5      1      174.396
+``axi_rst_n``   south   M7      1      174.608
+``rst_n``       south   M5      1      174.780
+``out_``        south   M5, M7  131    174.992 to 198.800    23.808
+``scan_``       south   M5, M7  42     198.972 to 206.480    7.508
+==============  ======  ======  =====  ====================  =========
+
+``clk`` stands in the middle of the north edge, with 29 ``pix_`` pins on each
+side. Neighbouring pins are 0.836 to 0.940 um apart on the north edge and
+0.132 to 0.236 um apart on the south edge, and pins of one layer 1.728 to
+1.792 um and 0.320 to 0.384 um apart. The supply pins are the M8 and M9 mesh
+over the whole die (section 8).
+
+3.2 Lane
+--------
+
+Every signal pin of ``brc_lane`` lies on its west edge in R0, on M4 and M6 in
+turn. A pin reaches 0.480 um into the lane and is 0.024 um wide on M4 and
+0.032 um wide on M6. The mirrored lanes 0 and 2 carry the same pins on their
+east edge at the same heights, so every lane pin faces the spine. The 212
+signal pins of L7 are listed below by group from north to south, with their
+heights above the lane's lower edge.
+
+=============  ======  =====  ====================
+Group          Layers  Count  Centers, y (um)
+=============  ======  =====  ====================
+``smp_``       M4, M6  16     180.348 to 168.528
+``cfg_``       M4, M6  29     167.724 to 145.644
+``trial_``     M4, M6  27     144.848 to 124.368
+``scale_``     M4, M6  41     123.612 to 92.028
+``clk``        M6      1      91.280
+``rst_n``      M4      1      90.348
+``stat_``      M4, M6  20     89.424 to 72.156
+``scan_``      M4, M6  10     71.248 to 63.084
+``coded_``     M4, M6  67     62.160 to 2.128
+=============  ======  =====  ====================
+
+Neighbouring lane pins are 0.740 to 0.956 um apart.
 
 ==============
 4 Port budgets
 ==============
 
-The top's port budgets are fixed by the SoC and are given in *Ballast-BRC
-Specification*, section 7.4. The lane's budgets hold for all four placements
-and count from the mean clock arrival at the lane's registers. The first budget
-gives the outside 55% of the core period on every port group, and leaves
-353.8 ps inside after the 25 ps setup uncertainty. The lane's port groups and
-their first budgets are listed below.
+The top's port budgets are fixed by the SoC (*Ballast-BRC Specification*,
+section 7.4) and count from the mean clock arrival at the port registers.
+Every minimum delay is 0. The constraints drive each input from a
+``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The budgets and their
+worst slack at sign-off are listed below.
+
+==============  ============================================  ===========  ============  =======================  =================
+Group           Ports                                         Direction    Clock         Outside                  Slack at sign-off
+==============  ============================================  ===========  ============  =======================  =================
+``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   TBD
+                ``pix_data``
+``out_``        ``out_valid``, ``out_data``, ``out_last``,    out, in      ``core_clk``  380 ps                   TBD
+                ``out_ready``
+``s_axil_``     every AXI4-Lite port                          in, out      ``axi_clk``   840 ps                   TBD
+``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   TBD
+``scan_``       ``scan_en``, ``scan_in``, ``scan_out``        in, out      ``core_clk``  40% of the period,       TBD
+                                                                                         336.7 ps in ``func``
+                                                                                         and 4 ns in ``shift``
+==============  ============================================  ===========  ============  =======================  =================
+
+The lane's budgets hold for all four placements and count from the mean clock
+arrival at the lane's registers. The first budget gives the outside 55% of the
+core period on every port group, and leaves 353.8 ps inside after the 25 ps
+setup uncertainty. The lane's port groups and their first budgets are listed
+below.
 
 =============  =====================================================  =========  ==================
 Group          Ports                                                  Direction  Outside, first
@@ -161,23 +229,214 @@ least 53 ps at SS. The lane figures are from its final database after the
 second ECO. The new budgets apply from the lane's next run, since the lane of
 run L6 and the views that the top used were built with the first budgets.
 
+==================
+5 Clocks and modes
+==================
+
+The core clock enters on ``clk``, the north pin on M7 at x = 180.752 um in the
+middle of the spine, and one tree carries it to the four lanes' ``clk`` pins and
+to the spine's registers. No clock of the design is asynchronous. The SoC must
+provide the inputs below in each mode.
+
+================  ==================================  ==================================
+Input             ``func``                            ``shift``
+================  ==================================  ==================================
+``clk``           1.188 GHz (0.8417 ns)               100 MHz (10 ns)
+``axi_clk_en``    phase of the SoC's 594 MHz AXI      not used, the AXI clock gate
+                  clock (section 5.1)                 passes every core edge
+``rst_n``         asynchronous, active low            held high while shifting
+``axi_rst_n``     asynchronous, active low            held high while shifting
+``scan_mode``     0, static                           1, static
+``scan_en``       0                                   timed at the shift clock
+================  ==================================  ==================================
+
+5.1 AXI clock
+-------------
+
+``axi_clk`` is generated from ``clk`` at the output of the AXI clock gate
+(``u_clock_reset/u_axi_clock_gate``), whose enable is ``axi_clk_en`` registered
+by a flop that is never reset. In ``func`` it is ``core_clk`` divided by two,
+rising with a core rising edge and falling at the next core falling edge. In
+``shift`` it follows every core edge. Transfers between ``core_clk`` and
+``axi_clk`` are timed as synchronous paths.
+
+The SoC must drive ``axi_clk_en`` from a ``core_clk`` register, high in the
+core cycle that ends one core period before each rising edge of its AXI fabric
+clock and low in the other cycles (*Ballast-BRC Ports and Registers*, section
+3.1). ``axi_clk`` then rises in phase with the fabric clock. The input has a
+budget of 420 ps (section 4), and it must keep toggling during both resets,
+because the AXI reset is synchronized on ``axi_clk``.
+
+5.2 Insertion and skew
+----------------------
+
+The limits across the hierarchy are 595 ps of insertion for ``core_clk`` and
+714 ps for ``axi_clk``, with 100 ps of skew among the registers of each clock
+(*Ballast-BRC Specification*, section 7.3). The figures below are measured from
+the ``clk`` pin to the register clock pins in ``func`` and are taken from the
+flat clock-tree report of runs L7 and T9.
+
+======  =========================  ==================  =========================
+Corner  ``core_clk`` insertion     ``core_clk`` skew   ``axi_clk`` insertion
+        range (ps)                 (ps)                range (ps)
+======  =========================  ==================  =========================
+SS      TBD                        TBD                 TBD
+TT      TBD                        TBD                 TBD
+FF      TBD                        TBD                 TBD
+======  =========================  ==================  =========================
+
+========
+6 Resets
+========
+
+Each clock domain has one reset, active low. A reset pin is asynchronous to
+the clocks and may fall and rise at any time. It is sampled by two flops of
+its own domain (``brc_reset_sync``) without an asynchronous clear, so both its
+assertion and its release reach the logic on a clock edge, two cycles after
+the pin. A reset therefore acts only while its clock runs, which for the AXI
+reset means that ``axi_clk_en`` keeps toggling. The resets are listed below
+(*Ballast-BRC Specification*, section 5.2, and *Ballast-BRC Ports and
+Registers*, section 3.2).
+
+===============  ============  ================================  ======================  ======================  ======================
+Pin              Domain        Clears                            Minimum length          Takes effect            Ends
+===============  ============  ================================  ======================  ======================  ======================
+``rst_n``        ``core_clk``  spine datapath, lanes, arming,    16 core cycles          spine at edge n+2,      spine runs from edge
+                               core-domain status                                        lanes at edge n+4       m+2, lanes from m+4
+``axi_rst_n``    ``axi_clk``   AXI slave, register file,         8 ``axi_clk`` cycles    ``axi_clk`` edge n+2    ``axi_clk`` edge m+2
+                               ``CTRL``                          (16 core cycles)
+===============  ============  ================================  ======================  ======================  ======================
+
+In the table, n is the first edge of the domain's clock at which the reset is
+sampled low and m the first at which it is sampled high.
+
+The two resets may be asserted alone or together, in any order. A core reset
+alone leaves the AXI slave and the register file running, and an AXI reset
+alone leaves the core coding the current frame with its active configuration.
+When both rise together, the AXI domain leaves reset a few core cycles after
+the core, and the core's copy of the register file waits for it. The AXI
+master must hold its valid outputs low while ``axi_rst_n`` is low.
+
+Each reset pin is constrained by a maximum delay of one core period from the
+pin, without clock latency, and has no hold check. In ``shift`` the raw resets
+bypass their synchronizers and reach the registers' synchronous resets
+directly, so they are controlled inputs of the test.
+
+======
+7 Scan
+======
+
+The top has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, with
+``scan_en`` as shift enable and ``scan_mode`` as test mode. Chain k of lane n
+is on bit 4n+k (chains 0 to 15), and the spine's chains are on bits 16 to 19.
+Every flop is on a chain except the four flops of the two reset synchronizers.
+The chains are listed below, the lane's from its chain report of run L7 and
+the spine's from *Ballast-BRC Specification*, section 5.3.
+
+===============  =====================  ===============  ==============  ==================
+Top bits         Part                   Flops per chain  Lockup latches  ``scan_out``
+===============  =====================  ===============  ==============  ==================
+4n               lane n, chain 0        2,237            none            inverted
+4n+1 to 4n+3     lane n, chains 1 to 3  2,236            none            not inverted
+16 to 19         spine                  1,930            1 per chain     not inverted
+===============  =====================  ===============  ==============  ==================
+
+Every scan flop is an ``SDFH`` flop, which has only an inverted output (QN),
+and a lockup latch does not invert, so a chain inverts once for each of its
+flops. A chain with an odd number of flops therefore returns ``scan_in``
+inverted at ``scan_out``. A ``DLLx1`` lockup latch, transparent while its clock
+is low, stands where a spine chain passes between ``axi_clk`` and ``core_clk``
+flops. The chain reports list every element of each chain in shift order with
+its clock domain, and the chain's flop, latch and inversion counts.
+
+For a test, ``scan_mode`` is held at 1 throughout. It opens the AXI clock gate
+and passes each raw reset around its synchronizer, so every flop is clocked
+from ``clk`` and controlled from the pins. ``rst_n`` and ``axi_rst_n`` are held
+high while shifting. ``scan_en`` is 1 for shift cycles and 0 for capture
+cycles, and ``clk`` runs at the shift period of 10 ns, at which both are timed.
+``scan_en``, ``scan_in`` and ``scan_out`` have the scan budget of section 4,
+4 ns in ``shift``. The longest chain has 2,237 flops, so a load or unload takes
+2,237 shift cycles, 22.4 us at 100 MHz. The scan flush simulation
+(``scripts/scan_flush.sh``) changes the scan inputs 1 ns after the falling
+edge of ``clk`` and reads ``scan_out`` 1 ns before the rising edge.
+
 =======
-5 Power
+8 Power
 =======
 
 The supplies are VDD and VSS, 0.7 V typical and 0.63 V at the slow corner. The
-top's supply pins are its M8 and M9 mesh, which the SoC feeds from its bumps.
-The top's IR analysis assumes a bump of each rail every 43.2 um in both
-directions over the mesh, as given in *Ballast-BRC Specification*, section 8,
-and a sparser bump plan over the encoder needs a new analysis. The static drop
-limit of 3% per rail is shared out as 2.2% for the top and 0.8% for the lane.
+top's supply pins are its M8 and M9 mesh, which covers the whole die and is fed
+by the SoC from its bumps. On M8 and M9 the straps of the two rails alternate,
+a VDD and a VSS strap 2.7 um apart with 1.02 um between them, and on M7 they
+stand in pairs 0.448 um apart. The upper layers of the grid of T9 and the
+lane's supply pins are listed below.
 
-================
-6 Sign-off state
-================
+=====  ==========  ========  ================  ======================================
+Layer  Direction   Width     Pitch, each rail  Straps and use
+=====  ==========  ========  ================  ======================================
+M9     vertical    1.68 um   5.4 um            66 VDD and 67 VSS, top supply pins
+M8     horizontal  1.68 um   5.4 um            67 VDD and 68 VSS, top supply pins
+M7     vertical    0.544 um  10.8 um           34 VDD and 34 VSS, land on the lanes'
+                                               M6 pins and the spine's grid
+M6     horizontal  0.288 um  5.4 um            33 VDD and 33 VSS, lane supply pins
+                                               over the whole lane
+=====  ==========  ========  ================  ======================================
 
-The README of the repository gives the sign-off state and the measured results
-against the targets, and each open item of sign-off stands with its figure in
-``signoff/pending``. Until ``make signoff`` gives SIGNOFF PASS at both levels
-and the project's own checks pass, the files above come from the best routed
-databases and are not signed off.
+The top's IR analysis assumes the bump plan below, which
+``scripts/bump_map.tcl`` writes from the top's grid as the supply sources of
+sign-off. Each rail has a bump every 43.2 um in both directions, on every
+eighth M9 strap of that rail, and the rows of VSS bumps are offset from those
+of VDD by half a pitch. Each bump feeds the M9 strap under it at three points
+6 um apart along the strap, across its 16 um pad. The SoC's bump plan must be
+at least as dense over the encoder, or the top's drop must be analysed again
+(*Ballast-BRC Specification*, section 8). On the grid of T9 the plan is as
+follows.
+
+=====================================  ======================  ======================
+Item                                   VDD                     VSS
+=====================================  ======================  ======================
+Pitch in x and y                       43.2 um                 43.2 um
+Columns, x of the first                9, 6.7 um               9, 4.0 um
+Rows, y of the first                   8, 32.535 um            8, 54.135 um
+Bumps                                  72                      72
+Feed points per bump                   3, at -6, 0 and +6 um   3, at -6, 0 and +6 um
+=====================================  ======================  ======================
+
+The static drop limit of 3% per rail is shared out as 2.2% for the top and
+0.8% for the lane, because the lane's current passes the top's mesh first and
+the drops of the two levels add. The figures below rest on the bump plan above
+and on the macro powers of *Ballast-BRC Specification*, section 8.
+
+=====  ============================  ============================
+Rail   Top, limit 2.2% (15.4 mV)     Lane, limit 0.8% (5.6 mV)
+=====  ============================  ============================
+VDD    TBD                           TBD
+VSS    TBD                           TBD
+=====  ============================  ============================
+
+============
+9 SRAM views
+============
+
+The platform's SRAM macros (``fakeram_256x64``, ``fakeram7_64x256`` and
+``fakeram7_2048x39``) have typical-only Liberty views, with 218 ps
+clock-to-output and 50 ps setup and hold, and abstracts without layout, so the
+GDS holds no SRAM content. The constraints of both levels derate the macro
+arcs by 10% (0.90 early, 1.10 late) in place of the 5% on-chip variation of the
+other cells. Every figure that rests on these views is an estimate. This
+covers setup and hold through a macro pin, the SRAM clock lead, and the
+lane's Liberty views, which hold the lane's macro paths.
+
+=================
+10 Sign-off state
+=================
+
+The views of both levels are written by ``make views`` from the final
+databases. The flat timing across both levels, with the clock-tree report of
+section 5.2, is made by ``scripts/flat_timing.sh`` on the netlists and
+parasitics of the two sign-off runs. ``make signoff`` runs the ``signoff``
+command on each level and the project's own checks, and the design is signed
+off only when that run gives SIGNOFF PASS at both levels and those checks
+pass. Until then each open item stands with its figure in ``signoff/pending``,
+and the README of the repository gives the state. Figures that rest on the
+SRAMs' typical-only views or on the lane abstract are estimates.

@@ -163,390 +163,438 @@ workload = "test=workload"
 # Feed points of the SoC's supply bumps on the top's M9 mesh, as written by
 # scripts/bump_map.tcl from the top's grid database
 sources.VDD = [
-  ["M9", 7.200, 23.835],
-  ["M9", 7.200, 29.835],
-  ["M9", 7.200, 35.835],
-  ["M9", 7.200, 67.035],
-  ["M9", 7.200, 73.035],
-  ["M9", 7.200, 79.035],
-  ["M9", 7.200, 110.235],
-  ["M9", 7.200, 116.235],
-  ["M9", 7.200, 122.235],
-  ["M9", 7.200, 153.435],
-  ["M9", 7.200, 159.435],
-  ["M9", 7.200, 165.435],
-  ["M9", 7.200, 196.635],
-  ["M9", 7.200, 202.635],
-  ["M9", 7.200, 208.635],
-  ["M9", 7.200, 239.835],
-  ["M9", 7.200, 245.835],
-  ["M9", 7.200, 251.835],
-  ["M9", 7.200, 283.035],
-  ["M9", 7.200, 289.035],
-  ["M9", 7.200, 295.035],
-  ["M9", 7.200, 326.235],
-  ["M9", 7.200, 332.235],
-  ["M9", 7.200, 338.235],
-  ["M9", 50.400, 23.835],
-  ["M9", 50.400, 29.835],
-  ["M9", 50.400, 35.835],
-  ["M9", 50.400, 67.035],
-  ["M9", 50.400, 73.035],
-  ["M9", 50.400, 79.035],
-  ["M9", 50.400, 110.235],
-  ["M9", 50.400, 116.235],
-  ["M9", 50.400, 122.235],
-  ["M9", 50.400, 153.435],
-  ["M9", 50.400, 159.435],
-  ["M9", 50.400, 165.435],
-  ["M9", 50.400, 196.635],
-  ["M9", 50.400, 202.635],
-  ["M9", 50.400, 208.635],
-  ["M9", 50.400, 239.835],
-  ["M9", 50.400, 245.835],
-  ["M9", 50.400, 251.835],
-  ["M9", 50.400, 283.035],
-  ["M9", 50.400, 289.035],
-  ["M9", 50.400, 295.035],
-  ["M9", 50.400, 326.235],
-  ["M9", 50.400, 332.235],
-  ["M9", 50.400, 338.235],
-  ["M9", 93.600, 23.835],
-  ["M9", 93.600, 29.835],
-  ["M9", 93.600, 35.835],
-  ["M9", 93.600, 67.035],
-  ["M9", 93.600, 73.035],
-  ["M9", 93.600, 79.035],
-  ["M9", 93.600, 110.235],
-  ["M9", 93.600, 116.235],
-  ["M9", 93.600, 122.235],
-  ["M9", 93.600, 153.435],
-  ["M9", 93.600, 159.435],
-  ["M9", 93.600, 165.435],
-  ["M9", 93.600, 196.635],
-  ["M9", 93.600, 202.635],
-  ["M9", 93.600, 208.635],
-  ["M9", 93.600, 239.835],
-  ["M9", 93.600, 245.835],
-  ["M9", 93.600, 251.835],
-  ["M9", 93.600, 283.035],
-  ["M9", 93.600, 289.035],
-  ["M9", 93.600, 295.035],
-  ["M9", 93.600, 326.235],
-  ["M9", 93.600, 332.235],
-  ["M9", 93.600, 338.235],
-  ["M9", 136.800, 23.835],
-  ["M9", 136.800, 29.835],
-  ["M9", 136.800, 35.835],
-  ["M9", 136.800, 67.035],
-  ["M9", 136.800, 73.035],
-  ["M9", 136.800, 79.035],
-  ["M9", 136.800, 110.235],
-  ["M9", 136.800, 116.235],
-  ["M9", 136.800, 122.235],
-  ["M9", 136.800, 153.435],
-  ["M9", 136.800, 159.435],
-  ["M9", 136.800, 165.435],
-  ["M9", 136.800, 196.635],
-  ["M9", 136.800, 202.635],
-  ["M9", 136.800, 208.635],
-  ["M9", 136.800, 239.835],
-  ["M9", 136.800, 245.835],
-  ["M9", 136.800, 251.835],
-  ["M9", 136.800, 283.035],
-  ["M9", 136.800, 289.035],
-  ["M9", 136.800, 295.035],
-  ["M9", 136.800, 326.235],
-  ["M9", 136.800, 332.235],
-  ["M9", 136.800, 338.235],
-  ["M9", 180.000, 23.835],
-  ["M9", 180.000, 29.835],
-  ["M9", 180.000, 35.835],
-  ["M9", 180.000, 67.035],
-  ["M9", 180.000, 73.035],
-  ["M9", 180.000, 79.035],
-  ["M9", 180.000, 110.235],
-  ["M9", 180.000, 116.235],
-  ["M9", 180.000, 122.235],
-  ["M9", 180.000, 153.435],
-  ["M9", 180.000, 159.435],
-  ["M9", 180.000, 165.435],
-  ["M9", 180.000, 196.635],
-  ["M9", 180.000, 202.635],
-  ["M9", 180.000, 208.635],
-  ["M9", 180.000, 239.835],
-  ["M9", 180.000, 245.835],
-  ["M9", 180.000, 251.835],
-  ["M9", 180.000, 283.035],
-  ["M9", 180.000, 289.035],
-  ["M9", 180.000, 295.035],
-  ["M9", 180.000, 326.235],
-  ["M9", 180.000, 332.235],
-  ["M9", 180.000, 338.235],
-  ["M9", 223.200, 23.835],
-  ["M9", 223.200, 29.835],
-  ["M9", 223.200, 35.835],
-  ["M9", 223.200, 67.035],
-  ["M9", 223.200, 73.035],
-  ["M9", 223.200, 79.035],
-  ["M9", 223.200, 110.235],
-  ["M9", 223.200, 116.235],
-  ["M9", 223.200, 122.235],
-  ["M9", 223.200, 153.435],
-  ["M9", 223.200, 159.435],
-  ["M9", 223.200, 165.435],
-  ["M9", 223.200, 196.635],
-  ["M9", 223.200, 202.635],
-  ["M9", 223.200, 208.635],
-  ["M9", 223.200, 239.835],
-  ["M9", 223.200, 245.835],
-  ["M9", 223.200, 251.835],
-  ["M9", 223.200, 283.035],
-  ["M9", 223.200, 289.035],
-  ["M9", 223.200, 295.035],
-  ["M9", 223.200, 326.235],
-  ["M9", 223.200, 332.235],
-  ["M9", 223.200, 338.235],
-  ["M9", 266.400, 23.835],
-  ["M9", 266.400, 29.835],
-  ["M9", 266.400, 35.835],
-  ["M9", 266.400, 67.035],
-  ["M9", 266.400, 73.035],
-  ["M9", 266.400, 79.035],
-  ["M9", 266.400, 110.235],
-  ["M9", 266.400, 116.235],
-  ["M9", 266.400, 122.235],
-  ["M9", 266.400, 153.435],
-  ["M9", 266.400, 159.435],
-  ["M9", 266.400, 165.435],
-  ["M9", 266.400, 196.635],
-  ["M9", 266.400, 202.635],
-  ["M9", 266.400, 208.635],
-  ["M9", 266.400, 239.835],
-  ["M9", 266.400, 245.835],
-  ["M9", 266.400, 251.835],
-  ["M9", 266.400, 283.035],
-  ["M9", 266.400, 289.035],
-  ["M9", 266.400, 295.035],
-  ["M9", 266.400, 326.235],
-  ["M9", 266.400, 332.235],
-  ["M9", 266.400, 338.235],
-  ["M9", 309.600, 23.835],
-  ["M9", 309.600, 29.835],
-  ["M9", 309.600, 35.835],
-  ["M9", 309.600, 67.035],
-  ["M9", 309.600, 73.035],
-  ["M9", 309.600, 79.035],
-  ["M9", 309.600, 110.235],
-  ["M9", 309.600, 116.235],
-  ["M9", 309.600, 122.235],
-  ["M9", 309.600, 153.435],
-  ["M9", 309.600, 159.435],
-  ["M9", 309.600, 165.435],
-  ["M9", 309.600, 196.635],
-  ["M9", 309.600, 202.635],
-  ["M9", 309.600, 208.635],
-  ["M9", 309.600, 239.835],
-  ["M9", 309.600, 245.835],
-  ["M9", 309.600, 251.835],
-  ["M9", 309.600, 283.035],
-  ["M9", 309.600, 289.035],
-  ["M9", 309.600, 295.035],
-  ["M9", 309.600, 326.235],
-  ["M9", 309.600, 332.235],
-  ["M9", 309.600, 338.235]
+  ["M9", 6.700, 26.535],
+  ["M9", 6.700, 32.535],
+  ["M9", 6.700, 38.535],
+  ["M9", 6.700, 69.735],
+  ["M9", 6.700, 75.735],
+  ["M9", 6.700, 81.735],
+  ["M9", 6.700, 112.935],
+  ["M9", 6.700, 118.935],
+  ["M9", 6.700, 124.935],
+  ["M9", 6.700, 156.135],
+  ["M9", 6.700, 162.135],
+  ["M9", 6.700, 168.135],
+  ["M9", 6.700, 199.335],
+  ["M9", 6.700, 205.335],
+  ["M9", 6.700, 211.335],
+  ["M9", 6.700, 242.535],
+  ["M9", 6.700, 248.535],
+  ["M9", 6.700, 254.535],
+  ["M9", 6.700, 285.735],
+  ["M9", 6.700, 291.735],
+  ["M9", 6.700, 297.735],
+  ["M9", 6.700, 328.935],
+  ["M9", 6.700, 334.935],
+  ["M9", 6.700, 340.935],
+  ["M9", 49.900, 26.535],
+  ["M9", 49.900, 32.535],
+  ["M9", 49.900, 38.535],
+  ["M9", 49.900, 69.735],
+  ["M9", 49.900, 75.735],
+  ["M9", 49.900, 81.735],
+  ["M9", 49.900, 112.935],
+  ["M9", 49.900, 118.935],
+  ["M9", 49.900, 124.935],
+  ["M9", 49.900, 156.135],
+  ["M9", 49.900, 162.135],
+  ["M9", 49.900, 168.135],
+  ["M9", 49.900, 199.335],
+  ["M9", 49.900, 205.335],
+  ["M9", 49.900, 211.335],
+  ["M9", 49.900, 242.535],
+  ["M9", 49.900, 248.535],
+  ["M9", 49.900, 254.535],
+  ["M9", 49.900, 285.735],
+  ["M9", 49.900, 291.735],
+  ["M9", 49.900, 297.735],
+  ["M9", 49.900, 328.935],
+  ["M9", 49.900, 334.935],
+  ["M9", 49.900, 340.935],
+  ["M9", 93.100, 26.535],
+  ["M9", 93.100, 32.535],
+  ["M9", 93.100, 38.535],
+  ["M9", 93.100, 69.735],
+  ["M9", 93.100, 75.735],
+  ["M9", 93.100, 81.735],
+  ["M9", 93.100, 112.935],
+  ["M9", 93.100, 118.935],
+  ["M9", 93.100, 124.935],
+  ["M9", 93.100, 156.135],
+  ["M9", 93.100, 162.135],
+  ["M9", 93.100, 168.135],
+  ["M9", 93.100, 199.335],
+  ["M9", 93.100, 205.335],
+  ["M9", 93.100, 211.335],
+  ["M9", 93.100, 242.535],
+  ["M9", 93.100, 248.535],
+  ["M9", 93.100, 254.535],
+  ["M9", 93.100, 285.735],
+  ["M9", 93.100, 291.735],
+  ["M9", 93.100, 297.735],
+  ["M9", 93.100, 328.935],
+  ["M9", 93.100, 334.935],
+  ["M9", 93.100, 340.935],
+  ["M9", 136.300, 26.535],
+  ["M9", 136.300, 32.535],
+  ["M9", 136.300, 38.535],
+  ["M9", 136.300, 69.735],
+  ["M9", 136.300, 75.735],
+  ["M9", 136.300, 81.735],
+  ["M9", 136.300, 112.935],
+  ["M9", 136.300, 118.935],
+  ["M9", 136.300, 124.935],
+  ["M9", 136.300, 156.135],
+  ["M9", 136.300, 162.135],
+  ["M9", 136.300, 168.135],
+  ["M9", 136.300, 199.335],
+  ["M9", 136.300, 205.335],
+  ["M9", 136.300, 211.335],
+  ["M9", 136.300, 242.535],
+  ["M9", 136.300, 248.535],
+  ["M9", 136.300, 254.535],
+  ["M9", 136.300, 285.735],
+  ["M9", 136.300, 291.735],
+  ["M9", 136.300, 297.735],
+  ["M9", 136.300, 328.935],
+  ["M9", 136.300, 334.935],
+  ["M9", 136.300, 340.935],
+  ["M9", 179.500, 26.535],
+  ["M9", 179.500, 32.535],
+  ["M9", 179.500, 38.535],
+  ["M9", 179.500, 69.735],
+  ["M9", 179.500, 75.735],
+  ["M9", 179.500, 81.735],
+  ["M9", 179.500, 112.935],
+  ["M9", 179.500, 118.935],
+  ["M9", 179.500, 124.935],
+  ["M9", 179.500, 156.135],
+  ["M9", 179.500, 162.135],
+  ["M9", 179.500, 168.135],
+  ["M9", 179.500, 199.335],
+  ["M9", 179.500, 205.335],
+  ["M9", 179.500, 211.335],
+  ["M9", 179.500, 242.535],
+  ["M9", 179.500, 248.535],
+  ["M9", 179.500, 254.535],
+  ["M9", 179.500, 285.735],
+  ["M9", 179.500, 291.735],
+  ["M9", 179.500, 297.735],
+  ["M9", 179.500, 328.935],
+  ["M9", 179.500, 334.935],
+  ["M9", 179.500, 340.935],
+  ["M9", 222.700, 26.535],
+  ["M9", 222.700, 32.535],
+  ["M9", 222.700, 38.535],
+  ["M9", 222.700, 69.735],
+  ["M9", 222.700, 75.735],
+  ["M9", 222.700, 81.735],
+  ["M9", 222.700, 112.935],
+  ["M9", 222.700, 118.935],
+  ["M9", 222.700, 124.935],
+  ["M9", 222.700, 156.135],
+  ["M9", 222.700, 162.135],
+  ["M9", 222.700, 168.135],
+  ["M9", 222.700, 199.335],
+  ["M9", 222.700, 205.335],
+  ["M9", 222.700, 211.335],
+  ["M9", 222.700, 242.535],
+  ["M9", 222.700, 248.535],
+  ["M9", 222.700, 254.535],
+  ["M9", 222.700, 285.735],
+  ["M9", 222.700, 291.735],
+  ["M9", 222.700, 297.735],
+  ["M9", 222.700, 328.935],
+  ["M9", 222.700, 334.935],
+  ["M9", 222.700, 340.935],
+  ["M9", 265.900, 26.535],
+  ["M9", 265.900, 32.535],
+  ["M9", 265.900, 38.535],
+  ["M9", 265.900, 69.735],
+  ["M9", 265.900, 75.735],
+  ["M9", 265.900, 81.735],
+  ["M9", 265.900, 112.935],
+  ["M9", 265.900, 118.935],
+  ["M9", 265.900, 124.935],
+  ["M9", 265.900, 156.135],
+  ["M9", 265.900, 162.135],
+  ["M9", 265.900, 168.135],
+  ["M9", 265.900, 199.335],
+  ["M9", 265.900, 205.335],
+  ["M9", 265.900, 211.335],
+  ["M9", 265.900, 242.535],
+  ["M9", 265.900, 248.535],
+  ["M9", 265.900, 254.535],
+  ["M9", 265.900, 285.735],
+  ["M9", 265.900, 291.735],
+  ["M9", 265.900, 297.735],
+  ["M9", 265.900, 328.935],
+  ["M9", 265.900, 334.935],
+  ["M9", 265.900, 340.935],
+  ["M9", 309.100, 26.535],
+  ["M9", 309.100, 32.535],
+  ["M9", 309.100, 38.535],
+  ["M9", 309.100, 69.735],
+  ["M9", 309.100, 75.735],
+  ["M9", 309.100, 81.735],
+  ["M9", 309.100, 112.935],
+  ["M9", 309.100, 118.935],
+  ["M9", 309.100, 124.935],
+  ["M9", 309.100, 156.135],
+  ["M9", 309.100, 162.135],
+  ["M9", 309.100, 168.135],
+  ["M9", 309.100, 199.335],
+  ["M9", 309.100, 205.335],
+  ["M9", 309.100, 211.335],
+  ["M9", 309.100, 242.535],
+  ["M9", 309.100, 248.535],
+  ["M9", 309.100, 254.535],
+  ["M9", 309.100, 285.735],
+  ["M9", 309.100, 291.735],
+  ["M9", 309.100, 297.735],
+  ["M9", 309.100, 328.935],
+  ["M9", 309.100, 334.935],
+  ["M9", 309.100, 340.935],
+  ["M9", 352.300, 26.535],
+  ["M9", 352.300, 32.535],
+  ["M9", 352.300, 38.535],
+  ["M9", 352.300, 69.735],
+  ["M9", 352.300, 75.735],
+  ["M9", 352.300, 81.735],
+  ["M9", 352.300, 112.935],
+  ["M9", 352.300, 118.935],
+  ["M9", 352.300, 124.935],
+  ["M9", 352.300, 156.135],
+  ["M9", 352.300, 162.135],
+  ["M9", 352.300, 168.135],
+  ["M9", 352.300, 199.335],
+  ["M9", 352.300, 205.335],
+  ["M9", 352.300, 211.335],
+  ["M9", 352.300, 242.535],
+  ["M9", 352.300, 248.535],
+  ["M9", 352.300, 254.535],
+  ["M9", 352.300, 285.735],
+  ["M9", 352.300, 291.735],
+  ["M9", 352.300, 297.735],
+  ["M9", 352.300, 328.935],
+  ["M9", 352.300, 334.935],
+  ["M9", 352.300, 340.935]
 ]
 sources.VSS = [
-  ["M9", 4.000, 45.435],
-  ["M9", 4.000, 51.435],
-  ["M9", 4.000, 57.435],
-  ["M9", 4.000, 88.635],
-  ["M9", 4.000, 94.635],
-  ["M9", 4.000, 100.635],
-  ["M9", 4.000, 131.835],
-  ["M9", 4.000, 137.835],
-  ["M9", 4.000, 143.835],
-  ["M9", 4.000, 175.035],
-  ["M9", 4.000, 181.035],
-  ["M9", 4.000, 187.035],
-  ["M9", 4.000, 218.235],
-  ["M9", 4.000, 224.235],
-  ["M9", 4.000, 230.235],
-  ["M9", 4.000, 261.435],
-  ["M9", 4.000, 267.435],
-  ["M9", 4.000, 273.435],
-  ["M9", 4.000, 304.635],
-  ["M9", 4.000, 310.635],
-  ["M9", 4.000, 316.635],
-  ["M9", 4.000, 347.835],
-  ["M9", 4.000, 353.835],
-  ["M9", 4.000, 359.835],
-  ["M9", 47.200, 45.435],
-  ["M9", 47.200, 51.435],
-  ["M9", 47.200, 57.435],
-  ["M9", 47.200, 88.635],
-  ["M9", 47.200, 94.635],
-  ["M9", 47.200, 100.635],
-  ["M9", 47.200, 131.835],
-  ["M9", 47.200, 137.835],
-  ["M9", 47.200, 143.835],
-  ["M9", 47.200, 175.035],
-  ["M9", 47.200, 181.035],
-  ["M9", 47.200, 187.035],
-  ["M9", 47.200, 218.235],
-  ["M9", 47.200, 224.235],
-  ["M9", 47.200, 230.235],
-  ["M9", 47.200, 261.435],
-  ["M9", 47.200, 267.435],
-  ["M9", 47.200, 273.435],
-  ["M9", 47.200, 304.635],
-  ["M9", 47.200, 310.635],
-  ["M9", 47.200, 316.635],
-  ["M9", 47.200, 347.835],
-  ["M9", 47.200, 353.835],
-  ["M9", 47.200, 359.835],
-  ["M9", 90.400, 45.435],
-  ["M9", 90.400, 51.435],
-  ["M9", 90.400, 57.435],
-  ["M9", 90.400, 88.635],
-  ["M9", 90.400, 94.635],
-  ["M9", 90.400, 100.635],
-  ["M9", 90.400, 131.835],
-  ["M9", 90.400, 137.835],
-  ["M9", 90.400, 143.835],
-  ["M9", 90.400, 175.035],
-  ["M9", 90.400, 181.035],
-  ["M9", 90.400, 187.035],
-  ["M9", 90.400, 218.235],
-  ["M9", 90.400, 224.235],
-  ["M9", 90.400, 230.235],
-  ["M9", 90.400, 261.435],
-  ["M9", 90.400, 267.435],
-  ["M9", 90.400, 273.435],
-  ["M9", 90.400, 304.635],
-  ["M9", 90.400, 310.635],
-  ["M9", 90.400, 316.635],
-  ["M9", 90.400, 347.835],
-  ["M9", 90.400, 353.835],
-  ["M9", 90.400, 359.835],
-  ["M9", 133.600, 45.435],
-  ["M9", 133.600, 51.435],
-  ["M9", 133.600, 57.435],
-  ["M9", 133.600, 88.635],
-  ["M9", 133.600, 94.635],
-  ["M9", 133.600, 100.635],
-  ["M9", 133.600, 131.835],
-  ["M9", 133.600, 137.835],
-  ["M9", 133.600, 143.835],
-  ["M9", 133.600, 175.035],
-  ["M9", 133.600, 181.035],
-  ["M9", 133.600, 187.035],
-  ["M9", 133.600, 218.235],
-  ["M9", 133.600, 224.235],
-  ["M9", 133.600, 230.235],
-  ["M9", 133.600, 261.435],
-  ["M9", 133.600, 267.435],
-  ["M9", 133.600, 273.435],
-  ["M9", 133.600, 304.635],
-  ["M9", 133.600, 310.635],
-  ["M9", 133.600, 316.635],
-  ["M9", 133.600, 347.835],
-  ["M9", 133.600, 353.835],
-  ["M9", 133.600, 359.835],
-  ["M9", 176.800, 45.435],
-  ["M9", 176.800, 51.435],
-  ["M9", 176.800, 57.435],
-  ["M9", 176.800, 88.635],
-  ["M9", 176.800, 94.635],
-  ["M9", 176.800, 100.635],
-  ["M9", 176.800, 131.835],
-  ["M9", 176.800, 137.835],
-  ["M9", 176.800, 143.835],
-  ["M9", 176.800, 175.035],
-  ["M9", 176.800, 181.035],
-  ["M9", 176.800, 187.035],
-  ["M9", 176.800, 218.235],
-  ["M9", 176.800, 224.235],
-  ["M9", 176.800, 230.235],
-  ["M9", 176.800, 261.435],
-  ["M9", 176.800, 267.435],
-  ["M9", 176.800, 273.435],
-  ["M9", 176.800, 304.635],
-  ["M9", 176.800, 310.635],
-  ["M9", 176.800, 316.635],
-  ["M9", 176.800, 347.835],
-  ["M9", 176.800, 353.835],
-  ["M9", 176.800, 359.835],
-  ["M9", 220.000, 45.435],
-  ["M9", 220.000, 51.435],
-  ["M9", 220.000, 57.435],
-  ["M9", 220.000, 88.635],
-  ["M9", 220.000, 94.635],
-  ["M9", 220.000, 100.635],
-  ["M9", 220.000, 131.835],
-  ["M9", 220.000, 137.835],
-  ["M9", 220.000, 143.835],
-  ["M9", 220.000, 175.035],
-  ["M9", 220.000, 181.035],
-  ["M9", 220.000, 187.035],
-  ["M9", 220.000, 218.235],
-  ["M9", 220.000, 224.235],
-  ["M9", 220.000, 230.235],
-  ["M9", 220.000, 261.435],
-  ["M9", 220.000, 267.435],
-  ["M9", 220.000, 273.435],
-  ["M9", 220.000, 304.635],
-  ["M9", 220.000, 310.635],
-  ["M9", 220.000, 316.635],
-  ["M9", 220.000, 347.835],
-  ["M9", 220.000, 353.835],
-  ["M9", 220.000, 359.835],
-  ["M9", 263.200, 45.435],
-  ["M9", 263.200, 51.435],
-  ["M9", 263.200, 57.435],
-  ["M9", 263.200, 88.635],
-  ["M9", 263.200, 94.635],
-  ["M9", 263.200, 100.635],
-  ["M9", 263.200, 131.835],
-  ["M9", 263.200, 137.835],
-  ["M9", 263.200, 143.835],
-  ["M9", 263.200, 175.035],
-  ["M9", 263.200, 181.035],
-  ["M9", 263.200, 187.035],
-  ["M9", 263.200, 218.235],
-  ["M9", 263.200, 224.235],
-  ["M9", 263.200, 230.235],
-  ["M9", 263.200, 261.435],
-  ["M9", 263.200, 267.435],
-  ["M9", 263.200, 273.435],
-  ["M9", 263.200, 304.635],
-  ["M9", 263.200, 310.635],
-  ["M9", 263.200, 316.635],
-  ["M9", 263.200, 347.835],
-  ["M9", 263.200, 353.835],
-  ["M9", 263.200, 359.835],
-  ["M9", 306.400, 45.435],
-  ["M9", 306.400, 51.435],
-  ["M9", 306.400, 57.435],
-  ["M9", 306.400, 88.635],
-  ["M9", 306.400, 94.635],
-  ["M9", 306.400, 100.635],
-  ["M9", 306.400, 131.835],
-  ["M9", 306.400, 137.835],
-  ["M9", 306.400, 143.835],
-  ["M9", 306.400, 175.035],
-  ["M9", 306.400, 181.035],
-  ["M9", 306.400, 187.035],
-  ["M9", 306.400, 218.235],
-  ["M9", 306.400, 224.235],
-  ["M9", 306.400, 230.235],
-  ["M9", 306.400, 261.435],
-  ["M9", 306.400, 267.435],
-  ["M9", 306.400, 273.435],
-  ["M9", 306.400, 304.635],
-  ["M9", 306.400, 310.635],
-  ["M9", 306.400, 316.635],
-  ["M9", 306.400, 347.835],
-  ["M9", 306.400, 353.835],
-  ["M9", 306.400, 359.835]
+  ["M9", 4.000, 48.135],
+  ["M9", 4.000, 54.135],
+  ["M9", 4.000, 60.135],
+  ["M9", 4.000, 91.335],
+  ["M9", 4.000, 97.335],
+  ["M9", 4.000, 103.335],
+  ["M9", 4.000, 134.535],
+  ["M9", 4.000, 140.535],
+  ["M9", 4.000, 146.535],
+  ["M9", 4.000, 177.735],
+  ["M9", 4.000, 183.735],
+  ["M9", 4.000, 189.735],
+  ["M9", 4.000, 220.935],
+  ["M9", 4.000, 226.935],
+  ["M9", 4.000, 232.935],
+  ["M9", 4.000, 264.135],
+  ["M9", 4.000, 270.135],
+  ["M9", 4.000, 276.135],
+  ["M9", 4.000, 307.335],
+  ["M9", 4.000, 313.335],
+  ["M9", 4.000, 319.335],
+  ["M9", 4.000, 350.535],
+  ["M9", 4.000, 356.535],
+  ["M9", 4.000, 362.535],
+  ["M9", 47.200, 48.135],
+  ["M9", 47.200, 54.135],
+  ["M9", 47.200, 60.135],
+  ["M9", 47.200, 91.335],
+  ["M9", 47.200, 97.335],
+  ["M9", 47.200, 103.335],
+  ["M9", 47.200, 134.535],
+  ["M9", 47.200, 140.535],
+  ["M9", 47.200, 146.535],
+  ["M9", 47.200, 177.735],
+  ["M9", 47.200, 183.735],
+  ["M9", 47.200, 189.735],
+  ["M9", 47.200, 220.935],
+  ["M9", 47.200, 226.935],
+  ["M9", 47.200, 232.935],
+  ["M9", 47.200, 264.135],
+  ["M9", 47.200, 270.135],
+  ["M9", 47.200, 276.135],
+  ["M9", 47.200, 307.335],
+  ["M9", 47.200, 313.335],
+  ["M9", 47.200, 319.335],
+  ["M9", 47.200, 350.535],
+  ["M9", 47.200, 356.535],
+  ["M9", 47.200, 362.535],
+  ["M9", 90.400, 48.135],
+  ["M9", 90.400, 54.135],
+  ["M9", 90.400, 60.135],
+  ["M9", 90.400, 91.335],
+  ["M9", 90.400, 97.335],
+  ["M9", 90.400, 103.335],
+  ["M9", 90.400, 134.535],
+  ["M9", 90.400, 140.535],
+  ["M9", 90.400, 146.535],
+  ["M9", 90.400, 177.735],
+  ["M9", 90.400, 183.735],
+  ["M9", 90.400, 189.735],
+  ["M9", 90.400, 220.935],
+  ["M9", 90.400, 226.935],
+  ["M9", 90.400, 232.935],
+  ["M9", 90.400, 264.135],
+  ["M9", 90.400, 270.135],
+  ["M9", 90.400, 276.135],
+  ["M9", 90.400, 307.335],
+  ["M9", 90.400, 313.335],
+  ["M9", 90.400, 319.335],
+  ["M9", 90.400, 350.535],
+  ["M9", 90.400, 356.535],
+  ["M9", 90.400, 362.535],
+  ["M9", 133.600, 48.135],
+  ["M9", 133.600, 54.135],
+  ["M9", 133.600, 60.135],
+  ["M9", 133.600, 91.335],
+  ["M9", 133.600, 97.335],
+  ["M9", 133.600, 103.335],
+  ["M9", 133.600, 134.535],
+  ["M9", 133.600, 140.535],
+  ["M9", 133.600, 146.535],
+  ["M9", 133.600, 177.735],
+  ["M9", 133.600, 183.735],
+  ["M9", 133.600, 189.735],
+  ["M9", 133.600, 220.935],
+  ["M9", 133.600, 226.935],
+  ["M9", 133.600, 232.935],
+  ["M9", 133.600, 264.135],
+  ["M9", 133.600, 270.135],
+  ["M9", 133.600, 276.135],
+  ["M9", 133.600, 307.335],
+  ["M9", 133.600, 313.335],
+  ["M9", 133.600, 319.335],
+  ["M9", 133.600, 350.535],
+  ["M9", 133.600, 356.535],
+  ["M9", 133.600, 362.535],
+  ["M9", 176.800, 48.135],
+  ["M9", 176.800, 54.135],
+  ["M9", 176.800, 60.135],
+  ["M9", 176.800, 91.335],
+  ["M9", 176.800, 97.335],
+  ["M9", 176.800, 103.335],
+  ["M9", 176.800, 134.535],
+  ["M9", 176.800, 140.535],
+  ["M9", 176.800, 146.535],
+  ["M9", 176.800, 177.735],
+  ["M9", 176.800, 183.735],
+  ["M9", 176.800, 189.735],
+  ["M9", 176.800, 220.935],
+  ["M9", 176.800, 226.935],
+  ["M9", 176.800, 232.935],
+  ["M9", 176.800, 264.135],
+  ["M9", 176.800, 270.135],
+  ["M9", 176.800, 276.135],
+  ["M9", 176.800, 307.335],
+  ["M9", 176.800, 313.335],
+  ["M9", 176.800, 319.335],
+  ["M9", 176.800, 350.535],
+  ["M9", 176.800, 356.535],
+  ["M9", 176.800, 362.535],
+  ["M9", 220.000, 48.135],
+  ["M9", 220.000, 54.135],
+  ["M9", 220.000, 60.135],
+  ["M9", 220.000, 91.335],
+  ["M9", 220.000, 97.335],
+  ["M9", 220.000, 103.335],
+  ["M9", 220.000, 134.535],
+  ["M9", 220.000, 140.535],
+  ["M9", 220.000, 146.535],
+  ["M9", 220.000, 177.735],
+  ["M9", 220.000, 183.735],
+  ["M9", 220.000, 189.735],
+  ["M9", 220.000, 220.935],
+  ["M9", 220.000, 226.935],
+  ["M9", 220.000, 232.935],
+  ["M9", 220.000, 264.135],
+  ["M9", 220.000, 270.135],
+  ["M9", 220.000, 276.135],
+  ["M9", 220.000, 307.335],
+  ["M9", 220.000, 313.335],
+  ["M9", 220.000, 319.335],
+  ["M9", 220.000, 350.535],
+  ["M9", 220.000, 356.535],
+  ["M9", 220.000, 362.535],
+  ["M9", 263.200, 48.135],
+  ["M9", 263.200, 54.135],
+  ["M9", 263.200, 60.135],
+  ["M9", 263.200, 91.335],
+  ["M9", 263.200, 97.335],
+  ["M9", 263.200, 103.335],
+  ["M9", 263.200, 134.535],
+  ["M9", 263.200, 140.535],
+  ["M9", 263.200, 146.535],
+  ["M9", 263.200, 177.735],
+  ["M9", 263.200, 183.735],
+  ["M9", 263.200, 189.735],
+  ["M9", 263.200, 220.935],
+  ["M9", 263.200, 226.935],
+  ["M9", 263.200, 232.935],
+  ["M9", 263.200, 264.135],
+  ["M9", 263.200, 270.135],
+  ["M9", 263.200, 276.135],
+  ["M9", 263.200, 307.335],
+  ["M9", 263.200, 313.335],
+  ["M9", 263.200, 319.335],
+  ["M9", 263.200, 350.535],
+  ["M9", 263.200, 356.535],
+  ["M9", 263.200, 362.535],
+  ["M9", 306.400, 48.135],
+  ["M9", 306.400, 54.135],
+  ["M9", 306.400, 60.135],
+  ["M9", 306.400, 91.335],
+  ["M9", 306.400, 97.335],
+  ["M9", 306.400, 103.335],
+  ["M9", 306.400, 134.535],
+  ["M9", 306.400, 140.535],
+  ["M9", 306.400, 146.535],
+  ["M9", 306.400, 177.735],
+  ["M9", 306.400, 183.735],
+  ["M9", 306.400, 189.735],
+  ["M9", 306.400, 220.935],
+  ["M9", 306.400, 226.935],
+  ["M9", 306.400, 232.935],
+  ["M9", 306.400, 264.135],
+  ["M9", 306.400, 270.135],
+  ["M9", 306.400, 276.135],
+  ["M9", 306.400, 307.335],
+  ["M9", 306.400, 313.335],
+  ["M9", 306.400, 319.335],
+  ["M9", 306.400, 350.535],
+  ["M9", 306.400, 356.535],
+  ["M9", 306.400, 362.535],
+  ["M9", 349.600, 48.135],
+  ["M9", 349.600, 54.135],
+  ["M9", 349.600, 60.135],
+  ["M9", 349.600, 91.335],
+  ["M9", 349.600, 97.335],
+  ["M9", 349.600, 103.335],
+  ["M9", 349.600, 134.535],
+  ["M9", 349.600, 140.535],
+  ["M9", 349.600, 146.535],
+  ["M9", 349.600, 177.735],
+  ["M9", 349.600, 183.735],
+  ["M9", 349.600, 189.735],
+  ["M9", 349.600, 220.935],
+  ["M9", 349.600, 226.935],
+  ["M9", 349.600, 232.935],
+  ["M9", 349.600, 264.135],
+  ["M9", 349.600, 270.135],
+  ["M9", 349.600, 276.135],
+  ["M9", 349.600, 307.335],
+  ["M9", 349.600, 313.335],
+  ["M9", 349.600, 319.335],
+  ["M9", 349.600, 350.535],
+  ["M9", 349.600, 356.535],
+  ["M9", 349.600, 362.535]
 ]

@@ -33,11 +33,11 @@ set_input_delay  {*}$core_outside -max 420 [get_ports axi_clk_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports axi_clk_en]
 
 # Scan chains and shift enable. Both levels time their scan ports by one rule:
-# in func, scan_en is held low by case analysis, which blocks every path from
-# scan_in, and the path from each chain's last flop to its scan_out is timed
-# on the core period at the scan budget, as it is in shift at the shift
-# period. The last flop is a functional register that toggles in func, and
-# timing its path in func keeps it near its port without a false path.
+# in func no path from scan_in is timed (the mode file says how), and the path
+# from each chain's last flop to its scan_out is timed on the core period at
+# the scan budget, as it is in shift at the shift period. The last flop is a
+# functional register that toggles in func, and timing its path in func keeps
+# it near its port without a false path.
 set scan_budget [expr { 0.40 * $core_period }]
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0            [get_ports {scan_en scan_in[*]}]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl             Lane abstract LEF or one Liberty corner
+# views.tcl             Lane abstract, Liberty corner or mode SDC
 # ==============================================================================
 
 source flow/session.tcl
@@ -7,30 +7,49 @@ source flow/brc_lane/settings.tcl
 
 # One view a session: with several corners loaded, every timing view would
 # get the slow corner's clock-to-output.
-set view $::env(VIEW)
-read_db $build_dir/$::env(VIEW_SOURCE).odb
+set view   $::env(VIEW)
+set source $build_dir/$::env(VIEW_SOURCE)
+read_db $source.odb
 
 if { $view eq "lef" } {
   set file $build_dir/brc_lane.lef
   write_abstract_lef -bloat_occupied_layers $file
 } else {
-  read_corner_libraries $view
+
+  # Libraries and constraints
+  if { $view in { func shift } } {
+    read_corner_libraries SS
+    set sdc constraints/brc_lane/$view.sdc
+  } else {
+    read_corner_libraries $view
+    set sdc constraints/brc_lane/views.sdc
+  }
 
   # A routed lane is timed on its extracted parasitics and its built tree,
-  # so the views carry the lane's real clock insertion.
-  if { [file exists $build_dir/$::env(VIEW_SOURCE).spef] } {
-    read_spef $build_dir/$::env(VIEW_SOURCE).spef
+  # so the views carry the lane's real clock insertion. The SPEF is read
+  # ahead of the SDC, because the port budgets count from the clock arrival
+  # that it gives.
+  set routed [file exists $source.spef]
+  if { $routed } {
+    read_spef $source.spef
     set ::clock_tree_built 1
-    read_guarded_sdc constraints/brc_lane/views.sdc
+  }
+  read_guarded_sdc $sdc
+  if { $routed } {
     set_propagated_clock [all_clocks]
   } else {
-    read_guarded_sdc constraints/brc_lane/views.sdc
     set_estimate_layers $signal_layers $clock_layers
     estimate_parasitics -placement
   }
 
-  set file $build_dir/brc_lane_$view.lib
-  write_timing_model -library_name brc_lane_$view -cell_name brc_lane $file
+  # Flat SDC of the mode, or the timing model
+  if { $view in { func shift } } {
+    set file $build_dir/brc_lane_$view.sdc
+    write_sdc -no_timestamp $file
+  } else {
+    set file $build_dir/brc_lane_$view.lib
+    write_timing_model -library_name brc_lane_$view -cell_name brc_lane $file
+  }
 }
 
 puts "Wrote $file after [expr { [clock seconds] - $stage_start }] s"

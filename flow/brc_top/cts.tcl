@@ -4,6 +4,7 @@
 
 source flow/session.tcl
 source flow/brc_top/settings.tcl
+source flow/routed.tcl
 
 read_db $build_dir/6_place.odb
 read_timing_corners { SS FF }

@@ -8,9 +8,10 @@ set lane_master       brc_lane
 set block_libraries   [list $lane_views/brc_lane_CORNER.lib]
 
 # Untimed names that the flow accepts: both resets are bounded by
-# set_max_delay alone, and the scan outputs have no driver until the chains
-# are stitched.
-set sdc_allowed       { rst_n axi_rst_n *_reset_sync/stage1*/D scan_out* }
+# set_max_delay alone, in shift the raw core reset also reaches the lanes'
+# reset pipeline through the synchronizer's bypass, and the scan outputs have
+# no driver until the chains are stitched.
+set sdc_allowed       { rst_n axi_rst_n *_reset_sync/stage1*/D u_clock_reset/lane_reset_stage*/D scan_out* }
 
 # Lanes: instance, column, row and orientation, so every pin edge faces the spine
 set lanes {
@@ -51,10 +52,11 @@ set row_min_width     4.0
 # Grid
 set m7_pitch          10.8
 # M8 and M9 carry the die's current from the bumps. At 1.6 um every 21.6 um
-# run T8 dropped 4.5%, against 2.2% allowed, so each rail has a 3.2 um strap
-# every 10.8 um (Ballast-BRC Design Plan, section 8).
-set mesh_width        3.2
-set mesh_pitch        10.8
+# run T8 dropped 4.5%, against 2.2% allowed, so each rail has a strap every
+# 5.4 um, as wide as the deck's 1 um spacing between long straps allows
+# (Ballast-BRC Specification, section 8).
+set mesh_width        1.68
+set mesh_pitch        5.4
 
 # Layers
 set signal_layers     { M2 M7 }
