@@ -21,24 +21,30 @@ set macro_counts {
   fakeram7_2048x39  1
 }
 set macro_clock_pin clk
+set gate_clock_pin  CLK
 
 # ------------------------------------------------------------------------------
 # Sinks
 # ------------------------------------------------------------------------------
 
-# The edge that a sink acts on, from its clock-to-output or check arcs
-proc active_edge { vertex } {
+# Roles of the clock-to-output and check arcs at a sink, and the edge that
+# the first of them acts on: {edge roles}
+proc clock_arcs { vertex } {
   set active ""
+  set roles {}
   set edges [$vertex out_edge_iterator]
   while { [$edges has_next] } {
     set edge [$edges next]
-    if { [$edge role] in { "Reg Clk to Q" "Latch En to Q" setup } } {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-      break
+    set role [$edge role]
+    if { $role in { "Reg Clk to Q" "Latch En to Q" setup } } {
+      lappend roles $role
+      if { $active eq "" } {
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      }
     }
   }
   $edges finish
-  return $active
+  return [list $active $roles]
 }
 
 # Latency of the active edge at a pin, midway between early and late, per
@@ -67,21 +73,30 @@ proc pin_latency { pin edge } {
   return $found
 }
 
-proc unit_of { name } {
-  set first [lindex [split $name /] 0]
-  return [expr { [string match u_lane* $first] ? $first : "spine" }]
-}
-
 # The path iterators below see arrivals only once both sides are searched.
 report_worst_slack -max
 report_worst_slack -min
 
-# Registers: {pin name} -> {clock {unit latency}}
+# all_registers returns the flops, the latches (lockup latches included) and
+# the SRAM macros, and no clock gate, since the ICG views describe the gate
+# by a state table. Flops and latches form the skew. A gate's clock pin sits
+# ahead of the registers behind it and the SRAM clocks are built early on
+# purpose, so both are reported apart.
+set returned {}
 set registers {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  set edge [active_edge [lindex [$pin vertices] 0]]
+  set name   [get_full_name $pin]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  lassign [clock_arcs [lindex [$pin vertices] 0]] edge roles
+  if { [string match fakeram* $master] } {
+    dict incr returned macro
+    continue
+  } elseif { [string match ICG* $master] } {
+    dict incr returned gate
+    continue
+  }
+  dict incr returned [expr { "Latch En to Q" in $roles ? "latch" : "flop" }]
   set latencies [expr { $edge eq "" ? {} : [pin_latency $pin $edge] }]
   if { ![dict size $latencies] } {
     lappend unclocked $name
@@ -96,6 +111,24 @@ if { [llength $unclocked] } {
 }
 if { ![dict size $registers] } {
   fault "no register clock pin carries a clock"
+}
+
+# Clock gates: {pin name} -> {clock latency}
+set gates {}
+foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set pin {}
+  foreach gate_pin [get_pins -of_objects $inst] {
+    if { [get_property $gate_pin lib_pin_name] eq $gate_clock_pin } {
+      set pin $gate_pin
+    }
+  }
+  set edge [expr { [llength $pin] ? [lindex [clock_arcs [lindex [$pin vertices] 0]] 0] : "" }]
+  set latencies [expr { $edge eq "" ? {} : [pin_latency $pin $edge] }]
+  if { [dict size $latencies] != 1 } {
+    fault "[get_full_name $inst]/$gate_clock_pin carries [dict size $latencies] clocks"
+    continue
+  }
+  dict set gates [get_full_name $pin] $latencies
 }
 
 # Macros: {instance} -> {master unit clock latency}
@@ -118,7 +151,7 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
       lappend data_outputs $macro_pin
     }
   }
-  set edge [expr { [llength $pin] ? [active_edge [lindex [$pin vertices] 0]] : "" }]
+  set edge [expr { [llength $pin] ? [lindex [clock_arcs [lindex [$pin vertices] 0]] 0] : "" }]
   set latencies [expr { $edge eq "" ? {} : [pin_latency $pin $edge] }]
   if { [dict size $latencies] != 1 } {
     fault "$name/$macro_clock_pin carries [dict size $latencies] clocks"
@@ -146,12 +179,15 @@ dict for { master count } $found_masters {
 
 set lines {}
 lappend lines "Clock tree of brc_top with four brc_lane netlists, mode $mode, corner $corner"
-if { $parasitics } {
-  lappend lines "Parasitics: $top_spef, and $lane_spef in each lane"
-} else {
-  lappend lines "Parasitics: NONE (dry run, ideal wires)"
-}
+lappend lines {*}[parasitic_lines]
 lappend lines "Latency from port clk to each sink, midway between early and late arrival"
+lappend lines ""
+set counts {}
+foreach { kind label } { flop flops latch latches macro "SRAM macros" gate "clock gates" } {
+  lappend counts "[expr { [dict exists $returned $kind] ? [dict get $returned $kind] : 0 }] $label"
+}
+lappend lines "all_registers -clock_pins: [join $counts {, }]"
+lappend lines "Registers (flops and latches) form the skew. Clock gates and SRAM macros are listed apart."
 lappend lines ""
 lappend lines [format "%-10s %-9s %8s %12s %12s %10s" clock unit registers "min(ps)" "max(ps)" "skew(ps)"]
 
@@ -187,6 +223,35 @@ dict for { clock limit } $insertion_limits {
     fault [format "%s register skew %.1f ps, over %d" $clock $skew $skew_limit]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Sinks outside the skew
+# ------------------------------------------------------------------------------
+
+proc sink_ranges { kind latencies reason } {
+  set lines {}
+  foreach clock [dict keys $::insertion_limits] {
+    set values {}
+    foreach entry $latencies {
+      if { [dict exists $entry $clock] } {
+        lappend values [dict get $entry $clock]
+      }
+    }
+    if { ![llength $values] } {
+      continue
+    }
+    lappend lines [format "%-10s %-12s %5d %12.1f %12.1f  %s" $clock $kind [llength $values] \
+                     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $reason]
+  }
+  return $lines
+}
+
+lappend lines ""
+lappend lines [format "%-10s %-12s %5s %12s %12s  %s" clock "not in skew" pins "min(ps)" "max(ps)" reason]
+lappend lines {*}[sink_ranges "clock gates" [dict values $gates] \
+                    "a gate's clock pin leads the registers behind it by the gate's delay"]
+lappend lines {*}[sink_ranges "SRAM macros" [lmap entry [dict values $macros] { dict create [lindex $entry 1] [lindex $entry 2] }] \
+                    "the SRAM clocks are built early on purpose, offsets below"]
 
 # ------------------------------------------------------------------------------
 # Macros against their registers

@@ -22,6 +22,18 @@ set platform_dir  [from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set lane_master   brc_lane
 set lane_names    { u_lane0 u_lane1 u_lane2 u_lane3 }
 
+# SPEF of each unit. A lane instance takes FLAT_LANE_SPEF_u_laneN when set.
+set spef_files    [dict create spine $top_spef]
+foreach name $lane_names {
+  dict set spef_files $name [from_env FLAT_LANE_SPEF_$name $lane_spef]
+}
+
+# Unit of a pin, instance or net name: its lane instance, or the spine
+proc unit_of { name } {
+  set first [lindex [split $name /] 0]
+  return [expr { $first in $::lane_names ? $first : "spine" }]
+}
+
 # Every fault found on the way; the calling script prints them and exits 1.
 set faults {}
 proc fault { text } {
@@ -55,7 +67,7 @@ if { $corner ni { SS FF TT } || $mode ni { func shift } } {
 set sdc_file constraints/brc_top/$mode.sdc
 set inputs   [list $top_netlist $lane_netlist $sdc_file]
 if { $parasitics } {
-  lappend inputs $top_spef $lane_spef
+  lappend inputs {*}[lsort -unique [dict values $spef_files]]
 }
 set missing {}
 foreach file $inputs {
@@ -137,10 +149,14 @@ foreach name $lane_names {
 }
 
 # Spine and lanes are split by the first level of the hierarchy, so both
-# netlists must be flat below it.
-set nested [get_cells -quiet -filter "is_hierarchical == true" *]
+# netlists must be flat below it. The filter takes 1 and 0 and matches
+# nothing on true or false, so the lanes themselves must be found by it.
+set nested [get_cells -quiet -filter "is_hierarchical == 1" *]
+if { [llength $nested] < [llength $lane_names] } {
+  fault "the hierarchy filter finds [llength $nested] hierarchical instances in the top"
+}
 foreach name $lane_names {
-  lappend nested {*}[get_cells -quiet -filter "is_hierarchical == true" $name/*]
+  lappend nested {*}[get_cells -quiet -filter "is_hierarchical == 1" $name/*]
 }
 foreach inst $nested {
   if { [get_full_name $inst] ni $lane_names } {
@@ -166,29 +182,218 @@ dict for { cell count } $blind {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-if { $parasitics } {
-  # A name in the SPEF that the netlist lacks leaves its net unannotated.
-  set spef_reads [list [list $top_spef]]
-  foreach name $lane_names {
-    lappend spef_reads [list -path $name $lane_spef]
+# Leaf pins that a driver pin reaches by wire
+proc wire_loads { pin } {
+  set loads {}
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [$edge role] eq "wire" } {
+      lappend loads [[$edge to] pin]
+    }
   }
-  foreach arguments $spef_reads {
-    capture spef_log { read_spef {*}$arguments }
+  $edges finish
+  return $loads
+}
+
+# Resistors of the named nets in one SPEF, names compared without escapes:
+# {nets COUNT resistors {NET {COUNT OHMS} ...}}. A net that the file does
+# not hold is absent from the resistors.
+proc spef_resistors { file names } {
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set aliases {}
+  set resistors {}
+  set nets 0
+  set net ""
+  set in_resistors 0
+  set channel [open $file r]
+  while { [gets $channel line] >= 0 } {
+    if { [string index $line 0] eq "*" } {
+      set in_resistors 0
+      if { [regexp {^\*D_NET\s+(\S+)} $line -> token] } {
+        incr nets
+        set name [expr { [dict exists $aliases $token] ? [dict get $aliases $token] : [string map {\\ {}} $token] }]
+        set net [expr { [dict exists $wanted $name] ? $name : "" }]
+        if { $net ne "" } {
+          dict set resistors $net {0 0.0}
+        }
+      } elseif { [string match {\*RES*} $line] } {
+        set in_resistors [expr { $net ne "" }]
+      } elseif { [string match {\*END*} $line] } {
+        set net ""
+      } elseif { [regexp {^(\*[0-9]+)\s+(\S+)\s*$} $line -> token name] } {
+        set name [string map {\\ {}} $name]
+        if { [dict exists $wanted $name] } {
+          dict set aliases $token $name
+        }
+      }
+    } elseif { $in_resistors && [string trim $line] ne "" } {
+      set fields [regexp -all -inline {\S+} $line]
+      set ohms [lindex $fields 3]
+      if { [llength $fields] != 4 || ![string is double -strict $ohms] } {
+        fault "$file: unparsed resistor line: $line"
+        continue
+      }
+      lassign [dict get $resistors $net] count total
+      dict set resistors $net [list [incr count] [expr { $total + $ohms }]]
+    }
+  }
+  close $channel
+  return [list nets $nets resistors $resistors]
+}
+
+set exempt_drivers {}
+
+if { $parasitics } {
+  set start [clock seconds]
+
+  # A name in the SPEF that the netlist lacks leaves its net unannotated.
+  set unreadable {}
+  dict for { unit file } $spef_files {
+    set arguments [expr { $unit eq "spine" ? [list $file] : [list -path $unit $file] }]
+    if { [catch { capture spef_log { read_spef {*}$arguments } } message] } {
+      fault "read_spef $arguments: $message"
+      lappend unreadable $unit
+      continue
+    }
     set warnings [regexp -all -inline -line {^Warning.*$} $spef_log]
     if { [llength $warnings] } {
       fault "read_spef $arguments: [llength $warnings] warnings, first: [lindex $warnings 0]"
     }
   }
 
-  # Every net that drives a load must be annotated.
-  capture annotation { report_parasitic_annotation }
+  # Every driver without parasitics, as the annotation report lists it
+  capture annotation { report_parasitic_annotation -report_unannotated }
   puts $annotation
-  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
-    fault "parasitic annotation report could not be read"
-  } elseif { $unannotated || $partial } {
-    fault "$unannotated drivers without parasitics, $partial partly without"
+  set listed {}
+  set counts {}
+  set kind ""
+  foreach line [split $annotation \n] {
+    if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind] } {
+      dict set counts $kind $count
+      dict set listed $kind {}
+    } elseif { $kind ne "" && [regexp {^ (\S+)$} $line -> name] } {
+      dict lappend listed $kind $name
+    } elseif { $kind eq "partially unannotated" && [regexp {^  \S+$} $line] } {
+      continue
+    } elseif { [string trim $line] ne "" } {
+      fault "unparsed line in the annotation report: $line"
+    }
   }
+  foreach kind { unannotated "partially unannotated" } {
+    if { ![dict exists $counts $kind] || [dict get $counts $kind] != [llength [dict get $listed $kind]] } {
+      fault "annotation report: count of $kind drivers missing or unlike its list"
+    }
+  }
+
+  # Exempt are the drivers whose net has no wire to annotate: a top input
+  # or a cell output without loads, which the router leaves unrouted, and a
+  # driver that meets its only load in its own unit without a wire. The extractor writes no net for pins that touch, so such
+  # a net holds no resistance in the unit's SPEF or is absent from it.
+  # Absence counts only while the SPEF annotates every driver of the unit
+  # that has several loads or a load in another unit, so a lane instance
+  # left without parasitics fails as a whole.
+  set refused {}
+  set candidates {}
+  foreach name [concat {*}[dict values $listed]] {
+    set unit [unit_of $name]
+    set pin  [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      dict lappend refused $unit [list $name "pin not found"]
+      continue
+    }
+    set loads [wire_loads $pin]
+    if { [$pin is_top_level_port] } {
+      if { [llength $loads] } {
+        dict lappend refused $unit [list $name "top input with loads"]
+      } else {
+        lappend exempt_drivers [list $name "top input without loads"]
+      }
+    } elseif { [llength $loads] == 0 } {
+      lappend exempt_drivers [list $name "no load"]
+    } elseif { [llength $loads] > 1 } {
+      dict lappend refused $unit [list $name "several loads"]
+    } elseif { [unit_of [get_full_name [lindex $loads 0]]] ne $unit } {
+      dict lappend refused $unit [list $name "load in another unit"]
+    } else {
+      set net [string map {\\ {}} [get_full_name [$pin net]]]
+      if { $unit ne "spine" } {
+        set net [string range $net [string length $unit/] end]
+      }
+      dict lappend candidates $unit [list $name $net]
+    }
+  }
+
+  set incomplete $unreadable
+  dict for { unit entries } $refused {
+    foreach entry $entries {
+      if { [lindex $entry 1] in { "several loads" "load in another unit" "pin not found" } } {
+        lappend incomplete $unit
+      }
+    }
+  }
+
+  set wanted {}
+  dict for { unit entries } $candidates {
+    if { $unit ni $unreadable } {
+      dict lappend wanted [dict get $spef_files $unit] {*}[lmap entry $entries { lindex $entry 1 }]
+    }
+  }
+  set extracted {}
+  dict for { file names } $wanted {
+    dict set extracted $file [spef_resistors $file $names]
+  }
+  dict for { unit entries } $candidates {
+    set file [dict get $spef_files $unit]
+    set tail [file tail $file]
+    foreach entry $entries {
+      lassign $entry name net
+      if { $unit in $unreadable } {
+        dict lappend refused $unit [list $name "SPEF not read"]
+      } elseif { [dict get $extracted $file nets] == 0 } {
+        dict lappend refused $unit [list $name "SPEF holds no nets"]
+      } elseif { [dict exists $extracted $file resistors $net] } {
+        if { [lindex [dict get $extracted $file resistors $net] 1] > 0 } {
+          dict lappend refused $unit [list $name "one load, wired in $tail"]
+        } else {
+          lappend exempt_drivers [list $name "one load, no resistance in $tail"]
+        }
+      } elseif { $unit in $incomplete } {
+        dict lappend refused $unit [list $name "one load, absent from incomplete $tail"]
+      } else {
+        lappend exempt_drivers [list $name "one load, absent from $tail"]
+      }
+    }
+  }
+  dict for { unit entries } $refused {
+    set reasons {}
+    foreach entry $entries {
+      dict incr reasons [lindex $entry 1]
+    }
+    set summary [join [lmap { reason count } $reasons { format "%d %s" $count $reason }] {, }]
+    fault "$unit: [llength $entries] drivers without parasitics outside the exemption ($summary),\
+           first [lmap entry [lrange $entries 0 3] { lindex $entry 0 }]"
+  }
+  puts "Parasitics read and checked in [expr { [clock seconds] - $start }] s"
+}
+
+# Parasitics read and exempt drivers, for the reports
+proc parasitic_lines {} {
+  if { !$::parasitics } {
+    return [list "Parasitics: NONE (dry run, ideal wires)"]
+  }
+  set lines {}
+  dict for { unit file } $::spef_files {
+    lappend lines [format "%-12s %-8s %s" [expr { [llength $lines] ? "" : "Parasitics:" }] $unit $file]
+  }
+  lappend lines "Drivers without parasitics, exempt: [llength $::exempt_drivers]"
+  foreach entry [lsort -index 0 $::exempt_drivers] {
+    lappend lines [format "  %-64s %s" {*}$entry]
+  }
+  return $lines
 }
 
 # ------------------------------------------------------------------------------

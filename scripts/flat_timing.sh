@@ -5,8 +5,9 @@
 
 # Usage: scripts/flat_timing.sh [TOP_RUN [LANE_RUN]]
 # The runs are sign-off output folders (default build/signoff/brc_top and
-# build/signoff/brc_lane). FLAT_PARASITICS=0 is a dry run without SPEF,
-# which always fails.
+# build/signoff/brc_lane). FLAT_LANE_SPEF_u_laneN points one lane instance
+# at a SPEF of its own. FLAT_PARASITICS=0 is a dry run without SPEF, and
+# FLAT_CLOCKS=ideal one before the clock tree, which both always fail.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -18,7 +19,7 @@ timing_corners=${FLAT_CORNERS:-SS TT FF}
 tree_corners=${FLAT_TREE_CORNERS:-SS FF TT}
 modes=${FLAT_MODES:-func shift}
 
-STA="sta -no_init -no_splash -threads 2 -exit"
+STA="sta -no_init -no_splash -threads 4 -exit"
 
 mkdir -p "$FLAT_OUT/logs"
 failed=()
@@ -29,6 +30,7 @@ run() {
   local name=$1 script=$2 mode=$3 corner=$4
   local start=$SECONDS
   runs=$((runs + 1))
+  rm -f "$FLAT_OUT/$name.slack"
   if FLAT_MODE=$mode FLAT_CORNER=$corner $STA "$script" > "$FLAT_OUT/logs/$name.log" 2>&1; then
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
@@ -48,6 +50,54 @@ done
 for corner in $tree_corners; do
   run "clock_tree_func_${corner}" scripts/clock_tree.tcl func "$corner"
 done
+
+# Summary of the worst slacks over modes and corners
+labels=()
+files=()
+for mode in $modes; do
+  for corner in $timing_corners; do
+    labels+=("$mode $corner")
+    files+=("$FLAT_OUT/flat_${mode}_${corner}.slack")
+  done
+done
+summary=$FLAT_OUT/flat_summary.rpt
+{
+  echo "Worst flat slack per unit (all paths through its cells) and per lane port"
+  echo "group (paths through those lane pins, worst of the four lanes), in ps."
+  echo "A run without figures reads n/a."
+  for side in setup hold; do
+    echo
+    awk -v side=$side -v labels="$(IFS='|'; echo "${labels[*]}")" -v files="$(IFS='|'; echo "${files[*]}")" '
+      BEGIN {
+        count = split(files, file, "|")
+        split(labels, label, "|")
+        column = side == "setup" ? 2 : 3
+        for (c = 1; c <= count; c++) {
+          while ((getline line < file[c]) > 0) {
+            split(line, field, "\t")
+            if (!(field[1] in seen)) {
+              seen[field[1]] = 1
+              order[++rows] = field[1]
+            }
+            value[field[1], c] = field[column]
+          }
+          close(file[c])
+        }
+        printf "%-12s", side
+        for (c = 1; c <= count; c++)
+          printf " %9s", label[c]
+        printf "\n"
+        for (r = 1; r <= rows; r++) {
+          printf "%-12s", order[r]
+          for (c = 1; c <= count; c++)
+            printf " %9s", ((order[r], c) in value) ? value[order[r], c] : "n/a"
+          printf "\n"
+        }
+      }'
+  done
+} > "$summary"
+cat "$summary"
+echo
 
 if [ ${#failed[@]} -eq 0 ]; then
   echo "Flat timing: PASS, $runs runs, reports in $FLAT_OUT"

@@ -33,11 +33,12 @@ set_input_delay  {*}$core_outside -max 420 [get_ports axi_clk_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports axi_clk_en]
 
 # Scan chains and shift enable. Both levels time their scan ports by one rule:
-# in func no path from scan_in is timed (the mode file says how), and the path
-# from each chain's last flop to its scan_out is timed on the core period at
-# the scan budget, as it is in shift at the shift period. The last flop is a
-# functional register that toggles in func, and timing its path in func keeps
-# it near its port without a false path.
+# in func they keep the scan budget on the core period, as in shift on the
+# shift period, with no exception. Held low, scan_en blocks each scan input at
+# its first scan flop, but the lanes' views keep their scan arcs, which both
+# modes share, so here scan_in is timed into the lanes' scan inputs in func as
+# well. The last flop of each chain is a functional register that toggles in
+# func, and timing its path to scan_out keeps it near its port.
 set scan_budget [expr { 0.40 * $core_period }]
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0            [get_ports {scan_en scan_in[*]}]

@@ -112,6 +112,9 @@ set table_reach       60.0
 # Repair after the tree. T6's 10 ps gave 7,926 hold buffers, about one per
 # shift hop; the routed ECO stage repairs hold to its own target.
 set hold_margin       5
+# Hold repair may use the delay cells, which the ban on fractional drives
+# also bars.
+set delay_cells       */HB*_ASAP7_75t_*
 
 # ------------------------------------------------------------------------------
 # Global routing
