@@ -315,7 +315,7 @@ check-top-placed-early: check-top
 # top's run asks for the lane's verdict on the same GDS. A level passes only
 # on SIGNOFF PASS; OPEN still lists its misses in signoff/pending.
 SIGNOFF_CHECKS := signoff-lane signoff-top flat-timing scan-flush-lane scan-flush-top \
-                  layout-lane layout-top xcheck
+                  layout-lane layout-top xcheck reset-sweep
 .PHONY: $(SIGNOFF_CHECKS)
 
 signoff:
@@ -363,6 +363,11 @@ scan-flush-top:
 # No control output unknown after reset, in four-state simulation
 xcheck:
 	bash scripts/xcheck.sh
+
+# Resets in every cycle of the register copies, which the sign-off bench
+# only samples
+reset-sweep:
+	bash scripts/reset_sweep.sh
 
 # The lane's slack per port group under its own budgets, for the rebudget
 .PHONY: lane-port-slack

@@ -12,7 +12,8 @@
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=search", "+test=budget", "+test=flat",
                  "+test=config", "+test=gaps", "+test=overflow", "+test=reset_core",
-                 "+test=reset_axi", "+test=reset_both", "+test=arming", "+test=regs"]
+                 "+test=reset_axi", "+test=reset_sweep +sweep_stride=64", "+test=arming",
+                 "+test=regs"]
   },
   "spec": "doc/plan.rst",
   "model": "model/brc_model.py",

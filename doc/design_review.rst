@@ -109,9 +109,11 @@ SR-5   medium    The size model counted code bits only, while  Every modeled siz
                  frame.
 SR-6   medium    Resets asserted asynchronously reached logic  Both edges of each reset are              test=reset_core,
                  with synchronous resets at any point of the   synchronized by plain flops, and the      test=reset_axi and
-                 cycle, outside all timing checks, and could   minimum reset lengths of 16 core cycles   test=reset_both, the
-                 leave registers with a mix of old and reset   and 8 ``axi_clk`` cycles cover the two    four-state reset
-                 values.                                       added cycles (section 5.2).               simulation, and the
+                 cycle, outside all timing checks, and could   minimum reset lengths of 16 core cycles   test=reset_sweep with
+                 leave registers with a mix of old and reset   and 8 ``axi_clk`` cycles cover the two    sweep_stride=64, which
+                 values.                                       added cycles (section 5.2).               opens with the steps of
+                                                                                                         reset_both, the four-state
+                                                                                                         reset simulation, and the
                                                                                                          crossings check of make
                                                                                                          signoff
 =====  ========  ============================================  ========================================  ==========================

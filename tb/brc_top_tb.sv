@@ -236,6 +236,13 @@ module brc_top_tb;
   bit          alignment_armed;
   logic [40:0] axi_outputs_at_drive;
 
+  // Handshakes since the last AXI reset, to match responses to requests
+  longint      taken_aw;
+  longint      taken_w;
+  longint      taken_b;
+  longint      taken_ar;
+  longint      taken_r;
+
   // ====================================================================
   // Input framing model
   // ====================================================================
@@ -246,6 +253,7 @@ module brc_top_tb;
   int          frame_gap_belief;
   int          track_state;          // 0 wait for boundary, 1 between frames, 2 in frame
   int          track_idle;
+  bit          track_passed;
   int          track_frame;
   bit          track_started;
   int          frames_seen;
@@ -275,21 +283,26 @@ module brc_top_tb;
       frame_closed[track_frame]  = 1'b1;
       frame_windows[track_frame] = frame_quads[track_frame].size() / WINDOW_QUADS;
     end
-    track_state = 0;
-    track_idle  = 0;
+    track_state  = 0;
+    track_idle   = 0;
+    track_passed = 1'b0;
   endfunction
 
   function automatic void track_step(logic valid, logic window_start, logic [55:0] quad);
     if (!valid) begin
       track_idle++;
-      if (track_idle == gap_threshold() + 1) begin
+
+      // A FRAME_GAP that drops below a running idle count ends the run at once
+      if (track_idle > gap_threshold() && !track_passed) begin
+        track_passed = 1'b1;
         if (track_state == 2)
           track_close();
         track_state = 1;
       end
       return;
     end
-    track_idle = 0;
+    track_idle   = 0;
+    track_passed = 1'b0;
     if (track_state == 0)
       return;
     if (track_state == 1) begin
@@ -836,7 +849,15 @@ module brc_top_tb;
   // the edges that sample it. Core outputs are read there as well; a
   // transfer happens at the next rising edge when valid and ready are high.
 
+  // The scan inputs carry noise in every run, and the run's checks show
+  // that none reaches functional state while scan_en is low.
+  logic [19:0] scan_noise = 20'h5a3c1;
+
   always @(negedge clk) begin
+
+    // scan inputs
+    scan_in    = scan_noise;
+    scan_noise = {scan_noise[18:0], scan_noise[19] ^ scan_noise[16]};
 
     // coded output
     case (ready_mode)
@@ -861,6 +882,11 @@ module brc_top_tb;
       core_reset_rise = cycle;
     if (axi_rst_n && !axi_rst_n_request) begin
       axi_reset_fall = cycle;
+      taken_aw       = 0;
+      taken_w        = 0;
+      taken_b        = 0;
+      taken_ar       = 0;
+      taken_r        = 0;
       s_axil_awvalid = 1'b0;
       s_axil_wvalid  = 1'b0;
       s_axil_arvalid = 1'b0;
@@ -904,6 +930,18 @@ module brc_top_tb;
           (s_axil_awready || s_axil_wready || s_axil_arready))
         fail($sformatf("AXI ready high while the AXI domain is in reset (aw %0b w %0b ar %0b)",
                        s_axil_awready, s_axil_wready, s_axil_arready));
+
+      // no response without an accepted request, so none is duplicated
+      taken_aw += (s_axil_awvalid && s_axil_awready);
+      taken_w  += (s_axil_wvalid && s_axil_wready);
+      taken_b  += (s_axil_bvalid && s_axil_bready);
+      taken_ar += (s_axil_arvalid && s_axil_arready);
+      taken_r  += (s_axil_rvalid && s_axil_rready);
+      if (taken_b > taken_aw || taken_b > taken_w)
+        fail($sformatf("write response %0d taken with %0d addresses and %0d data accepted",
+                       taken_b, taken_aw, taken_w));
+      if (taken_r > taken_ar)
+        fail($sformatf("read response %0d taken with %0d addresses accepted", taken_r, taken_ar));
       -> axi_sample_event;
     end
   end
@@ -946,6 +984,12 @@ module brc_top_tb;
   bit           write_result_done [int];
   logic [33:0]  read_result [int];
   bit           read_result_done [int];
+
+  // Core edge at which each request was accepted
+  longint       write_accept_edge;
+  longint       read_accept_edge;
+  longint       write_result_edge [int];
+  longint       read_result_edge [int];
 
   // Called at a drive point with the write channel owned
   task automatic drive_write(input axi_request_t request, output logic [1:0] response,
@@ -998,8 +1042,10 @@ module brc_top_tb;
         s_axil_wvalid = 1'b0;
         data_pending  = 1'b0;
       end
-      if (!address_pending && !data_pending)
+      if (!address_pending && !data_pending) begin
         write_accept_cycle = axi_cycle - 1;
+        write_accept_edge  = cycle;
+      end
       if (address_pending && !s_axil_awvalid && waited >= address_delay)
         s_axil_awvalid = 1'b1;
       if (data_pending && !s_axil_wvalid && waited >= data_delay)
@@ -1082,6 +1128,7 @@ module brc_top_tb;
       if (address_taken) begin
         s_axil_arvalid    = 1'b0;
         read_accept_cycle = axi_cycle - 1;
+        read_accept_edge  = cycle;
         break;
       end
       if (waited > AXI_TIMEOUT) begin
@@ -1144,6 +1191,7 @@ module brc_top_tb;
                        request.address, request.strobe, response, request.expected_response));
       write_result[write_completed]      = response;
       write_result_done[write_completed] = done;
+      write_result_edge[write_completed] = write_accept_edge;
       write_completed++;
       write_busy = 1'b0;
       -> write_done_event;
@@ -1170,6 +1218,7 @@ module brc_top_tb;
                        data, request.expected_value, request.mask));
       read_result[read_completed]      = {response, data};
       read_result_done[read_completed] = done;
+      read_result_edge[read_completed] = read_accept_edge;
       read_completed++;
       read_busy = 1'b0;
       -> read_done_event;
@@ -1191,6 +1240,7 @@ module brc_top_tb;
     done     = write_result_done[id];
     write_result.delete(id);
     write_result_done.delete(id);
+    write_result_edge.delete(id);
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
@@ -1206,6 +1256,40 @@ module brc_top_tb;
     done             = read_result_done[id];
     read_result.delete(id);
     read_result_done.delete(id);
+    read_result_edge.delete(id);
+  endtask
+
+  // As axi_write and axi_read, with the core edge at which the request was accepted
+  task automatic axi_write_at(input logic [11:0] address, input logic [31:0] data,
+                              output logic [1:0] response, output bit done,
+                              output longint accepted);
+    int id;
+    id = write_issued++;
+    write_queue.push_back('{address, data, 4'hF, 0, 0, 0, 1'b0, RESP_OKAY, 1'b0, 32'd0, 32'd0, ""});
+    while (write_completed <= id)
+      @(write_done_event);
+    response = write_result[id];
+    done     = write_result_done[id];
+    accepted = write_result_edge[id];
+    write_result.delete(id);
+    write_result_done.delete(id);
+    write_result_edge.delete(id);
+  endtask
+
+  task automatic axi_read_at(input logic [11:0] address, output logic [31:0] data,
+                             output logic [1:0] response, output bit done,
+                             output longint accepted);
+    int id;
+    id = read_issued++;
+    read_queue.push_back('{address, 32'd0, 4'd0, 0, 0, 0, 1'b0, RESP_OKAY, 1'b0, 32'd0, 32'd0, ""});
+    while (read_completed <= id)
+      @(read_done_event);
+    {response, data} = read_result[id];
+    done             = read_result_done[id];
+    accepted         = read_result_edge[id];
+    read_result.delete(id);
+    read_result_done.delete(id);
+    read_result_edge.delete(id);
   endtask
 
   // Register access, checked by the channel servers
@@ -1219,6 +1303,7 @@ module brc_top_tb;
       @(write_done_event);
     write_result.delete(id);
     write_result_done.delete(id);
+    write_result_edge.delete(id);
   endtask
 
   task automatic reg_access(input logic [11:0] address, output logic [31:0] data,
@@ -1234,6 +1319,7 @@ module brc_top_tb;
     data = read_result[id][31:0];
     read_result.delete(id);
     read_result_done.delete(id);
+    read_result_edge.delete(id);
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
@@ -1424,8 +1510,8 @@ module brc_top_tb;
                      expected, status));
   endtask
 
-  function automatic void script_setting_reset_values(string when);
-    script_check(REG_CTRL, 32'd0, {when, " CTRL"});
+  function automatic void script_setting_reset_values(string when, logic [31:0] ctrl = 32'd0);
+    script_check(REG_CTRL, ctrl, {when, " CTRL"});
     script_check(REG_FRAME_BUDGET, RESET_FRAME_BUDGET, {when, " FRAME_BUDGET"});
     script_check(REG_FRAME_WINDOWS, RESET_FRAME_WINDOWS, {when, " FRAME_WINDOWS"});
     script_check(REG_FRAME_GAP, RESET_FRAME_GAP, {when, " FRAME_GAP"});
@@ -2635,6 +2721,630 @@ module brc_top_tb;
   endtask
 
   // ====================================================================
+  // Reset sweeps
+  // ====================================================================
+  //
+  // A copy sweep drops one minimum-length reset d cycles after the
+  // previous one was released, for d = 1 to COPY_SPAN, so every reset cuts
+  // the copy that the previous one started at another cycle. With
+  // +sweep_stride=N only every N-th offset is taken between the head and
+  // the tail of the span, which are still taken whole. The tail holds the
+  // end of the copy, the boundary and the load.
+
+  localparam int KIND_CORE   = 0;
+  localparam int KIND_AXI    = 1;
+  localparam int KIND_BOTH   = 2;
+
+  // 2 synchronizer cycles, 7 while the lanes leave reset, 1,800 for the
+  // copy, then the boundary, the load and the two lane stages
+  localparam int COPY_CYCLES = 1800;
+  localparam int COPY_SPAN   = 1830;
+  localparam int EDGE_BINS   = 24;
+  localparam int SWEEP_HEAD  = 16;
+  localparam int SWEEP_TAIL  = 32;
+
+  localparam int SET_A       = 100;
+  localparam int SET_B       = 101;
+  localparam int SET_RESET   = 102;
+
+  int          sweep_stride;
+  int          sweep_trial;
+  bit          sweep_reading;
+  longint      sweep_release;
+  longint      sweep_falls [$];
+  longint      sweep_rises [$];
+  int          sweep_set;
+  logic [31:0] sweep_gap;
+  logic [31:0] sweep_status_kept;
+  logic [31:0] sweep_count_kept;
+  int          sweep_edge_hits [EDGE_BINS];
+  int          sweep_checked;
+  int          sweep_cut;
+  longint      sweep_coding_after;
+  longint      sweep_idle_after;
+
+  function automatic string kind_name(int kind);
+    if (kind == KIND_CORE)
+      return "core";
+    if (kind == KIND_AXI)
+      return "AXI";
+    return "both";
+  endfunction
+
+  // Matrix sets that differ in most entries, all within 16 to 79
+  function automatic void set_pattern(int set_id, int step, int offset);
+    set_default(set_id);
+    for (int i = 0; i < 256; i++)
+      set_put(set_id, i / 64, i % 64, 16 + (i * step + offset) % 64);
+  endfunction
+
+  // Spine state after core edge s, from the sweep's own resets
+  function automatic bit spine_in_reset(longint s);
+    for (int i = sweep_falls.size() - 1; i >= 0; i--)
+      if (sweep_falls[i] + 2 <= s)
+        return i >= sweep_rises.size() || s < sweep_rises[i] + 2;
+    return 1'b0;
+  endfunction
+
+  function automatic longint spine_running_since(longint s);
+    for (int i = sweep_rises.size() - 1; i >= 0; i--)
+      if (sweep_rises[i] + 2 <= s)
+        return sweep_rises[i] + 2;
+    return -1;
+  endfunction
+
+  // STATUS in the core sweep: zero in reset, then ARMED, and CODING only
+  // once a whole copy can have been made
+  function automatic void core_status_expected(longint s, output logic [31:0] value,
+                                               output logic [31:0] mask);
+    longint since;
+    value = 32'd0;
+    mask  = 32'h0000_0707;
+    if (spine_in_reset(s))
+      return;
+    value[STATUS_ARMED] = 1'b1;
+    since = spine_running_since(s);
+    if (since < 0 || s >= since + COPY_CYCLES)
+      mask[STATUS_CODING] = 1'b0;
+  endfunction
+
+  // A read taken at edge A returns the state after edge A or A+1
+  function automatic void check_core_status(logic [31:0] data, longint accepted);
+    logic [31:0] early;
+    logic [31:0] early_mask;
+    logic [31:0] late;
+    logic [31:0] late_mask;
+    longint      offset;
+    core_status_expected(accepted, early, early_mask);
+    core_status_expected(accepted + 1, late, late_mask);
+    if (((data ^ early) & early_mask) != 0 && ((data ^ late) & late_mask) != 0)
+      fail($sformatf("core sweep: STATUS %h taken at edge %0d, expected %h (mask %h)%s", data,
+                     accepted, late, late_mask,
+                     spine_in_reset(accepted + 1) ? " with the spine in reset" : ""));
+    if (sweep_rises.size() > 0 && accepted >= sweep_rises[$]) begin
+      if (data[STATUS_CODING] && sweep_coding_after < 0)
+        sweep_coding_after = accepted + 1 - sweep_rises[$];
+      if (!data[STATUS_CODING])
+        sweep_idle_after = accepted + 1 - sweep_rises[$];
+    end
+    for (int i = sweep_falls.size() - 1; i >= 0; i--) begin
+      offset = accepted + 1 - sweep_falls[i];
+      if (offset >= EDGE_BINS)
+        break;
+      if (offset >= 0)
+        sweep_edge_hits[offset]++;
+    end
+    sweep_checked++;
+  endfunction
+
+  // One reset of minimum length, falling at the next falling core edge
+  task automatic sweep_reset(int kind);
+    sweep_trial++;
+    fork
+      if (kind != KIND_AXI)
+        set_core_reset(1'b0, -1);
+      if (kind != KIND_CORE)
+        set_axi_reset(1'b0, -1);
+    join
+    if (kind != KIND_AXI)
+      sweep_falls.push_back(cycle + 1);
+    wait_cycles(CORE_RESET_MIN - 1);
+    fork
+      if (kind != KIND_AXI)
+        set_core_reset(1'b1, -1);
+      if (kind != KIND_CORE)
+        set_axi_reset(1'b1, -1);
+    join
+    if (kind != KIND_AXI)
+      sweep_rises.push_back(cycle + 1);
+    sweep_release      = cycle;
+    sweep_coding_after = -1;
+    sweep_idle_after   = -1;
+  endtask
+
+  // Core sweep: STATUS read back to back, a setting and a matrix entry
+  // between them
+  task automatic core_sweep_reader();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [11:0] address;
+    bit          done;
+    longint      accepted;
+    int          turn;
+    int          entry;
+    turn = 0;
+    while (sweep_reading) begin
+      entry = (turn / 8) % 256;
+      case (turn % 8)
+        3:       address = REG_FRAME_GAP;
+        7:       address = REG_MATRIX + 12'(4 * entry);
+        default: address = REG_STATUS;
+      endcase
+      turn++;
+      axi_read_at(address, data, response, done, accepted);
+      if (!done || response != RESP_OKAY) begin
+        fail($sformatf("core sweep: read of %h not answered OKAY (%b)", address, response));
+        continue;
+      end
+      case (address)
+        REG_STATUS:
+          check_core_status(data, accepted);
+        REG_FRAME_GAP:
+          if (data != sweep_gap)
+            fail($sformatf("core sweep: FRAME_GAP read %0d, kept value %0d", data, sweep_gap));
+        default:
+          if (data != 32'(set_entry[sweep_set][entry]))
+            fail($sformatf("core sweep: MATRIX[%0d] read %0d, kept value %0d", entry, data,
+                           set_entry[sweep_set][entry]));
+      endcase
+    end
+  endtask
+
+  // Core sweep: a write to CTRL, STATUS or OVF_COUNT0 in the first cycle
+  // after each release
+  task automatic core_sweep_write(int trial);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    longint      accepted;
+    case (trial % 3)
+      0:       begin address = REG_CTRL;      data = 32'h1;    end
+      1:       begin address = REG_STATUS;    data = 32'h7;    end
+      default: begin address = REG_OVF_COUNT; data = 32'hFFFF; end
+    endcase
+    axi_write_at(address, data, response, done, accepted);
+    if (!done || response != RESP_OKAY)
+      fail($sformatf("core sweep: write %h to %h after release %0d answered %b", data, address,
+                     trial, response));
+  endtask
+
+  // AXI and both sweeps: CTRL read and ENABLE written in the first cycle
+  // that AXI allows after the release, then reads until the next reset
+  task automatic axi_sweep_trial(int kind, int trial, longint released);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [1:0]  response;
+    logic [1:0]  write_response;
+    logic [11:0] address;
+    bit          done;
+    bit          write_done;
+    longint      accepted;
+    longint      write_accepted;
+    int          turn;
+
+    while (cycle <= released || cycle % 2 != 0)
+      @(posedge clk);
+    if (trial != sweep_trial || !sweep_reading)
+      return;
+    fork
+      axi_read_at(REG_CTRL, data, response, done, accepted);
+      axi_write_at(REG_CTRL, 32'h1, write_response, write_done, write_accepted);
+    join
+    if (!done || !write_done) begin
+      sweep_cut++;
+      return;
+    end
+    expected = (accepted <= write_accepted) ? 32'd0 : 32'd1;
+    if (data != expected || response != RESP_OKAY || write_response != RESP_OKAY)
+      fail($sformatf("%s sweep: CTRL read %h (%b) with ENABLE written %0d edges later (%b) in the first cycle after release %0d, expected %h",
+                     kind_name(kind), data, response, write_accepted - accepted, write_response,
+                     trial, expected));
+    sweep_checked++;
+
+    turn = 0;
+    while (trial == sweep_trial && sweep_reading) begin
+
+      // clear OVERFLOW, which is clear already, so no other bit may change
+      if (turn % 6 == 5) begin
+        turn++;
+        axi_write_at(REG_STATUS, 32'h1 << STATUS_OVERFLOW, response, done, accepted);
+        if (done && response != RESP_OKAY)
+          fail($sformatf("%s sweep: STATUS clear answered %b", kind_name(kind), response));
+        if (!done) begin
+          sweep_cut++;
+          break;
+        end
+        continue;
+      end
+
+      mask = 32'hFFFF_FFFF;
+      case (turn % 6)
+        0: begin
+          address  = REG_STATUS;
+          mask     = 32'h0000_0707;
+          expected = (kind == KIND_AXI) ? (sweep_status_kept & 32'h0000_0607) : 32'd0;
+          expected[STATUS_ARMED] = 1'b1;
+        end
+        1: begin
+          address  = REG_FRAME_COUNT;
+          expected = (kind == KIND_AXI) ? sweep_count_kept : 32'd0;
+        end
+        2: begin
+          address  = REG_FRAME_GAP;
+          expected = RESET_FRAME_GAP;
+        end
+        3: begin
+          address  = REG_MATRIX + 12'(4 * ((trial * 7) % 256));
+          expected = 32'd16;
+        end
+        default: begin
+          address  = REG_CTRL;
+          expected = 32'h1;
+        end
+      endcase
+      turn++;
+      axi_read_at(address, data, response, done, accepted);
+      if (!done) begin
+        sweep_cut++;
+        break;
+      end
+      if (((data ^ expected) & mask) != 0 || response != RESP_OKAY)
+        fail($sformatf("%s sweep: %h read %h (%b) after release %0d, expected %h (mask %h)",
+                       kind_name(kind), address, data, response, trial, expected, mask));
+      sweep_checked++;
+    end
+  endtask
+
+  // Offsets taken by a sweep. Between head and tail a strided sweep moves
+  // every other offset on by one cycle when the spacing is even, so that
+  // the taken offsets still fall in both core cycles of a fabric cycle.
+  function automatic bit sweep_takes(int d, int step);
+    int spacing;
+    int position;
+    if (sweep_stride == 1 || d <= SWEEP_HEAD || d > COPY_SPAN - SWEEP_TAIL)
+      return (d - 1) % step == 0;
+    spacing  = sweep_stride * step;
+    position = (d - 1) % spacing;
+    if (spacing % 2 == 0 && ((d - 1) / spacing) % 2 == 1)
+      return position == 1;
+    return position == 0;
+  endfunction
+
+  // One reset at every offset of the copy that the previous reset started.
+  // An AXI reset acts only at axi_clk edges, and odd offsets alone reach
+  // each of them once, so sweeps with an AXI reset step by two cycles.
+  task automatic sweep_copy(int kind);
+    int step;
+    int taken;
+    step          = (kind == KIND_CORE) ? 1 : 2;
+    taken         = 0;
+    sweep_reading = 1'b1;
+    sweep_checked = 0;
+    sweep_cut     = 0;
+    foreach (sweep_edge_hits[i])
+      sweep_edge_hits[i] = 0;
+    if (sweep_stride == 1)
+      note($sformatf("%s reset at every %s of %0d cycles after the previous release",
+                     kind_name(kind), step == 1 ? "cycle" : "fabric cycle", COPY_SPAN));
+    else
+      note($sformatf("%s reset at one %s in %0d of %0d cycles after the previous release, the first %0d and last %0d cycles whole",
+                     kind_name(kind), step == 1 ? "cycle" : "fabric cycle", sweep_stride, COPY_SPAN,
+                     SWEEP_HEAD, SWEEP_TAIL));
+    for (int d = 1; d <= COPY_SPAN; d++) begin
+      if (!sweep_takes(d, step))
+        continue;
+      taken++;
+      wait_cycles(d - 1);
+      sweep_reset(kind);
+      if (kind == KIND_CORE) begin
+        if (d == 1)
+          fork
+            core_sweep_reader();
+          join_none
+        fork
+          core_sweep_write(sweep_trial);
+        join_none
+      end else begin
+        fork
+          axi_sweep_trial(kind, sweep_trial, sweep_release);
+        join_none
+      end
+    end
+
+    // the last copy runs to its end with requests still flowing
+    wait_cycles(COPY_SPAN + 200);
+    sweep_reading = 1'b0;
+    wait_axi_idle();
+    note($sformatf("%s sweep: %0d resets, %0d accesses checked, %0d cut by a reset",
+                   kind_name(kind), taken, sweep_checked, sweep_cut));
+    if (kind == KIND_CORE) begin
+      if (sweep_coding_after < 0)
+        fail("core sweep: the copy after the last reset was never loaded");
+      else if (sweep_idle_after > COPY_SPAN)
+        fail($sformatf("core sweep: CODING still clear at edge m+%0d after the last reset, past the %0d swept",
+                       sweep_idle_after, COPY_SPAN));
+      else
+        note($sformatf("core sweep: copy after the last reset loaded after edge m+%0d and by m+%0d",
+                       sweep_idle_after, sweep_coding_after));
+    end
+    if (kind == KIND_CORE)
+      for (int i = 0; i < EDGE_BINS; i++)
+        if (sweep_edge_hits[i] == 0)
+          fail($sformatf("core sweep: no STATUS read saw edge n+%0d of a core reset", i));
+    if (kind != KIND_CORE && sweep_cut == 0)
+      fail($sformatf("%s sweep: no access was cut by a reset", kind_name(kind)));
+  endtask
+
+  // ====================================================================
+  // Load sweep
+  // ====================================================================
+  //
+  // The encoder is disarmed, so a boundary loads a finished copy at once
+  // and the core reports it back by clearing COMMIT. One reset falls at
+  // each cycle from just before the boundary until COMMIT has cleared.
+
+  localparam int SET_LOAD       = 103;
+  localparam int KEEP_ALIVE     = 500;
+
+  int load_marker;
+  int load_clear_edge;
+  int load_before;
+  int load_after;
+
+  // Quads every 500 cycles while the copy runs, so that no boundary comes
+  // early, then one more whose idle run ends in the boundary; returns the
+  // cycle in which that run passes FRAME_GAP
+  task automatic load_boundary(output longint passing);
+    for (int i = 0; i < 5; i++) begin
+      stream.push_back({2'b10, 1'b0, 5'd0, GREY_QUAD});
+      push_idle(KEEP_ALIVE - 1);
+    end
+    load_marker++;
+    push_marker(load_marker);
+    stream.push_back({2'b10, 1'b0, 5'd0, GREY_QUAD});
+    push_idle(1500);
+    wait_marker(load_marker);
+    passing = cycle + 1024;
+  endtask
+
+  // COMMIT of one changed matrix entry, then the boundary
+  task automatic load_commit(int trial, output longint passing, output int entry,
+                             output int value);
+    entry = (trial * 37 + 5) % 256;
+    value = 17 + (trial * 13) % 60;
+    reg_write(REG_FRAME_GAP, 32'd1024);
+    reg_write(REG_MATRIX + 12'(4 * entry), 32'(value));
+    reg_write(REG_CTRL, 32'h2);
+    set_put(SET_LOAD, entry / 64, entry % 64, value);
+    load_boundary(passing);
+  endtask
+
+  // One trial without a reset: COMMIT must hold until the boundary and
+  // then clear, which gives the end of the swept range
+  task automatic load_calibrate();
+    longint      passing;
+    longint      accepted;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    int          entry;
+    int          value;
+    load_commit(0, passing, entry, value);
+    while (cycle < passing - 12)
+      @(posedge clk);
+    do begin
+      axi_read_at(REG_CTRL, data, response, done, accepted);
+      if (data[1] == 1'b0 && accepted + 1 < passing)
+        fail($sformatf("load sweep: COMMIT cleared at edge %0d, before the boundary at %0d", accepted,
+                       passing));
+    end while (data[1] && accepted < passing + 200);
+    if (data[1])
+      fail("load sweep: COMMIT still set 200 cycles after the boundary");
+    load_clear_edge = int'(accepted + 1 - passing);
+    note($sformatf("load sweep: COMMIT seen clear at the boundary cycle + %0d", load_clear_edge));
+  endtask
+
+  task automatic load_trial(int kind, int trial, int offset);
+    longint      passing;
+    longint      accepted;
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [1:0]  response;
+    bit          done;
+    int          entry;
+    int          value;
+    string       what;
+
+    what = $sformatf("load sweep, %s reset at boundary %s%0d", kind_name(kind),
+                     offset < 0 ? "" : "+", offset);
+    reg_read(REG_FRAME_COUNT, count);
+    load_commit(trial, passing, entry, value);
+    while (cycle < passing + offset - 1)
+      @(posedge clk);
+    sweep_reset(kind);
+
+    // the register file and COMMIT survive a core reset alone
+    if (kind == KIND_CORE) begin
+      axi_read_at(REG_CTRL, data, response, done, accepted);
+      if (data[0] != 1'b0)
+        fail($sformatf("%s: CTRL %h in the first cycle after the reset", what, data));
+      if (data[1])
+        load_before++;
+      else
+        load_after++;
+      if (data[1]) begin
+        while (cycle < sweep_release + COPY_CYCLES - 20)
+          @(posedge clk);
+        reg_check(REG_CTRL, 32'h2, {what, ": COMMIT before the copy after the reset can finish"});
+      end
+      while (cycle < sweep_release + COPY_SPAN + 40)
+        @(posedge clk);
+      reg_check(REG_CTRL, 32'h0, {what, ": COMMIT after the first boundary after the reset"});
+      reg_check(REG_MATRIX + 12'(4 * entry), 32'(value), {what, ": committed entry"});
+      reg_check(REG_FRAME_COUNT, 32'd0, {what, ": FRAME_COUNT"});
+      return;
+    end
+
+    // an AXI reset withdraws COMMIT and returns the settings to reset
+    while (cycle <= sweep_release || cycle % 2 != 0)
+      @(posedge clk);
+    reg_check(REG_CTRL, 32'h0, {what, ": CTRL in the first cycle after the reset"});
+    reg_check(REG_MATRIX + 12'(4 * entry), 32'd16, {what, ": committed entry"});
+    reg_check(REG_FRAME_GAP, RESET_FRAME_GAP, {what, ": FRAME_GAP"});
+    reg_check(REG_FRAME_COUNT, (kind == KIND_AXI) ? count : 32'd0, {what, ": FRAME_COUNT"});
+    set_default(SET_LOAD);
+  endtask
+
+  // Load sweeps for each reset, then a frame coded with the register file
+  task automatic sweep_load();
+    int first_offset;
+    int last_offset;
+    int trial;
+    int frame;
+    int load_kinds [3];
+
+    // disarmed, FRAME_GAP 1,024 committed, and the last coded frame drained
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_FRAME_WINDOWS, 32'd2);
+    reg_write(REG_FRAME_GAP, 32'd1024);
+    reg_write(REG_CTRL, 32'h2);
+    wait_cycles(COPY_SPAN + 14000);
+    frame_gap_belief = 1024;
+    reg_check(REG_CTRL, 32'h0, "load sweep: COMMIT before the sweep");
+    check_status_bit(STATUS_CODING, 1'b0, "CODING before the load sweep");
+    set_default(SET_LOAD);
+
+    load_calibrate();
+    load_kinds   = '{KIND_AXI, KIND_BOTH, KIND_CORE};
+    first_offset = -4;
+    last_offset  = load_clear_edge + 2;
+    trial        = 1;
+    foreach (load_kinds[k]) begin
+      note($sformatf("load sweep: %s reset at each cycle from boundary %0d to +%0d",
+                     kind_name(load_kinds[k]), first_offset, last_offset));
+      for (int offset = first_offset; offset <= last_offset; offset++)
+        load_trial(load_kinds[k], trial++, offset);
+    end
+
+    // the core resets must fall both before and after the load
+    note($sformatf("load sweep: COMMIT still set after %0d core resets, clear after %0d",
+                   load_before, load_after));
+    if (load_before == 0 || load_after == 0)
+      fail("load sweep: the core resets did not straddle the load");
+
+    // armed again, a frame codes with the register file as the last copy loaded it
+    reg_write(REG_CTRL, 32'h1);
+    stream.push_back({2'b10, 1'b0, 5'd0, GREY_QUAD});
+    push_idle(1100);
+    load_marker++;
+    push_marker(load_marker);
+    push_frame(46, 1, PATTERN_SCENE);
+    push_idle(6000);
+    wait_marker(load_marker);
+    frame = frames_seen - 1;
+    set_schedule(frame, SET_LOAD);
+    expected_frames.push_back(frame);
+    wait_output_quiet(2000);
+  endtask
+
+  // The steps of reset_both, then the copy sweeps, each followed by frames
+  // coded with the settings that the specification makes active
+  task automatic run_reset_sweep();
+    int first;
+
+    run_reset_both();
+    cycle_limit     = cycle + 7_000_000;
+    case_compare    = 1'b0;
+    check_enabled   = 1'b1;
+    levels_enabled  = 1'b1;
+    ready_mode      = READY_HIGH;
+    output_clear_all();
+    next_candidate  = frames_seen;
+    first           = frames_seen;
+    expected_frames = {first, first + 1, first + 2, first + 3, first + 4};
+    set_pattern(SET_A, 7, 3);
+    set_pattern(SET_B, 11, 29);
+    set_default(SET_RESET);
+
+    // settings A, then frame 0 of one window of two, which sets FRAME_ERR
+    reset_both_hold_core();
+    configure(2, 1024, RESET_TRIAL_SCALE, RESET_SCALE_LIMITS, RESET_FRAME_BUDGET, 1'b1, SET_A);
+    set_schedule(first, SET_A);
+    set_core_reset(1'b1);
+    push_idle(3000);
+    push_frame(41, 1, PATTERN_SCENE);
+    push_idle(6000);
+    wait_output_quiet(2000);
+    reg_read(REG_STATUS, sweep_status_kept);
+    reg_read(REG_FRAME_COUNT, sweep_count_kept);
+    if (!sweep_status_kept[STATUS_FRAME_ERR] || !sweep_status_kept[STATUS_CODING] ||
+        sweep_count_kept != 32'd1)
+      fail($sformatf("reset_sweep: frame 0 left STATUS %h and FRAME_COUNT %0d", sweep_status_kept,
+                     sweep_count_kept));
+
+    // AXI resets: settings reset every time, core status and coding kept
+    sweep_copy(KIND_AXI);
+    script_setting_reset_values("after the AXI sweep", 32'h1);
+    script_check(REG_STATUS, sweep_status_kept, "STATUS after the AXI sweep", 32'h0000_0607);
+    script_check(REG_FRAME_COUNT, sweep_count_kept, "FRAME_COUNT after the AXI sweep");
+    run_script();
+
+    // Frame 1 still codes with settings A. The reset values, FRAME_GAP
+    // included, were copied after the last AXI reset and apply to frame 2.
+    frame_gap_belief = int'(RESET_FRAME_GAP);
+    set_schedule(first + 2, SET_RESET);
+    push_frame(42, 2, PATTERN_SCENE);
+    push_idle(int'(RESET_FRAME_GAP) + 12288);
+    push_frame(43, 1, PATTERN_SCENE);
+    push_idle(6000);
+    wait_output_quiet(2000);
+
+    // Core resets: settings B are written without COMMIT, and the copy
+    // after each core reset takes them
+    reg_write(REG_FRAME_WINDOWS, 32'd2);
+    reg_write(REG_FRAME_GAP, 32'd1024);
+    matrix_write_set(SET_B);
+    sweep_set        = SET_B;
+    sweep_gap        = 32'd1024;
+    frame_gap_belief = 1024;
+    sweep_copy(KIND_CORE);
+    check_status_bit(STATUS_CODING, 1'b1, "CODING after the copy that follows the core sweep");
+    check_core_status_cleared("after the core sweep");
+    set_schedule(first + 3, SET_B);
+    push_frame(44, 1, PATTERN_SCENE);
+    push_idle(6000);
+    wait_output_quiet(2000);
+
+    // Both resets: reset values again, coded from the first boundary after
+    // 20,000 idle cycles
+    sweep_copy(KIND_BOTH);
+    script_setting_reset_values("after the sweep of both resets", 32'h1);
+    script_core_status_cleared("after the sweep of both resets");
+    run_script();
+    frame_gap_belief = int'(RESET_FRAME_GAP);
+    set_schedule(first + 4, SET_RESET);
+    push_idle(int'(RESET_FRAME_GAP) + 1000);
+    push_frame(45, 1, PATTERN_SCENE);
+    push_idle(6000);
+    wait_output_quiet(2000);
+
+    sweep_load();
+    check_expected_frames("reset_sweep");
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
@@ -2697,11 +3407,27 @@ module brc_top_tb;
     read_completed    = 0;
     write_accept_cycle = 0;
     read_accept_cycle = 0;
+    write_accept_edge = 0;
+    read_accept_edge  = 0;
+    taken_aw          = 0;
+    taken_w           = 0;
+    taken_b           = 0;
+    taken_ar          = 0;
+    taken_r           = 0;
+    sweep_trial       = 0;
+    sweep_reading     = 1'b0;
+    sweep_release     = 0;
+    sweep_set         = 0;
+    sweep_gap         = RESET_FRAME_GAP;
+    load_marker       = 1000;
+    load_before       = 0;
+    load_after        = 0;
     slverr_count      = 0;
     random_axi_on     = 1'b0;
     frame_gap_belief     = int'(RESET_FRAME_GAP);
     track_state       = 0;
     track_idle        = 0;
+    track_passed      = 1'b0;
     track_frame       = -1;
     track_started     = 1'b0;
     frames_seen       = 0;
@@ -2722,6 +3448,8 @@ module brc_top_tb;
     trace_beats = $test$plusargs("trace_beats");
     if (!$value$plusargs("case_frames=%d", case_frames))
       case_frames = 0;
+    if (!$value$plusargs("sweep_stride=%d", sweep_stride))
+      sweep_stride = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
@@ -2735,10 +3463,15 @@ module brc_top_tb;
     alignment_armed = 1'b1;
     note($sformatf("run %s, core period %0.4f ns", test_name, period_ns));
     start_cycle = cycle;
+    if (sweep_stride < 1) begin
+      fail($sformatf("sweep_stride %0d, expected 1 or more", sweep_stride));
+      finish_run();
+    end
 
     -> run_start_event;
     if (!(test_name inside {"workload", "search", "budget", "flat", "config", "gaps", "overflow",
-                            "reset_core", "reset_axi", "reset_both", "arming", "regs"})) begin
+                            "reset_core", "reset_axi", "reset_both", "reset_sweep", "arming",
+                            "regs"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -2821,6 +3554,14 @@ module brc_top_tb;
     @(run_start_event);
     if (test_name == "reset_both") begin
       run_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start_event);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
       finish_run();
     end
   end

@@ -535,9 +535,9 @@ write_stage 7_cts_setup
 # up to its clock gate at the fast corner too, which overstates hold from
 # core_clk to axi_clk by about 150 ps there (run T6), and the port budgets
 # count from another arrival than sign-off's. Hold is therefore repaired in
-# sessions of one mode and one corner each, as sign-off times it.
+# sessions of one corner each, as sign-off times it.
 set repaired [repair_hold_per_session brc_top $build_dir/7_cts_setup.odb "" buffer \
-  { func SS shift SS func FF shift FF func TT shift TT } $hold_margin $setup_margin]
+  $cts_hold_sessions $hold_margin $setup_margin]
 file copy -force $repaired $build_dir/7_cts.odb
 puts "Wrote $build_dir/7_cts.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
 time_in_own_session "After tree" brc_top $build_dir/7_cts.odb "" { SS FF }

@@ -61,10 +61,10 @@ check_supplies
 check_macros { R0 MY }
 write_stage 10_eco_setup
 
-# Hold in sessions of one mode and one corner each, as sign-off times it,
+# Hold in sessions of one corner each, as sign-off times it,
 # to a small target above zero
 set repaired [repair_hold_per_session brc_top $build_dir/10_eco_setup.odb \
-  $build_dir/9_detail_route.spef flavour { func FF shift FF func TT shift TT func SS shift SS } 4 50]
+  $build_dir/9_detail_route.spef flavour $eco_hold_sessions 4 50]
 
 # ------------------------------------------------------------------------------
 # Result

@@ -116,6 +116,18 @@ set hold_margin       5
 # also bars.
 set delay_cells       */HB*_ASAP7_75t_*
 
+# Hold is repaired in sessions of one mode and corner each. In shift,
+# scan_mode holds the AXI clock gate's test input high, and OpenSTA then
+# passes no edge through the gate, so axi_clk loses the 320 ps of tree ahead
+# of it: a trial read shift hold misses of -257 ps between the two clocks and
+# put 500 ps of delay cells on func paths to mend them. The top therefore
+# repairs hold in func sessions only, with the shift enable free so that the
+# shift paths are repaired there too.
+set hold_shift_in_func 1
+set cts_hold_sessions  { func SS func FF func TT }
+set route_hold_sessions { func SS func FF }
+set eco_hold_sessions  { func FF func TT func SS }
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
