@@ -133,8 +133,12 @@ if { $method eq "buffer" } {
 } elseif { $method eq "flavour" } {
   set ::func_setup_slacks {}
   set handle [open $::env(HOLD_SLACKS)]
+  # Names keep their escaped brackets, as the database gives them.
   while { [gets $handle line] >= 0 } {
-    dict set ::func_setup_slacks {*}$line
+    if { ![regexp {^(\S+) (\S+)$} $line -> name slack] } {
+      error "$::env(HOLD_SLACKS): unparsed line: $line"
+    }
+    dict set ::func_setup_slacks $name $slack
   }
   close $handle
   repair_hold_by_flavour 20 500 $margin $target

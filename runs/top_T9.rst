@@ -1,0 +1,97 @@
+.. ============================================================================
+.. top_T9.rst            Run T9, top with the lanes of run L7
+.. ============================================================================
+
+=====================================
+Run T9: top against the lanes of L7
+=====================================
+
+1. Changes from T8
+==================
+
+T9 takes every cause that T8's sign-off run found to the stage where it
+arises. The lane instances are those of run L7 (``lane_L7.rst``).
+
+=================================  ==============================================  ==============================================
+T8 miss                            Cause                                           T9 change
+=================================  ==============================================  ==============================================
+63 router violations, VSS short,   the spine's VSS M6 straps ended 0.104 um from   the lanes' macro grid has a 1.08 um halo, so
+LVS at the east lanes' pin edge    the east lanes' pins                            rails and M5 and M6 straps stop as far from
+                                                                                   each lane instance as its rows do
+hold -105.7 ps into ``axi_clk``    the flow false-pathed hold from ``core_clk``    no false path; hold repaired in sessions of
+flops                              to ``axi_clk``, because two-corner sessions     one corner each, after the tree and at
+                                   overstate it                                    global route, and by flavour in the ECO
+setup -32.5 ps, 38-load buffer     no setup repair after the tree                  slew, capacitance and setup repair at global
+on ``matrix_select``                                                               route; faster flavours in the routed ECO
+slew, 256 to 275 pins in the       no slew repair after the tree                   as above
+search
+IR drop 4.50% and 4.56%            M8 and M9 straps of 1.6 um every 21.6 um        a strap of each rail every 5.4 um, 1.68 um
+                                                                                   wide (Ballast-BRC Specification, section 8)
+19 tree nets named as their        the tree stage named each net after its         nets take a ``_net`` suffix where they are
+buffers                            buffer                                          made
+=================================  ==============================================  ==============================================
+
+2. Trial on early lane views
+============================
+
+The top was first run to global route, and then to detailed routing, in a
+scratch copy of the flow, against lane views written from L7's tree stage
+(placement parasitics). Nothing of the trial is in the built top. The
+floorplan and grid are the run's own, since the lane's outline and pins are
+fixed at its floorplan.
+
+Grid. The nearest spine shape to a lane instance is now 1.08 um away on M1
+and M2, 1.100 (VDD) and 1.184 um (VSS) on M6, and 2.9 um on M5. M7 still
+runs over the lanes, 34 straps a rail. The first mesh of 3.2 um straps was
+refused by pdngen (PDN-0107: M8 at most 2 um), and the deck wants 1 um
+between long M8 and M9 straps, which set the 1.68 um width.
+
+Hold in shift sessions. The first trial repaired hold in func and shift at
+each corner. The shift session at SS read 343 hold misses down to -256.8 ps,
+all between the two clocks:
+
+::
+
+   Hold session shift SS before: setup 816.7 ps, TNS 0.0 ps, hold -256.8 ps, 343 hold endpoints below zero
+   Startpoint: u_regs/setting_scale_min[0]$_SDFFE_PN0P_ (clocked by axi_clk)
+   Endpoint: u_regs/u_loader/pending_scale_min[0]$_DFF_P_ (clocked by core_clk)
+     179.9  179.9   clock network delay (propagated)       launch, axi_clk
+     499.9  499.9   clock network delay (propagated)       capture, core_clk
+    -256.8   slack (VIOLATED)
+
+In shift, ``scan_mode`` holds the AXI clock gate's test input high. OpenSTA
+then passes no edge through the gate, so ``axi_clk`` is timed from the gate's
+output and loses the 320 ps of tree ahead of it (in func the same flops read
+444.5 ps). The repair put five ``HB4xp67`` delay cells on the read path from
+``matrix_select`` into ``s_axil_rdata``, and func setup fell to -687.7 ps at
+SS. The top therefore repairs hold in func sessions only, with the shift
+enable free so that shift paths get repaired there too. Sign-off times the
+gated clock in shift itself.
+
+Global route in a new session. Run T7's global route read -43 to -50 ps of
+setup in its own session and +20 ps in a new session on its database. The
+trial's database of the global-route stage, timed in a new session three
+ways, shows the cause:
+
+======================================  ==========  ==========  =========  =========
+New session on ``8_global_route``       Setup SS    Hold SS     Setup FF   Hold FF
+======================================  ==========  ==========  =========  =========
+no parasitics read                      +87.9 ps    -42.2 ps    +262.7 ps  -31.0 ps
+placement estimate                      -126.9 ps   -69.2 ps    +10.2 ps   -113.7 ps
+routed again, global-route estimate     -59.1 ps    -67.1 ps    +119.8 ps  -118.2 ps
+======================================  ==========  ==========  =========  =========
+
+The database holds no parasitics, and a new session has no global routes to
+estimate from, so a session that does not route again or estimate times ideal
+wires. T7's +20 ps was such a figure. The in-session figure is the one to
+judge by, and the flow's hold sessions at global route route again for it.
+The hold figures above are two-corner ones and overstate hold into
+``axi_clk`` at FF.
+
+Placement of the search. ``u_search`` (11,894 cells) was placed at the north
+end, y 285 to 355 um, beside the north lanes' trial and scale pins
+(y 277 to 330 um). The south lanes' pins lie at y 92 to 145 um, so their
+buses run about 180 um to it. The middle of the spine is the window table's
+column, which leaves two strips of about 10 um beside the table, too narrow
+for the search's cells, so the search is not moved. Its long nets are
+buffered by the repair at global route.
