@@ -889,8 +889,14 @@ After clock tree and repair     47,592  7,500.1     77.0      57.46%
 After the clock tree the lane is over the 56.5% that still rounds to 56%. The
 cells added after synthesis and the taps take 813 um2 where the factor allows
 440 um2, because the hold repair inserted 3,969 buffers (section 7.1). The
-growth that L6 shows is (7,500.1 + 77.0) / 6,764.1 = 1.120. The routed and
-final utilization of L6 has not been measured.
+growth that L6 shows is (7,500.1 + 77.0) / 6,764.1 = 1.120, and its routed
+lane read 57.82%.
+
+Run L7 took a growth of 1.13, which gave a die of 152.820 x 182.520 um
+(27,893 um2, under the 28,000 um2 goal). Its chains ordered by clock branch
+and its tighter clock balance halved the hold buffers, so the routed lane
+grew by only (7,337.4 + 78.3) / 6,764.1 = 1.096 and read 55.13%, under the
+window. A growth of 1.10 centers the next outline in it.
 
 The abstract is drawn in R0 with all signal pins on its west edge, alternating
 between M4 and M6, and with its supply pins on M6 over the whole lane. Signals

@@ -79,3 +79,71 @@ parasitics inserted 24 buffers for slew, 59 for setup and 352 for hold.
    Routed estimate SS: setup -37.7 ps, TNS -630.9 ps, hold -17.0 ps
    After repair SS: setup 10.2 ps, TNS 0.0 ps, hold 17.9 ps
    After repair FF: setup 165.8 ps, TNS 0.0 ps, hold 4.5 ps
+
+Detailed routing began with 14,047 violations and ended clean after seven
+passes and 101 minutes, with a top run's trial beside it on the same machine
+for part of that time (L6 took 78 minutes alone).
+
+4. ECO
+======
+
+After extraction, 12 endpoints missed hold at FF by up to 3.0 ps, all copies
+from ``u_config``'s pending entries into ``active_rm``, whose gated branch
+the balance had delayed. The ECO repairs hold in sessions of one mode and one
+corner each, and a cell is swapped only if it keeps 50 ps of func setup
+slack at SS, from a map written first. The first ECO found no cell to swap:
+the map was read as a Tcl list, which dropped the backslashes of bracketed
+names, so no flop matched. Read by line, the map gave these results.
+
+::
+
+   Hold session func FF before: setup 174.2 ps, TNS 0.0 ps, hold -3.0 ps, 12 hold endpoints below zero
+   ECO round 0: 147 hold slacks under 6 ps, 144 cells moved to a slower flavour
+   ECO round 2: 6 hold slacks under 6 ps, 0 cells moved to a slower flavour
+   Hold session func FF after: setup 174.2 ps, TNS 0.0 ps, hold 4.0 ps, 0 hold endpoints below zero
+   After ECO SS: setup 25.7 ps, TNS 0.0 ps, hold 20.6 ps
+   After ECO FF: setup 174.9 ps, TNS 0.0 ps, hold 4.0 ps
+
+The shift and TT sessions found nothing under the 6 ps target beyond the six
+paths at FF that no swap could reach, which are left at 4.0 ps.
+
+5. Stages
+=========
+
+The figures at each stage are listed below. From the tree on they come from
+sessions with SS and FF loaded together, on estimated parasitics up to global
+route and on extracted parasitics after it, and the ECO's from its own
+timing session.
+
+==============  ========  ========  =======  =======  ========  =====  ======  =====
+Stage           Setup SS  Setup FF  Hold SS  Hold FF  Overflow  DRC    Cells   SLVT
+                (ps)      (ps)      (ps)     (ps)
+==============  ========  ========  =======  =======  ========  =====  ======  =====
+placed                                                                 42,152  26.0%
+clock tree      +9.3      +163.6    +9.3     -4.5                              24.1%
+global route    +10.2     +165.8    +17.9    +4.5     0
+detail route    +25.7     +174.9    +17.0    -3.0               0
+ECO             +25.7     +174.9    +20.6    +4.0               0      45,955  24.0%
+==============  ========  ========  =======  =======  ========  =====  ======  =====
+
+6. Own checks on the final lane
+===============================
+
+``scripts/check_floorplan.tcl`` on ``final.odb`` met 21 targets and left the
+utilization open at 55.13%, now under the window of 55.5% to under 56.5%.
+Branch-ordered chains and the tighter balance cut the hold buffers by half,
+so the lane grew by 1.096 from its synthesized cells at scan size, not by
+the 1.13 that its outline allowed. A growth of 1.10 would center the next
+outline.
+
+::
+
+   OPEN  outline/utilization    55.13% (cells 7337.4, taps 78.3, macros 7174.0 um2; allowed 55.5% to under 56.5%)
+   check_floorplan: PASS, 21 targets met, 0 missed, 1 open
+
+The scan flush through the final netlist passed on all four chains.
+
+::
+
+   2413 cycles shifted, 8945 elements read at 32 cycles, 0 of 4 chains failed
+   SCAN FLUSH PASS

@@ -43,12 +43,43 @@ model = ["models/fakeram7_2048x39.sv"]
 # Port budgets
 # ----------------------------------------------------------------------
 
-# Every lane port is registered next to its pin, so the spine gets 55% of
-# the period on each side of the boundary until the flat rebudget.
+# The budgets of the one rebudget from the first flat timing (Ballast-BRC
+# Integration Notes, section 4), in both modes: in shift the functional pins
+# keep their functional budgets, which the 10 ns period meets with room to
+# spare.
 [[timing.port]]
-name       = ["smp_*", "trial_*", "scale_*", "cfg_*", "coded_*", "stat_*", "scan_*", "rst_n"]
-input_pct  = [0, 55]
-output_pct = [0, 55]
+name      = ["smp_*"]
+input_ns  = [0.0, 0.4187]
+
+[[timing.port]]
+name      = ["cfg_*"]
+input_ns  = [0.0, 0.4699]
+
+[[timing.port]]
+name      = ["trial_*"]
+output_ns = [0.0, 0.4387]
+
+[[timing.port]]
+name      = ["scale_*"]
+input_ns  = [0.0, 0.4658]
+
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.0, 0.4211]
+
+[[timing.port]]
+name      = ["stat_*"]
+output_ns = [0.0, 0.3837]
+
+[[timing.port]]
+name      = ["coded_*"]
+input_ns  = [0.0, 0.4629]
+output_ns = [0.0, 0.552]
+
+[[timing.port]]
+name       = ["scan_*"]
+input_ns   = [0.0, 0.4629]
+output_ns  = [0.0, 0.4629]
 
 [[timing.port]]
 name    = ["*"]

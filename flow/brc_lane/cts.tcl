@@ -94,9 +94,11 @@ proc branch_means { } {
 # The builder keeps each gated branch within a few ps, but the branches'
 # means spread over 40 ps at FF (run L6), and that spread was most of the
 # lane's register skew across the hierarchy. Every gated branch that is early
-# against the latest branch gets buffers behind its clock gate, so the tree
-# only grows. The buffers' delay is learnt from each pass, and a pass is
-# repeated while a branch stays early by more than half a buffer.
+# against a target gets buffers behind its clock gate, so the tree only grows.
+# The target is the branch mean below which 90% of the registers lie, taken
+# once: a target that followed the latest branch chased the branches that
+# the last pass had pushed past it. The buffers' delay is learnt from each
+# pass, and a pass is repeated while a branch stays early by most of a buffer.
 proc gate_output { gate } {
   foreach iterm [$gate getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -119,10 +121,29 @@ proc report_branches { title } {
   return [list $means [lindex $latest 1]]
 }
 
+proc target_arrival { means share } {
+  set total 0
+  foreach { branch mean } $means {
+    incr total [lindex $mean 1]
+  }
+  set counted 0
+  foreach { branch mean } [lsort -stride 2 -index {1 0} -real $means] {
+    incr counted [lindex $mean 1]
+    if { $counted >= $share * $total } {
+      return [lindex $mean 0]
+    }
+  }
+}
+
 set added 0
 set step  $balance_step
+lassign [report_branches "before balance"] means
+set target [target_arrival $means 0.9]
+puts [format "Clock balance target at %s: %.1f ps" $balance_corner $target]
 for { set pass 0 } { $pass < 3 } { incr pass } {
-  lassign [report_branches "pass $pass"] means target
+  if { $pass > 0 } {
+    lassign [report_branches "pass $pass"] means
+  }
   set added_now 0
   set delays {}
   dict for { gate mean } $means {
@@ -130,7 +151,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     if { $gate eq "ungated" } {
       continue
     }
-    set chain [expr { int(round(($target - $arrival) / $step)) }]
+    set chain [expr { int(floor(($target - $arrival) / $step + 0.3)) }]
     if { $chain <= 0 } {
       continue
     }

@@ -50,10 +50,25 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# The tree stage holds every cell of the tree, clock gates included, and a
+# held load stops buffering on the enable nets that reach it (RSZ-3006 on a
+# shift enable net in T9). The gates are released for these two repairs,
+# which buffer ahead of a gate's enables and never on its clock.
+set held_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 0
+    lappend held_gates $inst
+  }
+}
+
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
+foreach inst $held_gates {
+  $inst setDoNotTouch 1
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
 
