@@ -36,6 +36,8 @@ T5     top       target cap, scan            placed                +11.8    0   
 T6     top       frozen (d421d82)            detailed route, open  -39.1    -204.1      --       0         1,073  46,652          top_backend.rst
 T7     top       frozen (d421d82)            detailed route, open  +20.6    0           --       0         88     44,390          top_backend.rst
 T8     top       frozen (d421d82)            GDS, sign-off run     -32.5    -69.4       -105.7   0         63     44,544  6,620   top_backend.rst
+L7     lane      frozen (d421d82)            GDS, sign-off run     +25.7    0           +4.0     0         0      45,955  7,337   lane_L7.rst
+T9     top       frozen (d421d82)            detailed route, open  -14.1    -23.4       +5.0     0         --     39,637          top_T9.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -46,14 +48,18 @@ rule decks are in section 3. T6's and T7's setup figures are from global
 route, T7's from a new session on its database. L6's hold is that of its
 second ECO stage, which repairs to a 6 ps target (``lane_backend.rst``).
 T8's timing figures are sign-off's, and its DRC figure is the router's.
+L7's figures are sign-off's. T9's timing figures are those of its one-corner
+hold sessions at global route (setup at SS, hold at FF); its detailed routing
+had not ended when this table was last written, and its count of cells is
+from global route.
 
 2. Current layouts
 ==================
 
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
-(run T8). The layout pictures of the routed lane are ``brc_lane_layout.png`` (all
-routing layers up to M6) and ``brc_lane_clock.png`` (clock nets only), both
-from run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
+(run T8). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
+routing layers up to M6, run L7), and ``brc_lane_clock.png`` shows the clock
+nets of run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
 
 3. Sign-off runs
@@ -129,6 +135,27 @@ verdict           SIGNOFF FAIL
 ================  =====================================================================
 
 Every failing item is listed in ``signoff/pending`` with its cause.
+
+The lane of run L7 was judged twice in full. The first run failed four
+checks: ``slack`` and ``ir`` only because their pending rows (L6's shift hold
+and VSS drop) no longer had a failure under them, ``sdc`` because the lane's
+sign-off configuration still held the first budgets of 55% in both modes,
+and ``clocks`` on clock-pin slew. With the rows removed and the rebudgeted
+port budgets in ``signoff/brc_lane.toml``, the second run (recorded in
+``signoff.csv``) gave the results below.
+
+================  =====================================================================
+Check             Result of L7's second run
+================  =====================================================================
+passed            27 checks: lock, size, structure, design, crossings, lvs, equiv,
+                  grid, placement, parasitics, electrical, slack (setup +25.7 ps,
+                  hold +4.0 ps), corners, routing, drc, macros, bench, exceptions,
+                  constrained, sdc, power (71.7 mW), ir, coverage, rtl, gatesim,
+                  mutants, goals
+clocks            open: clock-pin slew 139.4 ps at TT against 60 ps on 36 register
+                  pins of the DCT store and 4 SRAM clock pins (``lane_L7.rst``)
+verdict           SIGNOFF OPEN
+================  =====================================================================
 
 4. Verification runs
 ====================

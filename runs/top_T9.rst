@@ -95,3 +95,54 @@ buses run about 180 um to it. The middle of the spine is the window table's
 column, which leaves two strips of about 10 um beside the table, too narrow
 for the search's cells, so the search is not moved. Its long nets are
 buffered by the repair at global route.
+
+3. Placement, tree and global route
+===================================
+
+The floorplan is that of the trial: a die of 361.476 x 367.470 um with a
+spine of 55.836 um. The table clock found no tap within its 30 to 40 ps window
+in twelve trials and takes the nearest, 42.0 ps ahead of its 39 registers. The
+four lane pins are clocked within 2.5 ps of each other.
+
+::
+
+   Clock arrival lane_north_west      485.2 ps
+   Clock arrival lane_south_east      487.7 ps
+   Clock arrival table                445.9 ps, registers   488.0 ps
+
+Hold after the tree was repaired in one-corner func sessions with the shift
+enable free. They inserted 570 buffers (201 at SS, 369 at FF), against 5,372
+in T8's two-corner repair with the transfers into ``axi_clk`` excluded.
+
+::
+
+   Hold session func SS before: setup -37.6 ps, TNS -37.6 ps, hold -103.5 ps, 210 hold endpoints below zero
+   Hold session func SS after: setup -37.6 ps, TNS -37.6 ps, hold 5.3 ps, 0 hold endpoints below zero
+   Hold session func FF before: setup 95.3 ps, TNS 0.0 ps, hold -24.5 ps, 183 hold endpoints below zero
+   Hold session func FF after: setup 95.3 ps, TNS 0.0 ps, hold 5.0 ps, 0 hold endpoints below zero
+
+The setup miss at SS after the tree (-37.6 ps) ends at the enable of
+``g_lane[0].u_coded_stage``'s clock gate, fed from lane 0's ``coded_``
+outputs. The gate's clock pin sits upstream of its branch, so its enable
+check is early.
+
+Global routing had no overflow (21.3% of the resources used). The stage's
+first global route ended with a repair error, because the tree stage holds
+every tree cell, clock gates included, and ``repair_design`` could not buffer
+a shift-enable net ahead of a held gate:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_search/u_slice_model/_1246_/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_search/net1984
+
+The clock gates are now released around the two repairs, which buffer ahead of
+a gate's enables and never on its clock. Repair on route parasitics then
+resized 4 cells, inserted 17 buffers for slew and 12 for setup, and the hold
+sessions inserted 66 buffers.
+
+::
+
+   Hold session func SS before: setup -14.1 ps, TNS -23.4 ps, hold 11.2 ps, 0 hold endpoints below zero
+   Hold session func FF before: setup 167.9 ps, TNS 0.0 ps, hold -2.6 ps, 4 hold endpoints below zero
+   Hold session func FF after antennas: setup 167.9 ps, TNS 0.0 ps, hold 5.0 ps, 0 hold endpoints below zero

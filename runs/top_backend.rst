@@ -186,9 +186,17 @@ shift   TT     +1,414.9               -44.4                +10.2
 shift   FF     +2,086.3               -41.3                +3.7
 ======  =====  =====================  ===================  =====================
 
+The spine column above counts only paths to and from the top's ports. The
+script's filter for the lanes' hierarchy matched nothing in the installed
+``sta`` (it takes 1 and 0, not true and false), so no spine cell was in that
+row. The filter was fixed and now faults when it finds fewer than four lanes
+(``top_T9.rst``).
+
 The clock tree was measured in func from the port ``clk`` to every register
 and macro clock pin at each corner. Insertion stays within its limits, and the
-skew over all ``core_clk`` registers does not.
+skew over all ``core_clk`` registers does not. That skew counted the 37 SRAM
+clock pins as registers, since ``all_registers`` returns them, and the
+script now reports them apart.
 
 ======  ==================  ==================  ==================  ===============
 Corner  ``core_clk`` range  ``core_clk`` skew   Inside a lane       ``axi_clk``
