@@ -37,7 +37,7 @@ T6     top       frozen (d421d82)            detailed route, open  -39.1    -204
 T7     top       frozen (d421d82)            detailed route, open  +20.6    0           --       0         88     44,390          top_backend.rst
 T8     top       frozen (d421d82)            GDS, sign-off run     -32.5    -69.4       -105.7   0         63     44,544  6,620   top_backend.rst
 L7     lane      frozen (d421d82)            GDS, sign-off run     +25.7    0           +4.0     0         0      45,955  7,337   lane_L7.rst
-T9     top       frozen (d421d82)            detailed route, open  -14.1    -23.4       +5.0     0         --     39,637          top_T9.rst
+T9     top       frozen (d421d82)            GDS, sign-off run     -44.7    -44.7       -0.5     0         0      39,703          top_T9.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -48,10 +48,9 @@ rule decks are in section 3. T6's and T7's setup figures are from global
 route, T7's from a new session on its database. L6's hold is that of its
 second ECO stage, which repairs to a 6 ps target (``lane_backend.rst``).
 T8's timing figures are sign-off's, and its DRC figure is the router's.
-L7's figures are sign-off's. T9's timing figures are those of its one-corner
-hold sessions at global route (setup at SS, hold at FF); its detailed routing
-had not ended when this table was last written, and its count of cells is
-from global route.
+L7's figures are sign-off's. T9's timing figures are those of its sign-off
+run, whose DRC had not ended when this table was last written; its DRC figure
+is the router's.
 
 2. Current layouts
 ==================

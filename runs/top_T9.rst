@@ -146,3 +146,79 @@ sessions inserted 66 buffers.
    Hold session func SS before: setup -14.1 ps, TNS -23.4 ps, hold 11.2 ps, 0 hold endpoints below zero
    Hold session func FF before: setup 167.9 ps, TNS 0.0 ps, hold -2.6 ps, 4 hold endpoints below zero
    Hold session func FF after antennas: setup 167.9 ps, TNS 0.0 ps, hold 5.0 ps, 0 hold endpoints below zero
+
+4. Detailed routing and ECO
+===========================
+
+Detailed routing at 12 threads began with 12,047 violations and ended clean
+after 93 minutes, with the lanes' pin edges free of the spine's straps. T8
+had stopped at its 12-pass cap with 63 violations there.
+
+The ECO moved 34 cells to a faster flavour for setup and 7 slew drivers, and
+then repaired hold by slower flavours in one-corner func sessions at FF, TT
+and SS. Its own timing sessions read as follows (SS and FF together in the
+last three lines, which overstate hold into ``axi_clk``).
+
+::
+
+   Hold session func FF before: setup 141.3 ps, TNS 0.0 ps, hold -12.0 ps, 16 hold endpoints below zero
+   Hold session func SS after: setup -44.7 ps, TNS -44.7 ps, hold 16.1 ps, 0 hold endpoints below zero
+   After ECO SS: setup -44.7 ps, TNS -61.9 ps, hold -53.8 ps
+   After ECO FF: setup 139.0 ps, TNS 0.0 ps, hold -69.9 ps
+   After ECO: 2 setup and 122 hold endpoints below zero, 17 slew and capacitance violations
+
+The setup miss runs from ``u_target/lane_bits[36]`` to
+``u_target/coded_window[14]`` through two ``HB4xp67`` delay cells (158 ps),
+with the capture clock 47 ps earlier than the launch. The hold session at FF
+after the tree put them there, since a one-corner session checks setup at its
+own corner only. Only the transfers between the two clocks and the port
+paths need one-corner hold sessions; single-clock paths are timed correctly
+with both corners loaded, which also guards their setup at SS.
+
+5. Own checks and sign-off
+==========================
+
+``scripts/check_top.tcl`` met its 11 targets on ``final.odb``: channels of
+2.184 um between the lanes, pins on their sides within the spine, SLVT 16.0%
+of the top's 39,703 cells and 22.6% over both levels (223,523 cells).
+
+The full ``signoff run signoff/brc_top.toml`` had not ended when this record
+was written. Its results by then are listed below.
+
+================  =====================================================================
+Check             Result of T9's sign-off run, as far as it had run
+================  =====================================================================
+passed            lock, placement, size, design, structure, crossings, parasitics,
+                  corners, grid, bench, equiv, exceptions, clocks, constrained, sdc,
+                  power, coverage, macros, gatesim
+routing, lvs      fail only on the pending rows of T8, whose misses are gone; the
+                  rows are removed
+slack             fails: setup -44.7 ps at SS on 1 endpoint (above); hold -0.5 ps at
+                  FF in func and shift on 1 transfer from ``axi_clk`` to
+                  ``core_clk``
+electrical        open: 17 pins over the 320 ps slew limit in the merger, worst
+                  403.5 ps at SS
+ir                open: VDD 6.43% and VSS 4.80% at the spine's south-east corner,
+                  where the rails of the bottom row reach no via stack; 2.49% and
+                  2.58% elsewhere, inside u_lane2 and u_lane3
+drc, rtl,         not ended
+mutants, levels
+================  =====================================================================
+
+Flat timing was run with ``scripts/flat_timing.sh`` on the flow's final
+netlists and SPEFs of L7 and T9, one lane SPEF for every instance. Func at SS
+failed, shift at SS and both modes at TT passed, and the FF runs and the
+clock tree had not ended when this record was written.
+
+::
+
+   spine           -45.0       16.0  u_target/lane_bits[36]$_DFF_P_/QN -> u_target/coded_window[14]$_DFF_P_/D
+   u_lane0         -32.5       23.2  scan_in[0] -> u_lane0/u_input/port_data[7]$_DFF_P_/SI
+   u_lane1         -39.9       23.1  scan_in[4] -> u_lane1/u_input/port_data[7]$_DFF_P_/SI
+   Drivers without parasitics, exempt: 28
+
+The 28 exempt drivers are the four unread address inputs and 24 cell outputs
+without loads (19 inverters on unused outputs of the window table, one
+estimator output in each lane and one in the coded stage), each listed by name in the report. The scan flop's
+scan-input check carries no condition on its enable, so flat timing times the
+top's scan inputs into the lanes' first scan flops in func too.
