@@ -207,8 +207,9 @@ mutants, levels
 
 Flat timing was run with ``scripts/flat_timing.sh`` on the flow's final
 netlists and SPEFs of L7 and T9, one lane SPEF for every instance. Func at SS
-failed, shift at SS and both modes at TT passed, and the FF runs and the
-clock tree had not ended when this record was written.
+failed on setup, func at FF on hold (-2.9 ps from lane 0's ``coded_``
+outputs into the spine), shift at SS and both modes at TT passed, and shift
+at FF and the clock tree had not ended when this record was written.
 
 ::
 

@@ -40,10 +40,11 @@ with the fixes that the first full sign-off called for, and judged by a full
   the spine, whose rails reach no via stack, and 2.5% elsewhere, against
   2.2% (T8: 4.56%).
 - Flat timing across both levels (`scripts/flat_timing.sh`, on the flow's
-  final netlists and SPEFs) passes shift at SS and both modes at TT, and
-  fails func at SS: the spine path above and -32.5 to -39.9 ps from the top's
-  scan inputs into two lanes' first scan flops. The FF runs and the flat
-  clock tree had not ended when this was written.
+  final netlists and SPEFs) passes shift at SS and both modes at TT. It
+  fails func at SS (the spine path above, and -32.5 to -39.9 ps from the
+  top's scan inputs into two lanes' first scan flops) and func at FF (hold
+  -2.9 ps from lane 0's `coded_` outputs into the spine). Shift at FF and the
+  flat clock tree had not ended when this was written.
 
 Each miss stands in `signoff/pending` with its figure and cause. The planned
 size is that of the trial synthesis (42,647 cells a lane, 37,903 for the
