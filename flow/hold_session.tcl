@@ -51,6 +51,7 @@ read_guarded_sdc constraints/$level/$mode.sdc $sdc_allowed
 if { $mode eq "func" && [info exists hold_shift_in_func] && $hold_shift_in_func } {
   free_scan_enable
 }
+apply_flow_margins
 set_flow_dont_use
 set_estimate_layers $signal_layers $clock_layers
 

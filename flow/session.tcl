@@ -131,6 +131,22 @@ proc read_guarded_sdc { file { allowed {} } } {
   }
 }
 
+# Margins that only the flow's repair sessions add, for a level whose
+# settings name them, against the known error of the lane views (see the
+# top's settings). Sign-off, the reports and the written constraints keep
+# the budgets as the constraints give them.
+proc apply_flow_margins { } {
+  if { [info exists ::flow_scan_in_margin] } {
+    set budget [expr { $::scan_budget + $::flow_scan_in_margin }]
+    set_input_delay {*}$::core_outside -max $budget [get_ports {scan_in[*]}]
+    puts [format "Flow margin: scan inputs timed at %.1f ps instead of %.1f ps" $budget $::scan_budget]
+  }
+  if { [info exists ::flow_lane_early_derate] } {
+    set_timing_derate -early $::flow_lane_early_derate -cell_delay [get_lib_cells */$::lane_master]
+    puts "Flow margin: early derate $::flow_lane_early_derate on the arcs of $::lane_master"
+  }
+}
+
 # The flow leaves the shift enable free, so the shift paths into every scan
 # input get hold repair. Its setup is judged in shift mode at the 10 ns
 # period, so the flow does not time the enable's fanout at the core clock.

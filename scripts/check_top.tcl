@@ -28,9 +28,11 @@ set lane_places {
   u_lane3 south east R0
 }
 
-# Top pins by die edge, all within the spine
-set north_pins { pix_* clk }
-set south_pins { out_* s_axil_* scan_* rst_n axi_rst_n axi_clk_en }
+# Top pins by die edge, all within the spine: the north lanes' scan bits
+# (0 to 7) north with the sensor, the rest of the scan ports south
+set north_pins { pix_* clk scan_in?[0-7]? scan_out?[0-7]? }
+set south_pins { out_* s_axil_* scan_en scan_mode scan_in?[89]? scan_in?1?? scan_out?[89]? scan_out?1??
+                 rst_n axi_rst_n axi_clk_en }
 
 # ------------------------------------------------------------------------------
 # Results

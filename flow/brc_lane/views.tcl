@@ -31,6 +31,37 @@ proc limit_input_slew { file limit } {
   puts "$file: max_transition $limit ps on $count inputs"
 }
 
+# The view's clock tree arcs span the SRAMs' early clock pins to the latest
+# register, so their midpoint is not where the registers sit: in L8 it lay
+# 50 ps ahead of the registers' mean at SS, and a top balanced to it would
+# clock its spine that much before the lanes. The registers' late rising
+# arrival from the clk pin is written into the view as a comment at its head,
+# for the top's tree and for the integration notes.
+proc note_register_latency { file corner } {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if { ![regexp {^(DFF|SDF)} [[[$pin instance] cell] name]] } {
+      continue
+    }
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  if { [llength $times] == 0 } {
+    error "$file: no register clock pin has an arrival"
+  }
+  set sorted [lsort -real $times]
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set note [format "/* brc_lane register clock latency %s: registers %d min %.1f mean %.1f max %.1f ps, late rising arrival from pin clk, written by flow/brc_lane/views.tcl */" \
+    $corner [llength $times] [lindex $sorted 0] $mean [lindex $sorted end]]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts $channel $note
+  puts -nonewline $channel $text
+  close $channel
+  puts $note
+}
+
 # One view a session: with several corners loaded, every timing view would
 # get the slow corner's clock-to-output.
 set view   $::env(VIEW)
@@ -76,6 +107,7 @@ if { $view eq "lef" } {
     set file $build_dir/brc_lane_$view.lib
     write_timing_model -library_name brc_lane_$view -cell_name brc_lane $file
     limit_input_slew $file 100.0
+    note_register_latency $file $view
   }
 }
 

@@ -11,6 +11,7 @@ read_timing_corners { SS FF }
 read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
 
 free_scan_enable
+apply_flow_margins
 
 set_estimate_layers $signal_layers $clock_layers
 set_flow_dont_use
@@ -63,9 +64,30 @@ set lane_paths   [view_clock_paths $latency_view]
 if { ![dict exists $lane_paths min] || ![dict exists $lane_paths max] || [dict get $lane_paths min] <= 0 } {
   error "$latency_view carries no lane clock tree ($lane_paths): write the lane views from a database with its tree, with propagated clocks"
 }
-set lane_latency [expr { ([dict get $lane_paths min] + [dict get $lane_paths max]) / 2.0 }]
-puts [format "Lane latency at %s: %.1f to %.1f ps, %.1f ps allowed for" $latency_corner \
-  [dict get $lane_paths min] [dict get $lane_paths max] $lane_latency]
+puts [format "Lane clock tree arcs at %s: %.1f to %.1f ps" $latency_corner \
+  [dict get $lane_paths min] [dict get $lane_paths max]]
+
+# The lane's registers sit at the mean that the view's head notes
+# (flow/brc_lane/views.tcl), not at the midpoint of the tree arcs, whose
+# shortest path is an SRAM clock built early on purpose: in L8 the midpoint
+# lay 50 ps ahead of the registers at SS. The lane pins are aimed one mean
+# register latency ahead of the spine's registers, at each balancing corner.
+proc view_register_latency { file } {
+  set channel [open $file]
+  set head [read $channel 2000]
+  close $channel
+  if { ![regexp {register clock latency \S+: registers (\d+) min ([-0-9.]+) mean ([-0-9.]+) max ([-0-9.]+) ps} \
+         $head -> count low mean high] } {
+    error "$file carries no register clock latency note: write the lane views again"
+  }
+  puts [format "Lane registers in %s: %d, %.1f to %.1f ps, mean %.1f ps" [file tail $file] $count $low $high $mean]
+  return $mean
+}
+set lane_latency {}
+foreach corner $balance_corners {
+  dict set lane_latency $corner \
+    [view_register_latency [string map [list CORNER $corner] [lindex $block_libraries 0]]]
+}
 
 # ------------------------------------------------------------------------------
 # Floorplan landmarks
@@ -149,6 +171,40 @@ dict for { quadrant info } $quadrants {
 # ------------------------------------------------------------------------------
 
 set axi_gate [get_full_name [get_cells -filter "ref_name =~ ICG*" *u_axi_clock_gate*]]
+
+# A lockup latch stands beside the next domain's first flop and takes its
+# launching flop's clock. Where that clock is gated, the gate's sinks then
+# lie far apart, and the tree builder clones the gate, and the tap ahead of
+# it, for the latch: T10's clone of a tap sat at the south edge with 529 ps
+# of slew on its input, and in T11's first try the clone's clock input was
+# left without a clock. The chains shift with scan_en high, which opens every
+# core clock gate (their test enables are on scan_en), so such a latch takes
+# the free core clock instead and is built into its quadrant's free tap.
+set relinked 0
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || [$driver getName] eq $axi_gate } {
+    continue
+  }
+  if { [[[$driver findITerm CLK] getNet] getName] ne [$clock_net getName] } {
+    puts "Lockup latch [$inst getName] stays on [$driver getName], whose clock is not the core clock's net"
+    continue
+  }
+  $pin disconnect
+  $pin connect $clock_net
+  puts "Lockup latch [$inst getName] moved from the gated clock of [$driver getName] to the free core clock"
+  incr relinked
+}
+puts "Lockup latches on the free core clock: $relinked"
 
 proc quadrant_of { x y } {
   global center_x center_y
@@ -273,6 +329,29 @@ proc clock_sinks_below { inst } {
   return $found
 }
 
+# Late rising arrival of the clock at a pin, per loaded corner: {corner ps}.
+# The AXI registers take axi_clk, which the tree carries from core_clk.
+proc corner_arrivals { name } {
+  set pin [lindex [get_pins $name] 0]
+  # The path iterator finds nothing until the pin's arrivals are searched.
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock] } {
+      continue
+    }
+    set time [expr { [$path arrival] * 1e12 }]
+    if { ![dict exists $found $corner] || $time > [dict get $found $corner] } {
+      dict set found $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
 proc mean_arrival { pins } {
   set total 0.0
   foreach pin $pins {
@@ -281,70 +360,234 @@ proc mean_arrival { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
-# Groups: each quadrant's free registers, gated registers and lane pin. The
-# lane pin is aimed one lane latency ahead of the spine's registers, and a
-# delay cell in front of it has to drive the lane's whole clock input.
-set groups {}
-dict for { quadrant info } $quadrants {
-  set lane_pin "[dict get $info lane]/clk"
-  dict set groups lane_$quadrant [dict create feed $lane_pin pins [list $lane_pin] lead $lane_latency pad $tap_buffer]
-  foreach kind { free gated } {
-    set tap clock_tap_${quadrant}_$kind
-    if { [$block findInst $tap] eq "NULL" } {
-      continue
+# Mean late arrival of a group's pins per balancing corner, plus its lead
+proc group_corner_arrivals { group } {
+  global balance_corners
+  set sums {}
+  foreach pin [dict get $group pins] {
+    set times [corner_arrivals $pin]
+    foreach corner $balance_corners {
+      if { ![dict exists $times $corner] } {
+        error "$pin has no clock arrival at $corner"
+      }
+      set sum [expr { [dict exists $sums $corner] ? [dict get $sums $corner] : 0.0 }]
+      dict set sums $corner [expr { $sum + [dict get $times $corner] }]
     }
-    set pins [clock_sinks_below [$block findInst $tap]]
-    dict set groups ${quadrant}_$kind [dict create feed $tap/A pins $pins lead 0.0 pad $pad_buffer]
   }
+  set count [llength [dict get $group pins]]
+  set means {}
+  foreach corner $balance_corners {
+    set lead [dict get $group lead]
+    set lead [expr { [dict exists $lead $corner] ? [dict get $lead $corner] : 0.0 }]
+    dict set means $corner [expr { [dict get $sums $corner] / $count + $lead }]
+  }
+  return $means
 }
-
-# The AXI registers are aimed at the same time but do not set it.
-set axi_pins [clock_sinks_below [$block findInst clock_tap_axi]]
-dict set groups axi [dict create feed clock_tap_axi/A pins $axi_pins lead 0.0 pad $pad_buffer]
 
 proc group_arrivals { groups } {
   set arrivals {}
   dict for { name group } $groups {
-    dict set arrivals $name [expr { [mean_arrival [dict get $group pins]] + [dict get $group lead] }]
+    dict set arrivals $name [group_corner_arrivals $group]
   }
   return $arrivals
 }
 
-# Every group is delayed to the latest one, so the tree only grows.
+# Groups: each quadrant's lane pin, its free registers, and the registers
+# behind each of its clock gates. T10 balanced a quadrant's gated registers
+# as one group, and the gates' own trees, from a few registers to several
+# hundred, spread them over 66 to 92 ps at SS; each gate is now padded on
+# its clock input. The lane pin is aimed one lane register latency ahead of
+# the spine's registers, and a delay cell in front of it has to drive the
+# lane's whole clock input.
+set groups {}
+set gate_names {}
+dict for { quadrant info } $quadrants {
+  set lane_pin "[dict get $info lane]/clk"
+  dict set groups lane_$quadrant [dict create feed $lane_pin pins [list $lane_pin] lead $lane_latency pad $tap_buffer]
+  set tap [$block findInst clock_tap_${quadrant}_free]
+  if { $tap ne "NULL" } {
+    dict set groups ${quadrant}_free [dict create feed clock_tap_${quadrant}_free/A \
+      pins [clock_sinks_below $tap] lead {} pad $pad_buffer]
+  }
+}
+
+# Every core clock gate that no other gate feeds, clones that the tree
+# builder made included, is a group of its own, named by its quadrant.
+proc upstream_gate { inst } {
+  while 1 {
+    set net [[$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]] getNet]
+    if { $net eq "NULL" } {
+      return "unclocked"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [$driver getName]
+    }
+    if { ![regexp {^(BUF|INV)} $master] } {
+      return ""
+    }
+    set inst $driver
+  }
+}
+set index 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq $axi_gate } {
+    continue
+  }
+  set above [upstream_gate $gate]
+  if { $above eq "unclocked" } {
+    error "clock gate [$gate getName] has no clock"
+  }
+  if { $above ne "" } {
+    continue
+  }
+  set pins [clock_sinks_below $gate]
+  if { ![llength $pins] } {
+    continue
+  }
+  lassign [box_center [$gate getBBox]] x y
+  set name [quadrant_of $x $y]_gate[incr index]
+  dict set gate_names $name [$gate getName]
+  dict set groups $name [dict create feed [$gate getName]/CLK pins $pins lead {} pad $pad_buffer]
+}
+dict for { name gate } $gate_names {
+  puts [format "Group %-22s %-40s %5d registers" $name $gate [llength [dict get $groups $name pins]]]
+}
+
+# The AXI registers are aimed at the same time but do not set it.
+set axi_pins [clock_sinks_below [$block findInst clock_tap_axi]]
+# With SS and FF loaded, OpenSTA gives the divided axi_clk the slow corner's
+# latency up to its gate at FF as well (100 ps late in T11's first try), so
+# that group is balanced at SS alone.
+dict set groups axi [dict create feed clock_tap_axi/A pins $axi_pins lead {} pad $pad_buffer corners SS]
+
+# Every group is delayed to the latest one at each corner, so the tree only
+# grows. A pad's delay is mostly cell delay, which halves from SS to FF,
+# while a group's shortfall can be mostly wire, which changes far less (T10:
+# seven pads that balanced a tap at SS left it 35 ps off at FF). The count
+# for each group is the one whose worst error over the balancing corners is
+# least, from each pad master's delay per corner as the rounds measure it.
+proc group_corners { group } {
+  global balance_corners
+  return [expr { [dict exists $group corners] ? [dict get $group corners] : $balance_corners }]
+}
+
+proc corner_targets { arrivals } {
+  global balance_corners
+  set targets {}
+  foreach corner $balance_corners {
+    set latest {}
+    dict for { name times } [dict remove $arrivals axi] {
+      lappend latest [dict get $times $corner]
+    }
+    dict set targets $corner [tcl::mathfunc::max {*}$latest]
+  }
+  return $targets
+}
+
+proc report_balance { title arrivals targets } {
+  global balance_corners groups
+  set worst {}
+  dict for { name times } $arrivals {
+    set line [format "%s %-18s" $title $name]
+    foreach corner [group_corners [dict get $groups $name]] {
+      set short [expr { [dict get $targets $corner] - [dict get $times $corner] }]
+      append line [format "  %s %7.1f ps, %6.1f short" $corner [dict get $times $corner] $short]
+      dict lappend worst $corner [dict get $times $corner]
+    }
+    puts $line
+  }
+  foreach corner $balance_corners {
+    set times [dict get $worst $corner]
+    puts [format "%s spread of group means at %s: %.1f ps" $title $corner \
+      [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]]
+  }
+}
+
+set pad_delay {}
+foreach master [lsort -unique [list $pad_buffer $tap_buffer]] {
+  foreach corner $balance_corners {
+    dict set pad_delay $master $corner [dict get $pad_estimate $corner]
+  }
+}
+# The targets are taken once: taken again each round, they followed every
+# overshoot up (T11's first try rose 45 ps in four rounds).
 set arrivals [group_arrivals $groups]
-set target   [tcl::mathfunc::max {*}[dict values [dict remove $arrivals axi]]]
-set per_pad  $pad_estimate
+set targets  [corner_targets $arrivals]
 for { set round 1 } { $round <= $pad_rounds } { incr round } {
-  set added 0
-  set moved 0.0
+  report_balance "Round $round" $arrivals $targets
+  set added {}
   dict for { name group } $groups {
-    set missing [expr { $target - [dict get $arrivals $name] }]
-    puts [format "Round %d %-18s %7.1f ps, %6.1f ps short" $round $name [dict get $arrivals $name] $missing]
-    set count [expr { round($missing / $per_pad) }]
-    if { $missing < $pad_tolerance || $count < 1 } {
+    set master [dict get $group pad]
+    set error_now 0.0
+    set best_count 0
+    set best_error ""
+    set most 0
+    foreach corner [group_corners $group] {
+      set short [expr { [dict get $targets $corner] - [dict get $arrivals $name $corner] }]
+      set error_now [expr { max($error_now, abs($short)) }]
+      set most [expr { max($most, int(ceil($short / [dict get $pad_delay $master $corner]))) }]
+    }
+    for { set count 0 } { $count <= $most + 1 } { incr count } {
+      set worst 0.0
+      foreach corner [group_corners $group] {
+        set short [expr { [dict get $targets $corner] - [dict get $arrivals $name $corner] }]
+        set step  [dict get $pad_delay $master $corner]
+        set worst [expr { max($worst, abs($short - $count * $step)) }]
+      }
+      if { $best_error eq "" || $worst < $best_error - 0.5 } {
+        set best_error $worst
+        set best_count $count
+      }
+    }
+    if { $best_count < 1 || $error_now < $pad_tolerance } {
       continue
     }
-    set feed  [dict get $group feed]
-    set inst  [$block findInst [file dirname $feed]]
+    set feed [dict get $group feed]
+    set inst [$block findInst [file dirname $feed]]
     lassign [box_center [[$inst findITerm [file tail $feed]] getBBox]] x y
-    for { set i 0 } { $i < $count } { incr i } {
-      insert_buffer -buffer_cell [dict get $group pad] -load_pins [get_pins $feed] -location [list $x $y] \
+    for { set i 0 } { $i < $best_count } { incr i } {
+      insert_buffer -buffer_cell $master -load_pins [get_pins $feed] -location [list $x $y] \
         -buffer_name clock_pad_${name}_${round}_$i -net_name clock_pad_${name}_${round}_$i
     }
-    incr added $count
+    dict set added $name $best_count
   }
-  if { !$added } {
+  if { ![dict size $added] } {
     break
   }
   estimate_parasitics -placement
-  set before  $arrivals
+  set before   $arrivals
   set arrivals [group_arrivals $groups]
-  dict for { name group } $groups {
-    set moved [expr { $moved + [dict get $arrivals $name] - [dict get $before $name] }]
+  # Each master's delay per pad and corner, from the groups padded this round
+  foreach master [dict keys $pad_delay] {
+    set moved {}
+    set count 0
+    dict for { name pads } $added {
+      if { [dict get $groups $name pad] ne $master || [dict exists $groups $name corners] } {
+        continue
+      }
+      incr count $pads
+      foreach corner $balance_corners {
+        set sum [expr { [dict exists $moved $corner] ? [dict get $moved $corner] : 0.0 }]
+        dict set moved $corner [expr { $sum + [dict get $arrivals $name $corner] - [dict get $before $name $corner] }]
+      }
+    }
+    if { $count } {
+      dict set pad_delay $master [dict map { corner total } $moved { expr { $total / $count } }]
+      puts [format "Round %d: %d %s pads, %s ps each" $round $count $master [dict get $pad_delay $master]]
+    }
   }
-  set per_pad [expr { $moved / $added }]
-  puts [format "Round %d: %d delay cells, %.1f ps each" $round $added $per_pad]
 }
+report_balance "Balanced" $arrivals $targets
 
 detailed_placement
 estimate_parasitics -placement
@@ -410,6 +653,11 @@ set table_pin [$table findITerm clk]
 lassign [box_center [$table_pin getBBox]] table_x table_y
 set candidates {}
 foreach inst [free_clock_buffers [$block findInst clock_trunk_north]] {
+  # A balancing pad is a BUFx2 in front of one group: the table's pin on its
+  # net would slow that group (T11's first try: 80 ps on one clock gate).
+  if { [string match *clock_pad_* [$inst getName]] } {
+    continue
+  }
   lassign [box_center [$inst getBBox]] x y
   if { abs($x - $table_x) + abs($y - $table_y) > $table_reach } {
     continue
@@ -472,6 +720,7 @@ if { $hung eq "" } {
 set ::clock_tree_built 1
 read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
 free_scan_enable
+apply_flow_margins
 estimate_parasitics -placement
 
 proc tree_summary { } {
@@ -485,8 +734,8 @@ proc tree_summary { } {
       [get_property [get_pins [dict get $info lane]/clk] arrival_max_rise]]
   }
   set arrivals [group_arrivals $groups]
-  dict for { name arrival } $arrivals {
-    puts [format "Clock arrival %-18s %7.1f ps" $name $arrival]
+  dict for { name times } $arrivals {
+    puts [format "Clock arrival %-18s %s" $name [dict map { corner time } $times { format %.1f $time }]]
   }
   puts [format "Clock arrival %-18s %7.1f ps, registers %7.1f ps" table \
     [get_property [get_pins $table_name/clk] arrival_max_rise] [mean_arrival $registers]]

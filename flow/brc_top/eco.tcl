@@ -11,6 +11,7 @@ read_timing_corners { SS FF }
 set ::clock_tree_built 1
 read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
 free_scan_enable
+apply_flow_margins
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_flow_dont_use

@@ -10,6 +10,7 @@ read_corner_libraries SS
 read_guarded_sdc constraints/brc_top/func.sdc $sdc_allowed
 
 free_scan_enable
+apply_flow_margins
 
 set_estimate_layers $signal_layers $clock_layers
 set_flow_dont_use

@@ -39,8 +39,14 @@ set spine_growth      1.29
 set pin_layers        { M5 M7 }
 set pin_length        0.480
 set pin_margin        2.160
-set north_groups      { pix_* }
-set south_groups      { s_axil_* axi_clk_en axi_rst_n rst_n out_* scan_* }
+# The north lanes' chains (scan bits 0 to 7) enter and leave at the north
+# edge, west lane's bits at the west end and east lane's at the east end: on
+# the south edge, T10's scan_in[1] crossed the die to u_lane0 through 243 ps
+# of buffers at SS, and flat timing missed its setup by 41.2 ps. The south
+# lanes' and the spine's chains and the shift enable stay south.
+set north_groups      { scan_in?[0-3]? scan_out?[0-3]? pix_* scan_in?[4-7]? scan_out?[4-7]? }
+set south_groups      { s_axil_* axi_clk_en axi_rst_n rst_n out_* scan_en scan_mode scan_in?[89]? scan_in?1??
+                        scan_out?[89]? scan_out?1?? }
 
 # Window table
 set table_master      fakeram7_2048x39
@@ -100,18 +106,36 @@ set tap_buffer        BUFx12f_ASAP7_75t_L
 set tree_root_buffer  BUFx12f_ASAP7_75t_L
 set tree_buffers      { BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L }
 
-# Balancing: delay cell, its first estimate and the residue left (ps)
+# Balancing: delay cell, its first estimate per corner and the residue left
+# (ps). The groups are balanced at SS and FF together: T10, balanced at SS
+# alone, missed setup at SS and hold at FF on one register group.
 set pad_buffer        BUFx2_ASAP7_75t_L
-set pad_estimate      19.0
+set pad_estimate      { SS 19.0 FF 9.5 }
 set pad_tolerance     6.0
 set pad_rounds        4
+set balance_corners   { SS FF }
 
-# Lane latency is read from this corner's view
+# The lane's tree arcs are read from this corner's view
 set latency_corner    SS
 
 # Window table clock ahead of its registers (ps), from a buffer this near (um)
 set table_lead        { 30 40 }
 set table_reach       60.0
+
+# Flow-only margins for the lane views' known error. The views carry the
+# lane's tree without the derates (their longest clock path, 307.5 ps at SS
+# in L8, is the registers' latest late arrival, 322.9 ps, over 1.05), so the
+# top, which derates only its own cells, reads a lane input's setup and a
+# lane output's hold with the lane's register clock late where flat timing
+# takes it early: the 10% between the early and late derates of about 280 ps
+# at SS and 150 ps at FF. Flat timing of T10 read the scan inputs into the
+# lanes 48 ps worse than the top did (26 ps of it from the lanes' late
+# registers, which moved the ports' reference), and u_lane1's coded_
+# outputs 11 ps worse for hold at FF. The repair sessions therefore time the
+# scan inputs 30 ps tighter and derate the lane arcs' early delays to 0.90;
+# sign-off and the written constraints keep the specified budgets.
+set flow_scan_in_margin    30
+set flow_lane_early_derate 0.90
 
 # Repair after the tree. T6's 10 ps gave 7,926 hold buffers, about one per
 # shift hop; the routed ECO stage repairs hold to its own target.
