@@ -315,7 +315,7 @@ check-top-placed-early: check-top
 # top's run asks for the lane's verdict on the same GDS. A level passes only
 # on SIGNOFF PASS; OPEN still lists its misses in signoff/pending.
 SIGNOFF_CHECKS := signoff-lane signoff-top flat-timing scan-flush-lane scan-flush-top \
-                  layout-lane layout-top xcheck reset-sweep
+                  layout-lane layout-top top-ir xcheck reset-sweep
 .PHONY: $(SIGNOFF_CHECKS)
 
 signoff:
@@ -359,6 +359,13 @@ scan-flush-lane:
 scan-flush-top:
 	$(MAKE) --no-print-directory final LEVEL=brc_top
 	bash scripts/scan_flush.sh brc_top
+
+# The top's drop with each lane's current drawn at its pin crossings, which
+# sign-off draws at one column of points in the middle of each lane
+top-ir:
+	$(MAKE) --no-print-directory final LEVEL=brc_top
+	TOP_IR_DB=build/brc_top/final.odb TOP_IR_SPEF=build/brc_top/final.spef TOP_IR_DIR=build/top_ir \
+	  $(OPENROAD) scripts/top_ir.tcl
 
 # No control output unknown after reset, in four-state simulation
 xcheck:

@@ -64,13 +64,13 @@ reads the clock, boundary, driver and port files of its level.
 2 Outline and lanes
 ===================
 
-The figures of this section are read from the floorplan of run T9 and from the
-lane of run L7. The die of ``brc_top`` is 361.476 um wide and 367.470 um tall,
-and its core is the whole die, so the lanes reach the die's edges. The lane's
-outline is 152.820 um by 182.520 um, with its core 2.160 um inside each edge.
-The spine between the lane columns is 55.836 um wide, from x = 152.820 um to
-208.656 um, and the 2.184 um channel between the north and south lanes takes no
-cells. The window table stands upright in the middle of the spine.
+The figures of this section are read from the routed top of run T11 and from
+the lane of run L8. The die of ``brc_top`` is 360.342 um wide and 365.850 um
+tall, and its core is the whole die, so the lanes reach the die's edges. The
+lane's outline is 152.118 um by 181.710 um, with its core 2.160 um inside each
+edge. The spine between the lane columns is 56.106 um wide, from x = 152.118 um
+to 208.224 um, and the 2.226 um channel between the north and south lanes takes
+no cells. The window table stands upright in the middle of the spine.
 
 The lanes and the table are placed as listed below. Every instance is locked,
 and coordinates are in um from the die's lower-left corner.
@@ -78,11 +78,11 @@ and coordinates are in um from the die's lower-left corner.
 ============================  ======================  =====  ==========  ===========  ================  ================  ==============
 Instance                      Master                  Plane  Position    Orientation  Lower left        Upper right       Pin edge
 ============================  ======================  =====  ==========  ===========  ================  ================  ==============
-``u_lane0``                   ``brc_lane``            R      north-west  MY           0.000, 184.704    152.820, 367.224  east, 152.820
-``u_lane1``                   ``brc_lane``            Gr     north-east  R0           208.656, 184.704  361.476, 367.224  west, 208.656
-``u_lane2``                   ``brc_lane``            Gb     south-west  MY           0.000, 0.000      152.820, 182.520  east, 152.820
-``u_lane3``                   ``brc_lane``            B      south-east  R0           208.656, 0.000    361.476, 182.520  west, 208.656
-``u_target/u_table/u_macro``  ``fakeram7_2048x39``                       R0           170.532, 99.360   190.862, 265.960
+``u_lane0``                   ``brc_lane``            R      north-west  MY           0.000, 183.936    152.118, 365.646  east, 152.118
+``u_lane1``                   ``brc_lane``            Gr     north-east  R0           208.224, 183.936  360.342, 365.646  west, 208.224
+``u_lane2``                   ``brc_lane``            Gb     south-west  MY           0.000, 0.000      152.118, 181.710  east, 152.118
+``u_lane3``                   ``brc_lane``            B      south-east  R0           208.224, 0.000    360.342, 181.710  west, 208.224
+``u_target/u_table/u_macro``  ``fakeram7_2048x39``                       R0           169.992, 99.360   190.322, 265.960
 ============================  ======================  =====  ==========  ===========  ================  ================  ==============
 
 =======
@@ -98,26 +98,34 @@ spread evenly from 2.160 um inside one lane edge to 2.160 um inside the other,
 each on a track of its layer. A pin reaches 0.480 um into the die and is
 0.024 um wide on M5 and 0.032 um wide on M7. The groups follow each other
 along the edge in the order of the table, and within a group the pins follow
-the dictionary order of their names. The 341 signal pins of T9 are summarized
-below, with the pin centers along the edge.
+the dictionary order of their names. The 341 signal pins of T11 are
+summarized below, with the pin centers along the edge. The scan bits of the
+north lanes (0 to 3 for ``u_lane0``, 4 to 7 for ``u_lane1``) sit at the two
+ends of the north edge, next to the lane whose chains they serve; the other
+scan pins are on the south edge.
 
-==============  ======  ======  =====  ====================  =========
-Group           Edge    Layers  Count  Centers, x (um)       Span (um)
-==============  ======  ======  =====  ====================  =========
-``pix_``        north   M5, M7  58     155.004 to 206.508    51.504
-``clk``         north   M7      1      180.752
-``s_axil_``     south   M5, M7  106    155.004 to 174.224    19.220
-``axi_clk_en``  south   M5      1      174.396
-``axi_rst_n``   south   M7      1      174.608
-``rst_n``       south   M5      1      174.780
-``out_``        south   M5, M7  131    174.992 to 198.800    23.808
-``scan_``       south   M5, M7  42     198.972 to 206.480    7.508
-==============  ======  ======  =====  ====================  =========
+========================  ======  ======  =====  ====================  =========
+Group                     Edge    Layers  Count  Centers, x (um)       Span (um)
+========================  ======  ======  =====  ====================  =========
+``scan_``, bits 0 to 3    north   M5, M7  8      154.284 to 159.184    4.900
+``pix_``                  north   M5, M7  58     159.900 to 200.460    40.560
+``clk``                   north   M7      1      180.176
+``scan_``, bits 4 to 7    north   M5, M7  8      201.168 to 206.076    4.908
+``s_axil_``               south   M5, M7  106    154.284 to 174.800    20.516
+``axi_clk_en``            south   M5      1      174.972
+``axi_rst_n``             south   M7      1      175.184
+``rst_n``                 south   M5      1      175.404
+``out_``                  south   M5, M7  131    175.568 to 200.976    25.408
+``scan_``, the others     south   M5, M7  26     201.180 to 206.096    4.916
+========================  ======  ======  =====  ====================  =========
 
-``clk`` stands in the middle of the north edge, with 29 ``pix_`` pins on each
-side. Neighbouring pins are 0.836 to 0.940 um apart on the north edge and
-0.132 to 0.236 um apart on the south edge, and pins of one layer 1.728 to
-1.792 um and 0.320 to 0.384 um apart. The supply pins are the M8 and M9 mesh
+A scan group holds ``scan_in`` and ``scan_out`` of its bits; the south one
+also holds ``scan_en`` and ``scan_mode``.
+
+``clk`` stands in the middle of the north edge, with 37 pins on each side.
+Neighbouring pins are 0.652 to 0.748 um apart on the north edge and
+0.148 to 0.244 um apart on the south edge, and pins of one layer 1.344 to
+1.440 um and 0.384 to 0.448 um apart. The supply pins are the M8 and M9 mesh
 over the whole die (section 8).
 
 3.2 Lane
@@ -153,22 +161,28 @@ Neighbouring lane pins are 0.740 to 0.956 um apart.
 The top's port budgets are fixed by the SoC (*Ballast-BRC Specification*,
 section 7.4) and count from the mean clock arrival at the port registers.
 Every minimum delay is 0. The constraints drive each input from a
-``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The budgets and their
-worst slack at sign-off are listed below.
+``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The budgets are listed
+below with the worst setup slack at SS and hold slack at FF through each
+group on run T11, read in ``func`` from its final database and SPEF with the
+mode's constraints, one corner a session (the same paths that sign-off times;
+sign-off's own reports give only the worst path of each mode and corner).
 
-==============  ============================================  ===========  ============  =======================  =================
-Group           Ports                                         Direction    Clock         Outside                  Slack at sign-off
-==============  ============================================  ===========  ============  =======================  =================
-``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   TBD
+==============  ============================================  ===========  ============  =======================  =====================
+Group           Ports                                         Direction    Clock         Outside                  Slack, T11: setup SS,
+                                                                                                                  hold FF (ps)
+==============  ============================================  ===========  ============  =======================  =====================
+``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   129.4, 14.2
                 ``pix_data``
-``out_``        ``out_valid``, ``out_data``, ``out_last``,    out, in      ``core_clk``  380 ps                   TBD
-                ``out_ready``
-``s_axil_``     every AXI4-Lite port                          in, out      ``axi_clk``   840 ps                   TBD
-``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   TBD
-``scan_``       ``scan_en``, ``scan_in``, ``scan_out``        in, out      ``core_clk``  40% of the period,       TBD
+``out_``        ``out_valid``, ``out_data``, ``out_last``     out          ``core_clk``  380 ps                   70.8, 29.1
+``out_``        ``out_ready``                                 in           ``core_clk``  380 ps                   186.5, 19.7
+``s_axil_``     AXI4-Lite inputs                              in           ``axi_clk``   840 ps                   470.5, 9.3
+``s_axil_``     AXI4-Lite outputs                             out          ``axi_clk``   840 ps                   516.7, 74.4
+``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   97.1, 18.8
+``scan_``       ``scan_en``, ``scan_in``                      in           ``core_clk``  40% of the period,       83.6, 22.3
                                                                                          336.7 ps in ``func``
                                                                                          and 4 ns in ``shift``
-==============  ============================================  ===========  ============  =======================  =================
+``scan_``       ``scan_out``                                  out          ``core_clk``  as ``scan_in``           146.6, 41.7
+==============  ============================================  ===========  ============  =======================  =====================
 
 The lane's budgets hold for all four placements and count from the mean clock
 arrival at the lane's registers. The first budget gives the outside 55% of the
@@ -229,11 +243,66 @@ least 53 ps at SS. The lane figures are from its final database after the
 second ECO. The new budgets apply from the lane's next run, since the lane of
 run L6 and the views that the top used were built with the first budgets.
 
+4.1 Flat slack of the final runs
+--------------------------------
+
+Flat timing of runs L8 and T11 (``scripts/flat_timing.sh`` on both final
+netlists, each lane instance with the lane's SPEF, the one lane constraint
+set, no per-instance override; summary in ``runs/flat_T11.txt``) passes in
+both modes at SS, TT and FF. The worst slack through each unit's cells and
+through each lane port group (the worst of the four lanes) is listed below in
+ps. The first ``coded_`` row holds the lane's coded outputs; ``coded_ready``
+is its input.
+
+Setup:
+
+=================  =========  =========  =========  =========  =========  =========
+Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
+=================  =========  =========  =========  =========  =========  =========
+spine              11.4       184.6      246.1      1132.2     2262.7     2922.7
+``u_lane0``        20.1       210.9      282.2      1132.2     2262.7     2922.7
+``u_lane1``        20.1       203.1      276.2      1242.8     2356.5     3003.7
+``u_lane2``        20.1       195.0      267.6      2640.4     3466.3     3940.8
+``u_lane3``        20.1       191.7      267.3      3057.5     3790.7     4209.8
+all                11.4       184.6      246.1      1132.2     2262.7     2922.7
+``smp_``           127.8      343.3      463.4      9286.1     9501.6     9621.7
+``cfg_``           109.8      314.4      430.0      9268.1     9472.7     9588.3
+``trial_``         518.9      607.3      655.1      9677.2     9765.6     9813.4
+``scale_``         154.2      356.9      470.8      9312.5     9515.2     9629.1
+``rst_n``          222.2      402.5      505.8      9380.5     9560.8     9664.1
+``stat_``          523.2      616.6      658.9      9681.5     9774.9     9817.2
+``coded_``         279.8      431.2      508.7      9438.1     9589.5     9667.0
+``coded_ready``    401.6      530.0      598.7      9559.9     9688.3     9757.0
+``scan_``          55.4       191.7      267.3      1132.2     2262.7     2922.7
+=================  =========  =========  =========  =========  =========  =========
+
+Hold:
+
+=================  =========  =========  =========  =========  =========  =========
+Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
+=================  =========  =========  =========  =========  =========  =========
+spine              25.1       15.8       0.1        25.1       15.8       0.1
+``u_lane0``        19.9       11.8       4.7        19.9       11.8       4.7
+``u_lane1``        19.8       11.8       4.7        19.8       11.8       4.7
+``u_lane2``        19.8       11.8       4.7        19.8       11.8       4.7
+``u_lane3``        19.8       11.8       4.7        19.8       11.8       4.7
+all                19.8       11.8       0.1        19.8       11.8       0.1
+``smp_``           139.0      86.9       55.5       139.0      86.9       55.5
+``cfg_``           163.6      104.3      68.3       163.6      104.3      68.3
+``trial_``         25.1       19.2       15.5       25.1       19.2       15.5
+``scale_``         161.3      94.3       54.9       161.3      94.3       54.9
+``rst_n``          217.4      135.9      89.3       217.4      135.9      89.3
+``stat_``          32.4       25.4       17.5       32.4       25.4       17.5
+``coded_``         32.4       24.9       13.3       32.4       24.9       13.3
+``coded_ready``    200.8      128.1      84.3       200.8      128.1      84.3
+``scan_``          37.8       23.3       14.1       37.8       23.3       14.1
+=================  =========  =========  =========  =========  =========  =========
+
 ==================
 5 Clocks and modes
 ==================
 
-The core clock enters on ``clk``, the north pin on M7 at x = 180.752 um in the
+The core clock enters on ``clk``, the north pin on M7 at x = 180.176 um in the
 middle of the spine, and one tree carries it to the four lanes' ``clk`` pins and
 to the spine's registers. No clock of the design is asynchronous. The SoC must
 provide the inputs below in each mode.
@@ -274,17 +343,21 @@ The limits across the hierarchy are 595 ps of insertion for ``core_clk`` and
 714 ps for ``axi_clk``, with 100 ps of skew among the registers of each clock
 (*Ballast-BRC Specification*, section 7.3). The figures below are measured from
 the ``clk`` pin to the register clock pins in ``func`` and are taken from the
-flat clock-tree report of runs L7 and T10 (``scripts/flat_timing.sh``), which
-exceeds the skew limit at every corner. They are not the release's figures,
-whose top is to be built on the lane of L8.
+flat clock-tree report of runs L8 and T11 (``scripts/flat_timing.sh``,
+summary in ``runs/flat_T11.txt``), and are within the limits at every corner.
+Each lane spreads its registers over 52.1 ps at SS, 39.3 ps at TT and 33.9 ps
+at FF, and the lanes' earliest registers lie 15.4 ps apart at SS. Clock gates
+(their pins lead the registers behind them by the gate's delay) and the SRAM
+clock pins (built early on purpose) are listed apart in the report and not
+counted in the skew.
 
 ======  =========================  ==================  =========================
 Corner  ``core_clk`` insertion     ``core_clk`` skew   ``axi_clk`` insertion
         range (ps)                 (ps)                range (ps)
 ======  =========================  ==================  =========================
-SS      398.0 to 556.1             158.1               442.1 to 478.4
-TT      305.1 to 436.4             131.3               335.7 to 365.0
-FF      252.3 to 368.5             116.2               275.7 to 301.0
+SS      430.3 to 508.2             77.9                436.2 to 463.5
+TT      328.4 to 392.1             63.6                330.8 to 352.2
+FF      270.8 to 325.2             54.5                271.3 to 293.0
 ======  =========================  ==================  =========================
 
 ========
@@ -408,19 +481,22 @@ The static drop limit of 3% per rail is shared out as 2.2% for the top and
 0.8% for the lane, because the lane's current passes the top's mesh first and
 the drops of the two levels add. The figures below rest on the bump plan above
 and on the macro powers of *Ballast-BRC Specification*, section 8. The lane's
-figures are those of its sign-off run L8. The top's are those of run T10,
-built on the lane of L7, in two forms: as sign-off draws each lane's power,
+figures are those of its sign-off run L8. The top's are those of run T11,
+built on the lane of L8, in two forms: as sign-off draws each lane's power,
 at one column of points in the middle of the lane, and as
 ``scripts/top_ir.tcl`` draws it, spread over the lane's 462 pin crossings a
-rail (lanes at their sign-off power, spine cells at default activity). Only
-the second is within the top's share.
+rail (lanes at their sign-off power, spine cells at default activity, about
+three times the workload's power). At the lanes only the second is within
+the top's share; in the spine the second misses it on VDD by 0.009 points,
+while sign-off, at the workload's activity, reads the spine's worst cells at
+0.80% (VDD) and 0.53% (VSS) in its voltage report.
 
 =====  ==================================  ==================================  ============================
 Rail   Top, sign-off (lanes lumped)        Top, ``scripts/top_ir.tcl``         Lane, limit 0.8% (5.6 mV)
                                            (lanes, spine)
 =====  ==================================  ==================================  ============================
-VDD    2.49% at ``u_lane2``                0.57%, 2.06%                        0.44%
-VSS    2.58% at ``u_lane3``                1.03%, 1.88%                        0.37%
+VDD    2.58% at ``u_lane2``                0.56%, 2.21%                        0.44%
+VSS    2.37% at ``u_lane3``                1.04%, 1.99%                        0.37%
 =====  ==================================  ==================================  ============================
 
 ============

@@ -972,21 +972,26 @@ die                                   348.570 x 362.070 um
 
 The sensor input enters at the north end of the spine and the coded output and
 AXI4-Lite leave at the south end, all within the spine's width. The AXI clock
-gate and ``axi_clk_en`` sit at the south end with ``spine_regs``. The pins are
-placed as follows.
+gate and ``axi_clk_en`` sit at the south end with ``spine_regs``. The scan
+bits of the north lanes (0 to 7) sit at the ends of the north edge, beside
+the lane whose chains they serve: from the south edge, run T10's
+``scan_in[1]`` crossed the die to ``u_lane0`` through 243 ps of buffers. The
+pins are placed as follows.
 
 ======  ==============================================================  =====
 Edge    Pins                                                            Count
 ======  ==============================================================  =====
-north   ``clk``, ``pix_valid``, ``pix_window_start``, ``pix_data``      59
-south   ``out_`` (131), ``s_axil_`` (106), ``scan_`` (42), ``rst_n``,   282
-        ``axi_rst_n``, ``axi_clk_en``
+north   ``scan_`` bits 0 to 3 (8), ``clk``, ``pix_valid``,              75
+        ``pix_window_start``, ``pix_data``, ``scan_`` bits 4 to 7 (8)
+south   ``out_`` (131), ``s_axil_`` (106), ``scan_`` bits 8 to 19,      266
+        ``scan_en`` and ``scan_mode`` (26), ``rst_n``, ``axi_rst_n``,
+        ``axi_clk_en``
 ======  ==============================================================  =====
 
 The pins of each edge are spread evenly over the spine, 2.16 um in from each
-lane edge, and alternate between M5 and M7. The 282 south pins stand 0.153 um
-apart, so each layer carries a pin every 0.306 um. ``clk`` stands in the middle
-of the north pins. Spine signals use M2 to M7, and M8 and M9 are left to power.
+lane edge, and alternate between M5 and M7. In T11 the 266 south pins stand
+0.148 to 0.244 um apart and the 75 north pins 0.652 to 0.748 um apart.
+``clk`` stands in the middle of the north pins. Spine signals use M2 to M7, and M8 and M9 are left to power.
 
 The ``coded_`` pins of the north lanes lie near the die's center, and their
 64-bit buses run about 200 um south to the merger with a register stage
@@ -1074,13 +1079,25 @@ lane pins. The AXI clock gate is fed from the trunk through a branch of its own
 down the spine to the south end, so that its long wire stays off the
 symmetric part.
 
-A lane pin is aimed one lane latency ahead of the spine's registers, and the
-lane latency is read from the lane's SS Liberty view as the mean of its
-shortest and longest clock paths. Every group of sinks (each lane pin, each
-tap's registers) is then delayed to the latest one with buffers, so the tree
-only grows. The table's clock pin is hung on the ungated tree like the lane's
-SRAM clock pins, 30 to 40 ps ahead of its registers. Hold is repaired with a
-margin of 10 ps. No top tree has been built yet, and no figure of it exists.
+A lane pin is aimed one lane register latency ahead of the spine's registers.
+That latency is the mean late arrival of the lane's registers from its ``clk``
+pin, which the lane writes as a comment at the head of each Liberty view
+(L8: 287.7 ps at SS, 172.4 ps at FF), not the midpoint of the view's clock tree
+arcs, whose shortest arc is an SRAM clock built early on purpose. The groups of
+sinks are each lane pin, each quadrant's free registers, the registers behind
+each clock gate that no other gate feeds, and the AXI registers. Each is
+delayed with ``BUFx2`` pads in front of its feed to the latest group's mean
+arrival, taken once, at SS and FF together: a pad is cell delay, which halves
+from SS to FF, while a branch can be mostly wire, so the count chosen is the
+one whose worst error over the two corners is least. The AXI group is
+balanced at SS alone, since with both corners loaded the divided clock reads
+the slow corner's latency at FF as well. A lockup latch behind a core clock
+gate takes the free core clock, which is equivalent in shift (``scan_en``
+opens the gates), so that the tree builder does not clone the gate for it.
+The table's clock pin is hung on the ungated tree like the lane's SRAM clock
+pins, 30 to 40 ps ahead of its registers, never on a pad. Hold is repaired
+with a margin of 5 ps in sessions of one corner each. Run T11 brought the
+group means within 25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``).
 
 7.3 Insertion and skew
 ----------------------
@@ -1103,6 +1120,11 @@ Top, trunk and branches to the lane ``clk`` pins    about 238 ps  25 ps
 Total for ``core_clk``                              595 ps        100 ps
 ``axi_clk``, trunk, gate and local tree             under 714 ps  100 ps
 ==================================================  ============  ======
+
+Measured flat on runs L8 and T11 at SS (``scripts/clock_tree.tcl``), each
+lane spreads its registers over 52.1 ps, the lanes' earliest registers lie
+15.4 ps apart, and all registers of ``core_clk`` over 77.9 ps, with the
+latest at 508.2 ps.
 
 The spine's registers are clocked about one lane latency after the lane pins,
 inside the range of the lane's registers, so the top's 238 ps is the latest

@@ -38,9 +38,10 @@ T7     top       frozen (d421d82)            detailed route, open  +20.6    0   
 T8     top       frozen (d421d82)            GDS, sign-off run     -32.5    -69.4       -105.7   0         63     44,544  6,620   top_backend.rst
 L7     lane      frozen (d421d82)            GDS, sign-off run     +25.7    0           +4.0     0         0      45,955  7,337   lane_L7.rst
 T9     top       frozen (d421d82)            GDS, sign-off run     -44.7    -44.7       -0.5     0         0      39,703          top_T9.rst
-T10a   top       frozen (d421d82)            global route, stopped -55.8    --          --       0         --                     top_T10.rst
+T10a   top       frozen (d421d82)            stopped at GR         -55.8    --          --       0         --                     top_T10.rst
 L8     lane      frozen (d421d82)            GDS, sign-off PASS    +20.1    0           +1.8     0         0      46,998  7,443   lane_L8.rst
-T10    top       frozen (d421d82)            GDS, sign-off, no DRC -34.7    -96.5       -3.4     0         0      40,809  6,466   top_T10.rst
+T10    top       frozen (d421d82)            GDS, sign-off no DRC  -34.7    -96.5       -3.4     0         0      40,809  6,466   top_T10.rst
+T11    top       frozen (d421d82)            GDS, sign-off run     +11.7    0           -0.1     0         0      40,843  6,411   top_T11.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -55,13 +56,14 @@ L7's and L8's figures are sign-off's. T9's timing figures are those of its
 sign-off run, whose DRC had not ended; its DRC figure is the router's. T10a
 was T10's first try, stopped after global route (``top_T10.rst``, section 2).
 T10 was built on the lane of L7 and judged without DRC and the function
-checks; its timing figures are sign-off's.
+checks; its timing figures are sign-off's. T11 was built on the lane of L8 and judged in
+full; its timing figures and its DRC count are sign-off's.
 
 2. Current layouts
 ==================
 
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
-(run T9). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
+(run T11, with ``brc_top_small.png`` for the README). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
 routing layers up to M6, run L8), and ``brc_lane_clock.png`` shows the clock
 nets of run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
@@ -234,3 +236,36 @@ Two earlier survivors were caught by better runs: lane 3's ``slice_open``
 stuck at 1 by test=overflow, which now overflows lanes 0 and 3, and the
 loader's inverted ``job_start`` by test=reset_axi, which checks that the reset
 values become active after an AXI reset.
+
+The lane of L8 was judged once more in full after its Liberty views were
+written again with the registers' clock latency as a comment at their head
+(``top_T11.rst``): SIGNOFF PASS, 29 checks.
+
+The top of run T11, built on the lane of L8, was judged in full with
+``signoff run signoff/brc_top.toml`` (``top_T11.rst``, section 4), and its
+figures were recorded in ``signoff.csv`` with ``--only
+size,placement,routing,parasitics,slack --record``.
+
+================  =====================================================================
+Check             Result of T11's run
+================  =====================================================================
+passed            24 checks: lock, size, placement, structure, crossings, design,
+                  parasitics, corners, grid, equiv, bench, exceptions, constrained,
+                  sdc, coverage, macros, routing, power (304.5 mW), lvs, gatesim,
+                  rtl, mutants, levels, goals
+drc               fails only on its pending row, T8's markers: no marker outside the
+                  rules that stock blocks break, in 274 of 1,369 windows
+electrical        fails only on its pending row (T10's slew pins)
+slack             setup +11.7 ps at SS; hold -0.1 ps at FF on one path from
+                  ``axi_clk`` to ``core_clk``; the setup row is stale
+clocks            clock-pin slew 74.1 ps at TT on the 20 registers of one leaf net;
+                  port skew passes (31.0 ps against 42.1 ps at SS), its row stale
+ir                open (``tool:``): 2.58% and 2.37% at the lanes; the own check
+                  ``scripts/top_ir.tcl`` fails on the spine's VDD, 2.209% at default
+                  activity
+record            compared with T8's figures, before the new record
+verdict           SIGNOFF FAIL
+================  =====================================================================
+
+The stale rows were removed, and ``signoff/pending`` holds the three misses
+above with their causes.

@@ -12,42 +12,44 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 (9 SRAM macros) is placed four times, mirrored around the spine `brc_top`
 (one 2048x39 macro), 37 macros in all.
 
-![Routed top with its four lanes, run T10](runs/brc_top_small.png)
+![Routed top with its four lanes, run T11](runs/brc_top_small.png)
 
 **Status: not signed off.** The RTL is frozen (commit `d421d82`), and the
 bench, coverage, mutants and the four-state check pass on it. Both levels
 have full scan.
 
-- The lane (run L8) is **SIGNOFF PASS**: all 28 checks of `signoff run
-  signoff/brc_lane.toml` pass, among them routing, DRC, LVS, equivalence,
-  the register comparison with the RTL, gate-level simulation, IR drop
-  (0.44% and 0.37% against 0.8%), clock-pin slew (40.9 ps at TT against 60)
-  and timing in both modes at SS, TT and FF (setup +20.1 ps, hold +1.8 ps).
-  Its own checks pass: utilization 56.05% in the 55.5% to 56.5% window, the
-  scan flush through all four chains.
-- The top is not signed off. Its run T10, built on the previous lane (L7)
-  while L8 was built, carries the fixes for T9's misses (hold repair that
-  trims delay cells for setup, the unconnected rows at the south edge, slew
-  repair margins, an input slew limit at every lane pin). It routed clean,
-  and routing, LVS, equivalence and the grid pass. It misses setup by
-  34.7 ps and hold by 3.4 ps in one register group of `u_target`, has 5
-  pins over the slew limit at SS (the worst a clock tap that the setup
-  repair cloned, which the flow now forbids) and 47.3 ps of port skew
-  against 42.1 ps (`runs/top_T10.rst`). The setup and hold misses come from
-  the tree: its taps are balanced at SS with chains of pad buffers, whose
-  delay halves at FF while the wire-heavy branches change little, so the
-  skew between two taps changes sign between the corners. Its DRC was not
-  judged. A top built on L8 has not been run.
-- Sign-off's IR analysis draws each lane's power at one column of points in
-  the middle of the lane, which reads the top's share at the lanes two to
-  four times too high. That item is open with a reason starting `tool:`,
-  and `scripts/top_ir.tcl` (in `make signoff`) judges the top's drop with
-  each lane's power spread over its pin crossings.
-- Flat timing across both levels (`scripts/flat_timing.sh`) on L7 and T10
-  fails func at SS by 41.2 ps and 9.8 ps from the top's scan inputs into
-  two lanes' first scan flops, and on the spine's own setup path, and func
-  at FF by 3.4 ps of hold in the spine and 1.4 ps from `u_lane1`'s `coded_`
-  outputs; shift at SS and TT and func at TT pass.
+- The lane (run L8) is **SIGNOFF PASS**: all checks of `signoff run
+  signoff/brc_lane.toml` pass (29, the last run on its views with the
+  registers' clock latency noted), among them routing, DRC, LVS,
+  equivalence, the register comparison with the RTL, gate-level simulation,
+  IR drop (0.44% and 0.37% against 0.8%), clock-pin slew (40.9 ps at TT
+  against 60) and timing in both modes at SS, TT and FF (setup +20.1 ps,
+  hold +1.8 ps). Its own checks pass: utilization 56.05% in the 55.5% to
+  56.5% window, the scan flush through all four chains.
+- The top (run T11, on the lane of L8) is **not signed off**: 24 of its
+  checks pass, among them DRC, LVS, routing, equivalence, the register
+  comparison, gate-level simulation, mutants, port skew and setup in both
+  modes at every corner (+11.7 ps at SS). Three items stay open
+  (`runs/top_T11.rst`):
+  - hold -0.1 ps at FF on one path from `axi_clk` to `core_clk`, which the
+    routed ECO's threshold swaps could not reach (flat timing reads +0.1 ps);
+  - clock-pin slew 74.1 ps at TT against 60 ps on the 20 registers of one
+    leaf net of the loader's clock gate, which the tree builder's automatic
+    clustering spread over 33 x 17 um;
+  - IR drop: sign-off draws each lane's power at one column of points in the
+    middle of the lane and reads 2.58% and 2.37% at the lanes against the
+    top's 2.2% (a row with a reason starting `tool:`). The stand-in
+    `scripts/top_ir.tcl` (in `make signoff`), which spreads each lane's power
+    over its pin crossings, reads 0.56% and 1.04% at the lanes but fails on
+    the spine's VDD, 2.209% against 2.2%, with the spine at default activity
+    (sign-off, at the workload's activity, reads the spine's worst cell at
+    0.80%).
+- Flat timing across both levels (`scripts/flat_timing.sh`, L8 and T11)
+  passes in func and shift at SS, TT and FF with the one lane constraint
+  set (worst setup +11.4 ps, worst hold +0.1 ps), and the flat clock tree
+  passes at every corner: core_clk skew 77.9 ps at SS, 63.6 ps at TT and
+  54.5 ps at FF against 100 ps, insertion up to 508.2 ps (`core_clk`) and
+  463.5 ps (`axi_clk`) at SS.
 
 Each miss stands in `signoff/pending` with its figure and cause. The planned
 size is that of the trial synthesis (42,647 cells a lane, 37,903 for the
@@ -59,33 +61,33 @@ reduction is planned before release.
 The table below compares the specification's targets with the latest
 measured figure; each figure names the run that produced it and the commit of
 the flow that built it (records and the table of runs in `runs/README.rst`).
-Lane figures are from L8 (flow of commit `8996b40`), top figures from T10
-(flow of commit `8996b40`, built on the lane of L7). Figures that rest on the SRAMs' typical-only
+Lane figures are from L8 (flow of commit `8996b40`), top and flat figures
+from T11 (flow of commit `362616a`, built on the lane of L8). Figures that rest on the SRAMs' typical-only
 views or on the lane abstract are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +20.1 ps; top -34.7 ps on 5 endpoints in `u_target` (missed) | L8 and T10 sign-off |
-| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +1.8 ps (FF) in func and shift; top -3.4 ps at FF on 4 endpoints in `u_target`, func and shift (missed) | L8 and T10 sign-off |
-| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T9 sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +20.1 ps; top +11.7 ps; flat +11.4 ps | L8 and T11 sign-off, flat timing of L8 and T11 |
+| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +1.8 ps (FF) in func and shift; top -0.1 ps at FF on 1 endpoint, `axi_clk` to `core_clk`, func and shift (missed); flat +0.1 ps | L8 and T11 sign-off, flat timing of L8 and T11 |
+| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T11 sign-off |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7523 Gsample/s | bench run test=workload |
 | Window search latency | <= 256 cycles | 222 cycles worst case (218 in `spine_search` at NUM_EVALUATORS 2, plus 4 register stages) | unit bench of `spine_search` |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
 | Lane utilization | 56% | 56.05% (window 55.5% to 56.5%; L7 read 55.13%, L6 57.82%) | run L8, `scripts/check_floorplan.tcl` |
 | Lane outline | at most 28,000 um2 | 152.118 x 181.710 um, 27,641 um2 | run L8 |
 | Lane aspect, pin side | 1.2, spine-facing edge | 181.710 / 152.118 um = 1.195, every signal pin on the west edge | run L8 |
-| Channel between partitions | <= 8 um | 2.184 um between north and south lanes, 0.246 um to the die edge | run T9, `scripts/check_top.tcl` |
-| Sensor input north, output and AXI south | edges within the spine | met | run T9, `scripts/check_top.tcl` |
-| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, routing, DRC and LVS pass; top on M2-M7, 0 router violations, routing and LVS pass; the top's DRC not judged since T8 | L8 and T10 sign-off |
-| SLVT share | <= 32% of cells | lane 23.3% (L8), top 15.8% (T10) | runs L8, T10 |
-| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 158.1 ps at SS, 131.3 at TT, 116.2 at FF (missed; each lane of L7 spreads 97.8 ps at SS inside the top, the spine 101.2 ps); insertion up to 556.1 ps (`core_clk`) and 478.4 ps (`axi_clk`) at SS | flat clock tree of L7 and T10, `scripts/clock_tree.tcl` |
-| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane 0.44% (VDD) and 0.37% (VSS); top 2.49% and 2.58% at the lanes as sign-off draws their power (open, `tool:`), 0.57% and 1.03% at the lanes and 2.06% and 1.88% in the spine with the lanes' power spread over their pins (`scripts/top_ir.tcl`, passes) | L8 and T10 sign-off, `scripts/top_ir.tcl` on T10 |
+| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T11, `scripts/check_top.tcl` |
+| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T11, `scripts/check_top.tcl` |
+| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L8 and T11 sign-off |
+| SLVT share | <= 32% of cells | lane 23.3% (L8), spine 16.3%, die 22.1% (T11) | runs L8, T11, `scripts/check_top.tcl` |
+| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 77.9 ps at SS, 63.6 at TT, 54.5 at FF; insertion up to 508.2 ps (`core_clk`) and 463.5 ps (`axi_clk`) at SS | flat clock tree of L8 and T11, `scripts/clock_tree.tcl` |
+| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane 0.44% (VDD) and 0.37% (VSS); top 2.58% and 2.37% at the lanes as sign-off draws their power (open, `tool:`); `scripts/top_ir.tcl` 0.56% and 1.04% at the lanes, spine VDD 2.209% at default activity (fails) | L8 and T11 sign-off, `scripts/top_ir.tcl` on T11 |
 | Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L8); the top's flush was still running when this was written | `scripts/scan_flush.sh` |
-| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L8; limit 43,000 counts synthesis: 42,647), top 40,809 (T10), 228,801 standard cells in all, 37 macros | runs L7, T9 |
+| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L8; limit 43,000 counts synthesis: 42,647), top 40,843 (T11), 228,835 standard cells in all, 37 macros | runs L8, T11 |
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep runs in `scripts/reset_sweep.sh` | `make reset-sweep` |
 | Mutants | 26 of 30, 14 of 20 | passes the bar | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (28 checks, and the release bars); top FAIL (slack, electrical, clocks, ir; run T10 without DRC) | L8 and T10 sign-off runs, `runs/README.rst` |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 checks, and the release bars on L8); top FAIL, 24 checks pass, open: hold, clock-pin slew, IR (`tool:`) | L8 and T11 sign-off runs, `runs/README.rst` |
 
 ## Layout of the repository
 
