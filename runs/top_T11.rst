@@ -164,6 +164,10 @@ FF         54.5 ps (T10 116.2)   270.8 to 325.2 ps   271.3 to 293.0 ps
 Each lane spreads its registers over 52.1 ps at SS, and the lanes' earliest
 registers lie 15.4 ps apart (T10: 25.1 ps); the spine spreads over 77.9 ps.
 
+The scan flush (``scripts/scan_flush.sh brc_top``) shifts through all 20
+chains of T11 with the four lanes' netlists and passes: 2,541 cycles, 43,504
+elements read, no chain failed.
+
 ``scripts/check_top.tcl`` passes (11 targets; SLVT 16.3% in the spine, 22.1%
 over the die); its pin-side rule, now with the north lanes' scan bits north,
 fails on T10's layout, where those bits are south. ``scripts/top_ir.tcl``

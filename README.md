@@ -82,7 +82,7 @@ views or on the lane abstract are estimates.
 | SLVT share | <= 32% of cells | lane 23.3% (L8), spine 16.3%, die 22.1% (T11) | runs L8, T11, `scripts/check_top.tcl` |
 | Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 77.9 ps at SS, 63.6 at TT, 54.5 at FF; insertion up to 508.2 ps (`core_clk`) and 463.5 ps (`axi_clk`) at SS | flat clock tree of L8 and T11, `scripts/clock_tree.tcl` |
 | Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane 0.44% (VDD) and 0.37% (VSS); top 2.58% and 2.37% at the lanes as sign-off draws their power (open, `tool:`); `scripts/top_ir.tcl` 0.56% and 1.04% at the lanes, spine VDD 2.209% at default activity (fails) | L8 and T11 sign-off, `scripts/top_ir.tcl` on T11 |
-| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L8); the top's flush was still running when this was written | `scripts/scan_flush.sh` |
+| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L8) and the top's 20 chains with the four lanes (T11, 2,541 cycles, 43,504 elements) | `scripts/scan_flush.sh` |
 | Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L8; limit 43,000 counts synthesis: 42,647), top 40,843 (T11), 228,835 standard cells in all, 37 macros | runs L8, T11 |
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep runs in `scripts/reset_sweep.sh` | `make reset-sweep` |
