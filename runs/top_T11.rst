@@ -200,6 +200,9 @@ ECO stage, built on threshold swaps, does not add: a buffer in front of the
 one hold endpoint and a second driver for the far half of the one long
 clock leaf. A trial of such a stage (incremental global route of the touched
 nets, then detailed routing) found the two fixes but made detailed routing
-work over the whole die, with 1,249 violations after its first pass at
-12 threads; it was stopped and is not part of the flow. Bounding the tree's
+work over the whole die: 1,249 violations after its first pass and 1,181
+after its second, 50 minutes in at 13 threads on an otherwise idle machine,
+where the full route had fallen from 11,289 to 1,554 in its first two
+passes. It does not converge as written and is not part of the flow; the
+router needs to be held to the touched nets. Bounding the tree's
 sink clustering would remove the clock leaf at its cause in the next full run.
