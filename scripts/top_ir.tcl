@@ -7,6 +7,10 @@
 #     openroad -no_init -threads 4 -exit scripts/top_ir.tcl
 # TOP_IR_LANE_MW replaces the lane's sign-off power, and TOP_IR_LANES=lumped
 # draws each lane's power at the lane instance itself, as the sign-off does.
+# The spine draws, cell by cell, the power that the top's sign-off run
+# computed on the workload's activity (TOP_IR_SPINE_POWER, its per-instance
+# table); TOP_IR_SPINE=liberty takes the spine at OpenSTA's default activity
+# instead, as run T11's figures did.
 
 proc from_env { name default } {
   return [expr { [info exists ::env($name)] ? $::env($name) : $default }]
@@ -16,6 +20,8 @@ set parasitics  [from_env TOP_IR_SPEF    build/brc_top/final.spef]
 set lane_mw     [from_env TOP_IR_LANE_MW ""]
 set lane_model  [from_env TOP_IR_LANES   spread]
 set out_dir     [from_env TOP_IR_DIR     build/top_ir]
+set spine_model [from_env TOP_IR_SPINE   workload]
+set spine_table [from_env TOP_IR_SPINE_POWER build/signoff/brc_top/power/instances.tsv]
 
 set top_config  signoff/brc_top.toml
 set lane_config signoff/brc_lane.toml
@@ -124,6 +130,12 @@ foreach net { VDD VSS } {
 if { $lane_model ni { spread lumped } } {
   give_up "TOP_IR_LANES is $lane_model, not spread or lumped"
 }
+if { $spine_model ni { workload liberty } } {
+  give_up "TOP_IR_SPINE is $spine_model, not workload or liberty"
+}
+if { $spine_model eq "workload" && ![file readable $spine_table] } {
+  give_up "$spine_table is missing: the top's sign-off run writes it"
+}
 
 # ------------------------------------------------------------------------------
 # Lane power
@@ -157,7 +169,16 @@ foreach file [list $database constraints/brc_top/$mode.sdc \
 # lane's Liberty view is read beside it.
 read_corner_libraries $corner
 read_db $database
-read_sdc constraints/brc_top/$mode.sdc
+if { $spine_model eq "liberty" } {
+  read_sdc constraints/brc_top/$mode.sdc
+} else {
+  # PSM draws an instance's Liberty power and any power set on it besides
+  # (on T11, setting every spine cell to 0 W left the spine's drop at
+  # 2.209%). With no clock and no activity, a cell's Liberty power is its
+  # leakage alone, and the workload's power is then set on each cell.
+  set_power_activity -global -density 0.0 -duty 0.5
+  set_power_activity -input -density 0.0 -duty 0.5
+}
 if { $parasitics eq "" } {
   puts "Note: no parasitics read, so the spine's switching power has no wire load"
 } elseif { [file readable $parasitics] } {
@@ -205,6 +226,53 @@ foreach master [array names top_macro_mw] {
   foreach inst [instances_of $master] {
     set_power [$inst getName] [expr { $top_macro_mw($master) / 1000.0 }] { VDD VSS }
   }
+}
+
+# The spine's cells at the workload's power. The table has to name exactly
+# the database's cells: a table from another layout is a fault.
+if { $spine_model eq "workload" } {
+  set skipped_masters [concat $lane_master [array names top_macro_mw]]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master in $skipped_masters || [get_cells -quiet [$inst getName]] eq "" } {
+      continue
+    }
+    set spine_cells([string map {\\ {}} [$inst getName]]) [$inst getName]
+  }
+  set channel [open $spine_table]
+  set header [gets $channel]
+  if { $header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w" } {
+    give_up "$spine_table: unexpected header: $header"
+  }
+  set table_power 0.0
+  set rows 0
+  set unknown {}
+  while { [gets $channel line] >= 0 } {
+    set fields [split $line \t]
+    if { [llength $fields] != 6 || ![string is double -strict [lindex $fields 5]] } {
+      give_up "$spine_table: unparsed line: $line"
+    }
+    lassign $fields name master - - - power
+    if { $master in $skipped_masters } {
+      continue
+    }
+    if { ![info exists spine_cells($name)] } {
+      lappend unknown $name
+      continue
+    }
+    set_power $spine_cells($name) $power { VDD VSS }
+    set table_power [expr { $table_power + $power }]
+    unset spine_cells($name)
+    incr rows
+  }
+  close $channel
+  if { [llength $unknown] } {
+    give_up "$spine_table names [llength $unknown] cells that $database lacks, first [lindex $unknown 0]"
+  }
+  if { [array size spine_cells] } {
+    give_up "$spine_table lacks [array size spine_cells] cells of $database, first [lindex [array names spine_cells] 0]"
+  }
+  puts [format "Spine power: %.2f mW on %d cells (%s)" [expr { 1000 * $table_power }] $rows $spine_table]
 }
 
 # ------------------------------------------------------------------------------
@@ -404,7 +472,7 @@ foreach net { VDD VSS } {
   }
 }
 
-puts "top_ir: [expr { $faults ? {FAIL} : {PASS} }], lanes $lane_model, $faults faults"
+puts "top_ir: [expr { $faults ? {FAIL} : {PASS} }], lanes $lane_model, spine $spine_model, $faults faults"
 if { $faults } {
   exit 1
 }

@@ -299,7 +299,79 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets] " "] \
   -root_buf $tree_root_buffer -buf_list $tree_buffers -sink_clustering_enable -dont_use_dummy_load
 
+# ------------------------------------------------------------------------------
+# Leaf drivers
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs a cluster of sinks on the buffer at the end of its
+# branch, wherever that buffer stands. In T11 the loader's gate had 20
+# registers within 7 x 6 um on a BUFx12f 36.5 um away from them, and their
+# clock pins read 61.5 ps of slew at TT here and 74.1 ps in sign-off,
+# against its 60 ps limit. A leaf driver whose loads are all sinks (no tree
+# cell) and which stands further than this from their box moves to their
+# centroid: the wire moves to its input net, which the branch drives with
+# a few loads, and the sinks' latency stays about the same. Only leaves
+# whose sinks read over the slew bound at the slowest loaded corner move:
+# T11's 20 pins read 65.0 ps at SS here, with the estimate about a fifth
+# under the routed figure, and the next leaves, which sign-off passed, 50.4
+# ps and less (um, ps).
+set leaf_reach 12.0
+set leaf_slew  45.0
+
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf* [$inst getName]] || [$inst isFixed] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set tree_loads 0
+  set slew 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      incr tree_loads
+      continue
+    }
+    lassign [box_center [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+    set pin_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set slew [expr { max($slew, $pin_slew) }]
+  }
+  if { $tree_loads || [llength $xs] == 0 || $slew <= $leaf_slew } {
+    continue
+  }
+  lassign [box_center [$inst getBBox]] driver_x driver_y
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set distance [expr { max(0.0, $x0 - $driver_x, $driver_x - $x1) + max(0.0, $y0 - $driver_y, $driver_y - $y1) }]
+  if { $distance <= $leaf_reach } {
+    continue
+  }
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  set master [$inst getMaster]
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr { round($x * $dbu) - [$master getWidth] / 2 }] \
+                    [expr { round($y * $dbu) - [$master getHeight] / 2 }]
+  puts [format "Leaf driver %s: %d sinks at up to %.1f ps, %.1f um from their box, moved to %.2f %.2f" \
+          [$inst getName] [llength $xs] $slew $distance $x $y]
+  incr moved_leaves
+}
+puts "Leaf drivers moved to their sinks: $moved_leaves"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -741,6 +813,13 @@ proc tree_summary { } {
     [get_property [get_pins $table_name/clk] arrival_max_rise] [mean_arrival $registers]]
   report_clock_skew -include_internal_latency
   report_clock_latency -include_internal_latency
+  # Sign-off limits the register clock pins' slew to 60 ps at TT; the
+  # slowest loaded corner is shown here.
+  set slews [lsort -real -decreasing -index 1 [lmap pin [all_registers -clock_pins] {
+    list [get_full_name $pin] [get_property $pin slew_max] }]]
+  foreach entry [lrange $slews 0 4] {
+    puts [format "Clock pin slew %-60s %6.1f ps" {*}$entry]
+  }
 }
 tree_summary
 report_worst_slack -max

@@ -95,7 +95,13 @@ write_stage 8_global_route_setup
 # sessions of one corner each, as at the tree, and each session
 # routes globally again. The last one trims delay cells, as at the tree, and
 # repairs antennas.
+# The target is above the tree stage's: T11 repaired to 5 ps here (its FF
+# session ended at +5.0 ps), and after detailed routing sign-off read
+# -0.1 ps at FF on u_regs/clear_mask[0] (axi_clk) to
+# u_regs/u_status/status_frame_error (core_clk), whose cells the routed
+# ECO's threshold swaps could not slow further (ps).
+set route_hold_margin 10
 set repaired [repair_hold_per_session brc_top $build_dir/8_global_route_setup.odb "" route \
-  $route_hold_sessions $hold_margin $setup_margin]
+  $route_hold_sessions $route_hold_margin $setup_margin]
 file copy -force $repaired $build_dir/8_global_route.odb
 puts "Wrote $build_dir/8_global_route.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
