@@ -314,17 +314,33 @@ check-top-placed-early: check-top
 # Every level is built to GDS and judged in full, the lane first because the
 # top's run asks for the lane's verdict on the same GDS. A level passes only
 # on SIGNOFF PASS; OPEN still lists its misses in signoff/pending.
+# scripts/signoff_all.sh builds each level once and runs the checks side by
+# side as their inputs are ready; SIGNOFF_RELEASE=1 judges with the release
+# bars. Each check below also runs alone, building what it needs first.
 SIGNOFF_CHECKS := signoff-lane signoff-top flat-timing scan-flush-lane scan-flush-top \
                   layout-lane layout-top top-ir xcheck reset-sweep
-.PHONY: $(SIGNOFF_CHECKS)
+.PHONY: $(SIGNOFF_CHECKS) signoff-serial
 
 signoff:
+	bash scripts/signoff_all.sh
+
+signoff-serial:
 	$(call tally,$(SIGNOFF_CHECKS))
 
+print-%:
+	@echo $($*)
+
+# BUILT=1 takes the levels' results as they stand: scripts/signoff_all.sh
+# builds them before any check starts, so that no two make runs weigh the
+# same stamps at once.
+build_level = $(if $(BUILT),@true,$(MAKE) --no-print-directory final LEVEL=$(1))
+SIGNOFF_JOBS  ?= $(NUM_CORES)
+SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+
 define judge
-	$(MAKE) --no-print-directory final LEVEL=$(1)
-	$(if $(filter brc_lane,$(1)),$(MAKE) --no-print-directory views LEVEL=brc_lane)
-	signoff run -j $(NUM_CORES) signoff/$(1).toml > build/signoff/$(1).log 2>&1 || true
+	$(call build_level,$(1))
+	$(if $(BUILT),,$(if $(filter brc_lane,$(1)),$(MAKE) --no-print-directory views LEVEL=brc_lane))
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(1).toml > build/signoff/$(1).log 2>&1 || true
 	tail -3 build/signoff/$(1).log
 	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(1)/report.json'))['verdict'] != 'PASS')"
 endef
@@ -340,30 +356,30 @@ signoff-top:
 # Flat timing and the clock tree across both levels, from the netlists and
 # parasitics of the two sign-off runs
 flat-timing:
-	bash scripts/flat_timing.sh build/signoff/brc_top build/signoff/brc_lane
+	FLAT_JOBS=$(or $(FLAT_JOBS),1) bash scripts/flat_timing.sh build/signoff/brc_top build/signoff/brc_lane
 
 # Layout targets that sign-off does not measure
 layout-lane:
-	$(MAKE) --no-print-directory final LEVEL=brc_lane
+	$(call build_level,brc_lane)
 	CHECK_DB=build/brc_lane/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 layout-top:
-	$(MAKE) --no-print-directory final LEVEL=brc_top
+	$(call build_level,brc_top)
 	CHECK_DB=build/brc_top/final.odb CHECK_LANE_DB=build/brc_lane/final.odb $(OPENROAD) scripts/check_top.tcl
 
 # Shift through every chain of the final netlists
 scan-flush-lane:
-	$(MAKE) --no-print-directory final LEVEL=brc_lane
+	$(call build_level,brc_lane)
 	bash scripts/scan_flush.sh brc_lane
 
 scan-flush-top:
-	$(MAKE) --no-print-directory final LEVEL=brc_top
+	$(call build_level,brc_top)
 	bash scripts/scan_flush.sh brc_top
 
 # The top's drop with each lane's current drawn at its pin crossings, which
 # sign-off draws at one column of points in the middle of each lane
 top-ir:
-	$(MAKE) --no-print-directory final LEVEL=brc_top
+	$(call build_level,brc_top)
 	TOP_IR_DB=build/brc_top/final.odb TOP_IR_SPEF=build/brc_top/final.spef TOP_IR_DIR=build/top_ir \
 	  $(OPENROAD) scripts/top_ir.tcl
 

@@ -8,6 +8,7 @@
 # build/signoff/brc_lane). FLAT_LANE_SPEF_u_laneN points one lane instance
 # at a SPEF of its own. FLAT_PARASITICS=0 is a dry run without SPEF, and
 # FLAT_CLOCKS=ideal one before the clock tree, which both always fail.
+# FLAT_JOBS runs that many sta processes (4 threads each) side by side.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -18,26 +19,35 @@ export FLAT_OUT=${FLAT_OUT:-build/sta/flat}
 timing_corners=${FLAT_CORNERS:-SS TT FF}
 tree_corners=${FLAT_TREE_CORNERS:-SS FF TT}
 modes=${FLAT_MODES:-func shift}
+jobs=${FLAT_JOBS:-1}
 
 STA="sta -no_init -no_splash -threads 4 -exit"
 
 mkdir -p "$FLAT_OUT/logs"
 failed=()
-runs=0
+names=()
 
-# One sta process for each mode and corner
-run() {
+# One sta process for each mode and corner, at most $jobs at a time. Each
+# run leaves its verdict in a status file; a run without one has failed.
+run_one() {
   local name=$1 script=$2 mode=$3 corner=$4
   local start=$SECONDS
-  runs=$((runs + 1))
-  rm -f "$FLAT_OUT/$name.slack"
   if FLAT_MODE=$mode FLAT_CORNER=$corner $STA "$script" > "$FLAT_OUT/logs/$name.log" 2>&1; then
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" > "$FLAT_OUT/logs/$name.status"
   else
-    failed+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), see $FLAT_OUT/logs/$name.log"
-    grep -m 5 '^FAULT\|^Error' "$FLAT_OUT/logs/$name.log" | sed 's/^/      /'
+    { echo "FAIL  $name ($((SECONDS - start)) s), see $FLAT_OUT/logs/$name.log"
+      grep -m 5 '^FAULT\|^Error' "$FLAT_OUT/logs/$name.log" | sed 's/^/      /'
+    } > "$FLAT_OUT/logs/$name.status"
   fi
+}
+run() {
+  local name=$1
+  names+=("$name")
+  rm -f "$FLAT_OUT/$name.slack" "$FLAT_OUT/logs/$name.status"
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  run_one "$@" &
 }
 
 for corner in $timing_corners; do
@@ -49,6 +59,19 @@ done
 # The tree is measured in func, where axi_clk is divided.
 for corner in $tree_corners; do
   run "clock_tree_func_${corner}" scripts/clock_tree.tcl func "$corner"
+done
+wait
+runs=${#names[@]}
+for name in "${names[@]}"; do
+  status=$FLAT_OUT/logs/$name.status
+  if [ -s "$status" ]; then
+    cat "$status"
+  else
+    echo "FAIL  $name: no verdict, see $FLAT_OUT/logs/$name.log"
+  fi
+  if ! [ -s "$status" ] || ! head -1 "$status" | grep -q '^PASS'; then
+    failed+=("$name")
+  fi
 done
 
 # Summary of the worst slacks over modes and corners

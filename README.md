@@ -121,7 +121,7 @@ counts as signed off.
 | `make final LEVEL=brc_lane` | lane synthesis, floorplan, scan swap, grid, placement, scan stitch, repair, clock tree, routing, ECO, fill and GDS |
 | `make views LEVEL=brc_lane`, `make views LEVEL=brc_top` | hand-off views of each level from its final database: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, flat SDC per mode |
 | `make final LEVEL=brc_top` | the same for the top, against the lane's views, with the lane's GDS merged |
-| `make signoff` | both levels to GDS, `signoff run` on each, flat timing and clock tree across the hierarchy, scan flush at both levels, layout targets, the four-state check and the every-cycle reset sweep; ends with `N passed, N failed` |
+| `make signoff` | both levels to GDS, `signoff run` on each, flat timing and clock tree across the hierarchy, scan flush at both levels, layout targets, the top's IR stand-in, the four-state check and the every-cycle reset sweep, run side by side as their inputs are ready (`scripts/signoff_all.sh`); ends with `N passed, N failed` and the wall time. `SIGNOFF_RELEASE=1` judges both levels with the release bars; `make signoff-serial` runs the same checks one after another |
 | `make reset-sweep` | the bench's reset sweep over every cycle of the register transfers (`scripts/reset_sweep.sh`) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/test_model.py` | the model's self-test |
@@ -135,6 +135,8 @@ check. The project's own checks cover what `signoff` does not measure:
 `sta`), `scripts/scan_flush.sh` (shift through every chain), `scripts/xcheck.sh`
 (no unknown control output after reset, Icarus), and
 `scripts/check_floorplan.tcl` and `scripts/check_top.tcl` (utilization, aspect,
-pin side, channels, SLVT), and `scripts/reset_sweep.sh` (resets in every cycle
-of the register transfers). Each was seen to fail once on a bad input
+pin side, channels, SLVT), `scripts/reset_sweep.sh` (resets in every cycle
+of the register transfers) and `scripts/top_ir.tcl` (the top's drop with each
+lane's power spread over its pin crossings, standing in for sign-off's IR
+check at the top; see below). Each was seen to fail once on a bad input
 (`runs/check_layout.rst`, `tb/README.rst`).
