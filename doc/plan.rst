@@ -1226,8 +1226,11 @@ times too high: on run T9, ``scripts/top_ir.tcl`` read 2.35% (VDD) and 2.50%
 spread over the crossings (sign-off: 2.49% and 2.58%). ``scripts/top_ir.tcl``
 therefore analyses the top once more with each lane's sign-off power drawn
 evenly over its crossings, and judges that figure against the top's share
-and its sum with the lane's own figure against the 3% limit. IR analysis
-takes the macro power below.
+and its sum with the lane's own figure against the 3% limit. The spine's
+cells draw the power that the top's sign-off run computes for each of them
+on the workload's activity, as sign-off's own analysis does; at OpenSTA's
+default activity the spine drew about five times that (53.1 mW against
+9.4 mW on run T11). IR analysis takes the macro power below.
 
 ======================  =======  =========  =======
 Macro                   Each     Per lane   Die

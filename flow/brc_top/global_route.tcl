@@ -66,8 +66,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Cloning is skipped: with the gates released, T10 cloned a clock gate of the
 # search and the tap buffer ahead of it, and the clone of the tap, placed at
 # the south edge on the north-east node's net, read 529 ps of slew.
+# The placement's repair hung repeaters up to 160 um apart on BUFx2 and
+# BUFx3 cells, and after detailed routing those wires read far more slew
+# than their global-route estimate, which this repair holds 40% under the
+# limit: in T12, 376 ps at SS on place4163/A (a 160 um net of 5.2 kohm and
+# 30 fF) against 320 ps, and up to 317 ps on other repeater nets of 130 to
+# 160 um. No wire may run longer than this (um).
+set route_max_wire_length 100
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin \
+  -max_wire_length $route_max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 detailed_placement
 foreach inst $held_gates {
