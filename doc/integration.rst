@@ -481,22 +481,21 @@ The static drop limit of 3% per rail is shared out as 2.2% for the top and
 0.8% for the lane, because the lane's current passes the top's mesh first and
 the drops of the two levels add. The figures below rest on the bump plan above
 and on the macro powers of *Ballast-BRC Specification*, section 8. The lane's
-figures are those of its sign-off run L8. The top's are those of run T11,
+figures are those of its sign-off run L8. The top's are those of run T12,
 built on the lane of L8, in two forms: as sign-off draws each lane's power,
 at one column of points in the middle of the lane, and as
 ``scripts/top_ir.tcl`` draws it, spread over the lane's 462 pin crossings a
-rail (lanes at their sign-off power, spine cells at default activity, about
-three times the workload's power). At the lanes only the second is within
-the top's share; in the spine the second misses it on VDD by 0.009 points,
-while sign-off, at the workload's activity, reads the spine's worst cells at
-0.80% (VDD) and 0.53% (VSS) in its voltage report.
+rail (lanes at their sign-off power, spine cells at the power that the top's
+sign-off computes for each on the workload). At the lanes only the second is
+within the top's share; in the spine both read about 0.8% (VDD) and 0.6%
+(VSS).
 
 =====  ==================================  ==================================  ============================
 Rail   Top, sign-off (lanes lumped)        Top, ``scripts/top_ir.tcl``         Lane, limit 0.8% (5.6 mV)
                                            (lanes, spine)
 =====  ==================================  ==================================  ============================
-VDD    2.58% at ``u_lane2``                0.56%, 2.21%                        0.44%
-VSS    2.37% at ``u_lane3``                1.04%, 1.99%                        0.37%
+VDD    2.58% at ``u_lane2``                0.56%, 0.81%                        0.44%
+VSS    2.37% at ``u_lane3``                1.03%, 0.58%                        0.37%
 =====  ==================================  ==================================  ============================
 
 ============

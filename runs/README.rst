@@ -42,6 +42,7 @@ T10a   top       frozen (d421d82)            stopped at GR         -55.8    --  
 L8     lane      frozen (d421d82)            GDS, sign-off PASS    +20.1    0           +1.8     0         0      46,998  7,443   lane_L8.rst
 T10    top       frozen (d421d82)            GDS, sign-off no DRC  -34.7    -96.5       -3.4     0         0      40,809  6,466   top_T10.rst
 T11    top       frozen (d421d82)            GDS, sign-off run     +11.7    0           -0.1     0         0      40,843  6,411   top_T11.rst
+T12    top       frozen (d421d82)            GDS, sign-off run     +5.2     0           +6.4     0         0      41,312  6,459   top_T12.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -56,14 +57,14 @@ L7's and L8's figures are sign-off's. T9's timing figures are those of its
 sign-off run, whose DRC had not ended; its DRC figure is the router's. T10a
 was T10's first try, stopped after global route (``top_T10.rst``, section 2).
 T10 was built on the lane of L7 and judged without DRC and the function
-checks; its timing figures are sign-off's. T11 was built on the lane of L8 and judged in
-full; its timing figures and its DRC count are sign-off's.
+checks; its timing figures are sign-off's. T11 and T12 were built on the lane of L8 and
+judged in full; their timing figures and DRC counts are sign-off's.
 
 2. Current layouts
 ==================
 
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
-(run T11, with ``brc_top_small.png`` for the README). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
+(run T12, with ``brc_top_small.png`` for the README). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
 routing layers up to M6, run L8), and ``brc_lane_clock.png`` shows the clock
 nets of run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
@@ -269,3 +270,28 @@ verdict           SIGNOFF FAIL
 
 The stale rows were removed, and ``signoff/pending`` holds the three misses
 above with their causes.
+
+The top of run T12 (T11 with far clock leaf drivers moved to their sinks and
+hold repaired to +10 ps at global route) was judged in full with
+``signoff run --record signoff/brc_top.toml`` (``top_T12.rst``, section 3),
+which wrote its figures to ``signoff.csv``.
+
+================  =====================================================================
+Check             Result of T12's run
+================  =====================================================================
+passed            25 checks: lock, placement, size, design, structure, crossings,
+                  parasitics, corners, grid, bench, equiv, routing, exceptions,
+                  constrained, sdc, macros, coverage, power (304.5 mW), lvs, gatesim,
+                  rtl, mutants, drc, levels, goals
+slack             setup +5.2 ps at SS, hold +6.4 ps at FF; fails only on its stale
+                  row (T11's hold)
+clocks            clock-pin slew 45.3 ps at TT, port skew 24.4 ps (core_clk, SS);
+                  fails only on its stale row (T11's clock-pin slew)
+electrical        slew 376.4 ps at SS against 320 ps on one pin, ``place4163/A``
+ir                open (``tool:``): 2.58% and 2.37% at the lanes; the own check
+                  ``scripts/top_ir.tcl`` passes (spine at the workload's power)
+verdict           SIGNOFF FAIL
+================  =====================================================================
+
+The stale rows were removed; ``signoff/pending`` holds the slew pin and the
+IR row.
