@@ -246,9 +246,9 @@ run L6 and the views that the top used were built with the first budgets.
 4.1 Flat slack of the final runs
 --------------------------------
 
-Flat timing of runs L8 and T11 (``scripts/flat_timing.sh`` on both final
+Flat timing of runs L8 and T13 (``scripts/flat_timing.sh`` on both final
 netlists, each lane instance with the lane's SPEF, the one lane constraint
-set, no per-instance override; summary in ``runs/flat_T11.txt``) passes in
+set, no per-instance override; summary in ``runs/flat_T13.txt``) passes in
 both modes at SS, TT and FF. The worst slack through each unit's cells and
 through each lane port group (the worst of the four lanes) is listed below in
 ps. The first ``coded_`` row holds the lane's coded outputs; ``coded_ready``
@@ -259,21 +259,21 @@ Setup:
 =================  =========  =========  =========  =========  =========  =========
 Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
 =================  =========  =========  =========  =========  =========  =========
-spine              11.4       184.6      246.1      1132.2     2262.7     2922.7
-``u_lane0``        20.1       210.9      282.2      1132.2     2262.7     2922.7
-``u_lane1``        20.1       203.1      276.2      1242.8     2356.5     3003.7
-``u_lane2``        20.1       195.0      267.6      2640.4     3466.3     3940.8
-``u_lane3``        20.1       191.7      267.3      3057.5     3790.7     4209.8
-all                11.4       184.6      246.1      1132.2     2262.7     2922.7
-``smp_``           127.8      343.3      463.4      9286.1     9501.6     9621.7
-``cfg_``           109.8      314.4      430.0      9268.1     9472.7     9588.3
-``trial_``         518.9      607.3      655.1      9677.2     9765.6     9813.4
-``scale_``         154.2      356.9      470.8      9312.5     9515.2     9629.1
-``rst_n``          222.2      402.5      505.8      9380.5     9560.8     9664.1
-``stat_``          523.2      616.6      658.9      9681.5     9774.9     9817.2
-``coded_``         279.8      431.2      508.7      9438.1     9589.5     9667.0
-``coded_ready``    401.6      530.0      598.7      9559.9     9688.3     9757.0
-``scan_``          55.4       191.7      267.3      1132.2     2262.7     2922.7
+spine              1.5        185.1      246.6      1151.1     2290.3     2956.0
+``u_lane0``        20.1       195.0      272.8      1151.1     2290.3     2956.0
+``u_lane1``        20.1       207.2      281.7      1202.2     2317.5     2970.6
+``u_lane2``        20.1       196.0      273.0      2625.3     3454.1     3931.1
+``u_lane3``        20.1       198.1      275.6      3058.7     3794.0     4217.6
+all                1.5        185.1      246.6      1151.1     2290.3     2956.0
+``smp_``           122.9      340.4      461.7      9281.2     9498.7     9620.0
+``cfg_``           125.9      337.1      456.4      9284.2     9495.4     9614.7
+``trial_``         514.8      602.6      652.1      9673.1     9760.9     9810.4
+``scale_``         142.9      351.2      463.3      9301.2     9509.5     9621.6
+``rst_n``          244.1      425.1      527.5      9402.4     9583.4     9685.8
+``stat_``          509.9      604.7      656.9      9668.2     9763.0     9815.2
+``coded_``         255.3      419.6      501.0      9413.6     9577.9     9659.3
+``coded_ready``    406.6      532.8      602.3      9564.9     9691.1     9760.6
+``scan_``          55.5       195.0      272.8      1151.1     2290.3     2956.0
 =================  =========  =========  =========  =========  =========  =========
 
 Hold:
@@ -281,21 +281,21 @@ Hold:
 =================  =========  =========  =========  =========  =========  =========
 Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
 =================  =========  =========  =========  =========  =========  =========
-spine              25.1       15.8       0.1        25.1       15.8       0.1
-``u_lane0``        19.9       11.8       4.7        19.9       11.8       4.7
+spine              26.4       17.2       6.9        26.4       17.2       6.9
+``u_lane0``        19.9       11.8       4.8        19.9       11.8       4.8
 ``u_lane1``        19.8       11.8       4.7        19.8       11.8       4.7
 ``u_lane2``        19.8       11.8       4.7        19.8       11.8       4.7
-``u_lane3``        19.8       11.8       4.7        19.8       11.8       4.7
-all                19.8       11.8       0.1        19.8       11.8       0.1
-``smp_``           139.0      86.9       55.5       139.0      86.9       55.5
-``cfg_``           163.6      104.3      68.3       163.6      104.3      68.3
-``trial_``         25.1       19.2       15.5       25.1       19.2       15.5
-``scale_``         161.3      94.3       54.9       161.3      94.3       54.9
-``rst_n``          217.4      135.9      89.3       217.4      135.9      89.3
-``stat_``          32.4       25.4       17.5       32.4       25.4       17.5
-``coded_``         32.4       24.9       13.3       32.4       24.9       13.3
-``coded_ready``    200.8      128.1      84.3       200.8      128.1      84.3
-``scan_``          37.8       23.3       14.1       37.8       23.3       14.1
+``u_lane3``        19.7       11.8       4.7        19.7       11.8       4.7
+all                19.7       11.8       4.7        19.7       11.8       4.7
+``smp_``           136.7      85.1       54.0       136.7      85.1       54.0
+``cfg_``           161.5      102.9      67.3       161.5      102.9      67.3
+``trial_``         34.0       26.1       18.6       34.0       26.1       18.6
+``scale_``         164.2      102.5      65.9       164.2      102.5      65.9
+``rst_n``          215.7      135.1      89.1       215.7      135.1      89.1
+``stat_``          46.0       32.3       20.9       46.0       32.3       20.9
+``coded_``         33.5       26.2       17.3       33.5       26.2       17.3
+``coded_ready``    200.0      127.7      84.2       200.0      127.7      84.2
+``scan_``          52.1       36.9       27.9       52.1       36.9       27.9
 =================  =========  =========  =========  =========  =========  =========
 
 ==================
@@ -343,10 +343,10 @@ The limits across the hierarchy are 595 ps of insertion for ``core_clk`` and
 714 ps for ``axi_clk``, with 100 ps of skew among the registers of each clock
 (*Ballast-BRC Specification*, section 7.3). The figures below are measured from
 the ``clk`` pin to the register clock pins in ``func`` and are taken from the
-flat clock-tree report of runs L8 and T11 (``scripts/flat_timing.sh``,
-summary in ``runs/flat_T11.txt``), and are within the limits at every corner.
+flat clock-tree report of runs L8 and T13 (``scripts/flat_timing.sh``,
+summary in ``runs/flat_T13.txt``), and are within the limits at every corner.
 Each lane spreads its registers over 52.1 ps at SS, 39.3 ps at TT and 33.9 ps
-at FF, and the lanes' earliest registers lie 15.4 ps apart at SS. Clock gates
+at FF. Clock gates
 (their pins lead the registers behind them by the gate's delay) and the SRAM
 clock pins (built early on purpose) are listed apart in the report and not
 counted in the skew.
@@ -355,9 +355,9 @@ counted in the skew.
 Corner  ``core_clk`` insertion     ``core_clk`` skew   ``axi_clk`` insertion
         range (ps)                 (ps)                range (ps)
 ======  =========================  ==================  =========================
-SS      430.3 to 508.2             77.9                436.2 to 463.5
-TT      328.4 to 392.1             63.6                330.8 to 352.2
-FF      270.8 to 325.2             54.5                271.3 to 293.0
+SS      435.8 to 500.7             64.9                430.3 to 462.6
+TT      332.8 to 385.2             52.4                325.9 to 351.2
+FF      274.4 to 318.8             44.4                267.1 to 289.1
 ======  =========================  ==================  =========================
 
 ========

@@ -43,6 +43,7 @@ L8     lane      frozen (d421d82)            GDS, sign-off PASS    +20.1    0   
 T10    top       frozen (d421d82)            GDS, sign-off no DRC  -34.7    -96.5       -3.4     0         0      40,809  6,466   top_T10.rst
 T11    top       frozen (d421d82)            GDS, sign-off run     +11.7    0           -0.1     0         0      40,843  6,411   top_T11.rst
 T12    top       frozen (d421d82)            GDS, sign-off run     +5.2     0           +6.4     0         0      41,312  6,459   top_T12.rst
+T13    top       frozen (d421d82)            GDS, sign-off run     +1.8     0           +6.6     0         0      41,587  6,505   top_T13.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -57,14 +58,14 @@ L7's and L8's figures are sign-off's. T9's timing figures are those of its
 sign-off run, whose DRC had not ended; its DRC figure is the router's. T10a
 was T10's first try, stopped after global route (``top_T10.rst``, section 2).
 T10 was built on the lane of L7 and judged without DRC and the function
-checks; its timing figures are sign-off's. T11 and T12 were built on the lane of L8 and
+checks; its timing figures are sign-off's. T11 to T13 were built on the lane of L8 and
 judged in full; their timing figures and DRC counts are sign-off's.
 
 2. Current layouts
 ==================
 
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
-(run T12, with ``brc_top_small.png`` for the README). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
+(run T13, with ``brc_top_small.png`` for the README). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
 routing layers up to M6, run L8), and ``brc_lane_clock.png`` shows the clock
 nets of run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
@@ -295,3 +296,25 @@ verdict           SIGNOFF FAIL
 
 The stale rows were removed; ``signoff/pending`` holds the slew pin and the
 IR row.
+
+The top of run T13 (T12 with no wire over 100 um after global route's
+repair) was judged in full with ``signoff run --record
+signoff/brc_top.toml`` (``top_T13.rst``, section 3), which wrote its figures
+to ``signoff.csv``.
+
+================  =====================================================================
+Check             Result of T13's run
+================  =====================================================================
+passed            27 checks: lock, placement, size, structure, design, crossings,
+                  parasitics, slack (setup +1.8 ps at SS, hold +6.6 ps at FF),
+                  corners, grid, bench, equiv, macros, exceptions, constrained,
+                  clocks (clock-pin slew 46.5 ps at TT, port skew 23.8 ps), sdc,
+                  power (304.6 mW), routing, coverage, lvs, gatesim, rtl, mutants,
+                  drc, levels, goals
+electrical        fails only on its stale row (T12's slew pin); no pin over
+ir                open (``tool:``): 2.58% and 2.37% at the lanes; the own check
+                  ``scripts/top_ir.tcl`` passes
+verdict           SIGNOFF FAIL
+================  =====================================================================
+
+The stale row was removed, and ``signoff/pending`` holds only the IR row.

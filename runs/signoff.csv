@@ -15,16 +15,16 @@ brc_lane,timed_endpoints,47018
 brc_lane,wire_length_um,323493
 brc_top,bench_cycles,71736
 brc_top,bench_gsamples_per_s,4.7523
-brc_top,cell_area_um2,6459.13
+brc_top,cell_area_um2,6505.09
 brc_top,core_area_um2,131831
 brc_top,die_area_um2,131831
 brc_top,excepted_endpoints,6378
 brc_top,exceptions,5
-brc_top,hold_slack_ns,0.00644
+brc_top,hold_slack_ns,0.006594
 brc_top,max_delays_ns,10.8417
 brc_top,period_ns,0.8417
-brc_top,power_mw,304.506
-brc_top,setup_slack_ns,0.005169
+brc_top,power_mw,304.557
+brc_top,setup_slack_ns,0.001764
 brc_top,synth_cells,37903
 brc_top,timed_endpoints,40826
-brc_top,wire_length_um,372710
+brc_top,wire_length_um,373109

@@ -12,7 +12,7 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 (9 SRAM macros) is placed four times, mirrored around the spine `brc_top`
 (one 2048x39 macro), 37 macros in all.
 
-![Routed top with its four lanes, run T12](runs/brc_top_small.png)
+![Routed top with its four lanes, run T13](runs/brc_top_small.png)
 
 **Status: not signed off.** The RTL is frozen (commit `d421d82`), and the
 bench, coverage, mutants and the four-state check pass on it. Both levels
@@ -26,30 +26,27 @@ have full scan.
   against 60) and timing in both modes at SS, TT and FF (setup +20.1 ps,
   hold +1.8 ps). Its own checks pass: utilization 56.05% in the 55.5% to
   56.5% window, the scan flush through all four chains.
-- The top (run T12, on the lane of L8) is **not signed off**: 25 of its
+- The top (run T13, on the lane of L8) is **not signed off**: 27 of its
   checks pass, among them DRC, LVS, routing, equivalence, the register
-  comparison, gate-level simulation, mutants, port skew, clock-pin slew
-  (45.3 ps at TT against 60) and setup and hold in both modes at every
-  corner (+5.2 ps at SS, +6.4 ps at FF). Two items stay open
-  (`runs/top_T12.rst`):
-  - slew 376.4 ps at SS against 320 ps on one pin, `place4163/A`: a
-    placement repeater 160 um from the next, whose routed wire reads far
-    more than global route's estimate; run T13 limits every wire to 100 um
-    in global route's repair;
+  comparison, gate-level simulation, mutants, slew and capacitance, port
+  skew, clock-pin slew (46.5 ps at TT against 60) and setup and hold in both
+  modes at every corner (+1.8 ps at SS, +6.6 ps at FF). One item stays open
+  (`runs/top_T13.rst`), so the top's verdict is SIGNOFF OPEN at best:
   - IR drop: sign-off draws each lane's power at one column of points in the
     middle of the lane and reads 2.58% and 2.37% at the lanes against the
     top's 2.2% (a row with a reason starting `tool:`). The stand-in
     `scripts/top_ir.tcl` (in `make signoff`), which spreads each lane's power
     over its pin crossings and draws the spine at sign-off's per-cell power
-    on the workload, passes: 0.56% and 1.03% at the lanes, 0.81% and 0.58%
+    on the workload, passes: 0.56% and 1.03% at the lanes, 0.80% and 0.58%
     in the spine.
-- Flat timing across both levels (`scripts/flat_timing.sh`, L8 and T11)
+- Flat timing across both levels (`scripts/flat_timing.sh`, L8 and T13)
   passes in func and shift at SS, TT and FF with the one lane constraint
-  set (worst setup +11.4 ps, worst hold +0.1 ps), and the flat clock tree
-  passes at every corner: core_clk skew 77.9 ps at SS, 63.6 ps at TT and
-  54.5 ps at FF against 100 ps, insertion up to 508.2 ps (`core_clk`) and
-  463.5 ps (`axi_clk`) at SS. On L8 and T12 only func at FF was run: it
-  passes (hold +4.7 ps).
+  set (worst setup +1.5 ps, worst hold +4.7 ps), and the flat clock tree
+  passes at every corner: core_clk skew 64.9 ps at SS, 52.4 ps at TT and
+  44.4 ps at FF against 100 ps, insertion up to 500.7 ps (`core_clk`) and
+  462.6 ps (`axi_clk`) at SS.
+- These figures come from the runs in `build/`, not yet from one `make
+  signoff` of a clean checkout: release 1.0 is that run, still to be made.
 
 Each miss stands in `signoff/pending` with its figure and cause. The planned
 size is that of the trial synthesis (42,647 cells a lane, 37,903 for the
@@ -61,34 +58,33 @@ reduction is planned before release.
 The table below compares the specification's targets with the latest
 measured figure; each figure names the run that produced it and the commit of
 the flow that built it (records and the table of runs in `runs/README.rst`).
-Lane figures are from L8 (flow of commit `8996b40`), top figures from T12
-(flow of commit `b7fb60f`, built on the lane of L8), flat figures from T11
-(flow of commit `362616a`). Figures that rest on the SRAMs' typical-only
+Lane figures are from L8 (flow of commit `8996b40`), top and flat figures
+from T13 (flow of commit `d982ec5`, built on the lane of L8). Figures that rest on the SRAMs' typical-only
 views or on the lane abstract are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +20.1 ps; top +5.2 ps; flat +11.4 ps (T11) | L8 and T12 sign-off, flat timing of L8 and T11 |
-| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +1.8 ps (FF) in func and shift; top +6.4 ps (FF) in func and shift; flat +0.1 ps (T11), +4.7 ps (T12, func FF) | L8 and T12 sign-off, flat timing of L8 and T11, L8 and T12 |
-| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T12 sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +20.1 ps; top +1.8 ps; flat +1.5 ps | L8 and T13 sign-off, flat timing of L8 and T13 |
+| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +1.8 ps (FF) in func and shift; top +6.6 ps (FF) in func and shift; flat +4.7 ps | L8 and T13 sign-off, flat timing of L8 and T13 |
+| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T13 sign-off |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7523 Gsample/s | bench run test=workload |
 | Window search latency | <= 256 cycles | 222 cycles worst case (218 in `spine_search` at NUM_EVALUATORS 2, plus 4 register stages) | unit bench of `spine_search` |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
 | Lane utilization | 56% | 56.05% (window 55.5% to 56.5%; L7 read 55.13%, L6 57.82%) | run L8, `scripts/check_floorplan.tcl` |
 | Lane outline | at most 28,000 um2 | 152.118 x 181.710 um, 27,641 um2 | run L8 |
 | Lane aspect, pin side | 1.2, spine-facing edge | 181.710 / 152.118 um = 1.195, every signal pin on the west edge | run L8 |
-| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T12, `scripts/check_top.tcl` |
-| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T12, `scripts/check_top.tcl` |
-| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L8 and T12 sign-off |
-| SLVT share | <= 32% of cells | lane 23.3% (L8), spine 16.0%, die 22.0% (T12) | runs L8, T12, `scripts/check_top.tcl` |
-| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 77.9 ps at SS, 63.6 at TT, 54.5 at FF; insertion up to 508.2 ps (`core_clk`) and 463.5 ps (`axi_clk`) at SS | flat clock tree of L8 and T11, `scripts/clock_tree.tcl` |
-| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane 0.44% (VDD) and 0.37% (VSS); top 2.58% and 2.37% at the lanes as sign-off draws their power (open, `tool:`); `scripts/top_ir.tcl` 0.56% and 1.03% at the lanes, 0.81% and 0.58% in the spine at the workload's power (passes) | L8 and T12 sign-off, `scripts/top_ir.tcl` on T12 |
-| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L8) and the top's 20 chains with the four lanes (T12, 2,541 cycles, 43,504 elements) | `scripts/scan_flush.sh` |
-| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L8; limit 43,000 counts synthesis: 42,647), top 41,312 (T12), 229,304 standard cells in all, 37 macros | runs L8, T12 |
+| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T13, `scripts/check_top.tcl` |
+| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T13, `scripts/check_top.tcl` |
+| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L8 and T13 sign-off |
+| SLVT share | <= 32% of cells | lane 23.3% (L8), spine 16.0%, die 22.0% (T13) | runs L8, T13, `scripts/check_top.tcl` |
+| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 64.9 ps at SS, 52.4 at TT, 44.4 at FF; insertion up to 500.7 ps (`core_clk`) and 462.6 ps (`axi_clk`) at SS | flat clock tree of L8 and T13, `scripts/clock_tree.tcl` |
+| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane 0.44% (VDD) and 0.37% (VSS); top 2.58% and 2.37% at the lanes as sign-off draws their power (open, `tool:`); `scripts/top_ir.tcl` 0.56% and 1.03% at the lanes, 0.80% and 0.58% in the spine at the workload's power (passes) | L8 and T13 sign-off, `scripts/top_ir.tcl` on T13 |
+| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L8) and the top's 20 chains with the four lanes (T13, 2,541 cycles, 43,504 elements) | `scripts/scan_flush.sh` |
+| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L8; limit 43,000 counts synthesis: 42,647), top 41,587 (T13), 229,579 standard cells in all, 37 macros | runs L8, T13 |
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep runs in `scripts/reset_sweep.sh` | `make reset-sweep` |
 | Mutants | 26 of 30, 14 of 20 | passes the bar | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 checks, and the release bars on L8); top FAIL, 25 checks pass, open: one slew pin, IR (`tool:`) | L8 and T12 sign-off runs, `runs/README.rst` |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 checks, and the release bars on L8); top: 27 checks pass, open: IR (`tool:`) | L8 and T13 sign-off runs, `runs/README.rst` |
 
 ## Layout of the repository
 
