@@ -1095,9 +1095,13 @@ the slow corner's latency at FF as well. A lockup latch behind a core clock
 gate takes the free core clock, which is equivalent in shift (``scan_en``
 opens the gates), so that the tree builder does not clone the gate for it.
 The table's clock pin is hung on the ungated tree like the lane's SRAM clock
-pins, 30 to 40 ps ahead of its registers, never on a pad. Hold is repaired
-with a margin of 5 ps in sessions of one corner each. Run T11 brought the
-group means within 25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``).
+pins, 30 to 40 ps ahead of its registers, never on a pad. A leaf buffer of
+the tree builder whose sinks read over 45 ps of slew and which stands more
+than 12 um from them moves to their centroid (T11 left 20 registers on a
+buffer 36.5 um away, at 74.1 ps against 60 ps in sign-off). Hold is repaired
+with a margin of 5 ps in sessions of one corner each after the tree, and of
+10 ps after global routing. Runs T11 to T13 brought the group means within
+25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``).
 
 7.3 Insertion and skew
 ----------------------
@@ -1121,10 +1125,9 @@ Total for ``core_clk``                              595 ps        100 ps
 ``axi_clk``, trunk, gate and local tree             under 714 ps  100 ps
 ==================================================  ============  ======
 
-Measured flat on runs L8 and T11 at SS (``scripts/clock_tree.tcl``), each
-lane spreads its registers over 52.1 ps, the lanes' earliest registers lie
-15.4 ps apart, and all registers of ``core_clk`` over 77.9 ps, with the
-latest at 508.2 ps.
+Measured flat on runs L8 and T13 at SS (``scripts/clock_tree.tcl``), each
+lane spreads its registers over 52.1 ps, and all registers of ``core_clk``
+over 64.9 ps, with the latest at 500.7 ps (T11: 77.9 ps and 508.2 ps).
 
 The spine's registers are clocked about one lane latency after the lane pins,
 inside the range of the lane's registers, so the top's 238 ps is the latest
