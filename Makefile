@@ -397,3 +397,16 @@ reset-sweep:
 lane-port-slack:
 	$(MAKE) --no-print-directory final LEVEL=brc_lane
 	BUILD_DIR=build/brc_lane $(OPENROAD) scripts/lane_port_slack.tcl
+
+# The top's slack per port group under the SoC's budgets, for the
+# integration notes' port-budget table: SS and FF, each in a session of its
+# own
+.PHONY: top-port-slack
+top-port-slack:
+	$(call build_level,brc_top)
+	mkdir -p build/port_slack
+	for corner in SS FF; do \
+	  PORT_SLACK_CORNER=$$corner BUILD_DIR=build/brc_top $(OPENROAD) scripts/top_port_slack.tcl \
+	    > build/port_slack/$$corner.log 2>&1 || { tail -5 build/port_slack/$$corner.log; exit 1; }; \
+	  sed -n '/^top port slack/,$$p' build/port_slack/$$corner.log; \
+	done

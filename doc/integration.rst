@@ -65,7 +65,8 @@ reads the clock, boundary, driver and port files of its level.
 ===================
 
 The figures of this section are read from the routed top of run T11 and from
-the lane of run L8. The die of ``brc_top`` is 360.342 um wide and 365.850 um
+the lane of run L8; runs T12 and T13 were rebuilt from T11's placement (from
+the clock tree and from global route on) and keep its outline and pins. The die of ``brc_top`` is 360.342 um wide and 365.850 um
 tall, and its core is the whole die, so the lanes reach the die's edges. The
 lane's outline is 152.118 um by 181.710 um, with its core 2.160 um inside each
 edge. The spine between the lane columns is 56.106 um wide, from x = 152.118 um
@@ -163,25 +164,27 @@ section 7.4) and count from the mean clock arrival at the port registers.
 Every minimum delay is 0. The constraints drive each input from a
 ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The budgets are listed
 below with the worst setup slack at SS and hold slack at FF through each
-group on run T11, read in ``func`` from its final database and SPEF with the
-mode's constraints, one corner a session (the same paths that sign-off times;
-sign-off's own reports give only the worst path of each mode and corner).
+group on run T13, read in ``func`` from its final database and SPEF with the
+mode's constraints and the lanes' view of the same corner, one corner a
+session, by ``make top-port-slack`` (``scripts/top_port_slack.tcl``; the same
+paths that sign-off times, whose own reports give only the worst path of each
+mode and corner).
 
 ==============  ============================================  ===========  ============  =======================  =====================
-Group           Ports                                         Direction    Clock         Outside                  Slack, T11: setup SS,
+Group           Ports                                         Direction    Clock         Outside                  Slack, T13: setup SS,
                                                                                                                   hold FF (ps)
 ==============  ============================================  ===========  ============  =======================  =====================
-``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   129.4, 14.2
+``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   36.9, 17.1
                 ``pix_data``
-``out_``        ``out_valid``, ``out_data``, ``out_last``     out          ``core_clk``  380 ps                   70.8, 29.1
-``out_``        ``out_ready``                                 in           ``core_clk``  380 ps                   186.5, 19.7
-``s_axil_``     AXI4-Lite inputs                              in           ``axi_clk``   840 ps                   470.5, 9.3
-``s_axil_``     AXI4-Lite outputs                             out          ``axi_clk``   840 ps                   516.7, 74.4
-``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   97.1, 18.8
-``scan_``       ``scan_en``, ``scan_in``                      in           ``core_clk``  40% of the period,       83.6, 22.3
+``out_``        ``out_valid``, ``out_data``, ``out_last``     out          ``core_clk``  380 ps                   86.5, 35.0
+``out_``        ``out_ready``                                 in           ``core_clk``  380 ps                   97.1, 49.3
+``s_axil_``     AXI4-Lite inputs                              in           ``axi_clk``   840 ps                   470.0, 9.5
+``s_axil_``     AXI4-Lite outputs                             out          ``axi_clk``   840 ps                   534.7, 69.7
+``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   93.1, 20.1
+``scan_``       ``scan_en``, ``scan_in``                      in           ``core_clk``  40% of the period,       119.3, 44.4
                                                                                          336.7 ps in ``func``
                                                                                          and 4 ns in ``shift``
-``scan_``       ``scan_out``                                  out          ``core_clk``  as ``scan_in``           146.6, 41.7
+``scan_``       ``scan_out``                                  out          ``core_clk``  as ``scan_in``           157.2, 40.8
 ==============  ============================================  ===========  ============  =======================  =====================
 
 The lane's budgets hold for all four placements and count from the mean clock

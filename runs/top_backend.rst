@@ -175,16 +175,16 @@ views, so the flat timing across both levels was run next with
 each lane instance's parasitics read by ``-path``. Every run failed, and its
 worst slacks are listed below (ps).
 
-======  =====  =====================  ===================  =====================
-Mode    Corner Setup, overall         Hold, spine          Hold inside a lane
-======  =====  =====================  ===================  =====================
-func    SS     -32.5                  -61.0                +10.2
-func    TT     +75.4                  -44.4                +10.2
-func    FF     +142.5                 -41.3                +3.7
-shift   SS     +274.0                 -61.0                +10.2
-shift   TT     +1,414.9               -44.4                +10.2
-shift   FF     +2,086.3               -41.3                +3.7
-======  =====  =====================  ===================  =====================
+======  ======  =====================  ===================  =====================
+Mode    Corner  Setup, overall         Hold, spine          Hold inside a lane
+======  ======  =====================  ===================  =====================
+func    SS      -32.5                  -61.0                +10.2
+func    TT      +75.4                  -44.4                +10.2
+func    FF      +142.5                 -41.3                +3.7
+shift   SS      +274.0                 -61.0                +10.2
+shift   TT      +1,414.9               -44.4                +10.2
+shift   FF      +2,086.3               -41.3                +3.7
+======  ======  =====================  ===================  =====================
 
 The spine column above counts only paths to and from the top's ports. The
 script's filter for the lanes' hierarchy matched nothing in the installed
