@@ -81,7 +81,15 @@ detailed_placement
 foreach inst $held_gates {
   $inst setDoNotTouch 1
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# The incremental router reroutes only the nets that the repair touched, with
+# no rip-up rounds of its own: on the clean build of T13's flow (run T14) it
+# stopped the stage with congestion here (GRT-0116), where the first route
+# had none. It now only closes the repair's session, and the whole design is
+# routed again with the first route's rounds (17 s there); an overflow left
+# after that stops the stage.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations $congestion_rounds \
+  -congestion_report_file $reports/congestion_repair.rpt -verbose
 check_placement -verbose
 
 estimate_parasitics -global_routing
