@@ -44,6 +44,8 @@ T10    top       frozen (d421d82)            GDS, sign-off no DRC  -34.7    -96.
 T11    top       frozen (d421d82)            GDS, sign-off run     +11.7    0           -0.1     0         0      40,843  6,411   top_T11.rst
 T12    top       frozen (d421d82)            GDS, sign-off run     +5.2     0           +6.4     0         0      41,312  6,459   top_T12.rst
 T13    top       frozen (d421d82)            GDS, sign-off run     +1.8     0           +6.6     0         0      41,587  6,505   top_T13.rst
+L9     lane      frozen (d421d82)            GDS, sign-off PASS    +23.7    0           +2.3     0         0      46,998  7,443   release_run.rst
+T14    top       frozen (d421d82)            GDS, timing checked   -10.0    -19.0       -0.7     0         0      41,459          release_run.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -60,6 +62,11 @@ was T10's first try, stopped after global route (``top_T10.rst``, section 2).
 T10 was built on the lane of L7 and judged without DRC and the function
 checks; its timing figures are sign-off's. T11 to T13 were built on the lane of L8 and
 judged in full; their timing figures and DRC counts are sign-off's.
+L9 and T14 are the lane and the top of the clean ``make signoff``
+(``release_run.rst``): L9 was judged in full with the release bars; T14 was
+built on L9 again from global route after its first try stopped there, and
+judged by sign-off's slack, clocks, electrical and IR checks only (its
+TNS is the flow's SS session's).
 
 2. Current layouts
 ==================

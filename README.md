@@ -45,10 +45,26 @@ have full scan.
   passes at every corner: core_clk skew 64.9 ps at SS, 52.4 ps at TT and
   44.4 ps at FF against 100 ps, insertion up to 500.7 ps (`core_clk`) and
   462.6 ps (`axi_clk`) at SS.
-- These figures come from the runs in `build/`, not yet from one `make
-  signoff` of a clean checkout: release 1.0 is that run, still to be made.
+- These figures come from the runs in `build/`. The clean `make signoff`
+  (`SIGNOFF_RELEASE=1`, from an empty `build/` on commit `9a07456`;
+  `runs/release_run.rst`) does not repeat them, and release 1.0 is not made:
+  - Its lane, run L9, is **SIGNOFF PASS** with the release bars (28 checks;
+    setup +23.7 ps, hold +2.3 ps, IR 0.44% and 0.37%), and its scan flush,
+    layout targets, four-state check and reset sweep pass. Its databases
+    hold the same netlist and placement as L8's, but detailed routing took
+    another course (127 minutes, clean in its seventh pass).
+  - Its top, run T14, stopped in global route (congestion left by the
+    incremental route after the repair, `GRT-0116`). With the fix (commit
+    `e3cebb1`: the whole design is routed again after the repair) T14 was
+    built to GDS from global route on. Sign-off's timing, clock,
+    electrical and IR checks on T14 (DRC, LVS and the function checks not
+    run) fail setup by 10.0 ps at SS (3 endpoints in the target's
+    arithmetic) and hold by 0.7 ps at FF (one endpoint), and read the IR
+    tool row's same 2.58% and 2.37%: T13's +1.8 ps of setup did not survive
+    another detailed route of the same placement. These misses are open.
 
-Each miss stands in `signoff/pending` with its figure and cause. The planned
+The IR row stands in `signoff/pending` with its figure and cause; T14's
+timing misses are failures to fix, not pending rows. The planned
 size is that of the trial synthesis (42,647 cells a lane, 37,903 for the
 spine), which the requirements make the estimate of record, and no area
 reduction is planned before release.
@@ -84,7 +100,7 @@ views or on the lane abstract are estimates.
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep runs in `scripts/reset_sweep.sh` | `make reset-sweep` |
 | Mutants | 26 of 30, 14 of 20 | passes the bar | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 checks, and the release bars on L8); top: 27 checks pass, open: IR (`tool:`) | L8 and T13 sign-off runs, `runs/README.rst` |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 checks, and the release bars on L8); top: 27 checks pass, open: IR (`tool:`). Clean `make signoff`: lane L9 PASS with the release bars; top T14 fails setup (-10.0 ps) and hold (-0.7 ps), IR open | L8 and T13 sign-off runs, `runs/README.rst`; clean run on `9a07456` and `e3cebb1`, `runs/release_run.rst` |
 
 ## Layout of the repository
 
