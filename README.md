@@ -135,6 +135,7 @@ counts as signed off.
 | `make views LEVEL=brc_lane`, `make views LEVEL=brc_top` | hand-off views of each level from its final database: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, flat SDC per mode |
 | `make final LEVEL=brc_top` | the same for the top, against the lane's views, with the lane's GDS merged |
 | `make signoff` | both levels to GDS, `signoff run` on each, flat timing and clock tree across the hierarchy, scan flush at both levels, layout targets, the top's IR stand-in, the four-state check and the every-cycle reset sweep, run side by side as their inputs are ready (`scripts/signoff_all.sh`); ends with `N passed, N failed` and the wall time. `SIGNOFF_RELEASE=1` judges both levels with the release bars; `make signoff-serial` runs the same checks one after another |
+| `make top-port-slack` | the top's worst setup (SS) and hold (FF) slack per port group on its final database, one corner a session (`scripts/top_port_slack.tcl`), for the integration notes' port-budget table |
 | `make reset-sweep` | the bench's reset sweep over every cycle of the register transfers (`scripts/reset_sweep.sh`) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/test_model.py` | the model's self-test |
