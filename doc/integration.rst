@@ -65,9 +65,9 @@ reads the clock, boundary, driver and port files of its level.
 ===================
 
 The figures of this section were read from the routed top of run T11 and from
-the lane of run L8. The final runs, T15 and L9, have the same outlines, the
-same lane and table positions and the same pins (the PINS section of T15's
-DEF equals T13's, and T13 kept T11's). The die of ``brc_top`` is 360.342 um wide and 365.850 um
+the lane of run L8. The final runs, T16 and L9, have the same outlines, the
+same lane and table positions and the same pins (the PINS section of T16's
+DEF equals T15's, T15's equals T13's, and T13 kept T11's). The die of ``brc_top`` is 360.342 um wide and 365.850 um
 tall, and its core is the whole die, so the lanes reach the die's edges. The
 lane's outline is 152.118 um by 181.710 um, with its core 2.160 um inside each
 edge. The spine between the lane columns is 56.106 um wide, from x = 152.118 um
@@ -165,27 +165,27 @@ section 7.4) and count from the mean clock arrival at the port registers.
 Every minimum delay is 0. The constraints drive each input from a
 ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The budgets are listed
 below with the worst setup slack at SS and hold slack at FF through each
-group on run T15, read in ``func`` from its final database and SPEF with the
+group on run T16, read in ``func`` from its final database and SPEF with the
 mode's constraints and the lanes' view of the same corner, one corner a
 session, by ``make top-port-slack`` (``scripts/top_port_slack.tcl``; the same
 paths that sign-off times, whose own reports give only the worst path of each
 mode and corner).
 
 ==============  ============================================  ===========  ============  =======================  =====================
-Group           Ports                                         Direction    Clock         Outside                  Slack, T15: setup SS,
+Group           Ports                                         Direction    Clock         Outside                  Slack, T16: setup SS,
                                                                                                                   hold FF (ps)
 ==============  ============================================  ===========  ============  =======================  =====================
-``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   109.5, 13.6
+``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   109.3, 12.7
                 ``pix_data``
-``out_``        ``out_valid``, ``out_data``, ``out_last``     out          ``core_clk``  380 ps                   119.3, 47.1
-``out_``        ``out_ready``                                 in           ``core_clk``  380 ps                   122.7, 32.7
+``out_``        ``out_valid``, ``out_data``, ``out_last``     out          ``core_clk``  380 ps                   119.4, 48.1
+``out_``        ``out_ready``                                 in           ``core_clk``  380 ps                   122.5, 31.8
 ``s_axil_``     AXI4-Lite inputs                              in           ``axi_clk``   840 ps                   457.3, 10.3
 ``s_axil_``     AXI4-Lite outputs                             out          ``axi_clk``   840 ps                   481.5, 68.0
-``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   91.9, 25.5
-``scan_``       ``scan_en``, ``scan_in``                      in           ``core_clk``  40% of the period,       118.2, 49.1
+``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   91.8, 24.5
+``scan_``       ``scan_en``, ``scan_in``                      in           ``core_clk``  40% of the period,       118.0, 48.1
                                                                                          336.7 ps in ``func``
                                                                                          and 4 ns in ``shift``
-``scan_``       ``scan_out``                                  out          ``core_clk``  as ``scan_in``           162.6, 28.4
+``scan_``       ``scan_out``                                  out          ``core_clk``  as ``scan_in``           162.7, 29.4
 ==============  ============================================  ===========  ============  =======================  =====================
 
 The lane's budgets hold for all four placements and count from the mean clock
@@ -250,28 +250,26 @@ run L6 and the views that the top used were built with the first budgets.
 4.1 Flat slack of the final runs
 --------------------------------
 
-Flat timing of runs L9 and T15 (``scripts/flat_timing.sh`` on both final
-netlists from the clean ``make signoff`` of the run records, each lane
-instance with the lane's SPEF, the one lane constraint set, no per-instance
-override; summary in ``runs/flat_T15.txt``) passes in both modes at SS and
-TT and fails hold at FF by less than 0.05 ps, on one spine path
-(``u_input/quad_data[6]`` through an RVT ``NOR2x1`` to
-``u_input/smp_data[6]``, which the top's sign-off reads at +0.1 ps). That
-miss is open. The worst slack through each unit's cells and through each lane
-port group (the worst of the four lanes) is listed below in ps. The first
-``coded_`` row holds the lane's coded outputs; ``coded_ready`` is its input.
+Flat timing of runs L9 and T16 (``scripts/flat_timing.sh`` on both final
+netlists, run by the clean ``make signoff`` of the run records in its fourth
+invocation, each lane instance with the lane's SPEF, the one lane constraint
+set, no per-instance override; summary in ``runs/flat_T16.txt``) passes in
+both modes at SS, TT and FF. The worst slack through each unit's cells and
+through each lane port group (the worst of the four lanes) is listed below in
+ps. The first ``coded_`` row holds the lane's coded outputs;
+``coded_ready`` is its input.
 
 Setup:
 
 =================  =========  =========  =========  =========  =========  =========
 Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
 =================  =========  =========  =========  =========  =========  =========
-spine              13.2       187.4      243.9      1055.4     2187.3     2847.8
-``u_lane0``        23.7       194.0      268.4      1055.4     2187.3     2847.8
-``u_lane1``        23.7       221.6      292.8      1541.5     2608.4     3224.4
-``u_lane2``        23.7       187.4      262.0      2539.6     3368.9     3847.3
-``u_lane3``        23.7       205.5      280.1      3047.0     3782.0     4201.9
-all                13.2       187.4      243.9      1055.4     2187.3     2847.8
+spine              13.2       186.7      244.0      1055.4     2186.7     2847.8
+``u_lane0``        23.7       193.3      268.4      1055.4     2186.7     2847.8
+``u_lane1``        23.7       220.9      292.8      1541.5     2607.7     3224.4
+``u_lane2``        23.7       186.7      262.1      2539.7     3368.2     3847.3
+``u_lane3``        23.7       204.8      280.1      3047.0     3781.4     4202.0
+all                13.2       186.7      244.0      1055.4     2186.7     2847.8
 ``smp_``           140.1      344.0      458.5      9298.4     9502.3     9616.8
 ``cfg_``           173.0      369.2      480.1      9331.3     9527.5     9638.4
 ``trial_``         501.7      591.8      643.8      9660.0     9750.1     9802.1
@@ -280,7 +278,7 @@ all                13.2       187.4      243.9      1055.4     2187.3     2847.8
 ``stat_``          504.5      600.3      648.7      9662.8     9758.6     9807.0
 ``coded_``         258.7      414.0      490.2      9417.0     9572.3     9648.5
 ``coded_ready``    419.7      544.8      613.1      9578.0     9703.1     9771.4
-``scan_``          49.8       187.4      262.0      1055.4     2187.3     2847.8
+``scan_``          49.8       186.7      262.1      1055.4     2186.7     2847.8
 =================  =========  =========  =========  =========  =========  =========
 
 Hold:
@@ -288,12 +286,12 @@ Hold:
 =================  =========  =========  =========  =========  =========  =========
 Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
 =================  =========  =========  =========  =========  =========  =========
-spine              18.6       10.5       -0.0       18.6       10.5       -0.0
+spine              18.6       10.5       2.1        18.6       10.5       2.1
 ``u_lane0``        14.9       8.0        2.1        14.9       8.0        2.1
 ``u_lane1``        14.8       8.0        4.3        14.8       8.0        4.3
 ``u_lane2``        14.8       8.0        4.3        14.8       8.0        4.3
 ``u_lane3``        14.6       7.9        4.3        14.6       7.9        4.3
-all                14.6       7.9        -0.0       14.6       7.9        -0.0
+all                14.6       7.9        2.1        14.6       7.9        2.1
 ``smp_``           136.2      85.9       55.9       136.2      85.9       55.9
 ``cfg_``           148.5      92.2       57.7       148.5      92.2       57.7
 ``trial_``         18.7       10.5       2.1        18.7       10.5       2.1
@@ -302,7 +300,7 @@ all                14.6       7.9        -0.0       14.6       7.9        -0.0
 ``stat_``          31.1       18.7       8.0        31.1       18.7       8.0
 ``coded_``         45.3       33.1       21.9       45.3       33.1       21.9
 ``coded_ready``    187.8      119.3      78.0       187.8      119.3      78.0
-``scan_``          45.4       29.2       17.2       45.4       29.2       17.2
+``scan_``          45.5       28.5       17.3       45.5       28.5       17.3
 =================  =========  =========  =========  =========  =========  =========
 
 ==================
@@ -350,9 +348,10 @@ The limits across the hierarchy are 595 ps of insertion for ``core_clk`` and
 714 ps for ``axi_clk``, with 100 ps of skew among the registers of each clock
 (*Ballast-BRC Specification*, section 7.3). The figures below are measured from
 the ``clk`` pin to the register clock pins in ``func`` and are taken from the
-flat clock-tree report of runs L9 and T15 (``scripts/flat_timing.sh``,
-summary in ``runs/flat_T15.txt``), and are within the limits at every corner.
-Each lane spreads its registers over 51.5 ps at SS, 38.5 ps at TT and 33.2 ps
+flat clock-tree report of runs L9 and T16 (``scripts/flat_timing.sh`` in
+the fourth invocation of the clean ``make signoff``, summary in
+``runs/flat_T16.txt``), and are within the limits at every corner.
+Each lane spreads its registers over 51.5 ps at SS, 38.5 ps at TT and 33.2 to 33.3 ps
 at FF. Clock gates
 (their pins lead the registers behind them by the gate's delay) and the SRAM
 clock pins (built early on purpose) are listed apart in the report and not
@@ -488,15 +487,16 @@ The static drop limit of 3% per rail is shared out as 2.2% for the top and
 0.8% for the lane, because the lane's current passes the top's mesh first and
 the drops of the two levels add. The figures below rest on the bump plan above
 and on the macro powers of *Ballast-BRC Specification*, section 8. The lane's
-figures are those of its sign-off run L9. The top's are those of run T15,
-built on the lane of L9, in two forms: as sign-off draws each lane's power,
+figures are those of its sign-off run L9. The top's are those of run T16,
+built on the lane of L9 (the fourth invocation of the clean ``make
+signoff``), in two forms: as sign-off draws each lane's power,
 at one column of points in the middle of the lane, and as
 ``scripts/top_ir.tcl`` draws it, spread over the lane's 462 pin crossings a
 rail (lanes at their sign-off power, spine cells at the power that the top's
 sign-off computes for each on the workload). At the lanes only the second is
 within the top's share; in the spine sign-off reads 0.81% (VDD) and 0.58%
 (VSS) at its worst cells (T13), and ``scripts/top_ir.tcl`` 0.79% and 0.73%
-(T15).
+(T16; T15 read the same).
 
 =====  ==================================  ==================================  ============================
 Rail   Top, sign-off (lanes lumped)        Top, ``scripts/top_ir.tcl``         Lane, limit 0.8% (5.6 mV)

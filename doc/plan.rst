@@ -1131,7 +1131,7 @@ Total for ``core_clk``                              595 ps        100 ps
 ``axi_clk``, trunk, gate and local tree             under 714 ps  100 ps
 ==================================================  ============  ======
 
-Measured flat on runs L9 and T15 at SS (``scripts/clock_tree.tcl``), each
+Measured flat on runs L9 and T16 at SS (``scripts/clock_tree.tcl``), each
 lane spreads its registers over 51.5 ps, and all registers of ``core_clk``
 over 71.7 ps, with the latest at 499.5 ps (T13: 64.9 ps and 500.7 ps; T11:
 77.9 ps and 508.2 ps).

@@ -47,7 +47,7 @@ T13    top       frozen (d421d82)            GDS, sign-off run     +1.8     0   
 L9     lane      frozen (d421d82)            GDS, sign-off PASS    +23.7    0           +2.3     0         0      46,998  7,443   release_run.rst
 T14    top       frozen (d421d82)            GDS, timing checked   -10.0    -19.0       -0.7     0         0      41,459          release_run.rst
 T15    top       frozen (d421d82)            GDS, sign-off run     +13.5    0           +0.1     0         0      41,459  6,489   release_run.rst
-T16    top       frozen (d421d82)            GDS, timing checked   +13.5    0           +3.0     0         0      41,459          release_run.rst
+T16    top       frozen (d421d82)            GDS, sign-off run     +13.5    0           +3.0     0         0      41,459  6,489   release_run.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -71,15 +71,16 @@ judged by sign-off's slack, clocks, electrical and IR checks only (its
 TNS is the flow's SS session's). T15 is T14's routed database with the
 routed ECO of commit 8d54d2f, judged in full in the same clean build; its
 timing figures and DRC count are sign-off's. T16 is the same database with
-the ECO of commit 962fa5f, judged by sign-off's slack, clocks and electrical
-checks and by flat timing only (its DRC figure is the router's, T14's).
+the ECO of commit 962fa5f, judged in full with the release bars by the
+fourth invocation of the clean ``make signoff`` (the run of release 1.0);
+its timing figures and DRC count are sign-off's.
 
 2. Current layouts
 ==================
 
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
-(run T15, with ``brc_top_small.png`` for the README; both written by
-``scripts/layout_picture.py`` from T15's GDS). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
+(run T16, with ``brc_top_small.png`` for the README; both written by
+``scripts/layout_picture.py`` from T16's GDS). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
 routing layers up to M6, run L8), and ``brc_lane_clock.png`` shows the clock
 nets of run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
@@ -344,6 +345,25 @@ Check             Result of T15's run (release bars)
 ================  =====================================================================
 passed            28 checks: placement, size, grid, structure, design, crossings,
                   electrical, parasitics, slack (setup +13.5 ps at SS, hold +0.1 ps
+                  at FF), corners, equiv, bench, macros, exceptions, constrained,
+                  clocks (clock-pin slew 42.8 ps at TT, port skew 29.4 ps), sdc,
+                  routing, power (304.6 mW), coverage, lvs, gatesim, rtl, mutants,
+                  drc, levels (L9), goals, record
+ir                open (``tool:``): 2.58% and 2.37% at the lanes, a failure under
+                  the release bars; the own check ``scripts/top_ir.tcl`` passes
+verdict           SIGNOFF FAIL under the release bars (OPEN without them)
+================  =====================================================================
+
+The lane of L9 and the top of T16 were judged in full with the release bars
+by the fourth invocation of the clean ``make signoff`` (``release_run.rst``,
+section 8), the run of release 1.0; their figures were then written to
+``signoff.csv`` in the same way.
+
+================  =====================================================================
+Check             Result of T16's run (release bars)
+================  =====================================================================
+passed            28 checks: placement, size, grid, structure, design, crossings,
+                  electrical, parasitics, slack (setup +13.5 ps at SS, hold +3.0 ps
                   at FF), corners, equiv, bench, macros, exceptions, constrained,
                   clocks (clock-pin slew 42.8 ps at TT, port skew 29.4 ps), sdc,
                   routing, power (304.6 mW), coverage, lvs, gatesim, rtl, mutants,

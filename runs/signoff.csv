@@ -20,10 +20,10 @@ brc_top,core_area_um2,131831
 brc_top,die_area_um2,131831
 brc_top,excepted_endpoints,6378
 brc_top,exceptions,5
-brc_top,hold_slack_ns,9.2e-05
+brc_top,hold_slack_ns,0.002979
 brc_top,max_delays_ns,10.8417
 brc_top,period_ns,0.8417
-brc_top,power_mw,304.563
+brc_top,power_mw,304.561
 brc_top,setup_slack_ns,0.013467
 brc_top,synth_cells,37903
 brc_top,timed_endpoints,40826
