@@ -347,8 +347,9 @@ equal to what commit 962fa5f's files give (only the routed ECO's stamp and
 the finish stages after it differ from T15's). T15's databases were kept
 outside the build.
 
-``SIGNOFF_RELEASE=1 make signoff`` then ran on commit c3be5a5 (whose
-changes after 962fa5f are run records only) in the same build, from 23:50,
+``SIGNOFF_RELEASE=1 make signoff`` (which runs ``signoff run --release``
+on both levels) then ran on commit c3be5a5 (whose changes after 962fa5f are
+run records only) in the same build, from 23:50,
 with every stage up to date, and ended after 113 minutes with 9 passed and
 1 failed:
 
@@ -413,7 +414,12 @@ After the run, ``signoff run --only bench,size,placement,routing,power,slack,exc
 L9's and T16's figures to ``signoff.csv``.
 
 The layout pictures ``brc_top_layout.png`` and ``brc_top_small.png`` were
-written from T16's GDS by ``scripts/layout_picture.py``.
+written from T16's GDS by ``scripts/layout_picture.py``. ``make views
+LEVEL=brc_top`` in the same build then wrote T16's hand-off views (abstract
+LEF, Liberty at SS, TT and FF, each in a session of its own, SPEF of each
+corner, the flat SDC of ``func`` and ``shift``) in six minutes, the lane's
+being up to date; ``make top-port-slack`` on T16 gave the port table of the
+integration notes.
 
 Release 1.0 is the commit that records this run. It is signed off at the
 lane and not at the top: the lane is SIGNOFF PASS with the release bars,

@@ -14,9 +14,9 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 
 ![Routed top with its four lanes, run T16](runs/brc_top_small.png)
 
-**Status: release 1.0. The lane is signed off; the top is not** (SIGNOFF
-OPEN on one item whose reason is a limit of the sign-off tool, a FAIL under
-the release bars). The RTL is frozen (commit `d421d82`), and the bench,
+**Status: release 1.0; the design is not signed off.** The lane is SIGNOFF
+PASS; the top is SIGNOFF OPEN on one item whose reason is a limit of the
+sign-off tool, a FAIL under the release bars. The RTL is frozen (commit `d421d82`), and the bench,
 coverage, mutants and the four-state check pass on it. Both levels have full
 scan. The figures below come from the clean `make signoff` of
 `runs/release_run.rst`: a fresh clone whose `build/` began empty on commit
