@@ -446,3 +446,27 @@ them and every own check passing.
   160 minutes, the top's flow about 155, the lane's sign-off 52 before the
   top's 43, flat timing 9), longer than a working session, and was not run
   in one piece.
+
+10. The top built again from its synthesis
+==========================================
+
+To see whether one invocation from an empty ``build/`` gives the same top as
+the build carried across invocations, the top was built again after the
+release run: a fresh clone of commit be47a9a, with the clean build's lane
+folder (L9 and its views, every stamp up to date) copied in and no top
+folder, ran ``make final LEVEL=brc_top`` at the pinned 12 threads, with
+nothing else running but the machine's idle load.
+
+- Every stage stamp up to detailed routing equals the clean build's. The
+  databases' bytes differ from the scan swap on, as the lane's did
+  (section 2), but the DEF written from the placement, the tree and the
+  global route databases is the same line for line, and the global route's
+  guides (``write_guides``) are the same byte for byte.
+- Detailed routing then took another course from its track assignment on:
+  the same 199,866 and 149,176 wires were assigned in the first step, but
+  24,645 and 37,221 in the second, against T14's 24,836 and 37,253, and the
+  first pass ended with 11,808 violations against T14's 11,616. With the
+  same inputs and thread count, the router's track assignment is therefore
+  not repeatable on this design, so a top built from an empty ``build/`` is
+  not bit for bit T16, and its timing can differ by a few ps; T16's FF hold
+  margin is 3.0 ps at the top and 2.1 ps flat.
