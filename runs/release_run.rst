@@ -454,8 +454,10 @@ To see whether one invocation from an empty ``build/`` gives the same top as
 the build carried across invocations, the top was built again after the
 release run: a fresh clone of commit be47a9a, with the clean build's lane
 folder (L9 and its views, every stamp up to date) copied in and no top
-folder, ran ``make final LEVEL=brc_top`` at the pinned 12 threads, with
-nothing else running but the machine's idle load.
+folder, ran ``make final LEVEL=brc_top`` at the pinned 12 threads (a
+``.ci/run`` of be47a9a ran beside its first 20 minutes, synthesis to
+placement, and single-thread sessions wrote DEF and guides beside its later
+stages).
 
 - Every stage stamp up to detailed routing equals the clean build's. The
   databases' bytes differ from the scan swap on, as the lane's did
