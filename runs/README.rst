@@ -48,6 +48,7 @@ L9     lane      frozen (d421d82)            GDS, sign-off PASS    +23.7    0   
 T14    top       frozen (d421d82)            GDS, timing checked   -10.0    -19.0       -0.7     0         0      41,459          release_run.rst
 T15    top       frozen (d421d82)            GDS, sign-off run     +13.5    0           +0.1     0         0      41,459  6,489   release_run.rst
 T16    top       frozen (d421d82)            GDS, sign-off run     +13.5    0           +3.0     0         0      41,459  6,489   release_run.rst
+T16r   top       frozen (d421d82)            GDS, timing checked   +13.0    0           +2.7     0         0                      release_run.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -73,7 +74,11 @@ routed ECO of commit 8d54d2f, judged in full in the same clean build; its
 timing figures and DRC count are sign-off's. T16 is the same database with
 the ECO of commit 962fa5f, judged in full with the release bars by the
 fourth invocation of the clean ``make signoff`` (the run of release 1.0);
-its timing figures and DRC count are sign-off's.
+its timing figures and DRC count are sign-off's. T16r is T16's flow built again
+from the top's synthesis in one invocation on the same inputs, judged by
+sign-off's slack, clocks and electrical checks and by flat timing only (its
+DRC figure is the router's); its routing took another course from the
+router's track assignment on (``release_run.rst``, section 10).
 
 2. Current layouts
 ==================

@@ -472,3 +472,36 @@ stages).
   not repeatable on this design, so a top built from an empty ``build/`` is
   not bit for bit T16, and its timing can differ by a few ps; T16's FF hold
   margin is 3.0 ps at the top and 2.1 ps flat.
+
+The second build, T16r, went on to its GDS in the same invocation:
+detailed routing ended clean in its fifth pass (11,808, 1,415, 872, 11, 0;
+76 minutes against T14's 71 and seven passes), and the routed ECO of commit
+962fa5f moved 178 cells to slower flavours for hold, 7 faster for setup and
+slowed launch clocks for FF slacks under 2 ps (7 endpoints under 2 ps
+before, 1 after). Its own sessions read setup +13.0 ps at SS and hold
++12.6 ps at TT and +2.7 ps at FF (T16: +13.5, +12.4, +3.0).
+
+``signoff run --only slack,clocks,electrical`` on T16r (own ``--out``)
+passed all three, and flat timing with L9 (``scripts/flat_timing.sh``, own
+``FLAT_OUT``) passed in both modes at every corner:
+
+==============================  ==================  ==================
+Figure                          T16 (release run)   T16r
+==============================  ==================  ==================
+setup at SS, sign-off           +13.467 ps          +12.970 ps
+hold at FF, sign-off            +2.979 ps           +2.702 ps
+hold at TT, sign-off            +12.424 ps          +12.620 ps
+clock-pin slew at TT            42.781 ps           42.734 ps
+port skew                       29.4 ps             30.3 ps
+flat setup at SS                +13.2 ps            +12.7 ps
+flat hold at FF                 +2.1 ps             +2.7 ps
+flat ``core_clk`` skew at SS    71.7 ps             71.2 ps
+==============================  ==================  ==================
+
+T16r's worst FF hold path in sign-off is another one
+(``u_regs/setting_frame_budget[10]`` to
+``u_regs/u_loader/pending_frame_budget[10]``). So a top built from its
+synthesis in one invocation differs from T16 in its routing, by under 1 ps
+in every timing figure above, and meets the same timing checks. T16r was
+not judged by DRC, LVS, IR or the function checks, and was not put through
+``make signoff``; T16 remains the release's top.

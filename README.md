@@ -27,7 +27,12 @@ folder then took the place of the build's, stage stamps equal). Its last
 invocation, `SIGNOFF_RELEASE=1 make
 signoff` on commit `c3be5a5`, ran every check again and ended with 9 passed
 and 1 failed in 113 minutes. The build was carried across four invocations
-because one from an empty `build/` takes about 6.4 hours on this machine.
+because one from an empty `build/` takes about 6.4 hours on this machine. The
+top built again from its synthesis in one invocation on the same inputs
+(run T16r) is not bit for bit T16, because the router's track assignment
+did not repeat, and passed sign-off's slack, clocks and electrical checks
+and flat timing within 1 ps of T16's figures (`runs/release_run.rst`,
+section 10).
 
 - The lane (run L9) is **SIGNOFF PASS** with the release bars (28 checks),
   among them routing, DRC, LVS, equivalence, the register comparison with
