@@ -476,9 +476,10 @@ stages).
 The second build, T16r, went on to its GDS in the same invocation:
 detailed routing ended clean in its fifth pass (11,808, 1,415, 872, 11, 0;
 76 minutes against T14's 71 and seven passes), and the routed ECO of commit
-962fa5f moved 178 cells to slower flavours for hold, 7 faster for setup and
-slowed launch clocks for FF slacks under 2 ps (7 endpoints under 2 ps
-before, 1 after). Its own sessions read setup +13.0 ps at SS and hold
+962fa5f moved 7 cells one flavour faster for setup and 180 slower for hold
+(178 and 2 in its FF and TT sessions; T16's ECO: 9 and 185), and slowed
+launch clocks for FF slacks under 2 ps (2 endpoints under zero and 7 under
+2 ps before, none and 1 after). Its own sessions read setup +13.0 ps at SS and hold
 +12.6 ps at TT and +2.7 ps at FF (T16: +13.5, +12.4, +3.0).
 
 ``signoff run --only slack,clocks,electrical`` on T16r (own ``--out``)
