@@ -266,8 +266,8 @@ endif
 # Each check is a make target of its own, and test runs them all and tallies.
 # Placing the top takes the lane through timing repair and views first, which
 # is more than the time that CI has, so CI holds the top on its netlist.
-CHECKS := check-bench check-lane-flow check-lane-early check-floorplan check-top-early
-.PHONY: $(CHECKS) check-top check-top-placed-early
+CHECKS := check-sram-views check-bench check-lane-flow check-lane-early check-floorplan check-top-early
+.PHONY: $(CHECKS) check-top check-top-placed-early sram-views
 
 define tally
 	@passed=0; failed=0; \
@@ -286,26 +286,58 @@ endef
 test:
 	$(call tally,$(CHECKS))
 
-check-bench:
+# Each SRAM's Liberty view for sign-off: the platform's view without its power
+# groups, so that the limits' power.macro_mw, which holds the specification's
+# figure, is the macro's whole power in power and IR analysis. Written at build
+# time, never committed; an unchanged view is not rewritten.
+SRAM_MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_2048x39
+sram-views:
+	@for macro in $(SRAM_MACROS); do \
+	  python3 scripts/sram_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$macro.lib \
+	    build/sram_views/$$macro.lib || exit 1; \
+	done
+
+# The generator must refuse a view with no power to remove and one whose
+# timing group would change; each input names the refusal it must give.
+SRAM_VIEW_FAULTS := no_power:no-power-group-or-attribute-to-remove \
+                    power_in_timing:a-timing-group-would-change
+check-sram-views: sram-views
+	@mkdir -p build/sram_views/faults
+	@for fault in $(SRAM_VIEW_FAULTS); do \
+	  input=tests/sram_view/$${fault%%:*}.lib; says=$$(echo $${fault#*:} | tr - ' '); \
+	  log=build/sram_views/faults/$${fault%%:*}.log; \
+	  if python3 scripts/sram_view.py $$input build/sram_views/faults/$${fault%%:*}.lib > $$log 2>&1; then \
+	    echo "$$input: accepted, but must be refused ($$says)"; exit 1; \
+	  fi; \
+	  if ! grep -q "$$says" $$log; then \
+	    echo "$$input: refused, but not with '$$says':"; cat $$log; exit 1; \
+	  fi; \
+	  if [ -e build/sram_views/faults/$${fault%%:*}.lib ]; then \
+	    echo "$$input: refused, but a view was written"; exit 1; \
+	  fi; \
+	  echo "$$input: refused: $$(cat $$log)"; \
+	done
+
+check-bench: sram-views
 	$(SIGNOFF) signoff/brc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
 
 check-lane-flow:
 	$(MAKE) --no-print-directory place LEVEL=brc_lane
 
-check-lane-early: check-lane-flow
+check-lane-early: check-lane-flow sram-views
 	$(SIGNOFF) signoff/brc_lane.toml --early build/brc_lane/6_place.odb --out build/signoff/ci_lane_early
 
 check-floorplan: check-lane-flow
 	CHECK_DB=build/brc_lane/6_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-check-top-early:
+check-top-early: sram-views
 	$(MAKE) --no-print-directory synth LEVEL=brc_top
 	$(SIGNOFF) signoff/brc_top.toml --early build/brc_top/1_synth.v --out build/signoff/ci_top_early
 
 check-top:
 	$(MAKE) --no-print-directory place LEVEL=brc_top
 
-check-top-placed-early: check-top
+check-top-placed-early: check-top sram-views
 	$(SIGNOFF) signoff/brc_top.toml --early build/brc_top/6_place.odb --out build/signoff/top_placed_early
 
 # ------------------------------------------------------------------------------
@@ -346,11 +378,11 @@ define judge
 	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(1)/report.json'))['verdict'] != 'PASS')"
 endef
 
-signoff-lane:
+signoff-lane: sram-views
 	@mkdir -p build/signoff
 	$(call judge,brc_lane)
 
-signoff-top:
+signoff-top: sram-views
 	@mkdir -p build/signoff
 	$(call judge,brc_top)
 

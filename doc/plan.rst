@@ -1251,6 +1251,25 @@ Macro                   Each     Per lane   Die
 Total                            24 mW      101 mW
 ======================  =======  =========  =======
 
+These figures are each SRAM's whole power. Sign-off adds ``power.macro_mw``,
+which holds them, to whatever power the macro's Liberty view states, and the
+platform's views state a clock-pin energy of 1.345 pJ an edge and 0.129 mW of
+leakage, which sign-off reads as 3.33 mW a macro at 1.188 GHz. Up to release
+1.0 both levels counted both, about 2.2 times the SRAM power above: 53.94 mW
+of SRAM power in the lane's 71.70 mW (run L9), 8.32 mW for the window table,
+and each lane at 71.70 mW in the top's 304.56 mW (run T16). Sign-off therefore
+reads each SRAM through a view written at build time from the platform's view
+with its power groups removed and its timing unchanged
+(``scripts/sram_view.py``), so that ``power.macro_mw`` is the macro's whole
+power. The layouts and timing do not change. Expected before the first run on
+these views, by scaling run L9's and run T16's figures: the lane at 71.70 -
+53.94 + 24.0 = 41.8 mW and its own drop at about 0.3% a rail, the top at about
+181 mW, and the top's drop at the lanes, which sign-off's analysis sets mostly
+by each lane's current, at about 58% of T16's 2.58% (VDD) and 2.37% (VSS), that
+is about 1.5% and 1.4%, within the top's 2.2%. ``scripts/top_ir.tcl`` takes
+the lanes' power from the lane's sign-off run, so its figures fall in the
+same proportion, to about 0.33% (VDD) and 0.60% (VSS) at the lanes.
+
 ===================
 9 Sizes and margins
 ===================

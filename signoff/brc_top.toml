@@ -29,17 +29,25 @@ sdc  = ["constraints/brc_top/shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------
 
+# Each SRAM is read through its platform view without the view's power
+# groups (scripts/sram_view.py, make sram-views), timing unchanged, so that
+# power.macro_mw of the limits, the specification's figure, is its whole
+# power in power and IR analysis.
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib   = "build/sram_views/fakeram_256x64.lib"
 
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib   = "build/sram_views/fakeram7_64x256.lib"
 
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
+lib   = "build/sram_views/fakeram7_2048x39.lib"
 
 # Hardened lane; its views are written by the lane's own flow
 [[macro]]

@@ -1337,7 +1337,6 @@ module brc_top_tb;
   // one task, which keeps the compiled bench small.
   localparam int STEP_WRITE     = 0;
   localparam int STEP_CHECK     = 1;
-  localparam int STEP_UNCHECKED = 2;
 
   typedef struct {
     int          kind;
@@ -1357,10 +1356,6 @@ module brc_top_tb;
     register_script.push_back('{STEP_WRITE, address, data, strobe, response, 32'd0, ""});
   endfunction
 
-  function automatic void script_write_unchecked(logic [11:0] address, logic [31:0] data);
-    register_script.push_back('{STEP_UNCHECKED, address, data, 4'hF, RESP_OKAY, 32'd0, ""});
-  endfunction
-
   function automatic void script_check(logic [11:0] address, logic [31:0] expected, string name,
                                        logic [31:0] mask = 32'hFFFF_FFFF,
                                        logic [1:0] response = RESP_OKAY);
@@ -1370,8 +1365,6 @@ module brc_top_tb;
   task automatic run_script();
     register_step_t step;
     logic [31:0]    data;
-    logic [1:0]     response;
-    bit             done;
     while (register_script.size() != 0) begin
       step = register_script.pop_front();
       case (step.kind)
@@ -1380,7 +1373,7 @@ module brc_top_tb;
         STEP_CHECK:
           reg_access(step.address, data, step.response, 1'b1, step.data, step.mask, step.name);
         default:
-          axi_write(step.address, step.data, step.strobe, response, done);
+          $fatal(1, "run_script: unknown step kind %0d", step.kind);
       endcase
     end
   endtask
@@ -2493,9 +2486,11 @@ module brc_top_tb;
       script_write(REG_OVF_COUNT + 12'(4 * l), 32'hFFFF_FFFF);
       script_check(REG_OVF_COUNT + 12'(4 * l), 32'h0, $sformatf("OVF_COUNT%0d after a write", l));
     end
-    script_write_unchecked(REG_FRAME_COUNT, 32'hFFFF_FFFF);
+    // Read-only registers ignore a write and answer it with OKAY
+    // (Ballast-BRC Ports and Registers, section 7, register types).
+    script_write(REG_FRAME_COUNT, 32'hFFFF_FFFF);
     script_check(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT after a write");
-    script_write_unchecked(REG_LAST_FRAME_BITS, 32'hFFFF_FFFF);
+    script_write(REG_LAST_FRAME_BITS, 32'hFFFF_FFFF);
     script_check(REG_LAST_FRAME_BITS, 32'h0, "LAST_FRAME_BITS after a write");
 
     // matrix: clamp, width and one distinct value per entry
