@@ -8,7 +8,7 @@ brc_lane,excepted_endpoints,0
 brc_lane,exceptions,3
 brc_lane,hold_slack_ns,0.002254
 brc_lane,period_ns,0.8417
-brc_lane,power_mw,71.6965
+brc_lane,power_mw,41.7632
 brc_lane,setup_slack_ns,0.023737
 brc_lane,synth_cells,42647
 brc_lane,timed_endpoints,47018
@@ -23,7 +23,7 @@ brc_top,exceptions,5
 brc_top,hold_slack_ns,0.002979
 brc_top,max_delays_ns,10.8417
 brc_top,period_ns,0.8417
-brc_top,power_mw,304.561
+brc_top,power_mw,181.502
 brc_top,setup_slack_ns,0.013467
 brc_top,synth_cells,37903
 brc_top,timed_endpoints,40826
