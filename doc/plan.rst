@@ -1270,6 +1270,17 @@ is about 1.5% and 1.4%, within the top's 2.2%. ``scripts/top_ir.tcl`` takes
 the lanes' power from the lane's sign-off run, so its figures fall in the
 same proportion, to about 0.33% (VDD) and 0.60% (VSS) at the lanes.
 
+The run on these views (``SIGNOFF_RELEASE=1 make signoff`` on L9 and T16;
+*Release 1.0.1: SRAM power as specified, both levels judged again*, section 4)
+read the lane at 41.76 mW and the top at 181.50 mW, as expected, and the top's
+drop at 1.50% (VDD, ``u_lane2``) and 1.38% (VSS, ``u_lane3``), as expected, so
+sign-off's IR check passes at the top. ``scripts/top_ir.tcl`` read 0.33% and
+0.60% at the lanes, as expected, and 0.76% and 0.70% in the spine. The lane's
+own drop did not fall as expected: it read 0.43% (VDD) and 0.37% (VSS) against
+0.44% and 0.37% before, because its worst points lie at clock buffers of the
+register tree and at the clock root, whose current did not change, and not at
+the SRAMs; the expectation had scaled that drop with the lane's total power.
+
 ===================
 9 Sizes and margins
 ===================

@@ -377,3 +377,28 @@ ir                open (``tool:``): 2.58% and 2.37% at the lanes, a failure unde
                   the release bars; the own check ``scripts/top_ir.tcl`` passes
 verdict           SIGNOFF FAIL under the release bars (OPEN without them)
 ================  =====================================================================
+
+The power and IR figures of the runs above count every SRAM at its
+specified power plus the 3.33 mW that the platform's view states, about 2.2
+times the specified SRAM power. From release 1.0.1 sign-off reads each SRAM
+without its view's power (``release_101.rst``, section 1); the layouts of L9
+and T16 were then judged again in full with the release bars by
+``SIGNOFF_RELEASE=1 make signoff`` on commit e99427f in the same build
+(``release_101.rst``, section 4), after ``signoff run --only power
+--record`` had written the corrected power of both levels to
+``signoff.csv``.
+
+================  =====================================================================
+Check             Result on e99427f (release bars)
+================  =====================================================================
+lane L9           SIGNOFF PASS, 28 checks: power 41.76 mW (was 71.70 mW), ir 0.43%
+                  and 0.37% (were 0.44% and 0.37%), setup +23.7 ps, hold +2.3 ps
+top T16           SIGNOFF PASS, 29 checks: power 181.50 mW with each lane at
+                  41.76 mW (was 304.56 mW), ir 1.50% at ``u_lane2`` and 1.38% at
+                  ``u_lane3`` (were 2.58% and 2.37%, the ``tool:`` row, now removed),
+                  setup +13.5 ps at SS, hold +3.0 ps at FF
+own checks        flat timing (setup +13.2 ps, hold +2.1 ps at FF, as before), both scan
+                  flushes, both layout checks, ``scripts/top_ir.tcl`` (0.33% and
+                  0.60% at the lanes, 0.76% and 0.70% in the spine), the
+                  four-state check and the reset sweep pass
+================  =====================================================================

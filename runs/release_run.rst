@@ -430,6 +430,12 @@ them and every own check passing.
 9. What stays open
 ==================
 
+(The power and IR figures of this record count every SRAM at its specified
+power plus the 3.33 mW of its platform view. Release 1.0.1 counts the
+specified power alone, and its judgement of L9 and T16 passes the top's IR
+check at 1.50% and 1.38%; the IR row below was removed then:
+``release_101.rst``.)
+
 - The top's IR row (``signoff/pending``, reason starting ``tool:``): sign-off
   draws each lane instance's power at one column of points in the middle of
   the lane and reads 2.58% and 2.37% against the top's 2.2%; the own check

@@ -14,55 +14,55 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 
 ![Routed top with its four lanes, run T16](runs/brc_top_small.png)
 
-**Status: release 1.0; the design is not signed off.** The lane is SIGNOFF
-PASS; the top is SIGNOFF OPEN on one item whose reason is a limit of the
-sign-off tool, a FAIL under the release bars. The RTL is frozen (commit `d421d82`), and the bench,
-coverage, mutants and the four-state check pass on it. Both levels have full
-scan. The figures below come from the clean `make signoff` of
-`runs/release_run.rst`: a fresh clone whose `build/` began empty on commit
-`9a07456` and was brought to commit `962fa5f` by `make`, stage by stage as
-their inputs changed (the top's global route at `e3cebb1`, its routed ECO at
-`8d54d2f` and at `962fa5f`, the last built in a copy of the build whose top
-folder then took the place of the build's, stage stamps equal). Its last
-invocation, `SIGNOFF_RELEASE=1 make
-signoff` on commit `c3be5a5`, ran every check again and ended with 9 passed
-and 1 failed in 113 minutes. The build was carried across four invocations
-because one from an empty `build/` takes about 6.4 hours on this machine. The
-top built again from its synthesis in one invocation on the same inputs
-(run T16r) is not bit for bit T16, because the router's track assignment
-did not repeat, and passed sign-off's slack, clocks and electrical checks
-and flat timing within 1 ps of T16's figures (`runs/release_run.rst`,
-section 10).
+**Status: release 1.0.1; both levels are SIGNOFF PASS with the release bars
+on the layouts of release 1.0, but the release run from an empty `build/` in
+one invocation is not done.** Sign-off now counts each SRAM at the
+specification's power alone (2.5, 4 and 5 mW): up to release 1.0 it added
+the platform views' own 3.33 mW a macro on top, about 2.2 times the specified
+SRAM power, which put the top's IR drop over its share (`runs/release_101.rst`,
+section 1). With that corrected, `SIGNOFF_RELEASE=1 make signoff` on commit
+`e99427f`, in the clean build of release 1.0 with every stage up to date
+(lane L9, top T16), ran every check again and ended with 10 passed and 0 failed
+(94 minutes; `runs/release_101.rst`, section 4). The RTL is frozen
+(commit `d421d82`), and the bench, coverage, mutants and the four-state check
+pass on it. Both levels have full scan.
+
+What is not done: the same command on an empty `build/`, in one invocation,
+has not run to its end. Started on commit `e99427f`, it was stopped after 167
+minutes in the lane's detailed routing (whose first seven passes repeated
+L9's), because the whole invocation takes about 5.6 to 6.2 hours on this
+machine (`runs/release_101.rst`, section 3). T16 itself was built in a build
+carried across four invocations (`runs/release_run.rst`); a top built again
+from its synthesis in one invocation routes differently (run T16r) and met
+the same timing checks within 1 ps, but was not judged by DRC, LVS, IR or the
+function checks there.
 
 - The lane (run L9) is **SIGNOFF PASS** with the release bars (28 checks),
   among them routing, DRC, LVS, equivalence, the register comparison with
-  the RTL, gate-level simulation, IR drop (0.44% and 0.37% against 0.8%),
-  clock-pin slew (40.7 ps at TT against 60) and timing in both modes at SS,
-  TT and FF (setup +23.7 ps, hold +2.3 ps). Its own checks pass:
-  utilization 56.05% in the 55.5% to 56.5% window, the scan flush through
-  all four chains.
-- The top (run T16, on the lane of L9) is **not signed off**: 28 of its
-  checks pass, among them DRC, LVS, routing, equivalence, the register
+  the RTL, gate-level simulation, power (41.76 mW, 71.70 mW before the SRAM
+  correction), IR drop (0.43% and 0.37% against 0.8%), clock-pin slew
+  (40.7 ps at TT against 60) and timing in both modes at SS, TT and FF
+  (setup +23.7 ps, hold +2.3 ps). Its own checks pass: utilization 56.05%
+  in the 55.5% to 56.5% window, the scan flush through all four chains.
+- The top (run T16, on the lane of L9) is **SIGNOFF PASS** with the release
+  bars (29 checks), among them DRC, LVS, routing, equivalence, the register
   comparison, gate-level simulation, mutants, slew and capacitance, port
-  skew, clock-pin slew (42.8 ps at TT), the levels check on L9 and setup and
-  hold in both modes at every corner (+13.5 ps at SS, +3.0 ps at FF). One
-  item stays open, so its verdict is SIGNOFF OPEN (FAIL under the release
-  bars):
-  - IR drop: sign-off draws each lane's power at one column of points in the
-    middle of the lane and reads 2.58% and 2.37% at the lanes against the
-    top's 2.2% (a row in `signoff/pending` whose reason starts `tool:`). The
-    stand-in `scripts/top_ir.tcl` (in `make signoff`), which spreads each
-    lane's power over its pin crossings and draws the spine at sign-off's
-    per-cell power on the workload, passes on T16: 0.56% and 1.03% at the
-    lanes, 0.79% and 0.73% in the spine.
+  skew, clock-pin slew (42.8 ps at TT), the levels check on L9, power
+  (181.50 mW with each lane at its run's 41.76 mW; 304.56 mW before), IR
+  drop (1.50% at `u_lane2` and 1.38% at `u_lane3` against the top's 2.2%;
+  2.58% and 2.37% before) and setup and hold in both modes at every corner
+  (+13.5 ps at SS, +3.0 ps at FF). No sign-off item is pending.
 - Flat timing across both levels (`scripts/flat_timing.sh`, L9 and T16)
-  passes in both modes at SS, TT and FF (setup +13.2 ps at SS, hold +2.1 ps
-  at FF), and the flat clock tree passes at every corner: `core_clk` skew
-  71.7 ps at SS, 56.4 ps at TT and 51.8 ps at FF against 100 ps, insertion
-  up to 499.5 ps (`core_clk`) and 452.0 ps (`axi_clk`) at SS.
+  passes in both modes at SS, TT and FF (setup +13.2 ps at SS, hold
+  +2.1 ps at FF), and the flat clock tree passes at every corner:
+  `core_clk` skew 71.7 ps at SS, 56.4 ps at TT and 51.8 ps at FF against
+  100 ps, insertion up to 499.5 ps (`core_clk`) and 452.0 ps (`axi_clk`) at
+  SS; the tables equal release 1.0's figure for figure.
 - The scan flushes (the lane's 4 chains; the top's 20 with the four lanes),
-  both levels' layout targets, the top's IR stand-in, the four-state check
-  and the every-cycle reset sweep pass.
+  both levels' layout targets, the top's IR check of its own
+  (`scripts/top_ir.tcl`, each lane's power spread over its pin crossings:
+  0.33% and 0.60% at the lanes, 0.76% and 0.70% in the spine), the
+  four-state check and the every-cycle reset sweep pass.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
@@ -74,8 +74,9 @@ The table below compares the specification's targets with the latest
 measured figure; each figure names the run that produced it and the commit of
 the flow that built it (records and the table of runs in `runs/README.rst`).
 Lane figures are from L9 and top and flat figures from T16, the clean build
-of `runs/release_run.rst` (flow of commit `962fa5f`, judged on `c3be5a5`;
-T16 built on the lane of L9). Figures that rest on the SRAMs' typical-only
+of `runs/release_run.rst` (flow of commit `962fa5f`; T16 built on the lane
+of L9), judged again on `e99427f` with the specification's SRAM power
+(`runs/release_101.rst`, section 4). Figures that rest on the SRAMs' typical-only
 views or on the lane abstract are estimates.
 
 | Target (specification) | Limit | Measured | Source |
@@ -94,13 +95,13 @@ views or on the lane abstract are estimates.
 | Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L9 and T16 sign-off |
 | SLVT share | <= 32% of cells | lane 23.3% (L9), spine 15.7%, die 21.9% (T16) | runs L9, T16, `scripts/check_top.tcl` |
 | Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 71.7 ps at SS, 56.4 at TT, 51.8 at FF; insertion up to 499.5 ps (`core_clk`) and 452.0 ps (`axi_clk`) at SS | flat clock tree of L9 and T16, `scripts/clock_tree.tcl` |
-| Static IR drop | 3% per rail (top 2.2%, lane 0.8%) | lane 0.44% (VDD) and 0.37% (VSS); top 2.58% and 2.37% at the lanes as sign-off draws their power (open, `tool:`); `scripts/top_ir.tcl` 0.56% and 1.03% at the lanes, 0.79% and 0.73% in the spine at the workload's power (passes) | L9 and T16 sign-off, `scripts/top_ir.tcl` on T16 |
+| Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.43% (VDD) and 0.37% (VSS); top 1.50% (VDD, `u_lane2`) and 1.38% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` 0.33% and 0.60% at the lanes, 0.76% and 0.70% in the spine, at most 0.97% with the lane's own drop; before the SRAM correction the top read 2.58% and 2.37% | L9 and T16 sign-off and `scripts/top_ir.tcl` on `e99427f` (`runs/release_101.rst`, section 4) |
 | Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L9) and the top's 20 chains with the four lanes (T16, 2,541 cycles, 43,504 elements) | `scripts/scan_flush.sh` |
 | Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L9; limit 43,000 counts synthesis: 42,647), top 41,459 (T16), 229,451 standard cells in all, 37 macros | runs L9, T16 |
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep runs in `scripts/reset_sweep.sh` | `make reset-sweep` |
 | Mutants | 26 of 30, 14 of 20 | passes the bar | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at both levels | lane L9 PASS with the release bars (28 checks); top T16: 28 checks pass, open: IR (`tool:`), so OPEN (FAIL under the release bars); flat timing passes | clean `make signoff`, last invocation on `c3be5a5`, `runs/release_run.rst` |
+| Sign-off | SIGNOFF PASS at both levels | lane L9 PASS with the release bars (28 checks); top T16 PASS with the release bars (29 checks); flat timing passes; not yet from an empty `build/` in one invocation | `SIGNOFF_RELEASE=1 make signoff` on `e99427f` in the clean build of release 1.0, `runs/release_101.rst` |
 
 ## Layout of the repository
 
@@ -110,6 +111,7 @@ views or on the lane abstract are estimates.
 | `models/` | behavioral models of the three SRAM macros |
 | `model/` | bit-exact Python reference model, decoder and case generator |
 | `tests/cases/` | generated test cases (stimulus, register writes, expected output) |
+| `tests/sram_view/` | two deliberate bad Liberty inputs that the SRAM view generator must refuse |
 | `tb/` | self-checking top-level testbench (twelve runs), four-state check, scan flush bench |
 | `constraints/` | SDC by level, clock, interface and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the project's own Tcl stages per level |
@@ -130,11 +132,12 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane flow through placement with its guards, `signoff run --early` on the placed lane and the top's netlist, and the floorplan and scan target check; ends with `N passed, N failed` |
+| `make test` | the CI checks: the SRAM sign-off views and their generator's refusals (`make check-sram-views`), `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane flow through placement with its guards, `signoff run --early` on the placed lane and the top's netlist, and the floorplan and scan target check; ends with `N passed, N failed` |
 | `make final LEVEL=brc_lane` | lane synthesis, floorplan, scan swap, grid, placement, scan stitch, repair, clock tree, routing, ECO, fill and GDS |
 | `make views LEVEL=brc_lane`, `make views LEVEL=brc_top` | hand-off views of each level from its final database: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, flat SDC per mode |
 | `make final LEVEL=brc_top` | the same for the top, against the lane's views, with the lane's GDS merged |
 | `make signoff` | both levels to GDS, `signoff run` on each, flat timing and clock tree across the hierarchy, scan flush at both levels, layout targets, the top's IR stand-in, the four-state check and the every-cycle reset sweep, run side by side as their inputs are ready, the top's sign-off after the lane's, whose power and verdict it reads (`scripts/signoff_all.sh`); ends with `N passed, N failed` and the wall time. `SIGNOFF_RELEASE=1` judges both levels with the release bars; `make signoff-serial` runs the same checks one after another |
+| `make sram-views` | each SRAM's Liberty view for sign-off in `build/sram_views/`: the platform's view without its power groups, timing unchanged (`scripts/sram_view.py`), so that the specification's figure in `power.macro_mw` is the SRAM's whole power; every sign-off target writes them first |
 | `make top-port-slack` | the top's worst setup (SS) and hold (FF) slack per port group on its final database, one corner a session (`scripts/top_port_slack.tcl`), for the integration notes' port-budget table |
 | `make reset-sweep` | the bench's reset sweep over every cycle of the register transfers (`scripts/reset_sweep.sh`) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
