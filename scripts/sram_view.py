@@ -7,7 +7,7 @@
 #
 # Sign-off adds power.macro_mw to whatever power a macro's Liberty view
 # states. The specification fixes each SRAM's power for power and IR analysis
-# (Ballast-BRC Requirements, section on targets), and the limits files hold
+# (Ballast-BRC Specification, section 8), and the limits files hold
 # those figures in power.macro_mw, so sign-off reads each SRAM through a view
 # that states no power of its own. This script writes that view from the
 # platform's: it removes every internal_power and leakage_power group, every
