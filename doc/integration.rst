@@ -67,7 +67,12 @@ reads the clock, boundary, driver and port files of its level.
 The figures of this section were read from the routed top of run T11 and from
 the lane of run L8. The final runs, T16 and L9, have the same outlines, the
 same lane and table positions and the same pins (the PINS section of T16's
-DEF equals T15's, T15's equals T13's, and T13 kept T11's). The die of ``brc_top`` is 360.342 um wide and 365.850 um
+DEF equals T15's, T15's equals T13's, and T13 kept T11's). Release 1.0.1's
+top is run T16e, T16's flow built again from an empty build in the release
+run (``runs/release_101.rst``, section 7), with the same floorplan and
+lane (its DEF's PINS section equals T16's); its routing differs from T16's, and its sign-off and flat figures are
+in that record. The port-slack, flat-timing and clock tables of this
+document are T16's. The die of ``brc_top`` is 360.342 um wide and 365.850 um
 tall, and its core is the whole die, so the lanes reach the die's edges. The
 lane's outline is 152.118 um by 181.710 um, with its core 2.160 um inside each
 edge. The spine between the lane columns is 56.106 um wide, from x = 152.118 um
@@ -524,6 +529,11 @@ Level  SRAM power counted, release 1.0           SRAM power counted, release 1.0
 lane   8 x 5.83 + 7.33 = 53.94 mW                8 x 2.5 + 4.0 = 24.01 mW           71.70 mW (L9)     41.76 mW (L9)
 top    window table 8.32 mW, each lane 71.70 mW  table 5.0 mW, each lane 41.76 mW   304.56 mW (T16)   181.50 mW (T16)
 =====  ========================================  =================================  ================  ==================
+
+The release run of 1.0.1 read the same 41.76 mW for the lane (L9 built
+again) and 181.50 mW for its top T16e, with the drop at 1.50% (VDD,
+``u_lane2``) and 1.38% (VSS, ``u_lane3``) against 2.2%
+(``runs/release_101.rst``, section 7).
 
 With the inflated SRAM power, sign-off read the top's drop at 2.58% (VDD,
 ``u_lane2``) and 2.37% (VSS, ``u_lane3``) on runs T11 to T16, above the top's

@@ -49,6 +49,7 @@ T14    top       frozen (d421d82)            GDS, timing checked   -10.0    -19.
 T15    top       frozen (d421d82)            GDS, sign-off run     +13.5    0           +0.1     0         0      41,459  6,489   release_run.rst
 T16    top       frozen (d421d82)            GDS, sign-off run     +13.5    0           +3.0     0         0      41,459  6,489   release_run.rst
 T16r   top       frozen (d421d82)            GDS, timing checked   +13.0    0           +2.7     0         0                      release_run.rst
+T16e   top       frozen (d421d82)            GDS, sign-off PASS    +9.2     0           +2.4     0         0      41,459  6,489   release_101.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -78,14 +79,18 @@ its timing figures and DRC count are sign-off's. T16r is T16's flow built again
 from the top's synthesis in one invocation on the same inputs, judged by
 sign-off's slack, clocks and electrical checks and by flat timing only (its
 DRC figure is the router's); its routing took another course from the
-router's track assignment on (``release_run.rst``, section 10).
+router's track assignment on (``release_run.rst``, section 10). T16e is
+T16's flow built once more, from an empty ``build/`` in the one invocation
+of ``SIGNOFF_RELEASE=1 make signoff`` on commit f05bf94 that made release
+1.0.1; it was judged in full with the release bars (SIGNOFF PASS, 29
+checks), and its lane repeated L9 exactly (``release_101.rst``, section 7).
 
 2. Current layouts
 ==================
 
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
-(run T16, with ``brc_top_small.png`` for the README; both written by
-``scripts/layout_picture.py`` from T16's GDS). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
+(run T16e, with ``brc_top_small.png`` for the README; both written by
+``scripts/layout_picture.py`` from T16e's GDS, the top of release 1.0.1). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
 routing layers up to M6, run L8), and ``brc_lane_clock.png`` shows the clock
 nets of run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
@@ -401,4 +406,23 @@ own checks        flat timing (setup +13.2 ps, hold +2.1 ps at FF, as before), b
                   flushes, both layout checks, ``scripts/top_ir.tcl`` (0.33% and
                   0.60% at the lanes, 0.76% and 0.70% in the spine), the
                   four-state check and the reset sweep pass
+================  =====================================================================
+
+Release 1.0.1 itself is the run of ``SIGNOFF_RELEASE=1 make signoff`` on a
+fresh clone of commit f05bf94 with an empty ``build/``, in one invocation
+(``release_101.rst``, section 7): 10 passed, 0 failed, 272 minutes.
+
+================  =====================================================================
+Check             Result of the release run on f05bf94 (release bars)
+================  =====================================================================
+lane (L9 again)   SIGNOFF PASS, 28 checks; detailed routing and every figure as L9's:
+                  power 41.76 mW, ir 0.43% and 0.37%, setup +23.7 ps, hold +2.3 ps
+top T16e          SIGNOFF PASS, 29 checks: power 181.50 mW, ir 1.50% at ``u_lane2``
+                  and 1.38% at ``u_lane3``, setup +9.2 ps at SS, hold +2.4 ps at FF,
+                  port skew 29.6 ps, clock-pin slew 42.8 ps, record 17 of 17
+own checks        flat timing (setup +8.9 ps at SS, hold +2.3 ps at FF; ``core_clk``
+                  skew 71.0, 55.7 and 50.9 ps), both scan flushes, both layout
+                  checks, ``scripts/top_ir.tcl`` (0.33% and 0.60% at the lanes,
+                  0.76% and 0.69% in the spine), the four-state check and the
+                  reset sweep pass
 ================  =====================================================================

@@ -89,7 +89,8 @@ violation for violation (13,996, 1,987, 1,792, 125, 27, 24, 24); the
 detailed routing had taken 139 minutes so far, against 127 minutes for all
 of L9's.
 
-It was stopped because it could not end within the working session. On
+It was stopped because it could not end within the working session; the
+release run of section 7 later ran the same command to its end. On
 this machine the invocation's critical path is the lane to its views (158
 minutes in the first invocation of the clean build of release 1.0, and
 longer here), the top's flow after them (28 minutes to global route, about
@@ -182,17 +183,94 @@ the correction does not touch.
 6. What stays open
 ==================
 
-- One ``SIGNOFF_RELEASE=1 make signoff`` from an empty ``build/`` in one
-  invocation has not run to its end (section 3). The verdicts above are on
-  the layouts of release 1.0, built in a build carried across invocations;
-  a top built again from its synthesis routes differently (T16r,
-  ``release_run.rst``, section 10), and such a top has not been judged by
-  DRC, LVS, IR or the function checks here.
-- ``signoff.csv``'s top power row was written with the lane's power given in
-  an uncommitted copy of the top's configuration (section 2); the run of
-  section 4 read the same 181.50 mW from the lane's own run.
+- ``signoff.csv``'s rows are L9's and T16's (section 2); the release run of
+  section 7 read L9's figures again and T16e's within 2% of T16's (record
+  passed at both levels), and the rows were not rewritten.
 - ``scripts/top_ir.tcl`` reads the platform's SRAM views, so it draws the
   window table at its 5 mW plus the view's 0.129 mW of leakage; the lanes'
   SRAMs reach it through the lane's sign-off power and are drawn as
   specified.
+- The top does not repeat from one build to the next (section 7); the
+  integration notes' port-slack, flat-timing and clock tables are T16's.
 
+7. The release run: one invocation from an empty build/
+=======================================================
+
+``SIGNOFF_RELEASE=1 make signoff`` ran on a fresh clone of commit f05bf94
+(``sram_view.py``'s header comment changed after e99427f, nothing else)
+with an empty ``build/`` and an unmodified checkout, from 15:43:38 to
+20:15:58 on the same machine, with nothing else run beside it but short
+reads of its logs and the layout pictures of its top. It built both levels from the RTL and judged them in
+order, and ended with 10 passed and 0 failed after 272 minutes, exit
+status 0:
+
+::
+
+   15:43:38 build lane
+   15:44:54 built top_synth (76 s)
+   17:52:41 built lane (7743 s)
+   17:54:53 built lane_views (132 s)
+   18:27:56 PASS signoff-lane (1983 s)
+   19:34:12 built top (5959 s)
+   20:08:42 PASS signoff-top (2070 s)
+   20:15:58 PASS flat-timing (436 s)
+
+   PASS signoff-lane (1983 s)
+   PASS signoff-top (2070 s)
+   PASS flat-timing (436 s)
+   PASS scan-flush-lane (110 s)
+   PASS scan-flush-top (910 s)
+   PASS layout-lane (20 s)
+   PASS layout-top (6 s)
+   PASS top-ir (139 s)
+   PASS xcheck (45 s)
+   PASS reset-sweep (100 s)
+   brc_lane: SIGNOFF PASS brc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   brc_top: SIGNOFF PASS brc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   10 passed, 0 failed, wall time 272 min
+
+- The lane repeated L9 exactly: detailed routing 13,996, 1,987, 1,792, 125,
+  27, 24, 24 and 0 violations; its three timing views and its abstract equal
+  byte for byte those in T16r's build, and its sign-off summary figures
+  equal L9's. SIGNOFF PASS with the release bars,
+  28 checks, record 16 of 16: power 41.763 mW (SRAMs 24.009 mW), IR
+  0.43357% (VDD, ``clkbuf_5_8_0_clk_regs``) and 0.37314% (VSS,
+  ``clkbuf_0_clk``) against 0.8%, setup +23.737 ps at SS, hold +2.254 ps at
+  FF, clock-pin slew 40.7 ps at TT, utilization 56.05%.
+- The top is run T16e, T16's flow on the same inputs. Its logs equal
+  T16r's line for line up to global route, but its databases differ in
+  bytes from the scan swap on, and detailed routing took another course
+  from track assignment on (24,718 vertical wires against T16r's 24,645;
+  11,781, 1,428, 761, 15, 3, 3 and 0 violations, where T16r had 11,808 in
+  the first pass and was clean in the fifth). The routed ECO made 177 and 2
+  threshold swaps for hold and left no endpoint under zero. SIGNOFF PASS
+  with the release bars, 29 checks, DRC, LVS, routing, equivalence, rtl,
+  gatesim, mutants, levels and record (17 of 17) among them:
+
+  ::
+
+     setup +9.152 ps (func, SS)        hold +2.407 ps (func, FF), +13.711 ps (TT), +16.869 ps (SS)
+     power 181.50 mW                   macros 172.05 mW (the four lanes and the window table)
+     pass drop/VDD: 1.5031 % (at most 2.2), 10.5 mV at u_lane2 (76.059, 89.457)
+     pass drop/VSS: 1.3786 % (at most 2.2), 9.65 mV at u_lane3 (284.283, 89.073)
+     slew/func/TT: 42.792 ps (at most 60)
+     port_skew/shift/SS/core_clk: 0.029564 ns (at most 0.5)
+     port_skew/func/SS/core_clk: 0.021148 ns (at most 0.042085)
+
+  Its placed cells (41,459), cell area (6,489 um2) and SLVT share (15.7%)
+  equal T16's.
+- Flat timing of L9 and T16e (``flat_T16e.txt``) passed in both modes at
+  every corner: setup +8.9 ps at SS, hold +2.3 ps at FF and +7.9 ps at TT;
+  ``core_clk`` skew 71.0 ps at SS, 55.7 at TT and 50.9 at FF against
+  100 ps, insertion up to 498.7 ps (``core_clk``) and 452.1 ps
+  (``axi_clk``) at SS.
+- ``scripts/top_ir.tcl``: lanes up to 0.327% (VDD, ``u_lane2``) and 0.601%
+  (VSS, ``u_lane2``), 0.974% at worst with the lane's own drop, against
+  2.2% and 3%; spine 0.757% (VDD) and 0.694% (VSS).
+- The top's scan flush shifted 2,541 cycles through its 20 chains with the
+  four lanes (43,504 elements, 0 chains failed); ``check_top`` met its 11
+  targets (utilization 91.46%); the lane's scan flush and layout targets,
+  the four-state check and the reset sweep passed.
+
+The layout pictures ``brc_top_layout.png`` and ``brc_top_small.png`` are
+T16e's, written by ``scripts/layout_picture.py`` from this run's GDS.

@@ -12,57 +12,66 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 (9 SRAM macros) is placed four times, mirrored around the spine `brc_top`
 (one 2048x39 macro), 37 macros in all.
 
-![Routed top with its four lanes, run T16](runs/brc_top_small.png)
+![Routed top with its four lanes, run T16e](runs/brc_top_small.png)
 
-**Status: release 1.0.1; both levels are SIGNOFF PASS with the release bars
-on the layouts of release 1.0, but the release run from an empty `build/` in
-one invocation is not done.** Sign-off now counts each SRAM at the
+**Status: release 1.0.1 (commit `f05bf94`) is SIGNOFF PASS at both levels
+with the release bars, from an empty `build/` in one invocation.**
+`SIGNOFF_RELEASE=1 make signoff` ran on a fresh clone of `f05bf94` with an
+empty `build/` and ended with 10 passed and 0 failed in 272 minutes
+(`runs/release_101.rst`, section 7). Sign-off counts each SRAM at the
 specification's power alone (2.5, 4 and 5 mW): up to release 1.0 it added
 the platform views' own 3.33 mW a macro on top, about 2.2 times the specified
 SRAM power, which put the top's IR drop over its share (`runs/release_101.rst`,
-section 1). With that corrected, `SIGNOFF_RELEASE=1 make signoff` on commit
-`e99427f`, in the clean build of release 1.0 with every stage up to date
-(lane L9, top T16), ran every check again and ended with 10 passed and 0 failed
-(94 minutes; `runs/release_101.rst`, section 4). The RTL is frozen
-(commit `d421d82`), and the bench, coverage, mutants and the four-state check
-pass on it. Both levels have full scan.
+section 1). The RTL is frozen (commit `d421d82`), and the bench, coverage,
+mutants and the four-state check pass on it. Both levels have full scan.
 
-What is not done: the same command on an empty `build/`, in one invocation,
-has not run to its end. Started on commit `e99427f`, it was stopped after 167
-minutes in the lane's detailed routing (whose first seven passes repeated
-L9's), because the whole invocation takes about 5.6 to 6.2 hours on this
-machine (`runs/release_101.rst`, section 3). T16 itself was built in a build
-carried across four invocations (`runs/release_run.rst`); a top built again
-from its synthesis in one invocation routes differently (run T16r) and met
-the same timing checks within 1 ps, but was not judged by DRC, LVS, IR or the
-function checks there.
-
-- The lane (run L9) is **SIGNOFF PASS** with the release bars (28 checks),
-  among them routing, DRC, LVS, equivalence, the register comparison with
-  the RTL, gate-level simulation, power (41.76 mW, 71.70 mW before the SRAM
+- The lane, built in that run, repeated run L9 exactly (detailed routing
+  13,996, 1,987, 1,792, 125, 27, 24, 24, 0 violations; every sign-off figure
+  equal) and is **SIGNOFF PASS** with the release bars (28 checks), among
+  them routing, DRC, LVS, equivalence, the register comparison with the RTL,
+  gate-level simulation, power (41.76 mW; 71.70 mW before the SRAM
   correction), IR drop (0.43% and 0.37% against 0.8%), clock-pin slew
   (40.7 ps at TT against 60) and timing in both modes at SS, TT and FF
   (setup +23.7 ps, hold +2.3 ps). Its own checks pass: utilization 56.05%
   in the 55.5% to 56.5% window, the scan flush through all four chains.
-- The top (run T16, on the lane of L9) is **SIGNOFF PASS** with the release
-  bars (29 checks), among them DRC, LVS, routing, equivalence, the register
-  comparison, gate-level simulation, mutants, slew and capacitance, port
-  skew, clock-pin slew (42.8 ps at TT), the levels check on L9, power
-  (181.50 mW with each lane at its run's 41.76 mW; 304.56 mW before), IR
-  drop (1.50% at `u_lane2` and 1.38% at `u_lane3` against the top's 2.2%;
-  2.58% and 2.37% before) and setup and hold in both modes at every corner
-  (+13.5 ps at SS, +3.0 ps at FF). No sign-off item is pending.
-- Flat timing across both levels (`scripts/flat_timing.sh`, L9 and T16)
-  passes in both modes at SS, TT and FF (setup +13.2 ps at SS, hold
-  +2.1 ps at FF), and the flat clock tree passes at every corner:
-  `core_clk` skew 71.7 ps at SS, 56.4 ps at TT and 51.8 ps at FF against
-  100 ps, insertion up to 499.5 ps (`core_clk`) and 452.0 ps (`axi_clk`) at
-  SS; the tables equal release 1.0's figure for figure.
+- The top, built in that run on that lane, is run T16e: T16's flow, whose
+  detailed routing took another course than T16's and T16r's (first pass
+  11,781 violations, clean in the seventh). It is **SIGNOFF PASS** with the
+  release bars (29 checks), among them DRC, LVS, routing, equivalence, the
+  register comparison, gate-level simulation, mutants, slew and capacitance,
+  port skew (29.6 ps), clock-pin slew (42.8 ps at TT), the levels check,
+  power (181.50 mW with each lane at its run's 41.76 mW; 304.56 mW before),
+  IR drop (1.50% at `u_lane2` and 1.38% at `u_lane3` against the top's
+  2.2%; 2.58% and 2.37% before), record (17 figures within 2% of
+  `runs/signoff.csv`) and setup and hold in both modes at every corner
+  (setup +9.2 ps at SS, hold +2.4 ps at FF). No sign-off item is pending.
+- Flat timing across both levels (`scripts/flat_timing.sh`, L9 and T16e)
+  passes in both modes at SS, TT and FF (setup +8.9 ps at SS, hold
+  +2.3 ps at FF), and the flat clock tree passes at every corner:
+  `core_clk` skew 71.0 ps at SS, 55.7 ps at TT and 50.9 ps at FF against
+  100 ps, insertion up to 498.7 ps (`core_clk`) and 452.1 ps (`axi_clk`) at
+  SS.
 - The scan flushes (the lane's 4 chains; the top's 20 with the four lanes),
   both levels' layout targets, the top's IR check of its own
   (`scripts/top_ir.tcl`, each lane's power spread over its pin crossings:
-  0.33% and 0.60% at the lanes, 0.76% and 0.70% in the spine), the
+  0.33% and 0.60% at the lanes, 0.76% and 0.69% in the spine), the
   four-state check and the every-cycle reset sweep pass.
+
+What stays open:
+
+- The top does not repeat from one build to the next. T16, T16r and T16e
+  are the same flow on the same inputs, and their slacks differ by a few
+  picoseconds (top setup +13.5, +13.0 and +9.2 ps). T16r's and T16e's logs
+  agree line for line up to global route, but their databases differ in
+  bytes from the top's scan swap on, and detailed routing then took another
+  course. The cause of the differing bytes was not traced.
+- `runs/signoff.csv` keeps T16's top figures; T16e's are within its 2%
+  (record passed). The integration notes' port-slack, flat-timing and
+  clock tables are T16's, read on release 1.0's top; T16e's flat figures
+  are in `runs/release_101.rst`, section 7.
+- `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
+  (5 mW plus the view's 0.129 mW of leakage).
+- `.ci/run` takes about 26 to 30 minutes, over its 20-minute aim.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
@@ -73,35 +82,36 @@ area reduction is planned before release.
 The table below compares the specification's targets with the latest
 measured figure; each figure names the run that produced it and the commit of
 the flow that built it (records and the table of runs in `runs/README.rst`).
-Lane figures are from L9 and top and flat figures from T16, the clean build
-of `runs/release_run.rst` (flow of commit `962fa5f`; T16 built on the lane
-of L9), judged again on `e99427f` with the specification's SRAM power
-(`runs/release_101.rst`, section 4). Figures that rest on the SRAMs' typical-only
+Lane figures are from L9, which the release run of 1.0.1 repeated exactly.
+Sign-off, flat-timing and IR figures of the top are from T16e, the top of
+that run (`runs/release_101.rst`, section 7; flow of commit `962fa5f`, on
+the lane of L9); rows that name T16 were read on release 1.0's top, whose
+floorplan, pins and cell counts T16e shares. Figures that rest on the SRAMs' typical-only
 views or on the lane abstract are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +23.7 ps; top +13.5 ps; flat +13.2 ps | L9 and T16 sign-off, flat timing of L9 and T16 |
-| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +2.3 ps (FF) in func and shift; top +3.0 ps (FF) in func and shift; flat +2.1 ps at FF, +7.9 ps at TT | L9 and T16 sign-off, flat timing of L9 and T16 |
-| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T16 sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +23.7 ps; top +9.2 ps; flat +8.9 ps | L9 and T16e sign-off, flat timing of L9 and T16e |
+| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +2.3 ps (FF) in func and shift; top +2.4 ps (FF) in func and shift; flat +2.3 ps at FF, +7.9 ps at TT | L9 and T16e sign-off, flat timing of L9 and T16e |
+| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T16e sign-off |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7523 Gsample/s | bench run test=workload |
 | Window search latency | <= 256 cycles | 222 cycles worst case (218 in `spine_search` at NUM_EVALUATORS 2, plus 4 register stages) | unit bench of `spine_search` |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
 | Lane utilization | 56% | 56.05% (window 55.5% to 56.5%; L7 read 55.13%, L6 57.82%) | runs L8 and L9, `scripts/check_floorplan.tcl` |
 | Lane outline | at most 28,000 um2 | 152.118 x 181.710 um, 27,641 um2 | runs L8 and L9 |
 | Lane aspect, pin side | 1.2, spine-facing edge | 181.710 / 152.118 um = 1.195, every signal pin on the west edge | runs L8 and L9 |
-| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T16, `scripts/check_top.tcl` |
-| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T16, `scripts/check_top.tcl` |
-| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L9 and T16 sign-off |
-| SLVT share | <= 32% of cells | lane 23.3% (L9), spine 15.7%, die 21.9% (T16) | runs L9, T16, `scripts/check_top.tcl` |
-| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 71.7 ps at SS, 56.4 at TT, 51.8 at FF; insertion up to 499.5 ps (`core_clk`) and 452.0 ps (`axi_clk`) at SS | flat clock tree of L9 and T16, `scripts/clock_tree.tcl` |
-| Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.43% (VDD) and 0.37% (VSS); top 1.50% (VDD, `u_lane2`) and 1.38% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` 0.33% and 0.60% at the lanes, 0.76% and 0.70% in the spine, at most 0.97% with the lane's own drop; before the SRAM correction the top read 2.58% and 2.37% | L9 and T16 sign-off and `scripts/top_ir.tcl` on `e99427f` (`runs/release_101.rst`, section 4) |
-| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L9) and the top's 20 chains with the four lanes (T16, 2,541 cycles, 43,504 elements) | `scripts/scan_flush.sh` |
-| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L9; limit 43,000 counts synthesis: 42,647), top 41,459 (T16), 229,451 standard cells in all, 37 macros | runs L9, T16 |
+| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | runs T16 and T16e, `scripts/check_top.tcl` |
+| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | runs T16 and T16e, `scripts/check_top.tcl` |
+| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L9 and T16e sign-off |
+| SLVT share | <= 32% of cells | lane 23.3% (L9), spine 15.7%, die 21.9% (T16 and T16e) | runs L9, T16e, `scripts/check_top.tcl` |
+| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 71.0 ps at SS, 55.7 at TT, 50.9 at FF; insertion up to 498.7 ps (`core_clk`) and 452.1 ps (`axi_clk`) at SS | flat clock tree of L9 and T16e, `scripts/clock_tree.tcl` |
+| Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.43% (VDD) and 0.37% (VSS); top 1.50% (VDD, `u_lane2`) and 1.38% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` 0.33% and 0.60% at the lanes, 0.76% and 0.69% in the spine, at most 0.97% with the lane's own drop; before the SRAM correction the top read 2.58% and 2.37% (T16) | L9 and T16e sign-off and `scripts/top_ir.tcl` in the release run on `f05bf94` (`runs/release_101.rst`, section 7) |
+| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L9) and the top's 20 chains with the four lanes (T16e, 2,541 cycles, 43,504 elements) | `scripts/scan_flush.sh` |
+| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L9; limit 43,000 counts synthesis: 42,647), top 41,459 (T16 and T16e), 229,451 standard cells in all, 37 macros | runs L9, T16e |
 | Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep runs in `scripts/reset_sweep.sh` | `make reset-sweep` |
 | Mutants | 26 of 30, 14 of 20 | passes the bar | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at both levels | lane L9 PASS with the release bars (28 checks); top T16 PASS with the release bars (29 checks); flat timing passes; not yet from an empty `build/` in one invocation | `SIGNOFF_RELEASE=1 make signoff` on `e99427f` in the clean build of release 1.0, `runs/release_101.rst` |
+| Sign-off | SIGNOFF PASS at both levels | lane L9 PASS with the release bars (28 checks); top T16e PASS with the release bars (29 checks); flat timing and the other eight checks pass; from an empty `build/` in one invocation, 272 minutes | `SIGNOFF_RELEASE=1 make signoff` on `f05bf94`, `runs/release_101.rst`, section 7 |
 
 ## Layout of the repository
 
