@@ -14,11 +14,13 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 
 ![Routed top with its four lanes, run T16e](runs/brc_top_small.png)
 
-**Status: release 1.0.1 (commit `f05bf94`) is SIGNOFF PASS at both levels
-with the release bars, from an empty `build/` in one invocation.**
-`SIGNOFF_RELEASE=1 make signoff` ran on a fresh clone of `f05bf94` with an
-empty `build/` and ended with 10 passed and 0 failed in 272 minutes
-(`runs/release_101.rst`, section 7). Sign-off counts each SRAM at the
+**Status: release 1.0.1 is SIGNOFF PASS at both levels with the release
+bars, from an empty `build/` in one invocation.** `SIGNOFF_RELEASE=1 make
+signoff` ran on a fresh clone of commit `f05bf94` with an empty `build/` and
+ended with 10 passed and 0 failed in 272 minutes (`runs/release_101.rst`,
+section 7); the commits after `f05bf94` change only the records and
+documents that report it, and release 1.0.1 is the commit on main whose
+README states this. Sign-off counts each SRAM at the
 specification's power alone (2.5, 4 and 5 mW): up to release 1.0 it added
 the platform views' own 3.33 mW a macro on top, about 2.2 times the specified
 SRAM power, which put the top's IR drop over its share (`runs/release_101.rst`,
