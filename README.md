@@ -73,7 +73,9 @@ What stays open:
   are in `runs/release_101.rst`, section 7.
 - `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
   (5 mW plus the view's 0.129 mW of leakage).
-- `.ci/run` takes about 26 to 30 minutes, over its 20-minute aim.
+- `.ci/run` took 20 min 36 s on a clean clone of `f05bf94` with an empty
+  home, alone on the machine (6 passed, 0 failed), just over its 20-minute
+  aim; beside other runs it took 26 to 30 minutes.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
