@@ -3,14 +3,18 @@
 // ============================================================================
 
 // Request inputs are registered at the macro's pin channel and read data is
-// registered as it leaves, so read data appears three cycles after the
+// registered as it leaves, so read data can be loaded three cycles after the
 // request. The macro's output is never used by logic before that register.
+// The macro holds its read data until the next read, so the output register
+// can load it in any later cycle.
 module brc_sram_64x256 (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          request,
   input  logic          write_enable,
   input  logic [5:0]    address,
   input  logic [255:0]  write_data,
+  input  logic          read_load,
   output logic [255:0]  read_data
 );
 
@@ -40,7 +44,16 @@ module brc_sram_64x256 (
   );
 
   // Output register
-  always_ff @(posedge clk)
+  logic          read_clk;
+
+  brc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
     read_data <= macro_data;
 
 endmodule

@@ -215,10 +215,12 @@ module lane_slice_fifo
 
   brc_sram_64x256 u_sram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .request      (write_any | fetch),
     .write_enable (write_any),
     .address      (write_any ? write_beat[6:1] : read_beat[6:1]),
     .write_data   ({write_beat[0] ? even_beat : write_beat_data, write_beat_data}),
+    .read_load    (read_load),
     .read_data    (macro_data)
   );
 
@@ -229,17 +231,26 @@ module lane_slice_fifo
   // --------------------------------------------------------------------------
   // Fetch
   // --------------------------------------------------------------------------
-  // One entry is in flight or landed at a time. The wrapper holds the read
-  // data until the next read, so the landed entry waits there for the split
-  // register. A fetch takes both beats of an entry when both are written.
+  // Two entries can wait ahead of the split register: one at the macro
+  // output, which holds its read data until the next read, and one in the
+  // wrapper's output register, which loads only while it is free. A fetch
+  // reaches the macro output two cycles after it is issued, so it is issued
+  // only while fewer than two entries are in flight or waiting. The split
+  // register then never waits on a fetch while the macro holds whole
+  // entries. An entry waits at the macro output only while the wrapper's
+  // register is full, so macro_valid implies landing_valid. A fetch takes
+  // both beats of an entry when both are written.
   logic       fetch_busy;
   logic       fetch_two;
   logic [1:0] fetch_stage;
   logic [3:0] fetch_info [2];
+  logic       macro_valid;
+  logic [3:0] macro_info;
+  logic       read_load;
   logic       landing_valid;
   logic [3:0] landing_info;
 
-  assign fetch_busy  = fetch_stage[0] | fetch_stage[1] | landing_valid;
+  assign fetch_busy  = (fetch_stage[0] & fetch_stage[1]) | macro_valid | (landing_valid & (fetch_stage[0] | fetch_stage[1]));
   assign fetch       = ~write_any & (write_beat != read_beat) & ~fetch_busy;
   assign fetch_two   = ~read_beat[0] & (occupancy[7:1] != 7'd0);
   assign entry_freed = fetch & (read_beat[0] | fetch_two);
@@ -265,7 +276,12 @@ module lane_slice_fifo
 
   always_ff @(posedge clk) begin
     if (fetch_stage[1])
-      landing_info <= fetch_info[1];
+      macro_info <= fetch_info[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load)
+      landing_info <= macro_valid ? macro_info : fetch_info[1];
   end
 
   // --------------------------------------------------------------------------
@@ -286,13 +302,16 @@ module lane_slice_fifo
   assign split_end     = (split_word == {split_last_beat, 1'b1});
   assign split_drained = ~split_valid | (take & split_end);
   assign split_load    = landing_valid & split_drained;
+  assign read_load     = (fetch_stage[1] | macro_valid) & (~landing_valid | split_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      macro_valid   <= 1'b0;
       landing_valid <= 1'b0;
       split_valid   <= 1'b0;
     end else begin
-      landing_valid <= fetch_stage[1] | (landing_valid & ~split_load);
+      macro_valid   <= (fetch_stage[1] | macro_valid) & ~read_load;
+      landing_valid <= read_load | (landing_valid & ~split_load);
       split_valid   <= split_load | (split_valid & ~split_drained);
     end
   end

@@ -53,3 +53,7 @@ output_ns = [0.0, 0.840]
 [[goal]]
 figure = "bench_gsamples_per_s"
 min = 4.75
+
+[[goal]]
+figure = "bench_search_latency_cycles"   # last trial size into the top to the final scale at the lanes' inputs
+max = 256
