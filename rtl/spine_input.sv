@@ -196,7 +196,8 @@ module spine_input (
   // A coded frame ends in order: pad the cut window, wait for the search to
   // finish every window (frame_stop), wait for the lanes to code them all,
   // load the configuration, then start the next frame. Quads that arrive
-  // before this has finished are dropped and flagged.
+  // before this has finished are dropped and flagged. When the load waits for
+  // a copy that a COMMIT restarted, coding starts once the load is made.
   logic start_next;
 
   always_ff @(posedge clk) begin
@@ -236,8 +237,10 @@ module spine_input (
           phase <= PHASE_START;
         end
         default: begin
-          coding <= start_next & configured;
-          phase  <= PHASE_RUN;
+          if (!start_next || configured) begin
+            coding <= start_next;
+            phase  <= PHASE_RUN;
+          end
         end
       endcase
     end

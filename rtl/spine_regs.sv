@@ -324,33 +324,45 @@ module spine_regs (
   // Clear requests to the core
   // --------------------------------------------------------------------------
 
-  // One-AXI-cycle levels; the core acts on their rising edges
+  // A clear is decoded from the write as it is accepted, so that it reaches
+  // the core for the whole AXI cycle in which the write is carried out and
+  // the core can clear at the edge where a read beside it samples. Writes to
+  // STATUS and OVF_COUNTn are never refused.
   logic        clear_request;
   logic [10:0] clear_mask;
-  logic        setting_written;
+  logic        accept_go;
+  logic        accept_aw;
+  logic        accept_w;
+  logic [9:0]  accept_word;
+  logic [2:0]  accept_data;
+  logic [1:0]  accept_strobe;
+  logic        accept_status;
+  logic        accept_overflow;
 
-  always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n)
-      setting_written <= 1'b0;
-    else
-      setting_written <= write_apply & write_setting;
-  end
+  assign accept_go       = aw_pending_next & w_pending_next;
+  assign accept_aw       = s_axil_awvalid & s_axil_awready;
+  assign accept_w        = s_axil_wvalid & s_axil_wready;
+  assign accept_word     = accept_aw ? s_axil_awaddr[11:2] : write_word;
+  assign accept_data     = accept_w ? s_axil_wdata[2:0] : w_data[2:0];
+  assign accept_strobe   = accept_w ? s_axil_wstrb[1:0] : w_strobe[1:0];
+  assign accept_status   = (accept_word == WORD_STATUS);
+  assign accept_overflow = (accept_word[9:2] == 8'h02);
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n)
       clear_request <= 1'b0;
     else
-      clear_request <= write_apply & (write_status | write_overflow);
+      clear_request <= accept_go & (accept_status | accept_overflow);
   end
 
   // Each counter's mask bits are decoded with a constant index. A part-select
   // at a variable index left the unselected bits undefined in the netlist
   // that Yosys reads, and a clear of OVF_COUNT0 could then be lost.
   always_ff @(posedge axi_clk) begin
-    if (write_apply) begin
-      clear_mask[2:0] <= write_status ? (w_data[2:0] & {3{w_strobe[0]}}) : 3'b000;
+    if (accept_go) begin
+      clear_mask[2:0] <= accept_status ? (accept_data & {3{accept_strobe[0]}}) : 3'b000;
       for (int lane = 0; lane < 4; lane++)
-        clear_mask[3 + 2 * lane +: 2] <= (write_overflow && write_word[1:0] == 2'(lane)) ? w_strobe[1:0] : 2'b00;
+        clear_mask[3 + 2 * lane +: 2] <= (accept_overflow && accept_word[1:0] == 2'(lane)) ? accept_strobe : 2'b00;
     end
   end
 
@@ -368,6 +380,7 @@ module spine_regs (
   spine_regs_status u_status (
     .clk                (clk),
     .rst_n              (rst_n),
+    .register_rst_n     (axi_rst_n),
     .clear_request      (clear_request),
     .clear_mask         (clear_mask),
     .frame_error        (frame_error),
@@ -436,7 +449,6 @@ module spine_regs (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .register_rst_n        (axi_rst_n),
-    .setting_written       (setting_written),
     .commit                (ctrl_commit),
     .enable                (ctrl_enable),
     .setting_frame_budget  (setting_frame_budget),

@@ -7,7 +7,6 @@ module spine_regs_loader (
   input  logic        rst_n,
 
   input  logic        register_rst_n,
-  input  logic        setting_written,
   input  logic        commit,
   input  logic        enable,
   input  logic [31:0] setting_frame_budget,
@@ -49,6 +48,17 @@ module spine_regs_loader (
   localparam logic [6:0]  ADDR_TRIAL_A = 7'd64;
   localparam logic [6:0]  ADDR_TRIAL_B = 7'd65;
 
+  // Register file reset values
+  localparam logic [31:0] RESET_FRAME_BUDGET  = 32'h1000_0000;
+  localparam logic [11:0] RESET_FRAME_WINDOWS = 12'd2025;
+  localparam logic [19:0] RESET_FRAME_GAP     = 20'd20000;
+  localparam logic [7:0]  RESET_TRIAL_A       = 8'h20;
+  localparam logic [7:0]  RESET_TRIAL_B       = 8'h30;
+  localparam logic [7:0]  RESET_SCALE_MIN     = 8'h00;
+  localparam logic [7:0]  RESET_SCALE_MAX     = 8'hA0;
+  localparam logic [7:0]  RESET_MATRIX        = 8'd16;
+  localparam logic [16:0] RESET_INV_D         = 17'd4096;
+
   // Scale reciprocal {e, RSM[f]} of a scale index
   function automatic logic [19:0] scale_reciprocal(input logic [7:0] scale);
     logic [15:0] mantissa;
@@ -79,25 +89,22 @@ module spine_regs_loader (
 
   // A copy restarts from its first step on a new COMMIT, and for as long as
   // the register file is in reset, so the reset values become active at the
-  // boundary after an AXI reset. Until the first load after a core reset the
-  // core has no configuration of its own, so the copy then also restarts on
-  // every setting write, and the first load carries the register file as it
-  // stands.
+  // boundary after an AXI reset. Setting writes never restart a copy.
   logic       commit_seen;
-  logic       written_seen;
-  logic [2:0] settle;
+  logic       commit_restart;
+  logic       register_restart;
   logic       restart;
+  logic [2:0] settle;
 
-  assign restart = (commit & ~commit_seen) | ~register_rst_n | (~configured & setting_written & ~written_seen);
+  assign commit_restart   = commit & ~commit_seen;
+  assign register_restart = ~register_rst_n;
+  assign restart          = commit_restart | register_restart;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_seen  <= 1'b0;
-      written_seen <= 1'b0;
-    end else begin
-      commit_seen  <= commit;
-      written_seen <= setting_written;
-    end
+    if (!rst_n)
+      commit_seen <= 1'b0;
+    else
+      commit_seen <= commit;
   end
 
   // The first copy after a core reset waits until the lanes, whose reset
@@ -122,6 +129,7 @@ module spine_regs_loader (
   logic [2:0]  phase;
   logic        copy_ready;
   logic        load_armed;
+  logic        load_waiting;
   logic        copy_for_commit;
   logic        prefetch_valid;
   logic [7:0]  prefetch_value;
@@ -141,7 +149,7 @@ module spine_regs_loader (
   assign job_load      = copying & (phase == 3'd0) & ~stall & copy_go;
   assign copy_finish   = job_load & (job == JOB_LAST);
   assign trial_b_write = copying & (job == 9'd1) & (phase == 3'd1) & ~restart;
-  assign load_now      = config_load & load_armed & ~restart;
+  assign load_now      = load_armed & copy_ready & ~restart & (config_load | load_waiting);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,27 +173,81 @@ module spine_regs_loader (
     end
   end
 
+  // A boundary arms the load when a copy is ready, and also when a COMMIT
+  // has thrown away a finished copy that no boundary has loaded yet: the
+  // first copy after a core reset, before which the core has no
+  // configuration of its own, or the reset values' copy after an AXI reset.
+  // The load then waits for the COMMIT's copy, and the spine holds the start
+  // of the next frame until it is made, so that boundary still loads a
+  // complete copy.
+  logic loaded;
+  logic copy_owed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_ready      <= 1'b0;
+      copy_owed       <= 1'b0;
       load_armed      <= 1'b0;
+      load_waiting    <= 1'b0;
       copy_for_commit <= 1'b0;
-    end else if (restart) begin
-      copy_ready      <= 1'b0;
-      load_armed      <= 1'b0;
     end else begin
       if (job_start)
         copy_for_commit <= commit;
-      if (copy_finish)
-        copy_ready <= 1'b1;
-      else if (load_now)
+
+      if (restart || load_now)
         copy_ready <= 1'b0;
+      else if (copy_finish)
+        copy_ready <= 1'b1;
+
       if (load_now)
+        copy_owed <= 1'b0;
+      else if (commit_restart && copy_ready)
+        copy_owed <= 1'b1;
+
+      if (load_now || (restart && loaded && !copy_owed && !load_waiting))
         load_armed <= 1'b0;
-      else if (frame_boundary && copy_ready)
+      else if (frame_boundary && (copy_ready || copy_owed || !loaded))
         load_armed <= 1'b1;
+
+      if (load_now)
+        load_waiting <= 1'b0;
+      else if (config_load && load_armed && (copy_owed || !loaded))
+        load_waiting <= 1'b1;
     end
   end
+
+  // After an AXI reset the copy takes the reset values from constants, not
+  // from the register file, so that no write made after the reset gets into
+  // it. A copy after a core reset or a COMMIT reads the register file.
+  logic copy_reset_values;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      copy_reset_values <= 1'b0;
+    else if (register_restart)
+      copy_reset_values <= 1'b1;
+    else if (commit_restart)
+      copy_reset_values <= 1'b0;
+  end
+
+  // Copy sources
+  logic [31:0] source_frame_budget;
+  logic [11:0] source_frame_windows;
+  logic [19:0] source_frame_gap;
+  logic [7:0]  source_trial_a;
+  logic [7:0]  source_trial_b;
+  logic [7:0]  source_scale_min;
+  logic [7:0]  source_scale_max;
+  logic [7:0]  source_matrix;
+
+  assign source_frame_budget  = copy_reset_values ? RESET_FRAME_BUDGET  : setting_frame_budget;
+  assign source_frame_windows = copy_reset_values ? RESET_FRAME_WINDOWS : setting_frame_windows;
+  assign source_frame_gap     = copy_reset_values ? RESET_FRAME_GAP     : setting_frame_gap;
+  assign source_trial_a       = copy_reset_values ? RESET_TRIAL_A       : setting_trial_a;
+  assign source_trial_b       = copy_reset_values ? RESET_TRIAL_B       : setting_trial_b;
+  assign source_scale_min     = copy_reset_values ? RESET_SCALE_MIN     : setting_scale_min;
+  assign source_scale_max     = copy_reset_values ? RESET_SCALE_MAX     : setting_scale_max;
+  assign source_matrix        = copy_reset_values ? RESET_MATRIX        : matrix_value;
 
   // --------------------------------------------------------------------------
   // Matrix prefetch
@@ -235,7 +297,7 @@ module spine_regs_loader (
 
   always_ff @(posedge clk) begin
     if (!prefetch_valid && select_fresh)
-      prefetch_value <= matrix_value;
+      prefetch_value <= source_matrix;
   end
 
   // --------------------------------------------------------------------------
@@ -251,7 +313,7 @@ module spine_regs_loader (
   logic [15:0] matrix_reciprocal;
 
   // Job 0 divides 2^16 by TRIAL_B - TRIAL_A, the others 2^21 by M
-  assign trial_difference = setting_trial_b - setting_trial_a;
+  assign trial_difference = source_trial_b - source_trial_a;
   assign divisor          = job_start ? trial_difference : prefetch_value;
   assign remainder_init   = job_start ? 8'd0 : 8'd8;
   assign quotient_init    = job_start ? 18'h10000 : 18'h00000;
@@ -285,16 +347,16 @@ module spine_regs_loader (
 
   always_ff @(posedge clk) begin
     if (job_start) begin
-      pending_frame_budget  <= setting_frame_budget;
-      pending_frame_windows <= setting_frame_windows;
-      pending_trial_a       <= setting_trial_a;
-      pending_trial_b       <= setting_trial_b;
-      pending_scale_min     <= setting_scale_min;
-      pending_scale_max     <= setting_scale_max;
-      if (setting_frame_gap < GAP_MIN)
+      pending_frame_budget  <= source_frame_budget;
+      pending_frame_windows <= source_frame_windows;
+      pending_trial_a       <= source_trial_a;
+      pending_trial_b       <= source_trial_b;
+      pending_scale_min     <= source_scale_min;
+      pending_scale_max     <= source_scale_max;
+      if (source_frame_gap < GAP_MIN)
         pending_frame_gap <= GAP_MIN;
       else
-        pending_frame_gap <= setting_frame_gap;
+        pending_frame_gap <= source_frame_gap;
     end
   end
 
@@ -331,7 +393,7 @@ module spine_regs_loader (
   always_ff @(posedge clk) begin
     if (job_start) begin
       cfg_addr <= ADDR_TRIAL_A;
-      cfg_data <= scale_reciprocal(setting_trial_a);
+      cfg_data <= scale_reciprocal(source_trial_a);
     end else if (trial_b_write) begin
       cfg_addr <= ADDR_TRIAL_B;
       cfg_data <= scale_reciprocal(pending_trial_b);
@@ -345,16 +407,19 @@ module spine_regs_loader (
   // Frame-boundary load
   // --------------------------------------------------------------------------
 
+  // configured tells the spine that the next frame may start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_load   <= 1'b0;
-      configured <= 1'b0;
+      cfg_load <= 1'b0;
+      loaded   <= 1'b0;
     end else begin
-      cfg_load   <= load_now;
+      cfg_load <= load_now;
       if (load_now)
-        configured <= 1'b1;
+        loaded <= 1'b1;
     end
   end
+
+  assign configured = loaded & ~load_waiting;
 
   // COMMIT is a level of the register file and stays high until the load
   // that applies it, so commit_done is held until COMMIT is seen low.
@@ -380,13 +445,13 @@ module spine_regs_loader (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_budget  <= 32'h1000_0000;
-      frame_windows <= 12'd2025;
-      trial_scale_a <= 8'h20;
-      trial_scale_b <= 8'h30;
-      scale_min     <= 8'h00;
-      scale_max     <= 8'hA0;
-      inv_d         <= 17'd4096;
+      frame_budget  <= RESET_FRAME_BUDGET;
+      frame_windows <= RESET_FRAME_WINDOWS;
+      trial_scale_a <= RESET_TRIAL_A;
+      trial_scale_b <= RESET_TRIAL_B;
+      scale_min     <= RESET_SCALE_MIN;
+      scale_max     <= RESET_SCALE_MAX;
+      inv_d         <= RESET_INV_D;
     end else if (load_now) begin
       frame_budget  <= pending_frame_budget;
       frame_windows <= pending_frame_windows;
@@ -398,25 +463,11 @@ module spine_regs_loader (
     end
   end
 
-  // The frame gap applies as soon as the copy of a COMMIT, or the first copy
-  // after a core or AXI reset, is complete. A copy restarted by a plain setting
-  // write before the first load leaves it alone, because such a write takes
-  // effect only at a frame boundary.
-  logic gap_update;
-
+  // The frame gap applies as soon as a copy is complete
   always_ff @(posedge clk) begin
     if (!rst_n)
-      gap_update <= 1'b1;
-    else if ((commit && !commit_seen) || !register_rst_n)
-      gap_update <= 1'b1;
+      frame_gap <= RESET_FRAME_GAP;
     else if (copy_finish)
-      gap_update <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      frame_gap <= 20'd20000;
-    else if (copy_finish && gap_update)
       frame_gap <= pending_frame_gap;
   end
 

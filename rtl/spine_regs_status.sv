@@ -6,6 +6,7 @@ module spine_regs_status (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        register_rst_n,
   input  logic        clear_request,
   input  logic [10:0] clear_mask,
 
@@ -28,12 +29,15 @@ module spine_regs_status (
   // Clear requests
   // --------------------------------------------------------------------------
 
-  // clear_request is an AXI-domain level that lasts one AXI cycle, two core
-  // cycles, so only its rising edge acts.
+  // clear_request rises at the edge that accepts the write and lasts one AXI
+  // cycle, two core cycles. The clear acts at the end of the second, the edge
+  // at which a read accepted beside it samples, so the read returns the value
+  // that is cleared and no later event is lost. An AXI reset at that edge
+  // abandons the write and clears nothing.
   logic clear_seen;
   logic clear_now;
 
-  assign clear_now = clear_request & ~clear_seen;
+  assign clear_now = clear_request & clear_seen & register_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
