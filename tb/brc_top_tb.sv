@@ -1824,7 +1824,8 @@ module brc_top_tb;
     report_throughput();
   endtask
 
-  // Case search, then case knife from a fresh reset and register setup
+  // Case search, then case knife and the search latency, each from a fresh
+  // reset and register setup
   task automatic run_search();
     bit loaded;
     run_case("search", READY_HIGH);
@@ -1834,6 +1835,442 @@ module brc_top_tb;
     reset_both_hold_core();
     output_clear_all();
     play_case("knife", READY_HIGH);
+    search_latency();
+  endtask
+
+  // ====================================================================
+  // Search latency
+  // ====================================================================
+
+  localparam int     LATENCY_WINDOWS    = 6;
+  localparam int     LATENCY_GAP        = 16;
+  localparam int     LATENCY_SEED       = 7;
+  localparam int     LATENCY_AMPLITUDE  = 64;
+  localparam int     LATENCY_BUDGET     = 216000;
+  localparam int     LATENCY_SET        = 120;
+  localparam int     LATENCY_LIMIT      = 256;
+  localparam int     LATENCY_STEPS      = 5;
+  localparam int     LATENCY_QUIET      = 16;
+  localparam int     WINDOW_READ_CYCLES = 4096;
+  localparam longint WINDOW_OVERHEAD    = 16384;
+
+  // Pipeline delays fixed by the RTL, in core cycles. QUAD_TO_TRIAL runs
+  // from the edge that samples a window's last quad at pix_ to the edge at
+  // which the top registers the last slice's trial size from the lanes.
+  // SCALE_TO_BEAT runs from the edge at which the lanes' input registers
+  // take the final scale to the edge that takes the window's first beat
+  // from out_, less the index of the code that completes the first code
+  // word of lane 0's slice 0. It holds for the earliest read slot, with the
+  // buffer read and the merger free.
+  localparam int     QUAD_TO_TRIAL      = 103;
+  localparam int     SCALE_TO_BEAT      = 30;
+
+  int          latency_coefficient [LATENCY_WINDOWS][4][WINDOW_QUADS];
+  longint      model_log_size [$];
+  longint      model_slope [$];
+  longint      model_total_a;
+  longint      model_total_b;
+
+  bit          latency_active;
+  int          latency_quads;
+  bit          latency_slice_start;
+  int          latency_slice_window;
+  bit          latency_window_last;
+  longint      latency_last_quad [LATENCY_WINDOWS];
+  longint      latency_first_beat [LATENCY_WINDOWS];
+  longint      latency_window_end [LATENCY_WINDOWS];
+  int          latency_scale [LATENCY_WINDOWS];
+  longint      latency_beats [LATENCY_WINDOWS];
+
+  // Slices 0 and 31 of every window are mid grey, so that the first code
+  // word of a window completes late and its last slices leave in two beats
+  // each. Noise of +-64 fills the other slices.
+  function automatic logic [55:0] latency_quad(int window, int index);
+    logic [55:0] quad;
+    int          slice;
+    int unsigned noise;
+    slice = index / SLICE_QUADS;
+    for (int p = 0; p < 4; p++) begin
+      noise = mix32(32'((LATENCY_SEED + window) * 7919 + index * 4 + p) ^ 32'h9e3779b9);
+      if (slice == 0 || slice == 31)
+        quad[14 * p +: 14] = 14'd8192;
+      else
+        quad[14 * p +: 14] = 14'(8192 - LATENCY_AMPLITUDE +
+                                 int'(noise % (2 * LATENCY_AMPLITUDE + 1)));
+    end
+    return quad;
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Size model and search
+  // --------------------------------------------------------------------
+
+  function automatic int code_bits(int level, inout int k);
+    int index;
+    int quotient;
+    int length;
+    index    = (level >= 0) ? 2 * level : -2 * level - 1;
+    quotient = index >> k;
+    length   = (quotient < 16) ? quotient + 1 + k : 32;
+    k        = (k + bit_length(index)) >> 1;
+    return length;
+  endfunction
+
+  function automatic int latency_level(int window, int lane, int position, int scale);
+    return quantize(latency_coefficient[window][lane][position],
+                    set_recip[LATENCY_SET][64 * lane + matrix_position(position % 64)], scale);
+  endfunction
+
+  // Code bits of one lane slice as the size estimators count them, and the
+  // index of the code that completes the slice's first code word
+  function automatic int slice_code_bits(int window, int lane, int slice, int scale,
+                                         output int first_word);
+    int k;
+    int total;
+    k          = 0;
+    total      = 0;
+    first_word = -1;
+    for (int i = 0; i < 128; i++) begin
+      total += code_bits(latency_level(window, lane, 128 * slice + i, scale), k);
+      if (first_word < 0 && total >= 64)
+        first_word = i;
+    end
+    return total;
+  endfunction
+
+  function automatic longint log2_fixed(longint size);
+    int n;
+    n = 0;
+    while ((size >> (n + 1)) != 0)
+      n++;
+    if (n >= 8)
+      return 256 * n + ((size >> (n - 8)) & 255);
+    return 256 * n + ((size << (8 - n)) & 255);
+  endfunction
+
+  function automatic longint exp2_fixed(longint value);
+    longint n;
+    longint fraction;
+    n        = value >> 8;
+    fraction = value & 255;
+    if (n >= 8)
+      return (256 + fraction) << (n - 8);
+    return (256 + fraction) >> (8 - n);
+  endfunction
+
+  // Slice models of one window from the trial sizes summed over the lanes,
+  // taken at TRIAL_A and TRIAL_B in turn
+  function automatic void window_model(int window, int trial_a, int trial_b);
+    longint size_a;
+    longint size_b;
+    longint inverse;
+    longint product;
+    int     bits;
+    int     first_word;
+    inverse        = 65536 / (trial_b - trial_a);
+    model_total_a  = WINDOW_OVERHEAD;
+    model_total_b  = WINDOW_OVERHEAD;
+    model_log_size = {};
+    model_slope    = {};
+    size_a         = 0;
+    size_b         = 0;
+    for (int n = 0; n < 2 * 4 * 32; n++) begin
+      bits = slice_code_bits(window, (n / 2) % 4, n / 8, (n % 2 == 0) ? trial_a : trial_b,
+                             first_word);
+      if (n % 2 == 0)
+        size_a += bits;
+      else
+        size_b += bits;
+      if (n % 8 == 7) begin
+        model_total_a += size_a;
+        model_total_b += size_b;
+        product = (log2_fixed(size_a) - log2_fixed(size_b)) * inverse;
+        model_log_size.push_back(log2_fixed(size_a));
+        model_slope.push_back((product < 0) ? 0 : product >> 8);
+        size_a = 0;
+        size_b = 0;
+      end
+    end
+  endfunction
+
+  function automatic longint modeled_size(int scale, int trial_a);
+    longint total;
+    longint level;
+    total = WINDOW_OVERHEAD;
+    foreach (model_log_size[j]) begin
+      level = model_log_size[j] - ((model_slope[j] * longint'(scale - trial_a)) >>> 8);
+      level = (level < 0) ? 0 : (level > 6143) ? 6143 : level;
+      total += exp2_fixed(level);
+    end
+    return total;
+  endfunction
+
+  // Bracketing regula falsi search, returning the chosen scale. outside is
+  // set when a scale limit was evaluated to form the bracket.
+  function automatic int latency_search(longint target, int trial_a, int trial_b, int scale_min,
+                                        int scale_max, output longint modeled, output int steps,
+                                        output bit outside);
+    int     low_scale;
+    int     high_scale;
+    int     scale;
+    longint low_size;
+    longint high_size;
+    longint size;
+    longint step;
+    steps      = 0;
+    outside    = 1'b0;
+    low_scale  = trial_a;
+    low_size   = model_total_a;
+    high_scale = trial_b;
+    high_size  = model_total_b;
+
+    // bracket
+    if (model_total_a <= target) begin
+      modeled = model_total_a;
+      if (trial_a == scale_min)
+        return trial_a;
+      outside = 1'b1;
+      modeled = modeled_size(scale_min, trial_a);
+      if (modeled <= target)
+        return scale_min;
+      low_scale  = scale_min;
+      low_size   = modeled;
+      high_scale = trial_a;
+      high_size  = model_total_a;
+    end else if (model_total_b > target) begin
+      modeled = model_total_b;
+      if (trial_b == scale_max)
+        return trial_b;
+      outside = 1'b1;
+      modeled = modeled_size(scale_max, trial_a);
+      if (modeled > target)
+        return scale_max;
+      low_scale  = trial_b;
+      low_size   = model_total_b;
+      high_scale = scale_max;
+      high_size  = modeled;
+    end
+
+    // steps, none once no scale lies inside the bracket
+    while (steps < LATENCY_STEPS && high_scale - low_scale > 1) begin
+      step  = ((low_size - target) * (high_scale - low_scale)) / (low_size - high_size);
+      scale = low_scale + int'(step);
+      if (scale < low_scale + 1)
+        scale = low_scale + 1;
+      if (scale > high_scale - 1)
+        scale = high_scale - 1;
+      size = modeled_size(scale, trial_a);
+      steps++;
+      if (size <= target) begin
+        high_scale = scale;
+        high_size  = size;
+      end else begin
+        low_scale = scale;
+        low_size  = size;
+      end
+    end
+    modeled = high_size;
+    return high_scale;
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Port monitor
+  // --------------------------------------------------------------------
+
+  // Sampled at the rising edge, so each time is the edge at which the
+  // design takes the quad or the beat
+  always @(posedge clk) begin
+    logic [63:0] header;
+    if (latency_active) begin
+      if (pix_valid) begin
+        if (latency_quads % WINDOW_QUADS == WINDOW_QUADS - 1 &&
+            latency_quads / WINDOW_QUADS < LATENCY_WINDOWS)
+          latency_last_quad[latency_quads / WINDOW_QUADS] = cycle;
+        latency_quads++;
+      end
+      if (out_valid && out_ready) begin
+        if (latency_slice_start) begin
+          header               = out_data[127:64];
+          latency_slice_window = int'(header[52:41]);
+          latency_window_last  = (header[55:54] == 2'd3 && header[40:36] == 5'd31);
+          if (header[55:54] == 2'd0 && header[40:36] == 5'd0 &&
+              latency_slice_window < LATENCY_WINDOWS) begin
+            latency_first_beat[latency_slice_window] = cycle;
+            latency_scale[latency_slice_window]      = int'(header[35:28]);
+          end
+        end
+        if (latency_slice_window >= 0 && latency_slice_window < LATENCY_WINDOWS) begin
+          latency_beats[latency_slice_window]++;
+          if (out_last && latency_window_last)
+            latency_window_end[latency_slice_window] = cycle;
+        end
+        latency_slice_start = out_last;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Step
+  // --------------------------------------------------------------------
+
+  // Every window's target lies below its size at TRIAL_B and above its
+  // modeled size at SCALE_MAX, so the search evaluates SCALE_MAX and then
+  // makes five steps. The windows come at full rate, LATENCY_GAP idle
+  // cycles apart, so that the read of a window can never start in the slot
+  // in which the read of the window before it ends. A read that waited for
+  // the previous one would then show at the ports.
+  task automatic search_latency();
+    int     limit;
+    int     frame;
+    int     windows;
+    int     trial_a;
+    int     trial_b;
+    int     scale_min;
+    int     scale_max;
+    int     scale;
+    int     steps;
+    int     window;
+    int     lane;
+    int     code;
+    int     previous_code;
+    int     latency;
+    int     worst;
+    bit     outside;
+    longint budget;
+    longint coded_before;
+    longint modeled;
+    longint modeled_last;
+    longint spent;
+    longint target;
+    longint read_spacing;
+    logic [55:0] quad;
+    int     samples [64];
+    int     coefficients [64];
+
+    if (!$value$plusargs("search_limit=%d", limit))
+      limit = LATENCY_LIMIT;
+    trial_a   = int'(RESET_TRIAL_SCALE[7:0]);
+    trial_b   = int'(RESET_TRIAL_SCALE[15:8]);
+    scale_min = int'(RESET_SCALE_LIMITS[7:0]);
+    scale_max = int'(RESET_SCALE_LIMITS[15:8]);
+
+    // stimulus coefficients, lane by lane
+    for (int n = 0; n < LATENCY_WINDOWS * 4 * WINDOW_QUADS; n++) begin
+      window          = n / (4 * WINDOW_QUADS);
+      lane            = (n / WINDOW_QUADS) % 4;
+      quad            = latency_quad(window, n % WINDOW_QUADS);
+      samples[n % 64] = int'(quad[14 * lane +: 14]);
+      if (n % 64 == 63) begin
+        dct_block(samples, coefficients);
+        for (int i = 0; i < 64; i++)
+          latency_coefficient[window][lane][n % WINDOW_QUADS - 63 + i] = coefficients[i];
+      end
+    end
+
+    // fresh reset, so the first frame splits its budget evenly
+    reset_both_hold_core();
+    output_clear_all();
+    case_compare = 1'b0;
+    ready_mode   = READY_HIGH;
+    set_default(LATENCY_SET);
+    configure(LATENCY_WINDOWS, 1024, RESET_TRIAL_SCALE, RESET_SCALE_LIMITS, LATENCY_BUDGET, 1'b1,
+              LATENCY_SET);
+    frame           = frames_seen;
+    next_candidate  = frames_seen;
+    expected_frames = {frame};
+    set_schedule(frame, LATENCY_SET);
+    foreach (latency_last_quad[w]) begin
+      latency_last_quad[w]  = -1;
+      latency_first_beat[w] = -1;
+      latency_window_end[w] = -1;
+      latency_scale[w]      = -1;
+      latency_beats[w]      = 0;
+    end
+    latency_quads        = 0;
+    latency_slice_start  = 1'b1;
+    latency_slice_window = -1;
+    latency_active       = 1'b1;
+    set_core_reset(1'b1);
+
+    // one frame of back-to-back windows
+    push_idle(5120);
+    for (int w = 0; w < LATENCY_WINDOWS; w++) begin
+      for (int i = 0; i < WINDOW_QUADS; i++)
+        stream.push_back({2'b10, (w == 0 && i == 0), 5'd0, latency_quad(w, i)});
+      if (w < LATENCY_WINDOWS - 1)
+        push_idle(LATENCY_GAP);
+    end
+    push_idle(6000);
+    wait_stream_done();
+    wait_output_quiet(2000);
+    latency_active = 1'b0;
+    check_expected_frames("search latency");
+
+    windows = 0;
+    while (windows < LATENCY_WINDOWS && latency_last_quad[windows] >= 0 &&
+           latency_first_beat[windows] >= 0)
+      windows++;
+    if (windows < LATENCY_WINDOWS)
+      fail($sformatf("search latency: window %0d not seen (last quad at %0d, first beat at %0d)",
+                     windows, latency_last_quad[windows], latency_first_beat[windows]));
+
+    // each window against the model of its target and search
+    budget        = (LATENCY_BUDGET < 196608 * LATENCY_WINDOWS) ? LATENCY_BUDGET :
+                    196608 * LATENCY_WINDOWS;
+    coded_before  = 0;
+    modeled_last  = 0;
+    previous_code = 0;
+    worst         = -1;
+    for (int w = 0; w < windows; w++) begin
+      spent  = coded_before + modeled_last;
+      target = (budget > spent) ? (budget - spent) / (LATENCY_WINDOWS - w) : 0;
+      if (target > 262144)
+        target = 262144;
+      window_model(w, trial_a, trial_b);
+      scale = latency_search(target, trial_a, trial_b, scale_min, scale_max, modeled, steps,
+                             outside);
+      if (!outside)
+        fail($sformatf("search latency: window %0d, target %0d, WA %0d, WB %0d: the model evaluates no scale limit",
+                       w, target, model_total_a, model_total_b));
+      if (steps != LATENCY_STEPS)
+        fail($sformatf("search latency: window %0d, target %0d, WA %0d, WB %0d: the model makes %0d steps, not %0d",
+                       w, target, model_total_a, model_total_b, steps, LATENCY_STEPS));
+      if (latency_scale[w] != scale)
+        fail($sformatf("search latency: window %0d coded at scale %0d, the model chooses %0d", w,
+                       latency_scale[w], scale));
+
+      // the buffer read and the merger were free for the window's first beat
+      void'(slice_code_bits(w, 0, 0, latency_scale[w], code));
+      if (w > 0) begin
+        read_spacing = (latency_first_beat[w] - code) - (latency_first_beat[w - 1] - previous_code);
+        if (latency_window_end[w - 1] < 0 ||
+            latency_first_beat[w] - latency_window_end[w - 1] <= LATENCY_QUIET)
+          fail($sformatf("search latency: window %0d first beat at cycle %0d, output of window %0d ended at %0d",
+                         w, latency_first_beat[w], w - 1, latency_window_end[w - 1]));
+        if (read_spacing <= WINDOW_READ_CYCLES)
+          fail($sformatf("search latency: window %0d starts %0d cycles after window %0d, within the %0d cycles of a read, so its read can have waited",
+                         w, read_spacing, w - 1, WINDOW_READ_CYCLES));
+      end
+
+      latency = int'(latency_first_beat[w] - latency_last_quad[w]) - QUAD_TO_TRIAL -
+                SCALE_TO_BEAT - code;
+      note($sformatf("search latency: window %0d target %0d, WA %0d, WB %0d, scale %0d after %0d steps, %0d bits, %0d cycles",
+                     w, target, model_total_a, model_total_b, scale, steps,
+                     128 * latency_beats[w], latency));
+      if (latency > worst)
+        worst = latency;
+      if (latency > limit)
+        fail($sformatf("search latency: window %0d took %0d cycles, limit %0d", w, latency, limit));
+
+      if (w >= 1)
+        coded_before += 128 * latency_beats[w - 1];
+      modeled_last  = modeled;
+      previous_code = code;
+    end
+
+    // no figure unless every window was measured
+    if (windows == LATENCY_WINDOWS)
+      $display("FIGURE search_latency_cycles %0d", worst);
   endtask
 
   // Setting writes refused while COMMIT is pending
