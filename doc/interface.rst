@@ -157,8 +157,8 @@ AXI    at ``axi_clk`` edge     slave runs from             ``awready``, ``wready
                                                            ``out_`` unaffected
 =====  ======================  ==========================  ============================================
 
-A beat transferred on ``out_`` at edge n+2 or earlier belongs to the stream.
-Quads sampled from edge n+1 on are ignored, and the first quad observed after a
+``out_valid`` is low from edge n+2, so a beat transferred on ``out_`` at edge
+n+1 or earlier belongs to the stream. Quads sampled from edge n+1 on are ignored, and the first quad observed after a
 core reset is the one sampled at edge m+2. Nothing is coded before the first
 frame boundary after a core reset, and the exact cycle is not visible at
 ``out_``. Everything in flight is discarded, and the output stream may stop
@@ -183,8 +183,9 @@ window of each plane.
 A frame boundary is detected when ``pix_valid`` has been low for more than
 ``FRAME_GAP`` consecutive cycles, where values below 1,024 act as 1,024. Each
 idle run gives one boundary. A new ``FRAME_GAP`` applies as soon as the loader
-has copied it, and until the first copy after a core reset the value 20,000
-applies.
+has copied it, and an idle run already longer than the new value gives its
+boundary in the cycle after the copy finishes. Until the first copy after a core
+reset the value 20,000 applies.
 
 Coding runs from the first boundary at which ``CTRL.ENABLE`` is 1 to the first
 boundary at which it is 0. In a coded frame the rules are these:
@@ -290,7 +291,8 @@ can proceed together. The master may present a write's address and data in
 either order or together. A write is accepted in the cycle in which the later of
 the two is taken, and it is carried out in the next ``axi_clk`` cycle. A read is
 accepted when its address is taken, and it returns the register's value in the
-next cycle. A new address is taken only after the previous response of the same
+next cycle. The master first samples the response at the second ``axi_clk`` edge
+after the one at which the request is taken. A new address is taken only after the previous response of the same
 kind has been taken. The slave holds ``bvalid`` and ``rvalid`` until the master
 takes the response, and its ready outputs do not depend on the master's valid in
 the same cycle.
@@ -341,9 +343,11 @@ Offset               Register             Bits    Field            Type  Reset  
 0x004                ``STATUS``           [8]     ``ARMED``        RO    0            core    ``ENABLE`` as seen by the core, 0 during a
                                                                                               core reset
 0x004                ``STATUS``           [9]     ``CODING``       RO    0            core    1 from the boundary that starts coding to
-                                                                                              the boundary that stops it
+                                                                                              the boundary that stops it, changes when
+                                                                                              the work after the boundary has finished
 0x004                ``STATUS``           [10]    ``TABLE_VALID``  RO    0            core    targets of the current frame come from the
-                                                                                              previous frame's table
+                                                                                              previous frame's table, kept while coding
+                                                                                              is off
 0x008                ``FRAME_BUDGET``     [31:0]  B0               RW-S  0x1000_0000  AXI     bits per frame, capped at 196,608 FW when
                                                                                               applied
 0x00C                ``FRAME_WINDOWS``    [11:0]  FW               RW-S  2,025        AXI     windows per frame, stored clamped to 2 to
@@ -368,7 +372,8 @@ have been merged with the stored value. ``FRAME_BUDGET`` is capped at 196,608 FW
 when it is applied, and reads back as written. A ``MATRIX`` entry is written
 only when ``s_axil_wstrb[0]`` is set. ``OVF_COUNTn`` at 0x020, 0x024, 0x028 and
 0x02C belongs to lane n. ``FRAME_COUNT`` and ``LAST_FRAME_BITS`` change when the
-lanes have coded the last window of a frame.
+lanes have coded the last window of a frame. A coded frame without windows
+counts, with ``LAST_FRAME_BITS`` 0.
 
 ==========================
 8 Configuration and arming
@@ -381,7 +386,9 @@ within 2,048 core cycles. The copy becomes active at the first frame boundary
 detected after it has finished, once the previous frame has been coded, and
 ``COMMIT`` then reads 0. While ``COMMIT`` reads 1, setting writes are refused. A
 ``COMMIT`` is refused unless
-``SCALE_MIN`` <= ``TRIAL_A`` < ``TRIAL_B`` <= ``SCALE_MAX``. A ``COMMIT``
+``SCALE_MIN`` <= ``TRIAL_A`` < ``TRIAL_B`` <= ``SCALE_MAX``. Settings that fail
+this check and reach the core through the copy after a core reset give undefined
+scales, and every slice is still coded and carries its scale. A ``COMMIT``
 accepted before the first quad of a frame applies from the next frame, since a
 frame lasts longer than the copy.
 
@@ -425,8 +432,13 @@ Setting write while ``COMMIT`` is pending                                  Refus
                                                                            which the write is carried out decides.
 ``COMMIT`` write while ``COMMIT`` is pending                               OKAY, no second copy. The ``ENABLE`` bit of the write is stored.
 ``COMMIT`` write with inconsistent scale settings                          Refused with SLVERR. ``CTRL`` keeps both bits.
-Sticky ``STATUS`` event and a clear of that bit in one cycle               The event wins and the bit stays set.
-Overflow event and a clear of ``OVF_COUNTn`` in one cycle                  The count is cleared and the event counted, and it reads 1.
+Sticky ``STATUS`` event and a clear of that bit                            The clear acts at the second core edge after the write is accepted, the edge
+                                                                           at which a read accepted with it samples the register. An event at or after
+                                                                           that edge leaves the bit set, and one before it is returned by such a read.
+Overflow event and a clear of ``OVF_COUNTn``                               The clear acts at the same edge as for ``STATUS``. The count becomes the value
+                                                                           that a read accepted with the write returns, with the strobed bytes zeroed,
+                                                                           plus the events at or after that edge. An event in the cycle of a clear of
+                                                                           both bytes thus reads 1.
 Overflow events of several lanes in one cycle                              Each is counted in its own ``OVF_COUNTn``, and ``OVERFLOW`` is set.
 FIFO write against a full FIFO and a drain in the same cycle               Room is counted at the start of the cycle, and the drained beat frees space
                                                                            only from the next cycle. Which slices are lost depends on internal timing,
@@ -438,12 +450,18 @@ Core reset while ``COMMIT`` is pending                                     ``COM
 ``COMMIT`` written during a core reset                                     As above.
 ``COMMIT`` accepted while the copy after a core reset runs                 The copy restarts and is loaded at the first boundary, and ``COMMIT`` clears
                                                                            there.
+``COMMIT`` accepted after the copy after a core reset, or the reset        The copy restarts with the settings of the ``COMMIT``. A boundary that comes
+values' copy after an AXI reset, has finished and before a boundary has    before it has finished waits for it, at most 1,800 cycles, loads it, starts
+loaded it                                                                  the next frame, and ``COMMIT`` clears there.
 Setting write during a core reset                                          Stored, and included in the copy after the reset.
 Setting write after a core reset, while its copy runs, without ``COMMIT``  Stored. Whether the copy includes it is free. It applies for certain after the
                                                                            next ``COMMIT``.
+Setting write after the copy after a core reset has ended, no ``COMMIT``   Stored. It reaches the coding only through the next ``COMMIT``.
+Setting write after an AXI reset, without ``COMMIT``                       Stored, and not included in the copy of the reset values.
 AXI reset while ``COMMIT`` is pending or its copy waits for a boundary     ``COMMIT`` is withdrawn and that copy is never loaded. The reset values are
                                                                            copied after the AXI reset and become active at the first boundary after the
                                                                            copy.
+AXI reset while a boundary waits for a copy                                The boundary waits for the copy of the reset values and loads it.
 AXI reset while the copy after a core reset runs                           The copy waits for the AXI domain to leave reset and then copies the reset
                                                                            values.
 Quads during a core reset                                                  Ignored. No frame is coded before the first boundary after the reset.

@@ -120,7 +120,7 @@ Size estimator A, B   ``lane_rice_estimator``    Rice code length of each level,
                                                  summed per slice                    last level
 Coefficient buffer    ``lane_coef_buffer``       eight 256x64 macros, two windows    write reaches the macro 1 cycle after
                                                                                      its request, read data 3 cycles after
-Final quantizer       ``lane_final_quant``       quantization at the window's final  6 cycles
+Final quantizer       ``lane_final_quant``       quantization at the window's final  7 cycles
                                                  scale
 Entropy coder         ``lane_rice_coder``        Rice codes with escape, one per     4 cycles
                                                  cycle
@@ -326,12 +326,20 @@ loop. The shift that places a code uses the registered position.
 3.7 Coded-slice FIFO and overflow
 ---------------------------------
 
-The FIFO is one 64x256 macro, which holds 128 beats of 128 bits, with the last
-and drop flags of each beat in flops. Four 64-bit words are gathered into each
-256-bit entry and split again on the way out. The macro thus takes at most one
-write and one read in four cycles, each in a cycle of its own. A slice that ends
-in the middle of an entry does not wait for the next slice, and no beat waits
-for later data before it can leave.
+The FIFO is one 64x256 macro, which holds 128 beats of 128 bits in 64 entries
+of two, with the last and drop flags of each beat in flops. Each beat is written
+as it completes, together with the even beat of its entry, which is kept in a
+register, so the macro needs no write mask. A slice that ends in the middle of
+an entry does not wait for the next slice, and no beat waits for later data
+before it can leave. A write takes the macro before a read.
+
+On the way out an entry is read whole and split into 64-bit words. Two fetched
+entries can wait ahead of the split register, one at the macro output, which
+holds its read data until the next read, and one in the wrapper's output
+register, and a fetch is issued while fewer than two are in flight or waiting.
+The split register is therefore refilled in the cycle in which it drains, and
+the lane sends one word in every cycle of its turn while its macro holds whole
+entries, even when writes delay a fetch by a few cycles.
 
 Because the input has no back-pressure, the FIFO drops data when the ``coded_``
 port is held off for too long. These rules apply:
@@ -461,8 +469,8 @@ search releases the store.
 The search keeps a bracket (lo, hi), in which lo is a scale whose modeled size
 exceeds the target T and hi a scale whose modeled size meets it. It starts from
 the two trial points, or from ``SCALE_MIN`` or ``SCALE_MAX`` when T lies outside
-them, and narrows the bracket with regula falsi steps. The configuration
-guarantees ``SCALE_MIN`` <= ``TRIAL_A`` < ``TRIAL_B`` <= ``SCALE_MAX``, which
+them, and narrows the bracket with regula falsi steps. ``COMMIT`` guarantees
+``SCALE_MIN`` <= ``TRIAL_A`` < ``TRIAL_B`` <= ``SCALE_MAX``, which
 are written MIN, sA, sB and MAX below.
 
 ::
@@ -501,22 +509,33 @@ cycle in which the last slice's trial size enters the top to the cycle in which
 the scale enters the lanes' input registers. With E evaluators a window
 evaluation takes ceil(32/E) cycles plus the evaluator depth D, which is four
 stages and the adder tree. The step divider produces one quotient bit per cycle,
-and with a quotient below 256 a division takes Q = 8 cycles. The budget breaks
-down as follows, with the model pipeline P of the last slice set by the RTL.
+and with a quotient below 256 a division takes Q = 8 cycles. The search's control
+adds 3 cycles before the first evaluation, 5 to each step and 3 after the last.
+The budget breaks down as follows, with the model pipeline P of the last slice
+set by the RTL. At E = 2 the RTL has P = 14 and D = 6.
 
-====================================  ================================  ================  ================
-Step                                  Cycles                            At E = 2          At E = 8
-====================================  ================================  ================  ================
-Top register stages, lanes to search  2                                 2                 2
-Model of the last slice               P                                 P                 P
-Evaluation outside the trial points   ceil(32/E) + D                    16 + D            4 + D
-Five steps                            5 (Q + ceil(32/E) + D)            5 (8 + 16 + D)    5 (8 + 4 + D)
-Top register stages, search to lanes  2                                 2                 2
-Total                                 4 + P + 6 (ceil(32/E) + D) + 5Q   140 + P + 6D      68 + P + 6D
-====================================  ================================  ================  ================
+========================================  ===================================  ========
+Step                                      Cycles                               At E = 2
+========================================  ===================================  ========
+Top register stages, lanes to search      2                                    2
+Model of the last slice                   P                                    14
+Search start and finish                   6                                    6
+Evaluation outside the trial points       ceil(32/E) + D                       22
+Five steps                                5 (Q + ceil(32/E) + D + 5)           175
+Top register stages and lane input        3                                    3
+Total                                     36 + P + 6 (ceil(32/E) + D) + 5 Q    222
+========================================  ===================================  ========
 
-With D and P below 10 cycles each, E = 2 needs at most 210 cycles, and all
-allowed values of E fit the budget.
+A larger E shortens each evaluation by more than its deeper adder tree adds, so
+every allowed value of E fits the budget.
+
+The latency is measured at the ports by the ``search`` run of the testbench,
+which drives windows that all evaluate ``SCALE_MAX`` and then take five steps
+and reads 222 cycles for each. The last slice's trial size enters the top 103
+cycles after the window's last quad is sampled at the pins. When the lane's
+buffer read and the merger are free, the window's first beat is offered on
+``out_`` 30 + c cycles after its scale enters the lanes' input registers, where c
+is the index of the code that completes word 1 of lane 0's slice 0.
 
 4.4 Window targets
 ------------------
@@ -645,24 +664,31 @@ first frame boundary after the copy has finished, once the lanes are idle, the
 loader pulses ``cfg_load`` in all four lanes, loads the spine's active settings
 in the same cycle, and clears ``COMMIT``. A boundary that comes while the copy
 is still running leaves the active copies alone, and no frame is coded with a
-partial configuration. A ``COMMIT`` with inconsistent scale settings is refused,
-since the search needs
+partial configuration. The exception is a copy started by a ``COMMIT`` that
+threw away a finished copy that no boundary had loaded, the first copy after a
+core reset or the reset values' copy after an AXI reset. A boundary then waits
+for the new copy, at most 1,800 cycles, loads it and starts the next frame,
+which the end-of-frame time of section 4.5 covers. A ``COMMIT`` with
+inconsistent scale settings is refused, since the search needs
 ``SCALE_MIN`` <= ``TRIAL_A`` < ``TRIAL_B`` <= ``SCALE_MAX``. ``FRAME_GAP`` is
 not a per-frame setting and takes effect as soon as a copy has finished.
 
 After a core reset the loader copies the register file as it stands, committed
 or not, and the copy becomes active at the first boundary. Until that copy has
 finished the reset value of ``FRAME_GAP`` applies. The first boundary thus comes
-at least 20,001 cycles after the reset and finds the copy complete. A ``COMMIT``
-that was pending through the reset stays 1 and clears at that first load. A new
-``COMMIT`` restarts the copy from its first step, and the copy that is loaded
-includes all writes made before it.
+after that copy has finished and finds it complete. Setting writes do not
+restart the copy, so a write made after it has finished reaches the coding only
+through a ``COMMIT``. A ``COMMIT`` that was pending through the reset stays 1
+and clears at that first load. A new ``COMMIT`` restarts the copy from its first
+step, the first boundary waits for it as above, and the copy that is loaded
+includes all writes made before the ``COMMIT``.
 
 While the AXI domain is in reset, the loader holds its copy at the first step
 and loads nothing. An AXI reset clears ``CTRL``, which withdraws a pending
 ``COMMIT``. When the AXI domain leaves reset, the loader copies the register
 file's reset values, which become active at the first boundary after the copy.
-The outcomes where these requests meet are listed in *Ballast-BRC Ports and
+They are taken from constants and not from the register file, so no write made
+after the reset enters the copy. The outcomes where these requests meet are listed in *Ballast-BRC Ports and
 Registers*, section 9.
 
 4.7 Stream merger
@@ -1342,7 +1368,7 @@ The design's main margins are summarized below.
 Item                        Need                                        Available                           Margin
 ==========================  ==========================================  ==================================  ========================
 Throughput                  4.75 Gsample/s                              4 / 0.8417 ns = 4.752 Gsample/s     0.048%
-Search latency              222 cycles at E = 2 (measured, unit bench)  256 cycles                          34 cycles
+Search latency              222 cycles at E = 2 (``search`` run)        256 cycles                          34 cycles
 Coefficient buffer          reads trail writes by about 4,400           8,192 coefficients                  about 3,800 coefficients
 Coded size of window w-2    about 4,400 cycles after its last sample    8,192 cycles                        about 3,800 cycles
 Model store                 next window's slice 1 about 256 cycles      two-entry staging queue             one entry

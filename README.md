@@ -99,7 +99,7 @@ views or on the lane abstract are estimates.
 | Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +2.3 ps (FF) in func and shift; top +2.4 ps (FF) in func and shift; flat +2.3 ps at FF, +7.9 ps at TT | L9 and T16e sign-off, flat timing of L9 and T16e |
 | AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T16e sign-off |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7523 Gsample/s | bench run test=workload |
-| Window search latency | <= 256 cycles | 222 cycles worst case (218 in `spine_search` at NUM_EVALUATORS 2, plus 4 register stages) | unit bench of `spine_search` |
+| Window search latency | <= 256 cycles | 222 cycles in every window of the slowest search (`SCALE_MAX` evaluated, then five steps), at NUM_EVALUATORS 2 | bench run test=search, `FIGURE search_latency_cycles`; sign-off goal `bench_search_latency_cycles` passes (`signoff run --only lock,design,bench,goals`) |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
 | Lane utilization | 56% | 56.05% (window 55.5% to 56.5%; L7 read 55.13%, L6 57.82%) | runs L8 and L9, `scripts/check_floorplan.tcl` |
 | Lane outline | at most 28,000 um2 | 152.118 x 181.710 um, 27,641 um2 | runs L8 and L9 |
