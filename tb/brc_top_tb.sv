@@ -1886,6 +1886,407 @@ module brc_top_tb;
     play_case("config", READY_SPARSE);
   endtask
 
+  // ====================================================================
+  // Read-and-clear races
+  // ====================================================================
+  //
+  // A pair is a write and a read of one address accepted at one fabric
+  // edge. Pairs follow each other every three fabric cycles, the fastest
+  // that the slave allows, so every event falls before, at or after the
+  // read's sample and the clear of some pair.
+
+  localparam int RACE_PERIOD      = 6;
+  localparam int RACE_STRETCH     = 64;
+  localparam int RACE_POLL        = 17;
+  localparam int RACE_WINDOWS     = 3;
+  localparam int RACE_CUT_QUADS   = 256;
+  localparam int RACE_LATE_QUADS  = 36;
+
+  bit          race_running;
+  bit          race_polling;
+  bit          race_on_status;
+  bit          race_train_busy;
+  longint      race_first_edge;
+  logic [31:0] race_frames;
+  int          race_lane [$];
+  logic [3:0]  race_strobe [$];
+  logic [31:0] race_value [$];
+
+  // The same noise in all four planes, so the lanes lose slices in step
+  function automatic logic [55:0] race_quad(int seed, int index);
+    return {4{14'(mix32(32'(seed * 7919 + index) ^ 32'h2545f491))}};
+  endfunction
+
+  function automatic logic [15:0] race_cleared(logic [15:0] value, logic [3:0] strobe);
+    return value & ~{{8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // Called at a drive point with both channels owned; returns at the drive
+  // point at which the next pair can be presented
+  task automatic race_pair(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, input bit with_write,
+                           output logic [31:0] value, output longint accepted);
+    bit     address_open;
+    bit     data_open;
+    bit     read_open;
+    bit     response_open;
+    bit     read_data_open;
+    bit     address_taken;
+    bit     data_taken;
+    bit     read_taken;
+    longint address_edge;
+    longint data_edge;
+    int     waited;
+
+    s_axil_awaddr  = address;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = strobe;
+    s_axil_araddr  = address;
+    s_axil_awvalid = with_write;
+    s_axil_wvalid  = with_write;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready  = 1'b1;
+    s_axil_rready  = 1'b1;
+    address_open   = with_write;
+    data_open      = with_write;
+    read_open      = 1'b1;
+    response_open  = with_write;
+    read_data_open = 1'b1;
+    address_edge   = -1;
+    data_edge      = -1;
+    accepted       = -1;
+    value          = 'x;
+    waited         = 0;
+    while (response_open || read_data_open) begin
+      @(axi_sample_event);
+      address_taken = address_open && s_axil_awready;
+      data_taken    = data_open && s_axil_wready;
+      read_taken    = read_open && s_axil_arready;
+      if (!read_open && read_data_open && s_axil_rvalid) begin
+        value          = s_axil_rdata;
+        read_data_open = 1'b0;
+        if (s_axil_rresp != RESP_OKAY)
+          fail($sformatf("race read of %h: response %b", address, s_axil_rresp));
+      end
+      if (!address_open && !data_open && response_open && s_axil_bvalid) begin
+        response_open = 1'b0;
+        if (s_axil_bresp != RESP_OKAY)
+          fail($sformatf("race write to %h (strobe %b): response %b", address, strobe,
+                         s_axil_bresp));
+      end
+      @(axi_drive_event);
+      if (address_taken) begin
+        s_axil_awvalid = 1'b0;
+        address_open   = 1'b0;
+        address_edge   = cycle;
+      end
+      if (data_taken) begin
+        s_axil_wvalid = 1'b0;
+        data_open     = 1'b0;
+        data_edge     = cycle;
+      end
+      if (read_taken) begin
+        s_axil_arvalid = 1'b0;
+        read_open      = 1'b0;
+        accepted       = cycle;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("race pair at %h not completed in %0d cycles", address, waited));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+    end
+    if (with_write && (address_edge != accepted || data_edge != accepted))
+      fail($sformatf("race pair at %h: write accepted at edges %0d and %0d, read at edge %0d",
+                     address, address_edge, data_edge, accepted));
+  endtask
+
+  // Pairs until race_running is cleared, on STATUS with all three sticky
+  // bits cleared or on OVF_COUNTn. Counter pairs come in stretches of
+  // RACE_STRETCH on one lane with one setting of the two low strobes and
+  // random upper ones. A stretch lasts 384 cycles, three slices, and
+  // whole slices are lost 128 cycles apart, so each stretch meets an event
+  // at each even offset from its pairs. While race_polling is set, one
+  // slot in RACE_POLL reads FRAME_COUNT alone; the odd period keeps the
+  // polls from always taking the same place in a stretch.
+  task automatic race_train();
+    logic [1:0]  low_order [4];
+    logic [31:0] value;
+    longint      accepted;
+    int          lane;
+    logic [3:0]  strobe;
+    int          slot;
+
+    while (write_busy || read_busy || write_queue.size() != 0 || read_queue.size() != 0)
+      @(axi_drive_event);
+    write_busy = 1'b1;
+    read_busy  = 1'b1;
+    slot       = 0;
+    low_order  = '{2'b01, 2'b00, 2'b11, 2'b10};
+    while (race_running) begin
+      if (race_polling && slot % RACE_POLL == RACE_POLL - 1) begin
+        race_pair(REG_FRAME_COUNT, 32'd0, 4'h0, 1'b0, value, accepted);
+        race_frames = value;
+      end else begin
+        lane      = race_on_status ? -1 : (slot / RACE_STRETCH) % 4;
+        strobe    = race_on_status ? 4'h1 :
+                    {2'($urandom_range(0, 3)), low_order[(slot / (4 * RACE_STRETCH)) % 4]};
+        if (race_on_status)
+          race_pair(REG_STATUS, 32'h0000_0007, strobe, 1'b1, value, accepted);
+        else
+          race_pair(REG_OVF_COUNT + 12'(4 * lane), $urandom, strobe, 1'b1, value, accepted);
+        race_lane.push_back(lane);
+        race_strobe.push_back(strobe);
+        race_value.push_back(value);
+      end
+      if (race_first_edge < 0)
+        race_first_edge = accepted;
+      else if ((accepted - race_first_edge) % RACE_PERIOD != 0)
+        fail($sformatf("race pair accepted at edge %0d, off the %0d-cycle grid from edge %0d",
+                       accepted, RACE_PERIOD, race_first_edge));
+      slot++;
+    end
+    s_axil_bready   = 1'b0;
+    s_axil_rready   = 1'b0;
+    write_busy      = 1'b0;
+    read_busy       = 1'b0;
+    race_train_busy = 1'b0;
+  endtask
+
+  task automatic race_start(bit on_status, bit polling);
+    race_lane.delete();
+    race_strobe.delete();
+    race_value.delete();
+    race_on_status  = on_status;
+    race_polling    = polling;
+    race_first_edge = -1;
+    race_running    = 1'b1;
+    race_train_busy = 1'b1;
+    fork
+      race_train();
+    join_none
+    while (race_first_edge < 0)
+      @(posedge clk);
+  endtask
+
+  // Runs on until FRAME_COUNT has passed the given count, then stops
+  task automatic race_stop_after_frame(logic [31:0] frames_before);
+    race_frames  = frames_before;
+    race_polling = 1'b1;
+    while (race_frames == frames_before)
+      @(posedge clk);
+    wait_cycles(10 * RACE_PERIOD);
+    race_running = 1'b0;
+    while (race_train_busy)
+      @(posedge clk);
+  endtask
+
+  // Core reset alone, released in the given core cycle of a fabric cycle.
+  // Whole slices are lost on the lanes' free-running 4-cycle schedule,
+  // whose phase against axi_clk only the release sets.
+  task automatic race_reset(int session);
+    note($sformatf("race session %0d: core reset released in core cycle %0d of a fabric cycle",
+                   session, session));
+    set_core_reset(1'b0);
+    wait_cycles(CORE_RESET_MIN + 10);
+    reg_write(REG_FRAME_BUDGET, 32'd0);
+    reg_write(REG_TRIAL_SCALE, 32'h0000_0100);
+    reg_write(REG_SCALE_LIMITS, 32'h0000_0100);
+    reg_write(REG_CTRL, 32'h1);
+    set_scale_min[0] = 0;
+    set_scale_max[0] = 1;
+    output_clear_all();
+    overflow_frames = {0, 1};
+    expected_frames = {};
+    ready_mode      = READY_HIGH;
+    set_core_reset(1'b1, session);
+    wait_cycles(4);
+    check_core_status_cleared($sformatf("race session %0d after the core reset", session));
+  endtask
+
+  // Two windows of noise, the same in all four lanes, with out_ready low
+  // from here to the end of the session. Nothing is coded before window 0
+  // is in, and pairs on OVF_COUNTn run from then until the lanes have
+  // coded the frame.
+  task automatic race_counters();
+    logic [31:0] frames_before;
+    int          frame;
+
+    reg_read(REG_FRAME_COUNT, frames_before);
+    frame = frames_seen;
+    expected_frames.push_back(frame);
+    push_idle(2500);
+    for (int i = 0; i < 2 * WINDOW_QUADS; i++)
+      stream.push_back({2'b10, i % WINDOW_QUADS == 0, 5'd0, race_quad(41, i)});
+    ready_mode = READY_LOW;
+    while (!(track_frame == frame && frame_quads[frame].size() >= WINDOW_QUADS))
+      @(posedge clk);
+    race_start(1'b0, 1'b0);
+    while (!(track_state == 1 && track_frame == frame))
+      @(posedge clk);
+    race_stop_after_frame(frames_before);
+  endtask
+
+  // Each pair removes the strobed bytes of its read value and nothing else.
+  // No counter is cleared after the pairs, so what they removed and what
+  // is left must add up to every slice lost in the session.
+  task automatic race_counters_check(int session, const ref int lanes [$],
+                                     const ref logic [3:0] strobes [$],
+                                     const ref logic [31:0] values [$]);
+    logic [31:0] final_count [4];
+    logic [15:0] kept [4];
+    bit          kept_valid [4];
+    int          removed [4];
+    int          pairs [4];
+    int          low_strobes [4];
+    int          upper_strobes [4];
+    int          lost;
+    int          lane;
+    logic [15:0] value;
+
+    for (int l = 0; l < 4; l++) begin
+      reg_read(REG_OVF_COUNT + 12'(4 * l), final_count[l]);
+      kept_valid[l]    = 1'b0;
+      removed[l]       = 0;
+      pairs[l]         = 0;
+      low_strobes[l]   = 0;
+      upper_strobes[l] = 0;
+    end
+    foreach (values[i]) begin
+      lane  = lanes[i];
+      value = values[i][15:0];
+      if (values[i][31:16] != 16'd0)
+        fail($sformatf("race session %0d: OVF_COUNT%0d read %h, bits 31:16 set", session, lane,
+                       values[i]));
+      if (kept_valid[lane] && value < kept[lane])
+        fail($sformatf("race session %0d: OVF_COUNT%0d read %0d after a pair that kept %0d",
+                       session, lane, value, kept[lane]));
+      removed[lane]      += int'(value) - int'(race_cleared(value, strobes[i]));
+      kept[lane]          = race_cleared(value, strobes[i]);
+      kept_valid[lane]    = 1'b1;
+      low_strobes[lane]   |= 1 << strobes[i][1:0];
+      upper_strobes[lane] |= 1 << strobes[i][3:2];
+      pairs[lane]++;
+    end
+    for (int l = 0; l < 4; l++) begin
+      lost = lane_drops[l] + lane_truncated[l];
+      note($sformatf("race session %0d: OVF_COUNT%0d, %0d pairs, %0d cleared by them, %0d left, %0d slices lost",
+                     session, l, pairs[l], removed[l], final_count[l], lost));
+      if (removed[l] < 16)
+        fail($sformatf("race session %0d: OVF_COUNT%0d pairs cleared only %0d events", session, l,
+                       removed[l]));
+      if (low_strobes[l] != 4'hF || upper_strobes[l] != 4'hF)
+        fail($sformatf("race session %0d: OVF_COUNT%0d pairs missed a strobe combination", session,
+                       l));
+      if (removed[l] + int'(final_count[l]) != lost)
+        fail($sformatf("race session %0d: OVF_COUNT%0d accounts for %0d events (%0d cleared by pairs, %0d left), the output shows %0d slices lost",
+                       session, l, removed[l] + int'(final_count[l]), removed[l],
+                       final_count[l], lost));
+    end
+  endtask
+
+  // Three windows and a cut fourth, each coded at SCALE_MAX above its zero
+  // target, then quads during the end-of-frame work. The FIFOs are still
+  // full from the window before and out_ready stays low, so every slice of
+  // every lane is lost whole, in the same cycle in all four lanes. Pairs on
+  // STATUS run from before the first quad to the end.
+  task automatic race_status(int session, output logic [31:0] final_status);
+    logic [31:0] frames_before;
+    int          frame;
+    longint      boundary;
+    longint      target;
+
+    // No slice of this frame is kept, so its output frame is bound by order
+    reg_read(REG_FRAME_COUNT, frames_before);
+    reg_write(REG_CTRL, 32'h0);
+    frame           = frames_seen;
+    output_bound[1] = frame;
+
+    // The first pair clears what the previous frame left. The first quad is
+    // placed half a grid further in the second session, and each window ends
+    // one cycle off the grid of the one before, so over both sessions the
+    // windows end at every offset from the pairs.
+    race_start(1'b1, 1'b0);
+    wait_cycles(20);
+    do
+      @(posedge clk);
+    while ((cycle + 1 - race_first_edge) % RACE_PERIOD != 3 * session);
+    for (int w = 0; w <= RACE_WINDOWS; w++) begin
+      for (int i = 0; i < ((w < RACE_WINDOWS) ? WINDOW_QUADS : RACE_CUT_QUADS); i++)
+        stream.push_back({2'b10, i == 0, 5'd0, race_quad(42, i)});
+      if (w < RACE_WINDOWS)
+        push_idle(1);
+    end
+
+    // quads in the end-of-frame work, one at each offset from the pair grid in turn
+    while (!(track_state == 1 && track_frame == frame))
+      @(posedge clk);
+    boundary = cycle;
+    for (int j = 0; j < RACE_LATE_QUADS; j++) begin
+      target = boundary + 200 + 150 * j;
+      while ((target - race_first_edge) % RACE_PERIOD != j % RACE_PERIOD)
+        target++;
+      while (cycle < target - 1)
+        @(posedge clk);
+      stream.push_back({2'b10, 1'b0, 5'd0, GREY_QUAD});
+    end
+    race_stop_after_frame(frames_before);
+    reg_read(REG_STATUS, final_status);
+  endtask
+
+  // Every event reported exactly once, by a pair's read or by the last read
+  task automatic race_status_check(int session, logic [31:0] final_status,
+                                   const ref logic [31:0] values [$]);
+    int    events [3];
+    int    reports [3];
+    string names [3];
+
+    names = '{"FRAME_ERR", "OVERFLOW", "NOFIT"};
+    if (!output_bits.exists(1) || output_bits[1] != 0)
+      fail($sformatf("race session %0d: a slice of the STATUS frame was kept, so its overflow events are not known",
+                     session));
+    events[STATUS_FRAME_ERR] = 1 + RACE_LATE_QUADS;
+    events[STATUS_OVERFLOW]  = 32 * (RACE_WINDOWS + 1);
+    events[STATUS_NOFIT]     = RACE_WINDOWS + 1;
+    for (int b = 0; b < 3; b++) begin
+      reports[b] = int'(final_status[b]);
+      for (int i = 1; i < values.size(); i++)
+        reports[b] += int'(values[i][b]);
+      note($sformatf("race session %0d: STATUS.%s, %0d pairs, %0d events, %0d reported",
+                     session, names[b], values.size() - 1, events[b], reports[b]));
+      if (reports[b] != events[b])
+        fail($sformatf("race session %0d: STATUS.%s reported %0d times by %0d pairs and the last read, for %0d events",
+                       session, names[b], reports[b], values.size() - 1, events[b]));
+    end
+  endtask
+
+  task automatic overflow_races();
+    int          counter_lanes [$];
+    logic [3:0]  counter_strobes [$];
+    logic [31:0] counter_values [$];
+    logic [31:0] status_values [$];
+    logic [31:0] final_status;
+
+    for (int session = 0; session < 2; session++) begin
+      race_reset(session);
+      race_counters();
+      counter_lanes   = race_lane;
+      counter_strobes = race_strobe;
+      counter_values  = race_value;
+      race_status(session, final_status);
+      status_values = race_value;
+      ready_mode      = READY_HIGH;
+      last_beat_cycle = cycle;
+      wait_output_quiet(500);
+      race_counters_check(session, counter_lanes, counter_strobes, counter_values);
+      race_status_check(session, final_status, status_values);
+      check_expected_frames($sformatf("race session %0d", session));
+    end
+  endtask
+
   // Coded-slice FIFOs filled past capacity, then recovery and a recording end
   task automatic run_overflow();
     logic [31:0] count;
@@ -1963,6 +2364,78 @@ module brc_top_tb;
     end
     reg_write(REG_OVF_COUNT, 32'd0);
     reg_check(REG_OVF_COUNT, 32'd0, "OVF_COUNT0 after a write");
+
+    overflow_races();
+  endtask
+
+  // Setting writes and COMMIT between a core reset's copy and the first
+  // boundary after the reset. Quads every 400 cycles keep the idle run
+  // short until then. Trial 0 writes a matrix entry and FRAME_BUDGET long
+  // after the copy has ended, which must not reach the frame after the
+  // boundary. Trial 1 rewrites a matrix entry with its own value and
+  // trial 2 commits the settings held, 1,200 and 800 cycles before the
+  // boundary, which must still start coding there. The boundary may hold
+  // the next frame for its own work, so the blanking lasts FRAME_GAP +
+  // 12,288 cycles and CODING is read at its end.
+  task automatic reset_core_late_settings();
+    logic [31:0] ctrl;
+    int          blanking;
+
+    blanking = gap_threshold() + 12288;
+    for (int trial = 0; trial < 3; trial++) begin
+      note($sformatf("late settings trial %0d: core reset of %0d cycles", trial, 16 + 10 * trial));
+      set_core_reset(1'b0);
+      wait_cycles(16 + 10 * trial);
+      if (trial == 1) begin
+        reg_write(REG_MATRIX, 32'd64);
+        reg_write(REG_FRAME_BUDGET, 32'd1000);
+      end
+      set_core_reset(1'b1);
+
+      for (int i = 0; i < ((trial == 0) ? 11 : 6); i++) begin
+        if (trial == 1 && i == 5) begin
+          push_idle(224);
+          push_write(REG_MATRIX + 12'(256 * 2 + 4 * 9), 32'd40);
+          push_idle(175);
+        end else
+          push_idle(399);
+        stream.push_back({2'b10, 1'b0, 5'd0, GREY_QUAD});
+        if (trial == 0 && i == 7) begin
+          push_write(REG_MATRIX, 32'd200);
+          push_write(REG_FRAME_BUDGET, 32'h1000_0000);
+        end
+      end
+      if (trial == 2) begin
+        push_idle(225);
+        push_write(REG_CTRL, 32'h3);
+        push_idle(blanking - 225);
+      end else
+        push_idle(blanking);
+      if (trial != 1) begin
+        expected_frames.push_back(frames_seen);
+        for (int i = 0; i < WINDOW_QUADS; i++)
+          stream.push_back({2'b10, i == 0, 5'd0, stimulus_quad(14 + trial, i, PATTERN_SCENE)});
+        push_idle(1100);
+      end
+
+      // coding has started by the end of the blanking
+      while (!(track_state == 1 && track_passed))
+        @(posedge clk);
+      wait_cycles(blanking - gap_threshold() - 100);
+      check_status_bit(STATUS_CODING, 1'b1,
+                       $sformatf("CODING at the end of the first blanking of late settings trial %0d",
+                                 trial));
+      if (trial == 1)
+        continue;
+      wait_output_quiet(1500);
+      if (trial == 2) begin
+        reg_read(REG_CTRL, ctrl);
+        if (ctrl[1] !== 1'b0)
+          fail($sformatf("late settings trial 2: COMMIT still pending two boundaries after it (CTRL %h)",
+                         ctrl));
+      end
+    end
+    check_expected_frames("reset_core late settings");
   endtask
 
   // Core reset alone during samples, output and AXI traffic
@@ -2068,6 +2541,21 @@ module brc_top_tb;
     check_status_bit(STATUS_NOFIT, 1'b1, "NOFIT after a frame coded above its budget");
     reg_write(REG_STATUS, 32'd1 << STATUS_NOFIT);
     check_status_bit(STATUS_NOFIT, 1'b0, "NOFIT after clearing");
+
+    reset_core_late_settings();
+  endtask
+
+  // Matrix entries of lanes 1 to 3, late in the copy's order, written in
+  // the first fabric cycles after an AXI reset without COMMIT. The copy
+  // after the reset must keep the reset values.
+  task automatic axi_reset_matrix_writes();
+    int entries [6];
+    entries = '{64 + 0, 64 + 63, 128 + 9, 128 + 56, 192 + 1, 192 + 62};
+    foreach (entries[i])
+      reg_write(REG_MATRIX + 12'(4 * entries[i]), 32'(100 + 29 * i));
+    foreach (entries[i])
+      script_check(REG_MATRIX + 12'(4 * entries[i]), 32'(100 + 29 * i),
+                   $sformatf("MATRIX[%0d] written after the AXI reset", entries[i]));
   endtask
 
   // AXI reset alone during coding and AXI traffic
@@ -2154,6 +2642,7 @@ module brc_top_tb;
       reg_write(REG_FRAME_WINDOWS, 32'd2);
       reg_check(REG_FRAME_BUDGET, RESET_FRAME_BUDGET, "FRAME_BUDGET in the first cycle after the AXI reset");
     join
+    axi_reset_matrix_writes();
     script_check(REG_CTRL, 32'd0, "CTRL after the AXI reset");
     script_check(REG_FRAME_GAP, RESET_FRAME_GAP, "FRAME_GAP after the AXI reset");
     script_check(REG_TRIAL_SCALE, RESET_TRIAL_SCALE, "TRIAL_SCALE after the AXI reset");
