@@ -167,6 +167,21 @@ package brc_tb_pkg;
     return 128;
   endfunction
 
+  // Code bits of one slice of levels, as the size estimators count them
+  function automatic int rice_bits(const ref int levels [128]);
+    int total;
+    int k;
+    int mapped;
+    total = 0;
+    k     = 0;
+    for (int n = 0; n < 128; n++) begin
+      mapped = (levels[n] < 0) ? -2 * levels[n] - 1 : 2 * levels[n];
+      total += ((mapped >> k) < 16) ? (mapped >> k) + 1 + k : 32;
+      k = (k + bit_length(mapped)) >> 1;
+    end
+    return total;
+  endfunction
+
   // ====================================================================
   // Stimulus hash
   // ====================================================================

@@ -1965,6 +1965,454 @@ module brc_top_tb;
     reg_check(REG_OVF_COUNT, 32'd0, "OVF_COUNT0 after a write");
   endtask
 
+  // ====================================================================
+  // Output drain
+  // ====================================================================
+
+  localparam int WINDOW_CAP_BITS     = 262144;
+  localparam int CAPPED_GREY_WINDOWS = 9;
+  localparam int CAPPED_WINDOWS      = 20;
+  localparam int CAPPED_SET          = 60;
+  localparam int ISOLATED_BOUND_BITS = 262144;
+  localparam int ISOLATED_TOP_BEATS  = 2600;
+  localparam int ISOLATED_GAP        = 6144;
+  localparam int ISOLATED_PROBES     = 8;
+  localparam int ISOLATED_SET        = 61;
+
+  // Beats taken on out_ while drain_watch is set, sampled at the edge
+  // that transfers them
+  bit          drain_watch;
+  bit          drain_slice_start;
+  logic [63:0] drain_header;
+  longint      drain_cycle [$];
+  logic [19:0] drain_slice [$];
+  bit          drain_last [$];
+  int          drain_window_beats [int];
+
+  always @(posedge clk) begin
+    if (drain_watch && rst_n && out_valid && out_ready) begin
+      if (drain_slice_start)
+        drain_header = out_data[127:64];
+      drain_cycle.push_back(cycle);
+      drain_slice.push_back({drain_header[53], drain_header[52:36], drain_header[55:54]});
+      drain_last.push_back(out_last);
+      if (!drain_window_beats.exists(int'(drain_header[52:41])))
+        drain_window_beats[int'(drain_header[52:41])] = 0;
+      drain_window_beats[int'(drain_header[52:41])]++;
+      drain_slice_start = out_last;
+    end
+  end
+
+  function automatic void drain_start();
+    drain_cycle.delete();
+    drain_slice.delete();
+    drain_last.delete();
+    drain_window_beats.delete();
+    drain_slice_start = 1'b1;
+    drain_watch       = 1'b1;
+  endfunction
+
+  // The lanes code in step, one slice every 128 cycles, so slice j of
+  // window w is complete in every FIFO by E(w) + 128 j, with E(w) the least
+  // of (cycle of a whole slice's last beat - 128 x its slice number) over
+  // the window. A beat of a slice complete by two cycles after the previous
+  // transfer was owed, and any cycle it came later is a stall.
+  function automatic void drain_gaps(string what, int windows, output int stalls,
+                                     output longint owed_beats);
+    longint ready [int];
+    longint value;
+    longint extra;
+    longint owed_cycles;
+    longint gap;
+    int     histogram [4];
+    int     window;
+    int     slice;
+    int     longest;
+    string  first;
+
+    foreach (drain_cycle[i]) begin
+      window = int'(drain_slice[i][18:7]);
+      slice  = int'(drain_slice[i][6:2]);
+      if (drain_last[i] && !drain_slice[i][19] && window < windows) begin
+        value = drain_cycle[i] - 128 * slice;
+        if (!ready.exists(window) || value < ready[window])
+          ready[window] = value;
+      end
+    end
+
+    stalls      = 0;
+    extra       = 0;
+    owed_beats  = 0;
+    owed_cycles = 0;
+    longest     = 0;
+    first       = "";
+    histogram   = '{0, 0, 0, 0};
+    for (int i = 1; i < drain_cycle.size(); i++) begin
+      window = int'(drain_slice[i][18:7]);
+      slice  = int'(drain_slice[i][6:2]);
+      if (drain_slice[i][19] || window >= windows || !ready.exists(window) ||
+          ready[window] + 128 * slice > drain_cycle[i - 1] + 2)
+        continue;
+      gap = drain_cycle[i] - drain_cycle[i - 1];
+      owed_beats++;
+      owed_cycles += gap;
+      histogram[(gap > 5) ? 3 : int'(gap) - 2]++;
+      if (gap > 2) begin
+        if (stalls == 0)
+          first = $sformatf("first at cycle %0d, lane %0d window %0d slice %0d, %0d cycles after the previous beat",
+                            drain_cycle[i], drain_slice[i][1:0], window, slice, gap);
+        stalls++;
+        extra += gap - 2;
+        if (gap > longest)
+          longest = int'(gap);
+      end
+    end
+    note($sformatf("%s: %0d beats owed in %0d cycles (%0.4f a cycle), gaps of 2, 3, 4 and 5 or more cycles %0d %0d %0d %0d",
+                   what, owed_beats, owed_cycles,
+                   (owed_cycles > 0) ? real'(owed_beats) / real'(owed_cycles) : 0.0,
+                   histogram[0], histogram[1], histogram[2], histogram[3]));
+    if (stalls > 0)
+      note($sformatf("%s: %0d stalls of %0d cycles in all while the slice sent was coded, longest gap %0d cycles, %s",
+                     what, stalls, extra, longest, first));
+  endfunction
+
+  function automatic int lost_slices();
+    int total;
+    total = 0;
+    for (int l = 0; l < 4; l++)
+      total += lane_drops[l] + lane_truncated[l];
+    return total;
+  endfunction
+
+  task automatic check_overflow_counts(string what);
+    logic [31:0] count;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(REG_OVF_COUNT + 12'(4 * l), count);
+      if (count[15:0] != 16'(lane_drops[l] + lane_truncated[l]))
+        fail($sformatf("%s: OVF_COUNT%0d = %0d, output shows %0d slices lost whole and %0d truncated",
+                       what, l, count[15:0], lane_drops[l], lane_truncated[l]));
+    end
+    check_status_bit(STATUS_OVERFLOW, lost_slices() != 0, {what, ": OVERFLOW"});
+  endtask
+
+  // --------------------------------------------------------------------
+  // Capped windows back to back
+  // --------------------------------------------------------------------
+
+  // Full-range noise with 45% to 64% of the blocks mirrored top to bottom,
+  // which the size model fits closely at scales of about 40 to 60
+  function automatic logic [55:0] capped_quad(int window, int index);
+    logic [55:0] quad;
+    int          block;
+    int          offset;
+    int          row;
+    int          share;
+    bit          mirrored;
+    block  = index / 64;
+    offset = index % 64;
+    share  = 45 + int'(mix32(32'(window * 977 + 13)) % 20);
+    for (int p = 0; p < 4; p++) begin
+      mirrored = (mix32(32'((window << 16) ^ (block << 4) ^ p) ^ 32'h5bd1e995) % 100) < share;
+      row      = (mirrored && offset / 8 >= 4) ? 7 - offset / 8 : offset / 8;
+      quad[14 * p +: 14] = 14'(mix32(32'((((window * 64 + block) * 64 + row * 8 + offset % 8) * 4 + p)) +
+                                     32'h2545f491) % 16384);
+    end
+    return quad;
+  endfunction
+
+  // Grey windows first leave the rest of the frame budget to the windows
+  // after them, whose even shares then stay above the cap to the frame end
+  task automatic drain_capped_windows();
+    int          windows;
+    longint      budget;
+    longint      coded [int];
+    longint      spent;
+    longint      share;
+    int          run;
+    int          longest;
+    longint      largest;
+    int          analysed;
+    int          stalls;
+    longint      owed;
+
+    windows     = CAPPED_GREY_WINDOWS + CAPPED_WINDOWS;
+    budget      = 64'd196608 * windows;
+    cycle_limit = cycle + 180_000;
+    note($sformatf("capped windows: %0d grey windows, then %0d windows at the target cap",
+                   CAPPED_GREY_WINDOWS, CAPPED_WINDOWS));
+    set_default(CAPPED_SET);
+    reset_both_hold_core();
+    output_clear_all();
+    case_compare    = 1'b0;
+    overflow_frames = {};
+    configure(windows, 1024, 32'h0000_3828, 32'h0000_A000, 32'(budget), 1'b1, CAPPED_SET);
+    set_schedule(frames_seen, CAPPED_SET);
+    expected_frames = {frames_seen};
+    ready_mode      = READY_HIGH;
+    levels_enabled  = 1'b1;
+    drain_start();
+    set_core_reset(1'b1);
+
+    push_idle(3000);
+    for (int w = 0; w < windows; w++)
+      for (int i = 0; i < WINDOW_QUADS; i++)
+        stream.push_back({2'b10, i == 0, 5'd0,
+                          (w < CAPPED_GREY_WINDOWS) ? GREY_QUAD : capped_quad(w, i)});
+    push_idle(1100);
+    wait_output_quiet(500);
+    drain_watch = 1'b0;
+    check_expected_frames("capped windows");
+
+    // no slice lost or truncated
+    for (int l = 0; l < 4; l++)
+      if (lane_drops[l] + lane_truncated[l] != 0)
+        fail($sformatf("capped windows: lane %0d lost %0d slices whole and truncated %0d",
+                       l, lane_drops[l], lane_truncated[l]));
+    if (first_loss.exists(0))
+      fail($sformatf("capped windows: first slice lost at window %0d slice %0d, the capped window %0d in a row",
+                     first_loss[0] / 32, first_loss[0] % 32,
+                     first_loss[0] / 32 - CAPPED_GREY_WINDOWS + 1));
+    check_overflow_counts("capped windows");
+
+    // Target at the cap, from the coded sizes seen, which are known up to
+    // the first loss. The modeled size of the window before is at most its
+    // target, since the scale stayed below SCALE_MAX, and 32,768 bits for
+    // a grey window.
+    analysed = first_loss.exists(0) ? first_loss[0] / 32 : windows;
+    for (int w = 0; w < windows; w++)
+      coded[w] = drain_window_beats.exists(w) ? 128 * longint'(drain_window_beats[w]) : 0;
+    run     = 0;
+    longest = 0;
+    largest = 0;
+    for (int w = CAPPED_GREY_WINDOWS; w < windows && w - 2 < analysed; w++) begin
+      spent = (w - 1 < CAPPED_GREY_WINDOWS) ? 32768 : WINDOW_CAP_BITS;
+      for (int j = 0; j <= w - 2; j++)
+        spent += coded[j];
+      share = (budget - spent) / (windows - w);
+      if (share >= WINDOW_CAP_BITS && output_window_scale.exists(longint'(w)) &&
+          output_window_scale[longint'(w)] < set_scale_max[CAPPED_SET]) begin
+        run++;
+        if (coded[w] > largest)
+          largest = coded[w];
+      end else
+        run = 0;
+      if (run > longest)
+        longest = run;
+    end
+    $display("FIGURE capped_windows %0d", longest);
+    $display("FIGURE capped_window_bits %0d", largest);
+    if (longest < CAPPED_WINDOWS)
+      fail($sformatf("capped windows: %0d windows in a row at the target cap, expected %0d%s",
+                     longest, CAPPED_WINDOWS,
+                     (analysed < windows) ? "; coded sizes after the first loss are unknown" : ""));
+
+    // one beat in two cycles while the backlog lasts
+    drain_gaps("capped windows", analysed, stalls, owed);
+    if (owed == 0)
+      fail("capped windows: no beat was owed, so the drain rate was not measured");
+    if (stalls > 0)
+      fail($sformatf("capped windows: %0d stalls of out_ while the slice sent was coded", stalls));
+  endtask
+
+  // --------------------------------------------------------------------
+  // Isolated windows
+  // --------------------------------------------------------------------
+
+  // Slice contents of a known size at scale 1 and a matrix of 16, keyed by
+  // beats a lane slice: two noise blocks whose lower halves mirror the
+  // upper ones, with the lower halves perturbed by up to spread
+  int isolated_content [int][128];
+
+  function automatic int isolated_sample(int seed, int spread, int index);
+    int block;
+    int offset;
+    int row;
+    int value;
+    block  = index / 64;
+    offset = index % 64;
+    row    = (offset / 8 >= 4) ? 7 - offset / 8 : offset / 8;
+    value  = int'(mix32(32'((seed * 2 + block) * 64 + row * 8 + offset % 8) + 32'h68e31da4) % 16384);
+    if (offset / 8 >= 4)
+      value += int'(mix32(32'((seed * 2 + block) * 64 + offset) ^ 32'h1b873593) %
+                    (2 * spread + 1)) - spread;
+    return (value < 0) ? 0 : (value > 16383) ? 16383 : value;
+  endfunction
+
+  function automatic int isolated_beats(int seed, int spread);
+    int samples [64];
+    int coefficients [64];
+    int levels [128];
+    for (int block = 0; block < 2; block++) begin
+      for (int j = 0; j < 64; j++)
+        samples[j] = isolated_sample(seed, spread, 64 * block + j);
+      dct_block(samples, coefficients);
+      for (int i = 0; i < 64; i++)
+        levels[64 * block + i] = quantize(coefficients[i], matrix_reciprocal(16), 1);
+    end
+    return (64 + rice_bits(levels) + 127) / 128;
+  endfunction
+
+  function automatic bit isolated_library(int beats);
+    int low;
+    int high;
+    int middle;
+    int found;
+    if (isolated_content.exists(beats))
+      return 1'b1;
+    for (int seed = 0; seed < 8; seed++) begin
+      low  = 0;
+      high = 8191;
+      if (isolated_beats(seed, low) < beats || isolated_beats(seed, high) > beats)
+        continue;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        if (isolated_beats(seed, middle) > beats)
+          low = middle;
+        else
+          high = middle;
+      end
+      found = (isolated_beats(seed, high) == beats) ? high :
+              (isolated_beats(seed, low) == beats) ? low : -1;
+      if (found < 0)
+        continue;
+      for (int i = 0; i < 128; i++)
+        isolated_content[beats][i] = isolated_sample(seed, found, i);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Lane slice q = 4 j + lane of a window of total beats gets the whole
+  // share or one beat more, with the longer slices spread evenly
+  function automatic int isolated_slice_beats(int total, int q);
+    return total / 128 + ((q + 1) * (total % 128)) / 128 - (q * (total % 128)) / 128;
+  endfunction
+
+  function automatic logic [55:0] isolated_quad(int total, int index);
+    logic [55:0] quad;
+    for (int lane = 0; lane < 4; lane++)
+      quad[14 * lane +: 14] =
+        14'(isolated_content[isolated_slice_beats(total, 4 * (index / 128) + lane)][index % 128]);
+    return quad;
+  endfunction
+
+  // One window, pushed once the one before has left, so that every FIFO is
+  // empty when it is coded; lost counts its lost and truncated slices
+  task automatic isolated_probe(int window, int total, output int lost, output bit done,
+                                output longint last_quad);
+    int     lost_earlier;
+    done      = 1'b0;
+    lost      = 0;
+    last_quad = cycle;
+    if (!isolated_library(total / 128) || !isolated_library(total / 128 + 1)) begin
+      fail($sformatf("isolated windows: no slice content of %0d or %0d beats", total / 128,
+                     total / 128 + 1));
+      return;
+    end
+    lost_earlier = lost_slices();
+    for (int i = 0; i < WINDOW_QUADS; i++)
+      stream.push_back({2'b10, i == 0, 5'd0, isolated_quad(total, i)});
+    wait_stream_done();
+    last_quad = cycle;
+    while (!(output_windows_done.exists(0) && output_windows_done[0] > window)) begin
+      if (cycle - last_quad > ISOLATED_GAP - 256) begin
+        fail($sformatf("isolated windows: window %0d of %0d bits not out within %0d idle cycles",
+                       window, 128 * total, ISOLATED_GAP - 256));
+        return;
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    lost = lost_slices() - lost_earlier;
+    if (lost == 0 && drain_window_beats[window] != total)
+      fail($sformatf("isolated windows: window %0d coded in %0d beats, the bench expects %0d",
+                     window, drain_window_beats[window], total));
+    note($sformatf("isolated windows: window %0d of %0d bits (%0d to %0d beats a lane slice), %0d slices lost, out %0d cycles after its last quad",
+                   window, 128 * total, total / 128, total / 128 + (total % 128 != 0), lost,
+                   cycle - last_quad));
+    done = 1'b1;
+  endtask
+
+  // Capacity for a window whose FIFOs start empty, by bisection between
+  // the bound and a size that cannot be delivered, to 1% of the size
+  task automatic drain_isolated_windows();
+    int bound;
+    int passed;
+    int failed;
+    int total;
+    int lost;
+    bit done;
+    int probes;
+    longint last_quad;
+
+    if (!$value$plusargs("window_bound=%d", bound))
+      bound = ISOLATED_BOUND_BITS;
+    cycle_limit = cycle + 150_000;
+    note($sformatf("isolated windows: bound %0d bits", bound));
+    set_default(ISOLATED_SET);
+    reset_both_hold_core();
+    output_clear_all();
+    case_compare    = 1'b0;
+    overflow_frames = {0};
+    configure(ISOLATED_PROBES, ISOLATED_GAP, 32'h0000_0100, 32'h0000_0100, 32'd0, 1'b1,
+              ISOLATED_SET);
+    set_schedule(frames_seen, ISOLATED_SET);
+    expected_frames = {frames_seen};
+    ready_mode      = READY_HIGH;
+    levels_enabled  = 1'b1;
+    drain_start();
+    set_core_reset(1'b1);
+    push_idle(ISOLATED_GAP + 200);
+
+    passed = -1;
+    failed = -1;
+    probes = 0;
+    total  = bound / 128;
+    while (probes < ISOLATED_PROBES) begin
+      isolated_probe(probes, total, lost, done, last_quad);
+      probes++;
+      if (!done)
+        break;
+      if (lost == 0 && total > passed)
+        passed = total;
+      if (lost != 0 && (failed < 0 || total < failed))
+        failed = total;
+      if (lost != 0 && 128 * total <= bound)
+        fail($sformatf("isolated windows: a window of %0d bits, at or below the bound of %0d, lost %0d slices",
+                       128 * total, bound, lost));
+      if ((failed < 0 && passed >= ISOLATED_TOP_BEATS) ||
+          (passed >= 0 && failed >= 0 && 100 * (failed - passed) <= passed))
+        break;
+      if (failed < 0)
+        total = ISOLATED_TOP_BEATS;
+      else if (passed < 0)
+        total = failed - failed / 16;
+      else
+        total = (passed + failed) / 2;
+    end
+    push_idle(ISOLATED_GAP + 100 - int'(cycle - last_quad));
+    wait_output_quiet(200);
+    drain_watch = 1'b0;
+    check_expected_frames("isolated windows");
+    check_overflow_counts("isolated windows");
+
+    if (passed >= 0)
+      $display("FIGURE isolated_window_bits %0d", 128 * passed);
+    if (failed >= 0)
+      $display("FIGURE isolated_window_lost_bits %0d", 128 * failed);
+    if (passed < 0 || failed < 0 || 100 * (failed - passed) > passed)
+      fail($sformatf("isolated windows: capacity not resolved to 1%% in %0d windows, largest delivered %s, smallest lost %s",
+                     probes, (passed < 0) ? "none" : $sformatf("%0d bits", 128 * passed),
+                     (failed < 0) ? "none" : $sformatf("%0d bits", 128 * failed)));
+  endtask
+
+  // Case budget, then capped windows back to back and isolated windows
+  task automatic run_budget();
+    run_case("budget", READY_HIGH);
+    drain_capped_windows();
+    drain_isolated_windows();
+  endtask
+
   // Core reset alone during samples, output and AXI traffic
   task automatic run_reset_core();
     bit          traffic_on;
@@ -3492,7 +3940,7 @@ module brc_top_tb;
   initial begin
     @(run_start_event);
     if (test_name == "budget") begin
-      run_case("budget", READY_HIGH);
+      run_budget();
       finish_run();
     end
   end
