@@ -211,6 +211,7 @@ module lane_slice_fifo
   // Macro
   // ==========================================================================
   logic         fetch;
+  logic         read_load;
   logic [255:0] macro_data;
 
   brc_sram_64x256 u_sram (
@@ -235,24 +236,37 @@ module lane_slice_fifo
   // output, which holds its read data until the next read, and one in the
   // wrapper's output register, which loads only while it is free. A fetch
   // reaches the macro output two cycles after it is issued, so it is issued
-  // only while fewer than two entries are in flight or waiting. The split
-  // register then never waits on a fetch while the macro holds whole
-  // entries. An entry waits at the macro output only while the wrapper's
-  // register is full, so macro_valid implies landing_valid. A fetch takes
-  // both beats of an entry when both are written.
+  // only while fewer than two entries are in flight or waiting. An entry
+  // waits at the macro output only while the wrapper's register is full, so
+  // macro_valid implies landing_valid. A fetch takes both beats of an entry
+  // when both are written.
+  //
+  // A lone even beat, whose odd partner is not written yet, is fetched only
+  // while the lane is drained, nothing else is in flight or waiting, and the
+  // split register is empty or on its last word. Otherwise the fetch waits
+  // for the pair, because a lone beat fetched early fills a waiting place
+  // with two words, and a lane whose turn starts on such entries cannot
+  // refill its split register in time. The last beat of a slice is fetched
+  // at once, since its slice has no further beat.
   logic       fetch_busy;
   logic       fetch_two;
+  logic       fetch_lone;
+  logic       lone_wait;
   logic [1:0] fetch_stage;
   logic [3:0] fetch_info [2];
   logic       macro_valid;
   logic [3:0] macro_info;
-  logic       read_load;
   logic       landing_valid;
   logic [3:0] landing_info;
+  logic       split_valid;
+  logic       split_end;
 
   assign fetch_busy  = (fetch_stage[0] & fetch_stage[1]) | macro_valid | (landing_valid & (fetch_stage[0] | fetch_stage[1]));
-  assign fetch       = ~write_any & (write_beat != read_beat) & ~fetch_busy;
   assign fetch_two   = ~read_beat[0] & (occupancy[7:1] != 7'd0);
+  assign fetch_lone  = ~read_beat[0] & ~fetch_two;
+  assign lone_wait   = fetch_lone & ~last_flags[{read_beat[6:1], 1'b0}] &
+                       (~out_ready | fetch_stage[0] | fetch_stage[1] | macro_valid | landing_valid | (split_valid & ~split_end));
+  assign fetch       = ~write_any & (write_beat != read_beat) & ~fetch_busy & ~lone_wait;
   assign entry_freed = fetch & (read_beat[0] | fetch_two);
 
   always_ff @(posedge clk) begin
@@ -288,10 +302,8 @@ module lane_slice_fifo
   // Split register
   // --------------------------------------------------------------------------
   logic         take;
-  logic         split_valid;
   logic [1:0]   split_word;
   logic         split_last_beat;
-  logic         split_end;
   logic [1:0]   split_flags;
   logic         split_drained;
   logic         split_load;
