@@ -2923,10 +2923,13 @@ module brc_top_tb;
   endfunction
 
   // The lanes code in step, one slice every 128 cycles, so slice j of
-  // window w is complete in every FIFO by E(w) + 128 j, with E(w) the least
-  // of (cycle of a whole slice's last beat - 128 x its slice number) over
-  // the window. A beat of a slice complete by two cycles after the previous
-  // transfer was owed, and any cycle it came later is a stall.
+  // window w is complete in every FIFO by E(w) + 128 j + 2, with E(w) the
+  // least of (cycle of a whole slice's last beat - 128 x its slice number)
+  // over the window. E(w) comes from the slice that left soonest, and the
+  // same slice of another lane can end a cycle later, when its padding word
+  // is deferred, and wait a cycle behind a beat write, hence the 2. A beat
+  // of a slice complete by two cycles after the previous transfer was owed,
+  // and any cycle it came later is a stall.
   function automatic void drain_gaps(string what, int windows, output int stalls,
                                      output longint owed_beats);
     longint ready [int];
@@ -2961,7 +2964,7 @@ module brc_top_tb;
       window = int'(drain_slice[i][18:7]);
       slice  = int'(drain_slice[i][6:2]);
       if (drain_slice[i][19] || window >= windows || !ready.exists(window) ||
-          ready[window] + 128 * slice > drain_cycle[i - 1] + 2)
+          ready[window] + 128 * slice + 2 > drain_cycle[i - 1] + 2)
         continue;
       gap = drain_cycle[i] - drain_cycle[i - 1];
       owed_beats++;
