@@ -258,11 +258,12 @@ stream starts again with a slice of lane 0.
 --------
 
 Because the input has no back-pressure, a lane whose FIFO is full loses data. A
-lane's FIFO holds 128 beats. With ``out_ready`` held high, a window of up to
-327,680 coded bits in total is delivered without loss. Every window target is
-capped at the bits that the output drains in one window (*Ballast-BRC
-Specification*, section 4.4), so only a window that codes more than 65,536 bits
-above its target can exceed this size. These rules hold in all cases:
+lane's FIFO holds 128 beats. With ``out_ready`` held high and the FIFOs empty
+at a window's start, a window whose slices take at most 19 beats each, 311,296
+coded bits in total, is delivered without loss (*Ballast-BRC Specification*,
+section 4.7). Every window target is capped at the 262,144 bits that the output
+drains in one window (section 4.4 there), which leaves 49,152 bits for a window
+whose bits are spread evenly over its slices. These rules hold in all cases:
 
 * Each slice position of each lane appears at the output once and in order, as a
   whole slice, a truncated slice or a header-only slice.

@@ -708,11 +708,26 @@ Two 64-bit lane words form one 128-bit beat, the first in ``out_data[127:64]``.
 The output register takes a new beat only while it is empty. ``out_ready`` then
 reaches nothing but the valid flag, and the merger sends at most one beat in two
 cycles, 64 bits per cycle. The budget cap of 48 bits per cycle leaves a third
-more capacity than the average rate. The four FIFOs hold
-4 x 16,384 = 65,536 bits. With ``out_ready`` held high, a window of up to
-64 x 4,096 + 65,536 = 327,680 bits is delivered without loss. Because no window
-target exceeds the drain of one window (section 4.4), a larger window needs a
-coded size more than 65,536 bits above its target.
+more capacity than the average rate.
+
+Each lane codes the 32 slices of a window one after the other, one every 128
+cycles, and the merger sends the window's 128 slices in the order slice 0 of
+lanes 0 to 3, then slice 1 of lanes 0 to 3, and so on. The output thus follows
+lane 0's first slice while it is coded, and the FIFOs take up the difference
+between coding and drain. With slices of k beats, a slice position takes 8k
+cycles to send against the 128 cycles in which it is coded, so for k above 16
+each lane's FIFO grows by about k - 16 beats a position, most in lane 3, which
+is served last. A lane holds 128 beats in its macro and up to 8 more in its
+split register, its two waiting entries and its coded stage in the spine. With
+``out_ready`` held high and the FIFOs empty at a window's start, a window whose
+128 slices take at most 19 beats each, 311,296 bits with headers and padding,
+is therefore delivered without loss. At 20 beats in every slice, 327,680 bits,
+lane 3 overflows near the end of the window. Windows with slices that differ by
+at most one beat are delivered up to 316,672 bits and lose a slice at 319,360
+bits in the ``budget`` run of the testbench. The margin above the target cap of
+262,144 bits (section 4.4) is thus 49,152 bits for a window whose bits are
+spread evenly over its slices, and less for a window whose bits gather in a few
+slices.
 
 ==========================
 5 Clocks, resets and modes
@@ -1374,7 +1389,7 @@ Coded size of window w-2    about 4,400 cycles after its last sample    8,192 cy
 Model store                 next window's slice 1 about 256 cycles      two-entry staging queue             one entry
                             after
 Output capacity             48 bits per cycle at the budget cap         64 bits per cycle                   one third
-Window output               262,144 bits at the window target cap       327,680 bits, ``out_ready`` high    65,536 bits
+Window output               262,144 bits at the window target cap       311,296 bits, section 4.7           49,152 bits
 End of frame                about 8,500 cycles and the load             12,288 cycles beyond ``FRAME_GAP``  about 3,700 cycles
 Configuration copy          1,800 cycles                                2,048 cycles                        248 cycles
 Clock insertion             550 ps                                      595 ps                              45 ps

@@ -2883,7 +2883,7 @@ module brc_top_tb;
   localparam int CAPPED_GREY_WINDOWS = 9;
   localparam int CAPPED_WINDOWS      = 20;
   localparam int CAPPED_SET          = 60;
-  localparam int ISOLATED_BOUND_BITS = 262144;
+  localparam int ISOLATED_BOUND_BITS = 311296;
   localparam int ISOLATED_TOP_BEATS  = 2600;
   localparam int ISOLATED_GAP        = 6144;
   localparam int ISOLATED_PROBES     = 8;
