@@ -325,12 +325,14 @@ module brc_xcheck_tb;
     checking      = 1'b1;
     $display("[cycle %0d] both resets released after %0d core cycles", cycle, cycle);
 
-    // Settings, arming and register reads, one write with a read beside it
+    // Settings, then ENABLE with COMMIT, since a setting written while the
+    // copy after the reset runs reaches that copy only by chance, and
+    // register reads, one write with a read beside it
     axi_write(REG_FRAME_GAP, 32'd1024);
     axi_write(REG_FRAME_WINDOWS, 32'd2);
     axi_write(REG_MATRIX + 12'h014, 32'd40);
     fork
-      axi_write(REG_CTRL, 32'h1);
+      axi_write(REG_CTRL, 32'h3);
       axi_read(REG_STATUS);
     join
     axi_read(REG_CTRL);
