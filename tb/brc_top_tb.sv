@@ -2888,6 +2888,8 @@ module brc_top_tb;
   localparam int ISOLATED_GAP        = 6144;
   localparam int ISOLATED_PROBES     = 8;
   localparam int ISOLATED_SET        = 61;
+  localparam int FIXED_WINDOWS       = 24;
+  localparam int FIXED_SET           = 62;
 
   // Beats taken on out_ while drain_watch is set, sampled at the edge
   // that transfers them
@@ -3319,11 +3321,88 @@ module brc_top_tb;
                      (failed < 0) ? "none" : $sformatf("%0d bits", 128 * failed)));
   endtask
 
-  // Case budget, then capped windows back to back and isolated windows
+  // --------------------------------------------------------------------
+  // Windows at SCALE_MAX back to back
+  // --------------------------------------------------------------------
+
+  // 2,035 to 2,043 beats, so 5 to 13 lane slices of each window have 15
+  // beats and the rest 16. An odd count puts short slices in all four
+  // lanes, and each one shifts the later slices of its lane by one beat
+  // against the FIFO's entries of two beats.
+  function automatic int fixed_window_beats(int window);
+    return 2043 - 2 * (window % 5);
+  endfunction
+
+  // Budget 0 codes every window at scale 1, where the slice contents of
+  // the isolated windows set each window's size
+  task automatic drain_fixed_windows();
+    int     analysed;
+    int     stalls;
+    longint owed;
+
+    cycle_limit = cycle + 120_000;
+    note($sformatf("fixed-scale windows: %0d windows of %0d to %0d bits at scale 1",
+                   FIXED_WINDOWS, 128 * fixed_window_beats(4), 128 * fixed_window_beats(0)));
+    if (!isolated_library(15) || !isolated_library(16)) begin
+      fail("fixed-scale windows: no slice content of 15 or 16 beats");
+      return;
+    end
+    set_default(FIXED_SET);
+    reset_both_hold_core();
+    output_clear_all();
+    case_compare    = 1'b0;
+    overflow_frames = {};
+    configure(FIXED_WINDOWS, 1024, 32'h0000_0100, 32'h0000_0100, 32'd0, 1'b1, FIXED_SET);
+    set_schedule(frames_seen, FIXED_SET);
+    expected_frames = {frames_seen};
+    ready_mode      = READY_HIGH;
+    levels_enabled  = 1'b1;
+    drain_start();
+    set_core_reset(1'b1);
+
+    push_idle(3000);
+    for (int w = 0; w < FIXED_WINDOWS; w++)
+      for (int i = 0; i < WINDOW_QUADS; i++)
+        stream.push_back({2'b10, i == 0, 5'd0, isolated_quad(fixed_window_beats(w), i)});
+    push_idle(1100);
+    wait_output_quiet(500);
+    drain_watch = 1'b0;
+    check_expected_frames("fixed-scale windows");
+
+    // no slice lost or truncated
+    for (int l = 0; l < 4; l++)
+      if (lane_drops[l] + lane_truncated[l] != 0)
+        fail($sformatf("fixed-scale windows: lane %0d lost %0d slices whole and truncated %0d",
+                       l, lane_drops[l], lane_truncated[l]));
+    if (first_loss.exists(0))
+      fail($sformatf("fixed-scale windows: first slice lost at window %0d slice %0d",
+                     first_loss[0] / 32, first_loss[0] % 32));
+    check_overflow_counts("fixed-scale windows");
+
+    // sizes as sent, up to the first loss
+    analysed = first_loss.exists(0) ? first_loss[0] / 32 : FIXED_WINDOWS;
+    for (int w = 0; w < analysed; w++)
+      if (!drain_window_beats.exists(w) || drain_window_beats[w] != fixed_window_beats(w))
+        fail($sformatf("fixed-scale windows: window %0d coded in %0d beats, the bench expects %0d",
+                       w, drain_window_beats.exists(w) ? drain_window_beats[w] : 0,
+                       fixed_window_beats(w)));
+
+    // one beat in two cycles while the backlog lasts
+    drain_gaps("fixed-scale windows", analysed, stalls, owed);
+    if (owed == 0)
+      fail("fixed-scale windows: no beat was owed, so the drain rate was not measured");
+    if (stalls > 0)
+      fail($sformatf("fixed-scale windows: %0d stalls of out_ while the slice sent was coded",
+                     stalls));
+  endtask
+
+  // Case budget, then capped windows back to back, isolated windows and
+  // windows at SCALE_MAX back to back
   task automatic run_budget();
     run_case("budget", READY_HIGH);
     drain_capped_windows();
     drain_isolated_windows();
+    drain_fixed_windows();
   endtask
 
   // Core reset alone during samples, output and AXI traffic
