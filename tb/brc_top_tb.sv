@@ -1495,6 +1495,22 @@ module brc_top_tb;
       fail($sformatf("output ends inside a slice (%0d beats)", slice_beats.size()));
   endtask
 
+  // Scale of a mid-grey window, which meets any target at SCALE_MIN
+  function automatic void check_window_scale(int frame, int window, int expected, string what);
+    int     output_frame;
+    longint key;
+    output_frame = -1;
+    foreach (output_bound[k])
+      if (output_bound[k] == frame)
+        output_frame = k;
+    key = longint'(output_frame) * 4096 + longint'(window);
+    if (output_frame < 0 || !output_window_scale.exists(key))
+      fail($sformatf("%s: window %0d of frame %0d not coded", what, window, frame));
+    else if (output_window_scale[key] != expected)
+      fail($sformatf("%s: mid-grey window %0d of frame %0d coded at scale %0d, expected SCALE_MIN %0d",
+                     what, window, frame, output_window_scale[key], expected));
+  endfunction
+
   task automatic check_status_bit(int bit_index, logic expected, string name);
     logic [31:0] status;
     reg_read(REG_STATUS, status);
@@ -2817,6 +2833,15 @@ module brc_top_tb;
   task automatic reset_core_late_settings();
     logic [31:0] ctrl;
     int          blanking;
+    int          checked_frame;
+
+    // Trial 0 copies a budget that a mid-grey window meets at TRIAL_A,
+    // which SCALE_MIN equals, so its grey window must be coded at 0x20.
+    set_copy(1, 2);
+    set_scale_min[2] = 'h20;
+    set_scale_max[2] = 'h30;
+    reg_write(REG_FRAME_BUDGET, RESET_FRAME_BUDGET);
+    reg_write(REG_SCALE_LIMITS, 32'h0000_3020);
 
     blanking = gap_threshold() + 12288;
     for (int trial = 0; trial < 3; trial++) begin
@@ -2825,7 +2850,7 @@ module brc_top_tb;
       wait_cycles(16 + 10 * trial);
       if (trial == 1) begin
         reg_write(REG_MATRIX, 32'd64);
-        reg_write(REG_FRAME_BUDGET, 32'd1000);
+        reg_write(REG_SCALE_LIMITS, 32'h0000_3000);
       end
       set_core_reset(1'b1);
 
@@ -2839,7 +2864,8 @@ module brc_top_tb;
         stream.push_back({2'b10, 1'b0, 5'd0, GREY_QUAD});
         if (trial == 0 && i == 7) begin
           push_write(REG_MATRIX, 32'd200);
-          push_write(REG_FRAME_BUDGET, 32'h1000_0000);
+          push_write(REG_FRAME_BUDGET, 32'd1000);
+          push_write(REG_SCALE_LIMITS, 32'h0000_3010);
         end
       end
       if (trial == 2) begin
@@ -2849,9 +2875,14 @@ module brc_top_tb;
       end else
         push_idle(blanking);
       if (trial != 1) begin
-        expected_frames.push_back(frames_seen);
+        checked_frame = frames_seen;
+        expected_frames.push_back(checked_frame);
+        set_schedule(checked_frame, (trial == 0) ? 2 : 1);
         for (int i = 0; i < WINDOW_QUADS; i++)
           stream.push_back({2'b10, i == 0, 5'd0, stimulus_quad(14 + trial, i, PATTERN_SCENE)});
+        if (trial == 0)
+          for (int i = 0; i < WINDOW_QUADS; i++)
+            stream.push_back({2'b10, i == 0, 5'd0, GREY_QUAD});
         push_idle(1100);
       end
 
@@ -2865,6 +2896,8 @@ module brc_top_tb;
       if (trial == 1)
         continue;
       wait_output_quiet(1500);
+      if (trial == 0)
+        check_window_scale(checked_frame, 1, 'h20, "late settings trial 0");
       if (trial == 2) begin
         reg_read(REG_CTRL, ctrl);
         if (ctrl[1] !== 1'b0)
@@ -3453,7 +3486,6 @@ module brc_top_tb;
     bit          done;
     bit          traffic_on;
     int          reset_blanking;
-    int          checked_frame;
 
     cycle_limit = 200_000;
     set_default(0);
@@ -3496,6 +3528,33 @@ module brc_top_tb;
     for (int i = 0; i < WINDOW_QUADS; i++)
       stream.push_back({2'b10, i == 0, 5'd0, GREY_QUAD});
     push_idle(reset_blanking);
+
+    // A COMMIT's copy finishes during frame 0 and the boundary after frame 0
+    // arms its load. An AXI reset just after that boundary, while frame 0 is
+    // still coded, throws the copy away, and the reset values' copy is
+    // active only from the next boundary, so frame 1 codes with set 0.
+    while (!(track_state == 2 && track_frame == 0 && frame_quads[0].size() >= 4000))
+      @(posedge clk);
+    reg_write(REG_MATRIX, 32'd48);
+    reg_write(REG_CTRL, 32'h3);
+    reg_check(REG_CTRL, 32'h3, "CTRL with COMMIT pending during frame 0");
+    while (!(track_state == 1 && track_passed))
+      @(posedge clk);
+    wait_cycles(20);
+    note("AXI reset asserted after the boundary that ends frame 0");
+    set_axi_reset(1'b0, 0);
+    wait_cycles(40);
+    set_axi_reset(1'b1, 0);
+    wait_cycles(1);
+    script_check(REG_CTRL, 32'd0, "CTRL after the AXI reset at the boundary");
+    script_check(REG_MATRIX, 32'd16, "MATRIX[0] after the AXI reset at the boundary");
+    run_script();
+
+    // register file as configured, for the reset in frame 1
+    reg_write(REG_FRAME_WINDOWS, 32'd2);
+    reg_write(REG_FRAME_GAP, 32'd1024);
+    matrix_write_set(0);
+    reg_write(REG_CTRL, 32'h1);
 
     // mid-frame 1, while window 0 is coded, with reads in flight
     while (!(track_state == 2 && track_frame == 1 && frame_quads[1].size() >= 6000))
@@ -3558,15 +3617,7 @@ module brc_top_tb;
     wait_output_quiet(3000);
     check_expected_frames("reset_axi");
     reg_check(REG_FRAME_COUNT, 32'd3, "FRAME_COUNT at the end");
-    checked_frame = -1;
-    foreach (output_bound[k])
-      if (output_bound[k] == 3)
-        checked_frame = k;
-    if (checked_frame < 0 || !output_window_scale.exists(longint'(checked_frame) * 4096 + 1))
-      fail("reset_axi: window 1 of frame 3 not coded");
-    else if (output_window_scale[longint'(checked_frame) * 4096 + 1] != 0)
-      fail($sformatf("reset_axi: mid-grey window 1 of frame 3 coded at scale %0d, expected SCALE_MIN 0",
-                     output_window_scale[longint'(checked_frame) * 4096 + 1]));
+    check_window_scale(3, 1, 0, "reset_axi");
   endtask
 
   // Random AXI requests, responses not checked
