@@ -50,6 +50,9 @@ T15    top       frozen (d421d82)            GDS, sign-off run     +13.5    0   
 T16    top       frozen (d421d82)            GDS, sign-off run     +13.5    0           +3.0     0         0      41,459  6,489   release_run.rst
 T16r   top       frozen (d421d82)            GDS, timing checked   +13.0    0           +2.7     0         0                      release_run.rst
 T16e   top       frozen (d421d82)            GDS, sign-off PASS    +9.2     0           +2.4     0         0      41,459  6,489   release_101.rst
+L10    lane      first drain mend (812283f)  GDS, sign-off run     +3.6     0           +1.8     0         0      46,408  7,308   port_repairs.rst
+L11    lane      repaired (9946e09)          GDS, sign-off run     +28.4    0           -4.3     0         0      46,713  7,419   port_repairs.rst
+T17    top       repaired spine, on L10      detailed route, stop  +12.4    0           --       0         1,461                  port_repairs.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -84,6 +87,12 @@ T16's flow built once more, from an empty ``build/`` in the one invocation
 of ``SIGNOFF_RELEASE=1 make signoff`` on commit f05bf94 that made release
 1.0.1; it was judged in full with the release bars (SIGNOFF PASS, 29
 checks), and its lane repeated L9 exactly (``release_101.rst``, section 7).
+L10, L11 and T17 are the layouts of the repairs at the ports
+(``port_repairs.rst``): L10 the lane with the first drain mend, L11 the
+lane of the repaired RTL, T17 the top with the repaired spine on L10's
+views, whose detailed routing was stopped unfinished. L11's hold figure is
+sign-off's, a miss on one scan-input port path; its setup figure is the
+ECO stage's at SS, which sign-off's SS report repeats.
 
 2. Current layouts
 ==================
@@ -91,7 +100,7 @@ checks), and its lane repeated L9 exactly (``release_101.rst``, section 7).
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
 (run T16e, with ``brc_top_small.png`` for the README; both written by
 ``scripts/layout_picture.py`` from T16e's GDS, the top of release 1.0.1). The layout picture of the routed lane is ``brc_lane_layout.png`` (all
-routing layers up to M6, run L8), and ``brc_lane_clock.png`` shows the clock
+routing layers up to M6, run L11, the lane of the repaired RTL), and ``brc_lane_clock.png`` shows the clock
 nets of run L6. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
 

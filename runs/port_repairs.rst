@@ -103,3 +103,119 @@ Stalls, calibration only   847       46          2
 Stalls, two-cycle margin   842       39          0
 Slices lost                yes       no          no
 =========================  ========  ==========  ==========
+
+4. Layout runs
+==============
+
+The repairs change the lane (``lane_slice_fifo`` and its SRAM wrapper) and
+the spine (``spine_regs``, ``spine_regs_status``, ``spine_regs_loader``,
+``spine_input``). Both levels were laid out again with the flow of release
+1.0.1 unchanged, as three runs of the current session. Their builds were
+made stage by stage on this machine and are not the release run from an
+empty ``build/``, which is still to be made on the repaired RTL.
+
+- L10: the lane with the first drain mend (``812283f``), 8 threads.
+- L11: the lane of the repaired RTL (``9946e09``), 8 threads, beside T17.
+- T17: the top with the repaired spine (``f908924``) on L10's views, 12
+  threads. Its spine is the repaired one; its lanes are L10's.
+
+The floorplan sizes the lane's outline for 56% utilization from the
+synthesized cell area, so the outline follows each synthesis: L10's gave
+41,819 cells and a die of 27,481 um2, L11's 42,625 cells and 27,651 um2
+(42,647 and 27,641 um2 at release 1.0.1). The cause of L10's lower count was
+not traced.
+
+L10's detailed routing converged in seven passes (12,893, 1,933, 1,298, 48,
+3, 3, 0 violations). ``SIGNOFF_RELEASE=1 make BUILT=1 signoff-lane`` on it
+ended with 27 checks passed and one failed, the record:
+
+::
+
+   FAIL  record       14 of 16 items passed, 0 s
+         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_search_latency_cycles
+         fail setup_slack_ns: 0.003595, recorded as 0.023737 (within 0.0168)
+
+Every other check passed, DRC, LVS, routing, equivalence, gate-level
+simulation, IR and timing among them. Its worst setup path (+3.6 ps at SS)
+runs from the DCT's coefficient index to the trial reciprocal register of
+``lane_config``, away from the FIFO. The record was not rewritten from L10,
+since L10 is not the lane of the repaired RTL.
+
+=====================  ==============  ==============
+Lane figure            L9 (1.0.1)      L10
+=====================  ==============  ==============
+Synthesis cells        42,647          41,819
+Die area (um2)         27,641          27,481
+Setup slack, SS (ps)   +23.7           +3.6
+Hold slack (ps)        +2.3            +1.8
+Power (mW)             41.76           41.06
+IR drop VDD / VSS (%)  0.43 / 0.37     0.43 / 0.46
+Clock-pin slew, TT     40.7 ps         57.6 ps
+=====================  ==============  ==============
+
+L11, the lane of the repaired RTL, routed clean in six passes (13,180,
+2,174, 1,286, 117, 2, 0 violations). Its layout targets pass
+(``scripts/check_floorplan.tcl``: utilization 55.94%, 22 targets met, die
+152.172 x 181.710 um), and its scan flush passes through all four chains
+(2,414 cycles, 8,950 elements). ``SIGNOFF_RELEASE=1 make BUILT=1
+signoff-lane`` was started on it; the checks that had ended when this record
+was written passed except slack, which misses hold on one path from a scan
+input port to the first flop of its chain:
+
+::
+
+   FAIL  slack        30 of 36 items passed, 1068 s
+         fail hold/func/SS: -0.004281 ns (at least 0), scan_in[0] to u_dct/row_term[0][8]$_DFF_P_/SI; 1 of 18852 endpoints miss, by 0.004281 ns in all
+         fail hold/func/FF: -0.003681 ns (at least 0), scan_in[0] to u_dct/row_term[0][8]$_DFF_P_/SI; 1 of 18852 endpoints miss, by 0.003681 ns in all
+
+It also misses the clock-pin slew limit at TT on four DCT store flops:
+
+::
+
+   FAIL  clocks       8 of 10 items passed, 2512 s
+         fail slew/func/TT: 63.262 ps (at most 60), u_dct/g_store[13].word_value[1]$_DFF_P_/CLK; 4 of 8950 pins over
+
+L10 read 57.6 ps there and L9 40.7 ps, so the lane's clock tree leaves
+little room at that limit and is to be built with more margin at the slow
+corner. Size, structure, design, grid, LVS, placement, equivalence,
+electrical, parasitics, corners, crossings, bench, power, routing,
+exceptions, macros, constraints, SDC and coverage had passed by then.
+
+The flow's ECO stage saw the same endpoint (``After ECO SS: setup 28.4 ps,
+TNS 0.0 ps, hold -5.6 ps``) and could not repair it, since it mends hold
+only by moving cells of the path to slower threshold flavours and found
+none to move ("ECO round 3: 13 hold slacks under 6 ps, 0 cells moved"). In
+L9 and L10 the same port path met hold. Setup at SS is +28.4 ps. The miss is
+the next work on the lane: a port-to-flop hold path needs a repair that adds
+delay, before routing or as a scripted ECO on the routed database, and the
+release run needs it.
+
+T17, the top on L10's views with the repaired spine, met timing through
+global route (after placement repair setup +10.2 ps and hold +8.9 ps; after
+global route setup +12.4 ps at SS with hold repaired, no overflow). Its
+detailed routing ran beside L11's sign-off and was stopped unfinished when
+the session's work was landed, after passes of 12,079, 1,461, 864, 42, 5 and 5 violations.
+T17 was not judged by sign-off, and flat timing, the top's scan flush, its
+layout check and ``scripts/top_ir.tcl`` were not run on it.
+
+5. Other checks on the repaired RTL
+===================================
+
+``scripts/xcheck.sh`` failed first on the repaired RTL ("XCHECK FAIL: no
+output beat, so out_data was never checked"): its bench wrote the settings
+while the copy after the core reset ran, which that copy now takes only by
+chance. The bench now sets ``CTRL.COMMIT`` with ``ENABLE`` and passes (163
+beats). ``make reset-sweep`` passes. ``.ci/run`` on a clean clone of
+``d2bb4dd`` with an empty home passed 6 of 6 in 38 min 52 s, beside the
+layout runs; its mutant check caught 28 of 30 and 19 of 20 in control logic.
+
+6. What stays open
+==================
+
+- The release run from an empty ``build/`` on the repaired RTL.
+- L11's hold miss on ``scan_in[0]`` and its clock-pin slew of 63.3 ps at TT
+  (section 4), which the release run would meet as well, since the flow is
+  unchanged.
+- T17 was not finished, and no top was built on L11.
+- ``runs/signoff.csv`` holds release 1.0.1's figures; it is to be written
+  from the release run's sign-offs (``signoff run --only ... --record``).

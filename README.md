@@ -14,53 +14,65 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 
 ![Routed top with its four lanes, run T16e](runs/brc_top_small.png)
 
-**Status: release 1.0.1 is SIGNOFF PASS at both levels with the release
-bars, from an empty `build/` in one invocation.** `SIGNOFF_RELEASE=1 make
-signoff` ran on a fresh clone of commit `f05bf94` with an empty `build/` and
-ended with 10 passed and 0 failed in 272 minutes (`runs/release_101.rst`,
-section 7); the commits after `f05bf94` change only the records and
-documents that report it, and release 1.0.1 is the commit on main whose
-README states this. Sign-off counts each SRAM at the
-specification's power alone (2.5, 4 and 5 mW): up to release 1.0 it added
-the platform views' own 3.33 mW a macro on top, about 2.2 times the specified
-SRAM power, which put the top's IR drop over its share (`runs/release_101.rst`,
-section 1). The RTL is frozen (commit `d421d82`), and the bench, coverage,
-mutants and the four-state check pass on it. Both levels have full scan.
+**Status: the RTL has been repaired at its ports since release 1.0.1, and
+the release run on the repaired RTL has not been made yet.** Tests at the
+ports of release 1.0.1 found three defects, each mended in the RTL with a
+check in the testbench that fails on release 1.0.1's RTL (`3c4fbd6`) and
+passes now (`runs/port_repairs.rst`):
 
-- The lane, built in that run, repeated run L9 exactly (detailed routing
-  13,996, 1,987, 1,792, 125, 27, 24, 24, 0 violations; every sign-off figure
-  equal) and is **SIGNOFF PASS** with the release bars (28 checks), among
-  them routing, DRC, LVS, equivalence, the register comparison with the RTL,
-  gate-level simulation, power (41.76 mW; 71.70 mW before the SRAM
-  correction), IR drop (0.43% and 0.37% against 0.8%), clock-pin slew
-  (40.7 ps at TT against 60) and timing in both modes at SS, TT and FF
-  (setup +23.7 ps, hold +2.3 ps). Its own checks pass: utilization 56.05%
-  in the 55.5% to 56.5% window, the scan flush through all four chains.
-- The top, built in that run on that lane, is run T16e: T16's flow, whose
-  detailed routing took another course than T16's and T16r's (first pass
-  11,781 violations, clean in the seventh). It is **SIGNOFF PASS** with the
-  release bars (29 checks), among them DRC, LVS, routing, equivalence, the
-  register comparison, gate-level simulation, mutants, slew and capacitance,
-  port skew (29.6 ps), clock-pin slew (42.8 ps at TT), the levels check,
-  power (181.50 mW with each lane at its run's 41.76 mW; 304.56 mW before),
-  IR drop (1.50% at `u_lane2` and 1.38% at `u_lane3` against the top's
-  2.2%; 2.58% and 2.37% before), record (17 figures within 2% of
-  `runs/signoff.csv`) and setup and hold in both modes at every corner
-  (setup +9.2 ps at SS, hold +2.4 ps at FF). No sign-off item is pending.
-- Flat timing across both levels (`scripts/flat_timing.sh`, L9 and T16e)
-  passes in both modes at SS, TT and FF (setup +8.9 ps at SS, hold
-  +2.3 ps at FF), and the flat clock tree passes at every corner:
-  `core_clk` skew 71.0 ps at SS, 55.7 ps at TT and 50.9 ps at FF against
-  100 ps, insertion up to 498.7 ps (`core_clk`) and 452.1 ps (`axi_clk`) at
-  SS.
-- The scan flushes (the lane's 4 chains; the top's 20 with the four lanes),
-  both levels' layout targets, the top's IR check of its own
-  (`scripts/top_ir.tcl`, each lane's power spread over its pin crossings:
-  0.33% and 0.60% at the lanes, 0.76% and 0.69% in the spine), the
-  four-state check and the every-cycle reset sweep pass.
+- The output drained less than 64 bits a cycle, so windows at the target cap
+  lost slices with `out_ready` high. The coded-slice FIFO now keeps two
+  fetched entries ahead of its split register and fetches a lone beat only
+  when the split register needs it.
+- An event that met a read-and-clear of its register was neither read nor
+  kept. A clear now acts at the read's sample, for the three sticky bits and
+  the four overflow counters with every strobe combination.
+- Setting writes without `COMMIT` reached the coding after a core or AXI
+  reset, and a late `COMMIT` could stop the first frame after a core reset
+  from being coded. Writes no longer restart the copy, the reset values'
+  copy takes constants, and a boundary that finds a finished copy thrown
+  away by a `COMMIT` waits for the new one.
+
+On the repaired RTL the bench passes 15 of 15 items, with new steps for
+capped windows back to back, windows near the cap at a fixed scale, the
+isolated-window capacity, read-and-clear races, late settings after both
+resets and the window search latency (222 cycles against 256, now a goal of
+the top's sign-off). Coverage, mutants (28 of 30, 19 of 20 in control
+logic), the four-state check and the every-cycle reset sweep pass.
+
+The lane of the repaired RTL, run L11, routes clean, passes its layout
+targets and scan flush, and has setup +28.4 ps at SS; its sign-off with the
+release bars (not finished when this was written) misses hold by 4.3 ps on one path
+from the port `scan_in[0]` to the first flop of its chain, which the flow's
+ECO cannot mend with threshold swaps, and its clock-pin slew at TT reads
+63.3 ps against 60 ps on four flops. The top with the repaired spine, run
+T17 on the lane of the first drain mend, met timing through global route
+(setup +12.4 ps) and was stopped in detailed routing. Neither level of the
+repaired design is signed off (`runs/port_repairs.rst`, section 4).
+
+Release 1.0.1 (`3c4fbd6`, RTL of `d421d82`) remains the last design signed
+off from an empty `build/` in one invocation: `SIGNOFF_RELEASE=1 make
+signoff` on `f05bf94` ended with 10 passed and 0 failed in 272 minutes, lane
+L9 and top T16e SIGNOFF PASS with the release bars (`runs/release_101.rst`,
+section 7). Its figures in the table below are marked with those runs.
 
 What stays open:
 
+- The release run on the repaired RTL: one `SIGNOFF_RELEASE=1 make
+  signoff` from an empty `build/`, which takes about four and a half hours
+  on this machine. Until it is made, the repaired design is not signed off,
+  and `runs/signoff.csv` keeps release 1.0.1's figures, which the record
+  check compares against (L10 failed only that check, on its setup slack and
+  the new latency figure).
+- L11's hold miss of 4.3 ps on `scan_in[0]` to its chain's first flop, and
+  its clock-pin slew of 63.3 ps at TT on four DCT flops against 60 ps. The
+  flow is unchanged, so the release run would meet them too; the lane needs
+  a hold repair that adds delay on that port path and a clock tree with more
+  slew margin.
+- The bench's runs take 44 s together, over the 40 s that the sign-off
+  advises, because of the new steps; gate-level simulation and mutants take
+  longer with them.
+- Three mutants survive that no run can reach (`runs/README.rst`).
 - The top does not repeat from one build to the next. T16, T16r and T16e
   are the same flow on the same inputs, and their slacks differ by a few
   picoseconds (top setup +13.5, +13.0 and +9.2 ps). T16r's and T16e's logs
@@ -73,9 +85,9 @@ What stays open:
   are in `runs/release_101.rst`, section 7.
 - `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
   (5 mW plus the view's 0.129 mW of leakage).
-- `.ci/run` took 20 min 36 s on a clean clone of `f05bf94` with an empty
-  home, alone on the machine (6 passed, 0 failed), just over its 20-minute
-  aim; beside other runs it took 26 to 30 minutes.
+- `.ci/run` passed on a clean clone of `d2bb4dd` with an empty home (6
+  passed, 0 failed) in 38 min 52 s, run beside three layout and sign-off
+  runs; alone, release 1.0.1's took 20 min 36 s. Its aim is 20 minutes.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
@@ -86,7 +98,9 @@ area reduction is planned before release.
 The table below compares the specification's targets with the latest
 measured figure; each figure names the run that produced it and the commit of
 the flow that built it (records and the table of runs in `runs/README.rst`).
-Lane figures are from L9, which the release run of 1.0.1 repeated exactly.
+Rows that name L9, T16 or T16e describe release 1.0.1, whose RTL lacked the
+repairs at the ports; the layouts of the repaired RTL (L11, T17) are not
+signed off yet. Lane figures are from L9, which the release run of 1.0.1 repeated exactly.
 Sign-off, flat-timing and IR figures of the top are from T16e, the top of
 that run (`runs/release_101.rst`, section 7; flow of commit `962fa5f`, on
 the lane of L9); rows that name T16 were read on release 1.0's top, whose
@@ -98,7 +112,7 @@ views or on the lane abstract are estimates.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +23.7 ps; top +9.2 ps; flat +8.9 ps | L9 and T16e sign-off, flat timing of L9 and T16e |
 | Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +2.3 ps (FF) in func and shift; top +2.4 ps (FF) in func and shift; flat +2.3 ps at FF, +7.9 ps at TT | L9 and T16e sign-off, flat timing of L9 and T16e |
 | AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T16e sign-off |
-| Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7523 Gsample/s | bench run test=workload |
+| Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7527 Gsample/s (repaired RTL; 4.7523 at release 1.0.1) | bench run test=workload |
 | Window search latency | <= 256 cycles | 222 cycles in every window of the slowest search (`SCALE_MAX` evaluated, then five steps), at NUM_EVALUATORS 2 | bench run test=search, `FIGURE search_latency_cycles`; sign-off goal `bench_search_latency_cycles` passes (`signoff run --only lock,design,bench,goals`) |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
 | Lane utilization | 56% | 56.05% (window 55.5% to 56.5%; L7 read 55.13%, L6 57.82%) | runs L8 and L9, `scripts/check_floorplan.tcl` |
@@ -112,9 +126,9 @@ views or on the lane abstract are estimates.
 | Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.43% (VDD) and 0.37% (VSS); top 1.50% (VDD, `u_lane2`) and 1.38% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` 0.33% and 0.60% at the lanes, 0.76% and 0.69% in the spine, at most 0.97% with the lane's own drop; before the SRAM correction the top read 2.58% and 2.37% (T16) | L9 and T16e sign-off and `scripts/top_ir.tcl` in the release run on `f05bf94` (`runs/release_101.rst`, section 7) |
 | Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L9) and the top's 20 chains with the four lanes (T16e, 2,541 cycles, 43,504 elements) | `scripts/scan_flush.sh` |
 | Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,998 standard cells (L9; limit 43,000 counts synthesis: 42,647), top 41,459 (T16 and T16e), 229,451 standard cells in all, 37 macros | runs L9, T16e |
-| Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` |
+| Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass on the repaired RTL (12 runs, one of them the strided reset sweep); coverage passes the bar | `signoff run --only bench,coverage` in `.ci/run` on `d2bb4dd` |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep runs in `scripts/reset_sweep.sh` | `make reset-sweep` |
-| Mutants | 26 of 30, 14 of 20 | passes the bar | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in control logic | `signoff run --only mutants` in `.ci/run` on `d2bb4dd` |
 | Sign-off | SIGNOFF PASS at both levels | lane L9 PASS with the release bars (28 checks); top T16e PASS with the release bars (29 checks); flat timing and the other eight checks pass; from an empty `build/` in one invocation, 272 minutes | `SIGNOFF_RELEASE=1 make signoff` on `f05bf94`, `runs/release_101.rst`, section 7 |
 
 ## Layout of the repository
