@@ -147,6 +147,21 @@ proc apply_flow_margins { } {
   }
 }
 
+# A flow-only hold margin on the scan inputs, for a level whose settings name
+# one: their minimum input delay becomes minus the margin (ps), so that the
+# repair after the tree and at global route puts that much delay ahead of
+# each chain's first flop (see the lane's settings).
+proc apply_scan_in_hold_margin { } {
+  if { ![info exists ::flow_scan_in_hold_margin] } {
+    return
+  }
+  if { ![info exists ::outside] } {
+    error "apply_scan_in_hold_margin: the SDC set no port reference (outside)"
+  }
+  set_input_delay {*}$::outside -min [expr { -$::flow_scan_in_hold_margin }] [get_ports {scan_in[*]}]
+  puts [format "Flow margin: scan inputs held at -%.1f ps instead of 0 ps" $::flow_scan_in_hold_margin]
+}
+
 # The flow leaves the shift enable free, so the shift paths into every scan
 # input get hold repair. Its setup is judged in shift mode at the 10 ns
 # period, so the flow does not time the enable's fanout at the core clock.

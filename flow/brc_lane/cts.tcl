@@ -382,6 +382,7 @@ foreach inst $macros {
 set ::clock_tree_built 1
 read_guarded_sdc constraints/brc_lane/func.sdc
 free_scan_enable
+apply_scan_in_hold_margin
 
 estimate_parasitics -placement
 foreach corner $timing_corners {

@@ -10,6 +10,7 @@ read_timing_corners $timing_corners
 set ::clock_tree_built 1
 read_guarded_sdc constraints/brc_lane/func.sdc
 free_scan_enable
+apply_scan_in_hold_margin
 
 set_estimate_layers $signal_layers $clock_layers
 set_flow_dont_use
@@ -82,6 +83,11 @@ foreach corner $timing_corners {
 }
 report_checks -path_delay max -scenes SS -format full_clock_expanded -fields { slew cap } -digits 1
 report_checks -path_delay min -scenes FF -format full_clock_expanded -fields { slew cap } -digits 1
+# Scan input hold, with the flow's margin on those inputs counted in
+foreach corner $timing_corners {
+  report_checks -path_delay min -scenes $corner -from [get_ports {scan_in[*]}] -group_path_count 4 \
+    -endpoint_path_count 1 -format end -digits 1
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 if { [slvt_share] > $slvt_limit } {

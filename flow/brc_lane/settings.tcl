@@ -64,6 +64,16 @@ set macro_buffer    BUFx12_ASAP7_75t_L
 set macro_lead      { 30 40 }
 set lead_corner     FF
 set hold_margin     5
+# Flow-only hold margin on the scan inputs (ps). Their budget counts from the
+# mean clock arrival, and a chain's first flop sits on a late branch: in run
+# L11, scan_in[0] to u_dct/row_term[0][8] read at least +10.6 ps at SS at
+# global route and -4.3 ps at SS after routing (-3.7 ps at FF), beyond what
+# the routed ECO's threshold swaps can mend. With both corners loaded, the
+# budget at FF also counts from the slow corner's arrival, which hides part
+# of the miss. Shift paths run at the shift period, so the added delay costs
+# no setup there, and the functional paths from scan_in have half the core
+# period to spare.
+set flow_scan_in_hold_margin 20
 set delay_cells     */HB*_ASAP7_75t_*
 set timing_corners  { SS FF }
 
