@@ -198,6 +198,67 @@ the session's work was landed, after passes of 12,079, 1,461, 864, 42, 5 and 5 v
 T17 was not judged by sign-off, and flat timing, the top's scan flush, its
 layout check and ``scripts/top_ir.tcl`` were not run on it.
 
+L11's sign-off, whose figures above were read while it ran, ended its
+``rtl`` check at 3,424 s with 20 checks passed and slack and clocks failed;
+drc, gate-level simulation, mutants, IR and the record had not reported when
+it was stopped at the end of that session, so it gave no verdict line.
+
+Lane flow after L11
+-------------------
+
+Both misses were traced on L11's databases in this session, and the next
+lane run is to take the fix judged at global route below. That run (L12)
+was started and stopped at its taps stage when the work was landed, so no
+lane has yet been routed with it.
+
+Hold on ``scan_in[0]``. The scan inputs' budget counts from the mean clock
+arrival, and the chain's first flop sits on a late branch (clock at 333.1
+ps at SS against a reference of 280.6 ps). L11's global-route stage read
+the path at no worse than +10.6 ps at SS, the stage's worst hold; after
+routing it read -4.3 ps. The flow now times the scan inputs at a minimum
+delay of -20 ps in the tree's and global route's repair only
+(``flow_scan_in_hold_margin`` in the lane's settings; sign-off, the views
+and the written constraints keep 0 ps), and the global-route stage reports
+the scan inputs' hold per corner. Rerun on L11's tree (commit ``bb119c5``),
+the global-route stage gave:
+
+::
+
+   After repair SS: setup 9.2 ps, TNS 0.0 ps, hold 10.6 ps
+   After repair FF: setup 174.5 ps, TNS 0.0 ps, hold 5.0 ps
+   scan_in hold, margin counted: SS +65.5 to +98.7 ps, FF +11.3 to +42.8 ps
+   (u_dct/row_term[0][8]/SI: +90.6 ps at SS, +42.8 ps at FF)
+
+Setup at SS is the same as L11's (+9.2 ps), and repair inserted 176 hold
+buffers (L11: 174).
+
+Clock-pin slew. The four flops over 60 ps at TT hang on one leaf,
+``clknet_1_1__leaf_u_dct/_14301_`` (BUFx12, 8 sinks within 20 x 13 um,
+14.0 fF of wire against 3.0 to 3.9 fF of pins). Its driver's output slew is
+17.6 ps at TT; the sinks' 63.3 ps come from the wire. The global route's
+guides for this net, and the routed wires that follow them, reach the two
+sinks at x = 57 um by a loop on M2 and M3 round y = 180 um (about 57 um of
+M2 and M3 guides), not across the 10 um from the M6 trunk. Three other
+leaves carry loops of 58 to 72 um of M2 and M3 guides. Two fixes were
+judged at global route and not taken:
+
+- Hold repair in sessions of one corner each, every session on a global
+  route from scratch and the last one routing from scratch once more: the
+  fresh route of the same placement gave that leaf no loop, but timing
+  changed with the route. Setup at SS read -6.4 ps at the first session's
+  start (against +9.2 ps at the stage), FF hold -49.4 ps on 372 endpoints
+  (a clock buffer, ``clkbuf_leaf_14_clk``, took 65.9 ps at FF), and the
+  last session ended at setup -9.9 ps and hold -10.6 ps with both corners
+  loaded.
+- Locking every cell on a clock net while the repair's new cells are
+  legalized, so that no clock net is routed again incrementally: the four
+  loops were unchanged (57 um on ``_14301_``), since they come from the
+  stage's first full route, not from the incremental one.
+
+The clock-pin slew therefore stays open: the next lane run may meet it
+again, and a fix of the loops' cause (the router's choice of M2 and M3 for
+a clock leaf in the DCT's store region) is still to be found.
+
 5. Other checks on the repaired RTL
 ===================================
 
@@ -213,9 +274,11 @@ layout runs; its mutant check caught 28 of 30 and 19 of 20 in control logic.
 ==================
 
 - The release run from an empty ``build/`` on the repaired RTL.
-- L11's hold miss on ``scan_in[0]`` and its clock-pin slew of 63.3 ps at TT
-  (section 4), which the release run would meet as well, since the flow is
-  unchanged.
+- L11's clock-pin slew of 63.3 ps at TT (section 4), whose cause, loops of
+  clock leaves on M2 and M3 in the global route, has no fix yet; the next
+  lane run may meet it again.
+- The hold margin on the scan inputs (section 4) was judged at global route
+  only; no lane has been routed and signed off with it.
 - T17 was not finished, and no top was built on L11.
 - ``runs/signoff.csv`` holds release 1.0.1's figures; it is to be written
   from the release run's sign-offs (``signoff run --only ... --record``).

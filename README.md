@@ -64,11 +64,13 @@ What stays open:
   and `runs/signoff.csv` keeps release 1.0.1's figures, which the record
   check compares against (L10 failed only that check, on its setup slack and
   the new latency figure).
-- L11's hold miss of 4.3 ps on `scan_in[0]` to its chain's first flop, and
-  its clock-pin slew of 63.3 ps at TT on four DCT flops against 60 ps. The
-  flow is unchanged, so the release run would meet them too; the lane needs
-  a hold repair that adds delay on that port path and a clock tree with more
-  slew margin.
+- L11's hold miss of 4.3 ps on `scan_in[0]` to its chain's first flop now
+  has a flow fix, a 20 ps hold margin on the scan inputs in the lane's tree
+  and global-route repair, judged at global route only
+  (`runs/port_repairs.rst`, section 4). L11's clock-pin slew of 63.3 ps at
+  TT on four DCT flops (limit 60) comes from a clock leaf that the global
+  route takes round a loop on M2 and M3; two fixes were judged at global
+  route and not taken, and the next lane run may meet it again.
 - The bench's runs take 44 s together, over the 40 s that the sign-off
   advises, because of the new steps; gate-level simulation and mutants take
   longer with them.
