@@ -79,7 +79,8 @@ bars (`runs/release_101.rst`, section 7).
 What stays open:
 
 - The lane's clock-pin slew at TT (66.6 ps in L12, 63.3 ps in L11, limit
-  60). The global router binds only non-leaf clock nets to the clock layers,
+  60), with the top's levels check that fails on the lane's verdict, both
+  rows of `signoff/pending`. The global router binds only non-leaf clock nets to the clock layers,
   so leaves in the DCT's store region loop on M2 and M3. The clock-leaf
   split above is the fix in the flow; a lane routed and signed off with it,
   and a new release run, are needed before the repaired design is signed
