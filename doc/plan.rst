@@ -1106,6 +1106,19 @@ the ungated tree after the balance and load some of its leaves, and
 legalization moves the tree's buffers. Balancing after the SRAM taps is the
 next step for the lane's share of the skew.
 
+The global router binds only the tree's inner nets to the clock layers (M4
+to M6); a leaf net, which reaches register clock pins, is routed in the
+signal range, and in the DCT's store region some leaves loop 40 to 90 um on
+M2 and M3 (L11, L12: 63.3 and 66.6 ps of clock-pin slew at TT against 60
+ps). The router takes no layer range for one net, so the lane's global-route
+stage ends with a session at TT of its own (``flow/brc_lane/clock_leaves.tcl``)
+that reads the register clock pins' slew on the global-route estimate, which
+read 6.6 to 8.4 ps above the routed slew on L12's slow pins. Every leaf with
+a pin over 52 ps gets a second buffer of its driver's cell, fed from the
+same net and placed at the centre of the sinks that lie nearer the slow pins
+than the driver; those sinks move to it. Only the new buffers are legalized
+and only the changed nets are routed again, before detailed routing.
+
 7.2 Top
 -------
 
@@ -1139,7 +1152,12 @@ The table's clock pin is hung on the ungated tree like the lane's SRAM clock
 pins, 30 to 40 ps ahead of its registers, never on a pad. A leaf buffer of
 the tree builder whose sinks read over 45 ps of slew and which stands more
 than 12 um from them moves to their centroid (T11 left 20 registers on a
-buffer 36.5 um away, at 74.1 ps against 60 ps in sign-off). Hold is repaired
+buffer 36.5 um away, at 74.1 ps against 60 ps in sign-off). The top's leaves
+are routed in the signal range as the lane's are (in T18, 70% of their wire
+on M2 and M3), but the lane's clock-leaf split is not run at the top: on
+T18's global route no register clock pin read over 44.9 ps on the estimate,
+and the routed worst was 49.9 ps (``u_regs``' write data, on a leaf with 66
+um of M3). Hold is repaired
 with a margin of 5 ps in sessions of one corner each after the tree, and of
 10 ps after global routing. Runs T11 to T13 brought the group means within
 25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``). After routing, the
