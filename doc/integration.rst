@@ -64,20 +64,13 @@ reads the clock, boundary, driver and port files of its level.
 2 Outline and lanes
 ===================
 
-The figures of this section were read from the routed top of run T11 and from
-the lane of run L8. The final runs, T16 and L9, have the same outlines, the
-same lane and table positions and the same pins (the PINS section of T16's
-DEF equals T15's, T15's equals T13's, and T13 kept T11's). Release 1.0.1's
-top is run T16e, T16's flow built again from an empty build in the release
-run (``runs/release_101.rst``, section 7), with the same floorplan and
-lane (its DEF's PINS section equals T16's); its routing differs from T16's, and its sign-off and flat figures are
-in that record. The port-slack, flat-timing and clock tables of this
-document are T16's. The die of ``brc_top`` is 360.342 um wide and 365.850 um
-tall, and its core is the whole die, so the lanes reach the die's edges. The
-lane's outline is 152.118 um by 181.710 um, with its core 2.160 um inside each
-edge. The spine between the lane columns is 56.106 um wide, from x = 152.118 um
-to 208.224 um, and the 2.226 um channel between the north and south lanes takes
-no cells. The window table stands upright in the middle of the spine.
+The figures of this section are read from the final top's DEF. The die of
+``brc_top`` is 360.558 um wide and 365.850 um tall, and its core is the whole
+die, so the lanes reach the die's edges. The lane's outline is 152.172 um by
+181.710 um, with its core 2.160 um inside each edge. The spine between the
+lane columns is 56.196 um wide, from x = 152.172 um to 208.368 um, and the
+2.226 um channel between the north and south lanes takes no cells. The
+window table stands upright in the middle of the spine.
 
 The lanes and the table are placed as listed below. Every instance is locked,
 and coordinates are in um from the die's lower-left corner.
@@ -85,11 +78,11 @@ and coordinates are in um from the die's lower-left corner.
 ============================  ======================  =====  ==========  ===========  ================  ================  ==============
 Instance                      Master                  Plane  Position    Orientation  Lower left        Upper right       Pin edge
 ============================  ======================  =====  ==========  ===========  ================  ================  ==============
-``u_lane0``                   ``brc_lane``            R      north-west  MY           0.000, 183.936    152.118, 365.646  east, 152.118
-``u_lane1``                   ``brc_lane``            Gr     north-east  R0           208.224, 183.936  360.342, 365.646  west, 208.224
-``u_lane2``                   ``brc_lane``            Gb     south-west  MY           0.000, 0.000      152.118, 181.710  east, 152.118
-``u_lane3``                   ``brc_lane``            B      south-east  R0           208.224, 0.000    360.342, 181.710  west, 208.224
-``u_target/u_table/u_macro``  ``fakeram7_2048x39``                       R0           169.992, 99.360   190.322, 265.960
+``u_lane0``                   ``brc_lane``            R      north-west  MY           0.000, 183.936    152.172, 365.646  east, 152.172
+``u_lane1``                   ``brc_lane``            Gr     north-east  R0           208.368, 183.936  360.540, 365.646  west, 208.368
+``u_lane2``                   ``brc_lane``            Gb     south-west  MY           0.000, 0.000      152.172, 181.710  east, 152.172
+``u_lane3``                   ``brc_lane``            B      south-east  R0           208.368, 0.000    360.540, 181.710  west, 208.368
+``u_target/u_table/u_macro``  ``fakeram7_2048x39``                       R0           170.100, 99.360   190.430, 265.960
 ============================  ======================  =====  ==========  ===========  ================  ================  ==============
 
 =======
@@ -105,8 +98,9 @@ spread evenly from 2.160 um inside one lane edge to 2.160 um inside the other,
 each on a track of its layer. A pin reaches 0.480 um into the die and is
 0.024 um wide on M5 and 0.032 um wide on M7. The groups follow each other
 along the edge in the order of the table, and within a group the pins follow
-the dictionary order of their names. The 341 signal pins of T11 are
-summarized below, with the pin centers along the edge. The scan bits of the
+the dictionary order of their names. The 341 signal pins of the final top
+are summarized below, with the pin centers along the edge
+(``scripts/pin_summary.py`` on the top's DEF). The scan bits of the
 north lanes (0 to 3 for ``u_lane0``, 4 to 7 for ``u_lane1``) sit at the two
 ends of the north edge, next to the lane whose chains they serve; the other
 scan pins are on the south edge.
@@ -114,16 +108,16 @@ scan pins are on the south edge.
 ========================  ======  ======  =====  ====================  =========
 Group                     Edge    Layers  Count  Centers, x (um)       Span (um)
 ========================  ======  ======  =====  ====================  =========
-``scan_``, bits 0 to 3    north   M5, M7  8      154.284 to 159.184    4.900
-``pix_``                  north   M5, M7  58     159.900 to 200.460    40.560
-``clk``                   north   M7      1      180.176
-``scan_``, bits 4 to 7    north   M5, M7  8      201.168 to 206.076    4.908
-``s_axil_``               south   M5, M7  106    154.284 to 174.800    20.516
-``axi_clk_en``            south   M5      1      174.972
-``axi_rst_n``             south   M7      1      175.184
-``rst_n``                 south   M5      1      175.404
-``out_``                  south   M5, M7  131    175.568 to 200.976    25.408
-``scan_``, the others     south   M5, M7  26     201.180 to 206.096    4.916
+``scan_``, bits 0 to 3    north   M5, M7  8      154.332 to 159.248    4.916
+``pix_``                  north   M5, M7  58     159.948 to 200.604    40.656
+``clk``                   north   M7      1      180.240
+``scan_``, bits 4 to 7    north   M5, M7  8      201.296 to 206.220    4.924
+``s_axil_``               south   M5, M7  106    154.332 to 174.864    20.532
+``axi_clk_en``            south   M5      1      175.068
+``axi_rst_n``             south   M7      1      175.248
+``rst_n``                 south   M5      1      175.452
+``out_``                  south   M5, M7  131    175.696 to 201.104    25.408
+``scan_``, the others     south   M5, M7  26     201.324 to 206.224    4.900
 ========================  ======  ======  =====  ====================  =========
 
 A scan group holds ``scan_in`` and ``scan_out`` of its bits; the south one
@@ -142,21 +136,22 @@ Every signal pin of ``brc_lane`` lies on its west edge in R0, on M4 and M6 in
 turn. A pin reaches 0.480 um into the lane and is 0.024 um wide on M4 and
 0.032 um wide on M6. The mirrored lanes 0 and 2 carry the same pins on their
 east edge at the same heights, so every lane pin faces the spine. The 212
-signal pins of L7 are listed below by group from north to south, with their
-heights above the lane's lower edge.
+signal pins of the final lane are listed below by group from north to south,
+with their heights above the lane's lower edge (``scripts/pin_summary.py`` on
+the lane's DEF).
 
 =============  ======  =====  ====================
 Group          Layers  Count  Centers, y (um)
 =============  ======  =====  ====================
-``smp_``       M4, M6  16     180.348 to 168.528
-``cfg_``       M4, M6  29     167.724 to 145.644
-``trial_``     M4, M6  27     144.848 to 124.368
-``scale_``     M4, M6  41     123.612 to 92.028
-``clk``        M6      1      91.280
-``rst_n``      M4      1      90.348
-``stat_``      M4, M6  20     89.424 to 72.156
-``scan_``      M4, M6  10     71.248 to 63.084
-``coded_``     M4, M6  67     62.160 to 2.128
+``smp_``       M4, M6  16     179.532 to 167.760
+``cfg_``       M4, M6  29     167.004 to 145.020
+``trial_``     M4, M6  27     144.208 to 123.792
+``scale_``     M4, M6  41     123.036 to 91.644
+``clk``        M6      1      90.832
+``rst_n``      M4      1      89.964
+``stat_``      M4, M6  20     89.040 to 71.868
+``scan_``      M4, M6  10     70.928 to 62.796
+``coded_``     M4, M6  67     61.904 to 2.128
 =============  ======  =====  ====================
 
 Neighbouring lane pins are 0.740 to 0.956 um apart.
@@ -416,14 +411,14 @@ The top has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, with
 ``scan_en`` as shift enable and ``scan_mode`` as test mode. Chain k of lane n
 is on bit 4n+k (chains 0 to 15), and the spine's chains are on bits 16 to 19.
 Every flop is on a chain except the four flops of the two reset synchronizers.
-The chains are listed below, the lane's from its chain report of run L7 and
-the spine's from *Ballast-BRC Specification*, section 5.3.
+The chains are listed below from the chain reports of the final lane and
+top.
 
 ===============  =====================  ===============  ==============  ==================
 Top bits         Part                   Flops per chain  Lockup latches  ``scan_out``
 ===============  =====================  ===============  ==============  ==================
-4n               lane n, chain 0        2,237            none            inverted
-4n+1 to 4n+3     lane n, chains 1 to 3  2,236            none            not inverted
+4n, 4n+2         lane n, chains 0, 2    2,238            none            not inverted
+4n+1, 4n+3       lane n, chains 1, 3    2,237            none            inverted
 16 to 19         spine                  1,930            1 per chain     not inverted
 ===============  =====================  ===============  ==============  ==================
 
@@ -441,8 +436,8 @@ from ``clk`` and controlled from the pins. ``rst_n`` and ``axi_rst_n`` are held
 high while shifting. ``scan_en`` is 1 for shift cycles and 0 for capture
 cycles, and ``clk`` runs at the shift period of 10 ns, at which both are timed.
 ``scan_en``, ``scan_in`` and ``scan_out`` have the scan budget of section 4,
-4 ns in ``shift``. The longest chain has 2,237 flops, so a load or unload takes
-2,237 shift cycles, 22.4 us at 100 MHz. The scan flush simulation
+4 ns in ``shift``. The longest chain has 2,238 flops, so a load or unload takes
+2,238 shift cycles, 22.4 us at 100 MHz. The scan flush simulation
 (``scripts/scan_flush.sh``) changes the scan inputs 1 ns after the falling
 edge of ``clk`` and reads ``scan_out`` 1 ns before the rising edge.
 

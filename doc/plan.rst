@@ -942,7 +942,7 @@ window. A growth of 1.10 centers the next outline in it.
 The abstract is drawn in R0 with all signal pins on its west edge, alternating
 between M4 and M6, and with its supply pins on M6 over the whole lane. Signals
 are routed on M2 to M6 and clocks on M4 to M6. ``clk`` stands at the middle of
-the edge, 89.9 um above the lower edge, to give all placements the same clock
+the edge, 90.8 um above the lower edge, to give all placements the same clock
 entry. The pin groups are ordered from north to south as listed below.
 
 ==================  ====================================================  =====
