@@ -6,18 +6,18 @@ brc_lane,bench_gsamples_per_s,4.7527
 brc_lane,bench_isolated_window_bits,316672
 brc_lane,bench_isolated_window_lost_bits,319360
 brc_lane,bench_search_latency_cycles,222
-brc_lane,cell_area_um2,7428.83
+brc_lane,cell_area_um2,7429.3
 brc_lane,core_area_um2,26227.5
 brc_lane,die_area_um2,27651.2
 brc_lane,excepted_endpoints,0
 brc_lane,exceptions,3
-brc_lane,hold_slack_ns,0.003461
+brc_lane,hold_slack_ns,0.003258
 brc_lane,period_ns,0.8417
-brc_lane,power_mw,41.2572
-brc_lane,setup_slack_ns,0.007149
+brc_lane,power_mw,41.2561
+brc_lane,setup_slack_ns,0.007737
 brc_lane,synth_cells,42616
 brc_lane,timed_endpoints,47049
-brc_lane,wire_length_um,323393
+brc_lane,wire_length_um,323284
 brc_top,bench_capped_window_bits,262784
 brc_top,bench_capped_windows,20
 brc_top,bench_cycles,71736
