@@ -1154,10 +1154,12 @@ the tree builder whose sinks read over 45 ps of slew and which stands more
 than 12 um from them moves to their centroid (T11 left 20 registers on a
 buffer 36.5 um away, at 74.1 ps against 60 ps in sign-off). The top's leaves
 are routed in the signal range as the lane's are (in T18, 70% of their wire
-on M2 and M3), but the lane's clock-leaf split is not run at the top: on
-T18's global route no register clock pin read over 44.9 ps on the estimate,
-and the routed worst was 49.9 ps (``u_regs``' write data, on a leaf with 66
-um of M3). Hold is repaired
+on M2 and M3), and the lane's clock-leaf split is not yet run at the top.
+T18's routed worst pin was 49.9 ps (``u_regs``' write data, on a leaf with
+66 um of M3), where its global-route estimate read 44.9 ps; T19's was 76.5
+ps (``u_regs/arready``, on an ``axi_clk`` leaf with 104 um of M3). The top's
+estimate reads under its routed slews, so the split needs a threshold of
+the top's own there. Hold is repaired
 with a margin of 5 ps in sessions of one corner each after the tree, and of
 10 ps after global routing. Runs T11 to T13 brought the group means within
 25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``). After routing, the

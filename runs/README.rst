@@ -55,6 +55,8 @@ L11    lane      repaired (9946e09)          GDS, sign-off run     +28.4    0   
 T17    top       repaired spine, on L10      detailed route, stop  +12.4    0           --       0         1,461                  port_repairs.rst
 L12    lane      repaired (3575e48)          GDS, sign-off FAIL    +7.1     0           +3.5     0         0      46,813  7,429   port_repairs.rst
 T18    top       repaired, on L12            GDS, sign-off FAIL    +16.2    0           +8.0     0         0      41,763  6,543   port_repairs.rst
+L13    lane      repaired, leaf split        GDS, sign-off PASS    +7.7     0           +3.3     0         0      46,815  7,429   port_repairs.rst
+T19    top       repaired, on L13            GDS, sign-off FAIL    +16.5    0           -2.0     0         0      41,669  6,535   port_repairs.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -99,7 +101,11 @@ the lane and the top of the release run on the repaired RTL, one
 invocation of ``SIGNOFF_RELEASE=1 make signoff`` from an empty ``build/``
 on commit 3575e48 (``port_repairs.rst``, section 6); their WNS and hold are
 sign-off's. L12 fails its clock-pin slew at TT, and T18 fails only its
-levels check, on L12's verdict, and the record.
+levels check, on L12's verdict, and the record. L13 and T19 are the lane
+and the top of the release run on commit 861ac60, the first with the lane's
+clock-leaf split (``port_repairs.rst``, section 7); their WNS and hold are
+sign-off's. L13 passes; T19 fails its hold at FF on one endpoint and its
+clock-pin slew at TT on one pin.
 
 2. Current layouts
 ==================
@@ -108,10 +114,11 @@ The layout picture of the routed top with its lanes is ``brc_top_layout.png``
 (run T18, with ``brc_top_small.png`` for the README; both written by
 ``scripts/layout_picture.py`` from T18's GDS, the top of the release run on
 the repaired RTL). The layout picture of the routed lane is
-``brc_lane_layout.png`` (all routing layers up to M6, run L12, with
-``brc_lane_small.png``), and ``brc_lane_clock.png`` shows L12's clock nets
+``brc_lane_layout.png`` (all routing layers up to M6, run L13, with
+``brc_lane_small.png``), and ``brc_lane_clock.png`` shows L13's clock nets
 alone (``--nets``), with the DCT store region's knot of gated-clock leaves
-at the upper left of the logic. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
+at the upper left of the logic, where the clock-leaf split added two
+buffers. The top's pictures are of T18, not of T19. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
 
 3. Sign-off runs
@@ -266,6 +273,23 @@ T18               SIGNOFF FAIL, 27 passed; levels fails on L12's verdict, record
 own checks        flat timing, scan flush at both levels, layout targets at both
                   levels, ``scripts/top_ir.tcl``, four-state check and reset sweep
                   pass
+================  =====================================================================
+
+The release run on commit 861ac60 (``port_repairs.rst``, section 7) judged
+L13 and T19 in full with the release bars:
+
+================  =====================================================================
+Check             Result of the release run on 861ac60
+================  =====================================================================
+L13               SIGNOFF PASS, 28 passed; clock-pin slew 45.1 ps at TT, setup +7.7
+                  ps, hold +3.3 ps, IR 0.49%, record compared and passed
+T19               SIGNOFF FAIL, 27 passed; slack fails (hold -2.0 ps at FF on one
+                  endpoint), clocks fails (slew 76.5 ps at TT on one pin); levels,
+                  record, DRC, LVS and IR (1.48%) pass
+own checks        flat timing fails (hold -1.7 ps at FF, shift setup -120.9 ps at SS,
+                  and a Liberty-copy race since mended); scan flush and layout targets
+                  at both levels, ``scripts/top_ir.tcl``, four-state check and reset
+                  sweep pass
 ================  =====================================================================
 
 4. Verification runs

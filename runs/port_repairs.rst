@@ -438,20 +438,152 @@ the estimate; setup at SS stayed +9.2 ps and hold at FF went from +3.6 to
 +2.5 ps (SS and FF loaded, global-route parasitics). No lane has been routed
 or signed off with it.
 
-7. What stays open
+7. The release run with the lane's clock-leaf split
+==================================================
+
+``SIGNOFF_RELEASE=1 make signoff`` ran once from an empty ``build/`` on a
+fresh clone of ``861ac60`` (the lane flow of ``e0a9951``, with the clock-leaf
+split), started at 22:07 UTC and ended at 02:49:51 UTC (282 minutes). A
+``.ci/run`` ran beside the lane flow for 23 minutes, and probes of one or
+two threads beside the top's sign-off. Its lane is run L13 and its top run
+T19. The tally:
+
+::
+
+   22:07:44 build lane
+   22:09:20 built top_synth (96 s)
+   00:06:06 built lane (7102 s)
+   00:08:26 built lane_views (140 s)
+   00:57:16 PASS signoff-lane (2930 s)
+   02:07:14 built top (7128 s)
+   02:42:44 FAIL signoff-top (2130 s)
+   02:49:51 FAIL flat-timing (427 s)
+
+   PASS signoff-lane (2930 s)
+   FAIL signoff-top (2130 s)
+   FAIL flat-timing (427 s)
+   PASS scan-flush-lane (139 s)
+   PASS scan-flush-top (870 s)
+   PASS layout-lane (23 s)
+   PASS layout-top (6 s)
+   PASS top-ir (137 s)
+   PASS xcheck (52 s)
+   PASS reset-sweep (316 s)
+   brc_lane: SIGNOFF PASS brc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   brc_top: SIGNOFF FAIL brc_top (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+   8 passed, 2 failed, wall time 282 min
+
+Lane L13
+--------
+
+Every stage up to global route repeated L12's (setup +9.2 ps at SS, hold
++3.6 ps at FF after repair). The clock-leaf split then found the same five
+pins over 52 ps on the estimate (74.6 to 69.6 ps) and split the same two
+leaves, ``clknet_1_1__leaf_u_dct/_14275_`` (3 of 7 sinks) and
+``clknet_1_1__leaf_u_dct/_14301_`` (2 of 8), after which no pin read over
+50.5 ps. Detailed routing converged in eight passes (13,334, 2,061, 1,376,
+72, 11, 7, 7, 0 violations; 92 minutes at 8 threads), and the ECO's 455
+threshold swaps took FF hold from -4.4 to +3.3 ps. Layout targets and the
+scan flush passed (utilization 55.98%, 46,815 cells).
+
+Sign-off with the release bars: SIGNOFF PASS, 28 checks passed:
+
+::
+
+   pass slew/func/TT: 45.095 ps (at most 60), u_dct/g_store[9].word_value[4]$_DFF_P_/CLK; 0 of 8950 pins over
+   pass setup/func/SS: 0.007737 ns, scan_in[1] to trial_size_b[0]$_DFF_P_/SI
+   pass hold/func/FF: 0.003258 ns, u_dct/read_inverted[3]$_DFF_P_/QN to u_buffer/g_macro[2].u_sram/read_data[61]$_DFF_P_/SI
+   pass drop/VDD: 0.40157 % (at most 0.8); drop/VSS: 0.49214 % (at most 0.8)
+   pass total: 41.26 mW on the run test=workload, mode func, corner TT
+   pass record: every figure within its tolerance of L12's rows
+
+``scripts/clock_pin_slew.tcl`` on L13's own SPEF read the same worst pin
+(45.1 ps, none over 50 ps). L13's record rows were written afterwards by
+``signoff run --only size,placement,routing,power,slack,exceptions,constrained
+--record`` on its build (``runs/signoff.csv``).
+
+Top T19
+-------
+
+The top was built on L13's views with the same spine netlist as T18.
+Detailed routing converged in eight passes (12,909, 1,843, 1,226, 43, 3,
+2, 2, 0 violations; 75 minutes at 12 threads). The routed ECO moved 34
+cells faster for setup and 228 slower for hold, which left FF hold at -3.4
+ps on two endpoints; its launch-clock step moved two leaf buffers to RVT,
+which took one of them to +2.2 ps and left the other at -2.0 ps:
+
+::
+
+   u_regs/u_status/status_nofit$_SDFFE_PN0P_/D  -3.4 ps: clkbuf_1_1__f_u_regs/_10743_ BUFx12f L to R, then -2.0 ps
+   g_lane[1].stat_coded_bits_spine[16]$_DFF_P_/D -0.6 ps: clkbuf_leaf_63_clock_tap_north_east_free_net BUFx8 L to R
+   After ECO FF: setup 210.9 ps, hold -2.0 ps, 1 hold endpoint below zero
+
+Sign-off with the release bars: SIGNOFF FAIL, 27 checks passed, slack and
+clocks failed:
+
+::
+
+   fail hold/func/FF: -0.00202 ns (at least 0), u_regs/clear_mask[2]$_SDFF_PN0_/QN to u_regs/u_status/status_nofit$_SDFFE_PN0P_/D; 1 of 16184 endpoints miss
+   fail hold/shift/FF: the same path
+   fail slew/func/TT: 76.482 ps (at most 60), u_regs/arready$_SDFF_PN0_/CLK; 1 of 7728 pins over
+   fail slew/shift/TT: the same pin
+   pass setup/func/SS: 0.016452 ns; hold/func/TT: 0.01746 ns; hold/func/SS: 0.026762 ns
+   pass drop/VDD: 1.4813 % at u_lane2; drop/VSS: 1.3916 % at u_lane3 (at most 2.2)
+   pass levels: build/signoff/brc_lane/report.json says PASS
+   pass record (excepted endpoints 6,402, as recorded)
+
+The hold path runs from an AXI register to a core register through three
+RVT cells (``INVx1``, ``AO21x1``, ``AOI21x1``), launched 257.7 ps after
+``clk`` at FF and captured at 322.5 ps; its setup slack at SS is 449 ps.
+The slow clock pin hangs on ``clknet_4_11__leaf_axi_clk_regs``, which runs
+104 um on M3 and 8 um on M2 (``scripts/clock_leaf_layers.py`` on T19's
+DEF: 70% of all leaf wire on M2 and M3, as in T18). In T18 the worst top pin
+was 49.9 ps routed and 44.9 ps on the global-route estimate.
+
+One move was tried on T19's routed database outside the build: a fourth ECO
+step that moves the capturing register's leaf buffer one flavour faster
+(``clkbuf_leaf_4_clock_tap_south_west_free_net``, BUFx8 L to SL) under the
+launch step's rule. It took the path from -2.0 to -0.5 ps at FF, left one
+endpoint under zero, and so was not kept; the step is not in the flow.
+
+Own checks
+----------
+
+Scan flush (the top's 20 chains with the four lanes, 2,542 cycles, 43,524
+elements; the lane's four chains), layout targets (11 at the top, SLVT
+22.4% of the die's 228,929 cells), ``scripts/top_ir.tcl`` (at most 0.59%
+in the spine and, with the lane's own drop, 1.09% at the lanes), the
+four-state check and the reset sweep passed.
+
+Flat timing failed in four of nine runs:
+
+::
+
+   FAIL  flat_func_SS   Error: ... asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib line 15382, unterminated string constant
+   FAIL  flat_shift_SS  spine, u_lane0, u_lane1: setup slack -120.9 ps (scan_en to the lanes' SRAM address registers' SE)
+   FAIL  flat_func_FF   spine: hold slack -1.7 ps
+   FAIL  flat_shift_FF  spine: hold slack -1.7 ps
+
+The first is a fault of ``scripts/flat_session.tcl``: every session wrote
+its edited copies of the sequential Liberty views into one folder, and
+``flat_func_SS`` read a copy while ``flat_shift_SS`` was writing it. Each
+session now writes its copies in a folder of its own; the nine runs again
+on the release run's netlists (three at a time, as ``make signoff`` runs
+them) gave ``flat_func_SS`` PASS (``runs/flat_T19.txt``). The hold miss is
+the top's path above. The shift setup miss is from ``scan_en``, timed
+against the 4 ns scan budget, to the north lanes' SRAM address registers
+(T18: +105.9 ps); its cause has not been traced.
+
+8. What stays open
 ==================
 
-- L12's clock-pin slew at TT: 66.6 ps on five DCT store flops against 60
-  ps, so neither level of the repaired design is signed off (the top fails
-  only its levels check, on the lane's verdict, and the record, since
-  rewritten). This is the second lane in a row to miss it (L11: 63.3 ps),
-  The clock-leaf split in the lane flow (section 6) was judged at global
-  route only; a lane routed and signed off with it, and a new release run,
-  are the next steps.
-- The record check failed in both sign-off runs of the release run, on the
-  bench figures that the repaired bench added and on the top's excepted
-  endpoint count; ``runs/signoff.csv`` now holds L12's and T18's figures,
-  and no run has compared against them yet.
-- The integration notes' port-slack, flat and clock tables are still
-  T16's; T18's flat figures are in ``runs/flat_T18.txt``.
+- T19's hold at FF (-2.0 ps) and clock-pin slew at TT (76.5 ps), both rows
+  of ``signoff/pending``. The lane's clock-leaf split is the fix for the
+  slew where it applies; the top needs it too, with a threshold read against
+  its own routed slews, since its estimate read 5 ps under the routed slew
+  in T18 where the lane's read 6.6 to 8.4 ps over.
+- Flat timing in ``shift`` at SS from ``scan_en`` to the north lanes.
+- The integration notes' port-slack, flat and clock tables are still T16's;
+  T18's and T19's flat figures are in ``runs/flat_T18.txt`` and
+  ``runs/flat_T19.txt``.
 - T17 was not finished; it is superseded by T18.

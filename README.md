@@ -14,99 +14,74 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 
 ![Routed top with its four lanes, run T18](runs/brc_top_small.png)
 
-**Status: the release run on the repaired RTL has been made, and neither
-level is signed off.** One `SIGNOFF_RELEASE=1 make signoff` from an empty
-`build/` on `3575e48` ended with 8 passed and 2 failed in 301 minutes
-(`runs/port_repairs.rst`, section 6):
+**Status: not signed off.** The last release run, one
+`SIGNOFF_RELEASE=1 make signoff` from an empty `build/` on `861ac60`, ended
+with 8 passed and 2 failed in 282 minutes (`runs/port_repairs.rst`,
+section 7):
 
-- Lane L12: **SIGNOFF FAIL** with the release bars, 26 checks passed. The
-  clock-pin slew at TT reads 66.6 ps on five DCT store flops against 60 ps
-  (clocks), and the record lacked the figures that the repaired bench added.
-  Slack (setup +7.1 ps at SS, hold +3.5 ps at FF), DRC, LVS, equivalence,
-  gate-level simulation, mutants, power and IR pass.
-- Top T18: **SIGNOFF FAIL** with the release bars, 27 checks passed. Its
-  levels check fails on the lane's verdict, and its record on the same bench
-  figures and on the excepted-endpoint count. Every other check passes,
-  slack (setup +16.2 ps, hold +8.0 ps), clocks, DRC, LVS and IR (1.48%)
-  among them.
-- The project's own checks pass: flat timing in every mode and corner (setup
-  +16.0 ps, hold +3.5 ps at FF), the flat clock tree, scan flush and layout
-  targets at both levels, `scripts/top_ir.tcl`, the four-state check and the
-  every-cycle reset sweep.
+- Lane L13: **SIGNOFF PASS** with the release bars, 28 checks passed. Setup
+  +7.7 ps at SS, hold +3.3 ps at FF, clock-pin slew at TT 45.1 ps (limit
+  60), IR 0.40% (VDD) and 0.49% (VSS), 41.26 mW, DRC and LVS clean, record
+  compared and passed.
+- Top T19: **SIGNOFF FAIL**, 27 checks passed, levels and record among
+  them. Hold at FF misses by 2.0 ps on one endpoint,
+  `u_regs/clear_mask[2]` (`axi_clk`) to `u_regs/u_status/status_nofit`
+  (`core_clk`), and the clock-pin slew at TT reads 76.5 ps on
+  `u_regs/arready`, whose leaf runs 104 um on M3. Setup +16.5 ps, IR 1.48%,
+  DRC and LVS pass.
+- The project's own checks: scan flush and layout targets at both levels,
+  `scripts/top_ir.tcl`, the four-state check and the every-cycle reset sweep
+  pass; flat timing fails (hold -1.7 ps at FF in the spine, on the top's
+  path above; setup -120.9 ps in `shift` at SS from `scan_en` to the north
+  lanes; and one run that read a Liberty copy while another wrote it, since
+  mended in `scripts/flat_session.tcl`).
 
-The RTL was repaired at its ports after release 1.0.1, where tests found
-three defects. Each is mended in the RTL with a check in the testbench that
-fails on release 1.0.1's RTL (`3c4fbd6`) and passes now
-(`runs/port_repairs.rst`):
+Release 1.0.1 (`3c4fbd6`, RTL of `d421d82`) is the last design signed off
+(`runs/release_101.rst`, section 7). The RTL since carries three repairs at
+its ports, each with a bench check that fails on release 1.0.1's RTL and
+passes now (`runs/port_repairs.rst`): the output drains a full 64 bits a
+cycle at the target cap, an event that meets a read-and-clear of its
+register is kept, and settings reach the coding only through `COMMIT` after
+either reset.
 
-- The output drained less than 64 bits a cycle, so windows at the target cap
-  lost slices with `out_ready` high. The coded-slice FIFO now keeps two
-  fetched entries ahead of its split register and fetches a lone beat only
-  when the split register needs it.
-- An event that met a read-and-clear of its register was neither read nor
-  kept. A clear now acts at the read's sample, for the three sticky bits and
-  the four overflow counters with every strobe combination.
-- Setting writes without `COMMIT` reached the coding after a core or AXI
-  reset, and a late `COMMIT` could stop the first frame after a core reset
-  from being coded. Writes no longer restart the copy, the reset values'
-  copy takes constants, and a boundary that finds a finished copy thrown
-  away by a `COMMIT` waits for the new one.
-
-On the repaired RTL the bench passes 15 of 15 items, with new steps for
-capped windows back to back, windows near the cap at a fixed scale, the
-isolated-window capacity, read-and-clear races, late settings after both
-resets and the window search latency (222 cycles against 256, a goal of the
-top's sign-off). Coverage, mutants (28 of 30, 19 of 20 in control logic),
-the four-state check and the every-cycle reset sweep pass.
-
-Since the release run, the lane flow (commit `e0a9951`) ends its global
-route with a split of each clock leaf whose register clock pins read over
-52 ps at TT on the global-route estimate. On L12's global route it split the
-two leaves behind the miss and left no pin over 50.5 ps on the estimate,
-with setup unchanged and FF hold at +2.5 ps. It has not been routed or
-signed off, so `make signoff` on the current commit builds a lane that no
-sign-off has judged.
+The global router binds only non-leaf clock nets to the clock layers, so a
+clock leaf, which reaches register clock pins, is routed in the signal range
+and can loop on M2 and M3. The lane flow ends its global route with a split
+of each leaf whose register clock pins read over 52 ps at TT on the
+global-route estimate (`flow/brc_lane/clock_leaves.tcl`); in L13 it split
+two leaves of the DCT's store clocks, and the lane's worst pin went from
+66.6 ps (L12) to 45.1 ps. The top's flow has no such step yet.
 
 Neither level's layout needs an ECO script or metal patch outside the
 flow: the routed ECO stages (`flow/brc_lane/eco.tcl`, `flow/brc_top/eco.tcl`)
-are part of every build, and release 1.0.1 had none outside them either.
+are part of every build.
 
-Release 1.0.1 (`3c4fbd6`, RTL of `d421d82`) remains the last design signed
-off: `SIGNOFF_RELEASE=1 make signoff` on `f05bf94` ended with 10 passed and
-0 failed in 272 minutes, lane L9 and top T16e SIGNOFF PASS with the release
-bars (`runs/release_101.rst`, section 7).
+What stays open (rows of `signoff/pending` where sign-off judges them):
 
-What stays open:
-
-- The lane's clock-pin slew at TT (66.6 ps in L12, 63.3 ps in L11, limit
-  60), with the top's levels check that fails on the lane's verdict, both
-  rows of `signoff/pending`. The global router binds only non-leaf clock nets to the clock layers,
-  so leaves in the DCT's store region loop on M2 and M3. The clock-leaf
-  split above is the fix in the flow; a lane routed and signed off with it,
-  and a new release run, are needed before the repaired design is signed
-  off.
-- The record check failed in both sign-off runs of the release run.
-  `runs/signoff.csv` has since been written from L12's and T18's sign-off
-  builds (`signoff run --only ... --record`); no run has compared against it
-  yet.
+- The top's clock-pin slew at TT: 76.5 ps on `u_regs/arready` in T19 (T18:
+  49.9 ps), on an `axi_clk` leaf with 104 um of M3. The leaf split belongs
+  in the top's flow too; on T18's global route no register clock pin read
+  over 44.9 ps on the estimate, so the top needs a threshold of its own, read
+  against its routed slews.
+- The top's hold at FF: -2.0 ps from `u_regs/clear_mask[2]` to
+  `u_regs/u_status/status_nofit`, a path whose data cells are all RVT and
+  whose launching leaf the routed ECO had already moved to RVT. Moving the
+  capturing register's leaf one flavour faster, tried on T19's routed
+  database, left it at -0.5 ps, and was not kept.
+- Flat timing in `shift` at SS: -120.9 ps from `scan_en` to the north
+  lanes' SRAM address registers in T19 (T18: +105.9 ps). Not traced yet.
 - The bench's runs take 43 s together, over the 40 s that the sign-off
-  advises, because of the new steps; gate-level simulation and mutants take
-  longer with them.
+  advises.
 - Three mutants survive that no run can reach (`runs/README.rst`).
-- The top does not repeat exactly from one build to the next: T16, T16r and
-  T16e, the same flow on the same inputs, differ by a few picoseconds of
-  slack (top setup +13.5, +13.0 and +9.2 ps), and detailed routing takes
-  another course from its track assignment on. The cause of the databases'
-  differing bytes was not traced.
-- The integration notes' port-slack, flat-timing and clock tables are still
-  T16's, read on release 1.0's top; T18's flat figures are in
-  `runs/flat_T18.txt`.
+- The top does not repeat exactly from one build to the next: its detailed
+  routing takes another course from its track assignment on. T18 and T19,
+  the same top flow on the same spine netlist over the views of L12 and
+  L13, ended at hold +8.0 and -2.0 ps at FF. The cause of the databases' differing bytes was not traced.
 - `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
   (5 mW plus the view's 0.129 mW of leakage).
-- `.ci/run` passed on a clean clone of `772fcff` with an empty home (6
-  passed, 0 failed) in 25 min 56 s, with a short timing run beside it for
-  part of that time; on `3575e48`, alone, it took 22 min 25 s. Its aim is 20
-  minutes.
+- `.ci/run` passed on a clean clone of `b4000bd` with an empty home (6
+  passed, 0 failed) in 22 min 35 s, beside the lane's detailed routing. Its
+  aim is 20 minutes.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
@@ -116,36 +91,37 @@ area reduction is planned before release.
 
 The table below compares the specification's targets with the latest
 measured figure; each figure names the run that produced it (records and the
-table of runs in `runs/README.rst`). L12 and T18 are the lane and the top of
-the release run on the repaired RTL: one `SIGNOFF_RELEASE=1 make signoff`
-from an empty `build/` on `3575e48` (`runs/port_repairs.rst`, section 6).
+table of runs in `runs/README.rst`). L13 and T19 are the lane and the top of
+the last release run: one `SIGNOFF_RELEASE=1 make signoff` from an empty
+`build/` on `861ac60` (`runs/port_repairs.rst`, section 7); flat figures are
+from `scripts/flat_timing.sh` run again on its builds (`runs/flat_T19.txt`).
 Figures that rest on the SRAMs' typical-only views or on the lane abstract
 are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +7.1 ps; top +16.2 ps; flat +16.0 ps | L12 and T18 sign-off, flat timing of L12 and T18 |
-| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +3.5 ps (FF) in func and shift; top +8.0 ps (FF) in func and shift; flat +3.5 ps at FF, +9.8 ps at TT | L12 and T18 sign-off, flat timing of L12 and T18 |
-| Clock-pin slew at TT | at most 60 ps | **missed**: lane 66.6 ps on 5 of 8,950 pins; top 49.9 ps | L12 and T18 sign-off (clocks) |
-| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T18 sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +7.7 ps; top +16.5 ps; flat +16.1 ps in `func`; **missed** flat in `shift`: -120.9 ps from `scan_en` to the north lanes | L13 and T19 sign-off, flat timing of L13 and T19 |
+| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +3.3 ps (FF) in func and shift; **missed** at the top: -2.0 ps (FF) on one endpoint, `u_regs/clear_mask[2]` to `u_regs/u_status/status_nofit`; flat -1.7 ps at FF on that path, +9.6 ps at TT | L13 and T19 sign-off, flat timing of L13 and T19 |
+| Clock-pin slew at TT | at most 60 ps | lane 45.1 ps; **missed** at the top: 76.5 ps on 1 of 7,728 pins (`u_regs/arready`) | L13 and T19 sign-off (clocks) |
+| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T19 sign-off |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7527 Gsample/s | bench run test=workload, in both sign-off runs |
-| Window search latency | <= 256 cycles | 222 cycles in every window of the slowest search (`SCALE_MAX` evaluated, then five steps), at NUM_EVALUATORS 2 | bench run test=search, `FIGURE search_latency_cycles`; sign-off goal `bench_search_latency_cycles` passes in T18's sign-off |
+| Window search latency | <= 256 cycles | 222 cycles in every window of the slowest search (`SCALE_MAX` evaluated, then five steps), at NUM_EVALUATORS 2 | bench run test=search, `FIGURE search_latency_cycles`; sign-off goal `bench_search_latency_cycles` passes in T19's sign-off |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
-| Lane utilization | 56% | 55.97% (window 55.5% to 56.5%) | run L12, `scripts/check_floorplan.tcl` |
-| Lane outline | at most 28,000 um2 | 152.172 x 181.710 um, 27,651 um2 | run L12 |
-| Lane aspect, pin side | 1.2, spine-facing edge | 181.710 / 152.172 um = 1.194, every signal pin on the west edge | run L12, `scripts/check_floorplan.tcl` |
-| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T18, `scripts/check_top.tcl` |
-| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T18, `scripts/check_top.tcl` |
-| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L12 and T18 sign-off |
-| SLVT share | <= 32% of cells | lane 22.7% (L12), spine 21.2%, die 22.5% (T18) | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl` |
-| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 67.8 ps at SS, 53.3 at TT, 49.6 at FF; insertion up to 504.1 ps (`core_clk`) and 479.1 ps (`axi_clk`) at SS | flat clock tree of L12 and T18, `scripts/clock_tree.tcl` |
-| Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.40% (VDD) and 0.49% (VSS); top 1.48% (VDD, `u_lane2`) and 1.39% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` at most 1.09% in the spine and, with the lane's own drop, 0.76% (VDD) and 1.09% (VSS) at the lanes | L12 and T18 sign-off, `scripts/top_ir.tcl` in the release run |
-| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L12) and the top's 20 chains with the four lanes (T18, 2,542 cycles, 43,524 elements) | `scripts/scan_flush.sh` |
-| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,813 standard cells (L12; limit 43,000 counts synthesis: 42,616), top 41,763 (T18), 229,015 standard cells in all, 37 macros | runs L12, T18 |
-| Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); 100% lines, 99.2% branches | L12 and T18 sign-off |
+| Lane utilization | 56% | 55.98% (window 55.5% to 56.5%) | run L13, `scripts/check_floorplan.tcl` |
+| Lane outline | at most 28,000 um2 | 152.172 x 181.710 um, 27,651 um2 | run L13 |
+| Lane aspect, pin side | 1.2, spine-facing edge | 181.710 / 152.172 um = 1.194, every signal pin on the west edge | run L13, `scripts/check_floorplan.tcl` |
+| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T19, `scripts/check_top.tcl` |
+| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T19, `scripts/check_top.tcl` |
+| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L13 and T19 sign-off |
+| SLVT share | <= 32% of cells | lane 22.7% (L13), spine 21.2%, die 22.4% (T19) | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl` |
+| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 92.3 ps at SS, 70.4 at TT, 61.8 at FF; insertion up to 521.5 ps (`core_clk`) and 475.8 ps (`axi_clk`) at SS; the south lanes' registers arrive 28 ps after the north lanes' | flat clock tree of L13 and T19, `scripts/clock_tree.tcl` |
+| Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.40% (VDD) and 0.49% (VSS); top 1.48% (VDD, `u_lane2`) and 1.39% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` at most 0.59% in the spine and, with the lane's own drop, 0.76% (VDD) and 1.09% (VSS) at the lanes | L13 and T19 sign-off, `scripts/top_ir.tcl` in the release run |
+| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L13) and the top's 20 chains with the four lanes (T19, 2,542 cycles, 43,524 elements) | `scripts/scan_flush.sh` |
+| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,815 standard cells (L13; limit 43,000 counts synthesis: 42,616), top 41,669 (T19), 228,929 standard cells in all, 37 macros | runs L13, T19 |
+| Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); 100% lines, 99.2% branches | L13 and T19 sign-off |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep passes | `make reset-sweep` in the release run |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in control logic | L12 and T18 sign-off |
-| Sign-off | SIGNOFF PASS at both levels | **not met**: lane L12 SIGNOFF FAIL (clock-pin slew at TT; record), top T18 SIGNOFF FAIL (levels, on the lane's verdict; record); flat timing and the other seven own checks pass; 8 passed, 2 failed, from an empty `build/` in one invocation, 301 minutes | `SIGNOFF_RELEASE=1 make signoff` on `3575e48`, `runs/port_repairs.rst`, section 6 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in control logic | L13 and T19 sign-off |
+| Sign-off | SIGNOFF PASS at both levels | **not met**: lane L13 SIGNOFF PASS; top T19 SIGNOFF FAIL (slack: hold at FF; clocks: clock-pin slew at TT); flat timing fails, the other seven own checks pass; 8 passed, 2 failed, from an empty `build/` in one invocation, 282 minutes | `SIGNOFF_RELEASE=1 make signoff` on `861ac60`, `runs/port_repairs.rst`, section 7 |
 
 ## Layout of the repository
 
