@@ -112,8 +112,10 @@ foreach name { fakeram_256x64 fakeram7_64x256 fakeram7_2048x39 } {
 # OpenSTA passes no rising edge through an ICG whose arc keeps its "when"
 # condition once ENA or SE is held at 1 (every gate in shift), which leaves
 # the registers behind it unclocked. Read a copy of the sequential views with
-# the condition removed, as sign-off does.
-set liberty_copies $out_dir/liberty
+# the condition removed, as sign-off does. Each session writes its copies
+# in a folder of its own, since the runs go side by side and a session could
+# otherwise read a copy that another is writing.
+set liberty_copies $out_dir/liberty/[pid]
 file mkdir $liberty_copies
 foreach file $liberty_files {
   if { [string match *_SEQ_* [file tail $file]] } {
@@ -128,6 +130,7 @@ foreach file $liberty_files {
   }
   read_liberty $file
 }
+file delete -force $liberty_copies
 
 # ------------------------------------------------------------------------------
 # Netlists
