@@ -172,7 +172,7 @@ $(BUILD)/7_cts.odb: $(BUILD)/6_place.odb $(STAMPS)/cts
 	$(call run_stage,cts,7_cts)
 
 $(STAMPS)/global_route: $(call STAGE_INPUTS,global_route) $(if $(filter brc_top,$(LEVEL)),flow/routed.tcl flow/hold_session.tcl) \
-  $(if $(filter brc_lane,$(LEVEL)),flow/brc_lane/clock_leaves.tcl)
+  flow/clock_leaves.tcl
 $(BUILD)/8_global_route.odb: $(BUILD)/7_cts.odb $(STAMPS)/global_route
 	$(call run_stage,global_route,8_global_route)
 

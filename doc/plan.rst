@@ -1111,7 +1111,7 @@ to M6); a leaf net, which reaches register clock pins, is routed in the
 signal range, and in the DCT's store region some leaves loop 40 to 90 um on
 M2 and M3 (L11, L12: 63.3 and 66.6 ps of clock-pin slew at TT against 60
 ps). The router takes no layer range for one net, so the lane's global-route
-stage ends with a session at TT of its own (``flow/brc_lane/clock_leaves.tcl``)
+stage ends with a session at TT of its own (``flow/clock_leaves.tcl``)
 that reads the register clock pins' slew on the global-route estimate, which
 read 6.6 to 8.4 ps above the routed slew on L12's slow pins. Every leaf with
 a pin over 52 ps gets a second buffer of its driver's cell, fed from the
@@ -1154,12 +1154,12 @@ the tree builder whose sinks read over 45 ps of slew and which stands more
 than 12 um from them moves to their centroid (T11 left 20 registers on a
 buffer 36.5 um away, at 74.1 ps against 60 ps in sign-off). The top's leaves
 are routed in the signal range as the lane's are (in T18, 70% of their wire
-on M2 and M3), and the lane's clock-leaf split is not yet run at the top.
-T18's routed worst pin was 49.9 ps (``u_regs``' write data, on a leaf with
-66 um of M3), where its global-route estimate read 44.9 ps; T19's was 76.5
-ps (``u_regs/arready``, on an ``axi_clk`` leaf with 104 um of M3). The top's
-estimate reads under its routed slews, so the split needs a threshold of
-the top's own there. Hold is repaired
+on M2 and M3), and the top's global route ends with the lane's clock-leaf
+split, at the same 52 ps. T18's routed worst pin was 49.9 ps (``u_regs``'
+write data, on a leaf with 66 um of M3; 44.9 ps on the estimate), T19's
+76.5 ps (``u_regs/arready``, on an ``axi_clk`` leaf with 104 um of M3;
+69.1 ps on the estimate). On T19's global route the split gave that pin a
+buffer of its own and left no pin over 37.8 ps. Hold is repaired
 with a margin of 5 ps in sessions of one corner each after the tree, and of
 10 ps after global routing. Runs T11 to T13 brought the group means within
 25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``). After routing, the

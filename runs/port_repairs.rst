@@ -578,10 +578,14 @@ against the 4 ns scan budget, to the north lanes' SRAM address registers
 ==================
 
 - T19's hold at FF (-2.0 ps) and clock-pin slew at TT (76.5 ps), both rows
-  of ``signoff/pending``. The lane's clock-leaf split is the fix for the
-  slew where it applies; the top needs it too, with a threshold read against
-  its own routed slews, since its estimate read 5 ps under the routed slew
-  in T18 where the lane's read 6.6 to 8.4 ps over.
+  of ``signoff/pending``. The clock-leaf split is now in the top's flow too
+  (``flow/clock_leaves.tcl``, run by both levels' global-route stages), and
+  was judged on T19's global route only: it split the leaf of
+  ``u_regs/arready`` (69.1 ps on the estimate) and gave the pin a buffer of
+  its own; a session of its own on the written database read no register
+  clock pin over 37.8 ps, setup at SS unchanged (+4.0 ps on the estimate)
+  and FF hold from +8.2 to +5.2 ps. The split session's own report after the
+  split still read 69.1 ps there, a stale reading.
 - Flat timing in ``shift`` at SS from ``scan_en`` to the north lanes.
 - The integration notes' port-slack, flat and clock tables are still T16's;
   T18's and T19's flat figures are in ``runs/flat_T18.txt`` and

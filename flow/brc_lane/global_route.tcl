@@ -100,6 +100,6 @@ write_stage 8_0_global_route
 # Clock leaves, in a session at TT of their own
 # ------------------------------------------------------------------------------
 
-exec env LEAF_IN=$build_dir/8_0_global_route.odb LEAF_OUT=$build_dir/8_global_route.odb \
-  BUILD_DIR=$build_dir openroad -no_init -threads [ord::thread_count] -exit flow/brc_lane/clock_leaves.tcl \
+exec env LEAF_LEVEL=brc_lane LEAF_IN=$build_dir/8_0_global_route.odb LEAF_OUT=$build_dir/8_global_route.odb \
+  BUILD_DIR=$build_dir openroad -no_init -threads [ord::thread_count] -exit flow/clock_leaves.tcl \
   >@ stdout 2>@ stderr

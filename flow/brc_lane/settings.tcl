@@ -75,7 +75,7 @@ set hold_margin     5
 # period to spare.
 set flow_scan_in_hold_margin 20
 # Clock leaves whose register clock pins read over this slew at TT on the
-# global-route estimate are split (clock_leaves.tcl), in ps. On run L12's
+# global-route estimate are split (flow/clock_leaves.tcl), in ps. On run L12's
 # global route the estimate read 6.6 to 8.4 ps above the extracted slew on
 # the worst pins (74.6 ps estimated, 66.6 ps at sign-off, limit 60).
 set clock_leaf_split_slew 52

@@ -119,5 +119,13 @@ write_stage 8_global_route_setup
 set route_hold_margin 10
 set repaired [repair_hold_per_session brc_top $build_dir/8_global_route_setup.odb "" route \
   $route_hold_sessions $route_hold_margin $setup_margin]
-file copy -force $repaired $build_dir/8_global_route.odb
-puts "Wrote $build_dir/8_global_route.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
+file copy -force $repaired $build_dir/8_0_global_route.odb
+puts "Wrote $build_dir/8_0_global_route.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
+
+# ------------------------------------------------------------------------------
+# Clock leaves, in a session at TT of their own
+# ------------------------------------------------------------------------------
+
+exec env LEAF_LEVEL=brc_top LEAF_IN=$build_dir/8_0_global_route.odb LEAF_OUT=$build_dir/8_global_route.odb \
+  BUILD_DIR=$build_dir openroad -no_init -threads [ord::thread_count] -exit flow/clock_leaves.tcl \
+  >@ stdout 2>@ stderr

@@ -168,6 +168,11 @@ set eco_hold_sessions   { func FF func TT func SS }
 # left detailed routing with most violations at pin access on M2 and M3
 # (end-of-line keep-out and spacing), so those two keep more tracks free.
 set route_adjustments { M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.10 }
+# Clock leaves whose register clock pins read over this slew at TT on the
+# global-route estimate are split (flow/clock_leaves.tcl), in ps, as in the
+# lane. On T19's global route u_regs/arready read 69.1 ps there and 76.5 ps
+# at sign-off (limit 60), and no other pin over 37.8 ps.
+set clock_leaf_split_slew 52
 set congestion_rounds 100
 
 # Electrical repair on global routes, in percent of each limit. Detailed

@@ -1,27 +1,28 @@
 # ==============================================================================
-# clock_leaves.tcl      Lane clock leaves split where their pins' slew is high
+# clock_leaves.tcl      Clock leaves split where their pins' slew is high
 # ==============================================================================
 
 # A session of its own at TT, the corner of the specification's clock-pin
-# slew limit, run by global_route.tcl on its repaired database. The global
-# router binds only non-leaf clock nets to the clock layers; a leaf is routed
-# in the signal range beside the logic, and in the DCT's store region some
-# leaves take loops of 40 to 90 um on M2 and M3 (runs L11 and L12). Each leaf
+# slew limit, run by each level's global_route.tcl on its repaired database.
+# The global router binds only non-leaf clock nets to the clock layers; a
+# leaf is routed in the signal range beside the logic and can loop on M2 and
+# M3 (the lane's DCT store region; the top's AXI register leaves). Each leaf
 # with a register clock pin over clock_leaf_split_slew on the global-route
 # estimate gets a second buffer of its driver's cell, driven from the same
 # net and placed at the centre of the sinks that lie nearer the slow pins
 # than the driver; those sinks move to it. Only the new buffers are
 # legalized, and only the changed nets are routed again.
 # Settings come from the environment:
+#   LEAF_LEVEL         brc_lane or brc_top
 #   LEAF_IN, LEAF_OUT  databases to read and to write
 
 source flow/session.tcl
-source flow/brc_lane/settings.tcl
+source flow/$::env(LEAF_LEVEL)/settings.tcl
 
 read_db $::env(LEAF_IN)
 read_timing_corners TT
 set ::clock_tree_built 1
-read_guarded_sdc constraints/brc_lane/func.sdc
+read_guarded_sdc constraints/$::env(LEAF_LEVEL)/func.sdc $sdc_allowed
 set_estimate_layers $signal_layers $clock_layers
 set_flow_dont_use
 foreach { layer adjustment } $route_adjustments {
@@ -153,6 +154,10 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_leaves.rpt
 
+# The figures after the split are this session's reading. At the top it can
+# miss the change: on T19's global route this session read u_regs/arready
+# at 69.1 ps after its split, and a session of its own on the written
+# database read 6.7 ps there and 37.8 ps at the worst pin.
 estimate_parasitics -global_routing
 puts "Clock leaves split: [llength $new_cells]"
 report_slow_pins "After the split" $limit

@@ -48,9 +48,15 @@ The global router binds only non-leaf clock nets to the clock layers, so a
 clock leaf, which reaches register clock pins, is routed in the signal range
 and can loop on M2 and M3. The lane flow ends its global route with a split
 of each leaf whose register clock pins read over 52 ps at TT on the
-global-route estimate (`flow/brc_lane/clock_leaves.tcl`); in L13 it split
-two leaves of the DCT's store clocks, and the lane's worst pin went from
-66.6 ps (L12) to 45.1 ps. The top's flow has no such step yet.
+global-route estimate (`flow/clock_leaves.tcl`); in L13 it split two
+leaves of the DCT's store clocks, and the lane's worst pin went from 66.6 ps
+(L12) to 45.1 ps. Since the release run the top's global route ends with the
+same step: on T19's global route it split the leaf of `u_regs/arready`
+(69.1 ps on the estimate, 76.5 ps at sign-off), after which no register
+clock pin read over 37.8 ps, with setup at SS unchanged and hold at FF from
++8.2 to +5.2 ps on the estimate. No top has been routed or signed off with
+it, so `make signoff` on the current commit builds a top that no sign-off
+has judged.
 
 Neither level's layout needs an ECO script or metal patch outside the
 flow: the routed ECO stages (`flow/brc_lane/eco.tcl`, `flow/brc_top/eco.tcl`)
@@ -59,10 +65,8 @@ are part of every build.
 What stays open (rows of `signoff/pending` where sign-off judges them):
 
 - The top's clock-pin slew at TT: 76.5 ps on `u_regs/arready` in T19 (T18:
-  49.9 ps), on an `axi_clk` leaf with 104 um of M3. The leaf split belongs
-  in the top's flow too; on T18's global route no register clock pin read
-  over 44.9 ps on the estimate, so the top needs a threshold of its own, read
-  against its routed slews.
+  49.9 ps), on an `axi_clk` leaf with 104 um of M3. The clock-leaf split is
+  now in the top's flow as well, judged at global route only (above).
 - The top's hold at FF: -2.0 ps from `u_regs/clear_mask[2]` to
   `u_regs/u_status/status_nofit`, a path whose data cells are all RVT and
   whose launching leaf the routed ECO had already moved to RVT. Moving the
