@@ -80,7 +80,15 @@ What stays open (rows of `signoff/pending` where sign-off judges them):
 - The top does not repeat exactly from one build to the next: its detailed
   routing takes another course from its track assignment on. T18 and T19,
   the same top flow on the same spine netlist over the views of L12 and
-  L13, ended at hold +8.0 and -2.0 ps at FF. The cause of the databases' differing bytes was not traced.
+  L13, ended at hold +8.0 and -2.0 ps at FF. The cause of the databases'
+  differing bytes was not traced.
+- The flat clock tree of L13 and T19 spreads `core_clk`'s registers over
+  92.3 ps at SS (limit 100; T18: 67.8 ps): the south lanes' registers
+  arrive 28 ps after the north lanes' (`runs/flat_T19.txt`).
+- The integration notes' port-slack, flat-timing, clock-tree and IR tables
+  are still those of release 1.0.1's T16; they wait for a signed-off layout
+  of the repaired design. Their outline, pin and scan tables are read from
+  L13 and T19, which equal L12 and T18 there.
 - `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
   (5 mW plus the view's 0.129 mW of leakage).
 - `.ci/run` passed on a clean clone of `b4000bd` with an empty home (6
