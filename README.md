@@ -91,9 +91,9 @@ What stays open (rows of `signoff/pending` where sign-off judges them):
   L13 and T19, which equal L12 and T18 there.
 - `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
   (5 mW plus the view's 0.129 mW of leakage).
-- `.ci/run` passed on a clean clone of `b4000bd` with an empty home (6
-  passed, 0 failed) in 22 min 35 s, beside the lane's detailed routing. Its
-  aim is 20 minutes.
+- `.ci/run` passed on a clean clone of `c08f507` with an empty home (6
+  passed, 0 failed) in 24 min 44 s, alone; on `b4000bd`, beside the lane's
+  detailed routing, it took 22 min 35 s. Its aim is 20 minutes.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
