@@ -1154,14 +1154,22 @@ the tree builder whose sinks read over 45 ps of slew and which stands more
 than 12 um from them moves to their centroid (T11 left 20 registers on a
 buffer 36.5 um away, at 74.1 ps against 60 ps in sign-off). The top's leaves
 are routed in the signal range as the lane's are (in T18, 70% of their wire
-on M2 and M3), and the top's global route ends with the lane's clock-leaf
-split, at the same 52 ps. T18's routed worst pin was 49.9 ps (``u_regs``'
-write data, on a leaf with 66 um of M3; 44.9 ps on the estimate), T19's
-76.5 ps (``u_regs/arready``, on an ``axi_clk`` leaf with 104 um of M3;
-69.1 ps on the estimate). On T19's global route the split gave that pin a
-buffer of its own and left no pin over 37.8 ps. Hold is repaired
-with a margin of 5 ps in sessions of one corner each after the tree, and of
-10 ps after global routing. Runs T11 to T13 brought the group means within
+on M2 and M3), and the top's global route runs the lane's clock-leaf
+split, at the same 52 ps, after its setup repair and ahead of its hold
+sessions, so that hold is repaired on the split leaves' arrivals. T18's
+routed worst pin was 49.9 ps (``u_regs``' write data, on a leaf with 66 um
+of M3; 44.9 ps on the estimate), T19's 76.5 ps (``u_regs/arready``, on an
+``axi_clk`` leaf with 104 um of M3; 69.1 ps on the estimate). On T19's
+global route the split gave that pin a buffer of its own and left no pin
+over 37.8 ps. Hold is repaired with a margin of 5 ps in sessions of one
+corner each after the tree, and of 10 ps after global routing. Paths
+between ``axi_clk`` and ``core_clk`` are repaired in those sessions with
+25 ps more hold uncertainty than the constraints give, since their two
+leaves lie on different branches and their hold moved by 19.4 ps from the
+global-route estimate to detailed routing in T19. In every session where
+``scan_en`` is free, the top times its setup over seven core periods from
+its ``func`` budget, 444.8 ps under the allowance that ``shift`` gives it,
+so that repair bounds the enable's fanout to the lanes. Runs T11 to T13 brought the group means within
 25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``). After routing, the
 ECO slows cells by threshold flavour for hold; an FF hold slack under 2 ps
 whose cells are all of the slowest flavour already is met by moving the

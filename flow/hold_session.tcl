@@ -27,6 +27,9 @@
 #                 only if that slack and this session's both stay above the
 #                 margin, so a shift-mode swap cannot take func setup
 #   HOLD_MARGIN   setup margin, ps
+# Sessions before detailed routing (buffer, route, trim, trim_route) add the
+# level's crossing margin to the hold uncertainty between two clocks, where
+# its settings name one (apply_crossing_hold_margin, flow/session.tcl).
 
 source flow/session.tcl
 source flow/$::env(HOLD_LEVEL)/settings.tcl
@@ -52,6 +55,9 @@ if { $mode eq "func" && [info exists hold_shift_in_func] && $hold_shift_in_func 
   free_scan_enable
 }
 apply_flow_margins
+if { $method in { buffer route trim trim_route } } {
+  apply_crossing_hold_margin $level
+}
 set_flow_dont_use
 set_estimate_layers $signal_layers $clock_layers
 

@@ -164,10 +164,52 @@ proc apply_scan_in_hold_margin { } {
 
 # The flow leaves the shift enable free, so the shift paths into every scan
 # input get hold repair. Its setup is judged in shift mode at the 10 ns
-# period, so the flow does not time the enable's fanout at the core clock.
+# period, not at the core clock. A level whose settings name
+# flow_scan_en_cycles times the enable's setup over that many core periods
+# (and its hold at the launch edge, as in shift), so that repair bounds the
+# enable's fanout and no hold repair or threshold swap lengthens it past the
+# shift mode's allowance; elsewhere its setup is not timed in the flow.
 proc free_scan_enable { } {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  if { [info exists ::flow_scan_en_cycles] } {
+    set_multicycle_path -setup $::flow_scan_en_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr { $::flow_scan_en_cycles - 1 }] -from [get_ports scan_en]
+    puts "Flow margin: shift enable timed over $::flow_scan_en_cycles core periods"
+  } else {
+    set_false_path -setup -from [get_ports scan_en]
+  }
+}
+
+# A flow-only hold margin on paths between two different clocks, for a level
+# whose settings name flow_crossing_hold_margin (ps): those paths are
+# repaired before detailed routing to the constraints' hold uncertainty plus
+# the margin. The uncertainty is read from the level's boundary constraints,
+# and inter-clock uncertainty replaces the clock's own in OpenSTA.
+proc apply_crossing_hold_margin { level } {
+  if { ![info exists ::flow_crossing_hold_margin] } {
+    return
+  }
+  set file constraints/$level/boundary.sdc
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if { ![regexp -line {^set_clock_uncertainty -hold\s+([0-9.]+)\s+\[all_clocks\]$} $text -> base] } {
+    error "apply_crossing_hold_margin: no hold uncertainty for all clocks in $file"
+  }
+  set value [expr { $base + $::flow_crossing_hold_margin }]
+  set pairs 0
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if { [get_full_name $from] ne [get_full_name $to] } {
+        set_clock_uncertainty -from $from -to $to -hold $value
+        incr pairs
+      }
+    }
+  }
+  if { $pairs == 0 } {
+    error "apply_crossing_hold_margin: fewer than two clocks"
+  }
+  puts [format "Flow margin: hold uncertainty %.1f ps instead of %.1f ps between clocks (%d pairs)" $value $base $pairs]
 }
 
 # ------------------------------------------------------------------------------

@@ -103,6 +103,20 @@ check_macros { R0 MY }
 write_stage 8_global_route_setup
 
 # ------------------------------------------------------------------------------
+# Clock leaves, in a session at TT of their own
+# ------------------------------------------------------------------------------
+
+# The split comes ahead of hold repair, so that the hold sessions time the
+# split leaves' registers with their new clock arrivals and the last session
+# repairs antennas on the new clock nets too. On T19's global route the split
+# of u_regs/arready's leaf, made after hold repair, took FF hold from +8.2 to
+# +5.2 ps on the estimate.
+exec env LEAF_LEVEL=brc_top LEAF_IN=$build_dir/8_global_route_setup.odb \
+  LEAF_OUT=$build_dir/8_1_global_route_leaves.odb \
+  BUILD_DIR=$build_dir openroad -no_init -threads [ord::thread_count] -exit flow/clock_leaves.tcl \
+  >@ stdout 2>@ stderr
+
+# ------------------------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------------------------
 
@@ -115,17 +129,10 @@ write_stage 8_global_route_setup
 # session ended at +5.0 ps), and after detailed routing sign-off read
 # -0.1 ps at FF on u_regs/clear_mask[0] (axi_clk) to
 # u_regs/u_status/status_frame_error (core_clk), whose cells the routed
-# ECO's threshold swaps could not slow further (ps).
+# ECO's threshold swaps could not slow further (ps). Paths between two clocks
+# carry the settings' crossing margin on top (flow/hold_session.tcl).
 set route_hold_margin 10
-set repaired [repair_hold_per_session brc_top $build_dir/8_global_route_setup.odb "" route \
+set repaired [repair_hold_per_session brc_top $build_dir/8_1_global_route_leaves.odb "" route \
   $route_hold_sessions $route_hold_margin $setup_margin]
-file copy -force $repaired $build_dir/8_0_global_route.odb
-puts "Wrote $build_dir/8_0_global_route.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"
-
-# ------------------------------------------------------------------------------
-# Clock leaves, in a session at TT of their own
-# ------------------------------------------------------------------------------
-
-exec env LEAF_LEVEL=brc_top LEAF_IN=$build_dir/8_0_global_route.odb LEAF_OUT=$build_dir/8_global_route.odb \
-  BUILD_DIR=$build_dir openroad -no_init -threads [ord::thread_count] -exit flow/clock_leaves.tcl \
-  >@ stdout 2>@ stderr
+file copy -force $repaired $build_dir/8_global_route.odb
+puts "Wrote $build_dir/8_global_route.odb from $repaired after [expr { [clock seconds] - $stage_start }] s"

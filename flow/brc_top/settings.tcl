@@ -144,6 +144,31 @@ set hold_margin       5
 # also bars.
 set delay_cells       */HB*_ASAP7_75t_*
 
+# Paths between axi_clk and core_clk launch and capture on leaves of two
+# branches of the tree, axi_clk's behind its clock gate, and their hold moved
+# most from the global-route estimate to detailed routing: on
+# u_regs/clear_mask[2] to u_regs/u_status/status_nofit, T19 read +8.2 ps at
+# FF after the global route's hold sessions and -11.2 ps after detailed
+# routing (-2.0 ps at sign-off after the routed ECO), and T11 read +5.0 and
+# -0.1 ps on clear_mask[0] to status_frame_error. Their cells were RVT, so
+# the routed ECO's threshold swaps could not slow them further. The hold
+# sessions before detailed routing therefore repair paths between two
+# clocks to this margin over the constraints' hold uncertainty (ps), 5 ps
+# more than T19's 19.4 ps move; sign-off and the written constraints keep
+# the specified uncertainty, and the routed ECO repairs to its own target.
+set flow_crossing_hold_margin 25
+
+# The shift enable reaches every scan flop of the spine and, through their
+# scan_en pins, of the four lanes. Sign-off times it in shift at the 10 ns
+# period from the 4 ns scan budget, which leaves 6,000 ps for the path. The
+# func sessions of the flow give the port the 336.7 ps budget of the core
+# period, so 7 core periods (5,891.9 ps) leave it 5,555.2 ps, 444.8 ps under
+# the shift allowance, for the lane views' error at that pin. T19's flow
+# timed the enable's setup in no session, and flat timing read -120.9 ps in
+# shift at SS into the north lanes (T18: +105.9 ps), 1,841 ps under the
+# south lanes' worst, where the top's own sign-off had passed.
+set flow_scan_en_cycles 7
+
 # Hold is repaired in sessions of one mode and corner each, and a last
 # session with SS and FF loaded steps down the delay cells on paths under the
 # setup margin while hold keeps its target. Repair at FF alone cannot see

@@ -50,13 +50,20 @@ and can loop on M2 and M3. The lane flow ends its global route with a split
 of each leaf whose register clock pins read over 52 ps at TT on the
 global-route estimate (`flow/clock_leaves.tcl`); in L13 it split two
 leaves of the DCT's store clocks, and the lane's worst pin went from 66.6 ps
-(L12) to 45.1 ps. Since the release run the top's global route ends with the
-same step: on T19's global route it split the leaf of `u_regs/arready`
-(69.1 ps on the estimate, 76.5 ps at sign-off), after which no register
-clock pin read over 37.8 ps, with setup at SS unchanged and hold at FF from
-+8.2 to +5.2 ps on the estimate. No top has been routed or signed off with
-it, so `make signoff` on the current commit builds a top that no sign-off
-has judged.
+(L12) to 45.1 ps. The top's flow now has three changes that no routed
+top has been judged with, so `make signoff` on the current commit builds a
+top that no sign-off has judged:
+
+- its global route runs the same split after setup repair and ahead of the
+  hold sessions; on T19's global route it split the leaf of
+  `u_regs/arready` (69.1 ps on the estimate, 76.5 ps at sign-off), after
+  which no register clock pin read over 37.8 ps;
+- its hold sessions before detailed routing repair paths between
+  `axi_clk` and `core_clk` with 25 ps more hold uncertainty than the
+  constraints give (`flow_crossing_hold_margin`);
+- every session that frees `scan_en` times its setup over seven core
+  periods (`flow_scan_en_cycles`), 444.8 ps under the allowance that
+  `shift` gives it at sign-off, where T19's flow timed it in no session.
 
 Neither level's layout needs an ECO script or metal patch outside the
 flow: the routed ECO stages (`flow/brc_lane/eco.tcl`, `flow/brc_top/eco.tcl`)
@@ -73,7 +80,9 @@ What stays open (rows of `signoff/pending` where sign-off judges them):
   capturing register's leaf one flavour faster, tried on T19's routed
   database, left it at -0.5 ps, and was not kept.
 - Flat timing in `shift` at SS: -120.9 ps from `scan_en` to the north
-  lanes' SRAM address registers in T19 (T18: +105.9 ps). Not traced yet.
+  lanes' SRAM address registers in T19 (T18: +105.9 ps), 1,841 ps under the
+  south lanes' worst; T19's flow timed the enable's setup in no session.
+  The top's flow now bounds it (above), not yet judged by a routed top.
 - The bench's runs take 43 s together, over the 40 s that the sign-off
   advises.
 - Three mutants survive that no run can reach (`runs/README.rst`).
