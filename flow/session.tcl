@@ -165,16 +165,20 @@ proc apply_scan_in_hold_margin { } {
 # The flow leaves the shift enable free, so the shift paths into every scan
 # input get hold repair. Its setup is judged in shift mode at the 10 ns
 # period, not at the core clock. A level whose settings name
-# flow_scan_en_cycles times the enable's setup over that many core periods
-# (and its hold at the launch edge, as in shift), so that repair bounds the
-# enable's fanout and no hold repair or threshold swap lengthens it past the
-# shift mode's allowance; elsewhere its setup is not timed in the flow.
+# flow_scan_en_cycles bounds every path from the enable to that many core
+# periods by set_max_delay, whichever clock captures it, and leaves its hold
+# at the launch edge, as in shift, so that repair bounds the enable's fanout
+# and no hold repair or threshold swap lengthens it past the shift mode's
+# allowance; elsewhere its setup is not timed in the flow. A multicycle
+# path would count setup in periods of the capturing clock and hold in those
+# of the launching one, so in func it would give the AXI registers 14 core
+# periods of setup and time their hold 6 core periods after the launch.
 proc free_scan_enable { } {
   unset_case_analysis [get_ports scan_en]
   if { [info exists ::flow_scan_en_cycles] } {
-    set_multicycle_path -setup $::flow_scan_en_cycles -from [get_ports scan_en]
-    set_multicycle_path -hold [expr { $::flow_scan_en_cycles - 1 }] -from [get_ports scan_en]
-    puts "Flow margin: shift enable timed over $::flow_scan_en_cycles core periods"
+    set bound [expr { $::flow_scan_en_cycles * [get_property [get_clocks core_clk] period] }]
+    set_max_delay $bound -from [get_ports scan_en]
+    puts [format "Flow margin: shift enable bounded to %d core periods (%.1f ps)" $::flow_scan_en_cycles $bound]
   } else {
     set_false_path -setup -from [get_ports scan_en]
   }
