@@ -64,7 +64,7 @@ reads the clock, boundary, driver and port files of its level.
 2 Outline and lanes
 ===================
 
-The figures of this section are read from the final top's DEF. The die of
+The figures of this section are read from the final top's DEF (run T20). The die of
 ``brc_top`` is 360.558 um wide and 365.850 um tall, and its core is the whole
 die, so the lanes reach the die's edges. The lane's outline is 152.172 um by
 181.710 um, with its core 2.160 um inside each edge. The spine between the
@@ -165,27 +165,28 @@ section 7.4) and count from the mean clock arrival at the port registers.
 Every minimum delay is 0. The constraints drive each input from a
 ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The budgets are listed
 below with the worst setup slack at SS and hold slack at FF through each
-group on run T16, read in ``func`` from its final database and SPEF with the
+group on run T20 (built on L14's views; not signed off, for its clock-pin
+slew at TT), read in ``func`` from its final database and SPEF with the
 mode's constraints and the lanes' view of the same corner, one corner a
 session, by ``make top-port-slack`` (``scripts/top_port_slack.tcl``; the same
 paths that sign-off times, whose own reports give only the worst path of each
 mode and corner).
 
 ==============  ============================================  ===========  ============  =======================  =====================
-Group           Ports                                         Direction    Clock         Outside                  Slack, T16: setup SS,
+Group           Ports                                         Direction    Clock         Outside                  Slack, T20: setup SS,
                                                                                                                   hold FF (ps)
 ==============  ============================================  ===========  ============  =======================  =====================
-``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   109.3, 12.7
+``pix_``        ``pix_valid``, ``pix_window_start``,          in           ``core_clk``  340 ps                   49.6, 16.8
                 ``pix_data``
-``out_``        ``out_valid``, ``out_data``, ``out_last``     out          ``core_clk``  380 ps                   119.4, 48.1
-``out_``        ``out_ready``                                 in           ``core_clk``  380 ps                   122.5, 31.8
-``s_axil_``     AXI4-Lite inputs                              in           ``axi_clk``   840 ps                   457.3, 10.3
-``s_axil_``     AXI4-Lite outputs                             out          ``axi_clk``   840 ps                   481.5, 68.0
-``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   91.8, 24.5
-``scan_``       ``scan_en``, ``scan_in``                      in           ``core_clk``  40% of the period,       118.0, 48.1
+``out_``        ``out_valid``, ``out_data``, ``out_last``     out          ``core_clk``  380 ps                   131.1, 40.6
+``out_``        ``out_ready``                                 in           ``core_clk``  380 ps                   117.0, 33.1
+``s_axil_``     AXI4-Lite inputs                              in           ``axi_clk``   840 ps                   281.9, 4.1
+``s_axil_``     AXI4-Lite outputs                             out          ``axi_clk``   840 ps                   360.4, 66.2
+``axi_clk_en``  ``axi_clk_en``                                in           ``core_clk``  420 ps                   62.4, 35.1
+``scan_``       ``scan_en``, ``scan_in``                      in           ``core_clk``  40% of the period,       75.4, 65.8
                                                                                          336.7 ps in ``func``
                                                                                          and 4 ns in ``shift``
-``scan_``       ``scan_out``                                  out          ``core_clk``  as ``scan_in``           162.7, 29.4
+``scan_``       ``scan_out``                                  out          ``core_clk``  as ``scan_in``           160.1, 41.9
 ==============  ============================================  ===========  ============  =======================  =====================
 
 The lane's budgets hold for all four placements and count from the mean clock
@@ -250,35 +251,36 @@ run L6 and the views that the top used were built with the first budgets.
 4.1 Flat slack of the final runs
 --------------------------------
 
-Flat timing of runs L9 and T16 (``scripts/flat_timing.sh`` on both final
-netlists, run by the clean ``make signoff`` of the run records in its fourth
-invocation, each lane instance with the lane's SPEF, the one lane constraint
-set, no per-instance override; summary in ``runs/flat_T16.txt``) passes in
-both modes at SS, TT and FF. The worst slack through each unit's cells and
-through each lane port group (the worst of the four lanes) is listed below in
-ps. The first ``coded_`` row holds the lane's coded outputs;
-``coded_ready`` is its input.
+Flat timing of runs L14 and T20 (``scripts/flat_timing.sh`` on both
+sign-off builds, run by ``make flat-timing`` after T20's sign-off, each lane
+instance with the lane's SPEF, the one lane constraint set, no per-instance
+override; summary in ``runs/flat_T20.txt``) passes in both modes at SS, TT
+and FF. T20 misses sign-off's clock-pin slew limit at TT on four pins, so
+these are figures of a layout that is not signed off. The
+worst slack through each unit's cells and through each lane port group (the
+worst of the four lanes) is listed below in ps. The first ``coded_`` row
+holds the lane's coded outputs; ``coded_ready`` is its input.
 
 Setup:
 
 =================  =========  =========  =========  =========  =========  =========
 Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
 =================  =========  =========  =========  =========  =========  =========
-spine              13.2       186.7      244.0      1055.4     2186.7     2847.8
-``u_lane0``        23.7       193.3      268.4      1055.4     2186.7     2847.8
-``u_lane1``        23.7       220.9      292.8      1541.5     2607.7     3224.4
-``u_lane2``        23.7       186.7      262.1      2539.7     3368.2     3847.3
-``u_lane3``        23.7       204.8      280.1      3047.0     3781.4     4202.0
-all                13.2       186.7      244.0      1055.4     2186.7     2847.8
-``smp_``           140.1      344.0      458.5      9298.4     9502.3     9616.8
-``cfg_``           173.0      369.2      480.1      9331.3     9527.5     9638.4
-``trial_``         501.7      591.8      643.8      9660.0     9750.1     9802.1
-``scale_``         114.0      327.2      448.7      9272.3     9485.5     9607.0
-``rst_n``          230.1      415.7      521.5      9388.4     9574.0     9679.8
-``stat_``          504.5      600.3      648.7      9662.8     9758.6     9807.0
-``coded_``         258.7      414.0      490.2      9417.0     9572.3     9648.5
-``coded_ready``    419.7      544.8      613.1      9578.0     9703.1     9771.4
-``scan_``          49.8       186.7      262.1      1055.4     2186.7     2847.8
+spine              22.0       147.7      193.0      2485.9     3323.2     3803.7
+``u_lane0``        31.2       186.8      260.2      2485.9     3323.2     3803.7
+``u_lane1``        31.1       187.5      260.1      2550.8     3383.9     3861.5
+``u_lane2``        28.3       154.7      226.3      2686.4     3483.9     3939.4
+``u_lane3``        31.3       177.5      253.1      2731.7     3519.0     3968.3
+all                22.0       147.7      193.0      2485.9     3323.2     3803.7
+``smp_``           122.5      339.5      460.8      9280.8     9497.8     9619.1
+``cfg_``           216.4      393.5      497.3      9374.7     9551.8     9655.6
+``trial_``         465.5      569.0      629.0      9623.8     9727.3     9787.3
+``scale_``         107.8      323.2      444.1      9266.1     9481.5     9602.4
+``rst_n``          372.6      509.0      584.9      9530.9     9667.3     9743.2
+``stat_``          434.7      552.3      618.3      9593.0     9710.6     9776.6
+``coded_``         239.0      388.6      464.8      9397.3     9546.9     9623.1
+``coded_ready``    353.9      504.8      589.2      9512.2     9663.1     9747.5
+``scan_``          28.3       154.7      226.3      2485.9     3323.2     3803.7
 =================  =========  =========  =========  =========  =========  =========
 
 Hold:
@@ -286,21 +288,21 @@ Hold:
 =================  =========  =========  =========  =========  =========  =========
 Unit or group      func SS    func TT    func FF    shift SS   shift TT   shift FF
 =================  =========  =========  =========  =========  =========  =========
-spine              18.6       10.5       2.1        18.6       10.5       2.1
-``u_lane0``        14.9       8.0        2.1        14.9       8.0        2.1
-``u_lane1``        14.8       8.0        4.3        14.8       8.0        4.3
-``u_lane2``        14.8       8.0        4.3        14.8       8.0        4.3
-``u_lane3``        14.6       7.9        4.3        14.6       7.9        4.3
-all                14.6       7.9        2.1        14.6       7.9        2.1
-``smp_``           136.2      85.9       55.9       136.2      85.9       55.9
-``cfg_``           148.5      92.2       57.7       148.5      92.2       57.7
-``trial_``         18.7       10.5       2.1        18.7       10.5       2.1
-``scale_``         154.3      95.2       59.2       154.3      95.2       59.2
-``rst_n``          212.6      130.9      84.1       212.6      130.9      84.1
-``stat_``          31.1       18.7       8.0        31.1       18.7       8.0
-``coded_``         45.3       33.1       21.9       45.3       33.1       21.9
-``coded_ready``    187.8      119.3      78.0       187.8      119.3      78.0
-``scan_``          45.5       28.5       17.3       45.5       28.5       17.3
+spine              20.9       14.9       4.1        20.9       14.9       4.1
+``u_lane0``        14.8       9.6        3.3        14.8       9.6        3.3
+``u_lane1``        14.7       9.6        3.3        14.7       9.6        3.3
+``u_lane2``        14.7       9.6        3.3        14.7       9.6        3.3
+``u_lane3``        14.9       9.6        3.3        14.9       9.6        3.3
+all                14.7       9.6        3.3        14.7       9.6        3.3
+``smp_``           209.5      130.5      86.4       209.5      130.5      86.4
+``cfg_``           134.3      92.2       63.0       134.3      92.2       63.0
+``trial_``         24.7       16.7       10.0       24.7       16.7       10.0
+``scale_``         166.3      98.6       58.8       166.3      98.6       58.8
+``rst_n``          162.2      101.7      65.5       162.2      101.7      65.5
+``stat_``          46.1       33.8       21.9       46.1       33.8       21.9
+``coded_``         41.9       29.1       19.3       41.9       29.1       19.3
+``coded_ready``    207.1      130.7      85.0       207.1      130.7      85.0
+``scan_``          120.9      76.3       53.7       120.9      76.3       53.7
 =================  =========  =========  =========  =========  =========  =========
 
 ==================
@@ -348,22 +350,22 @@ The limits across the hierarchy are 595 ps of insertion for ``core_clk`` and
 714 ps for ``axi_clk``, with 100 ps of skew among the registers of each clock
 (*Ballast-BRC Specification*, section 7.3). The figures below are measured from
 the ``clk`` pin to the register clock pins in ``func`` and are taken from the
-flat clock-tree report of runs L9 and T16 (``scripts/flat_timing.sh`` in
-the fourth invocation of the clean ``make signoff``, summary in
-``runs/flat_T16.txt``), and are within the limits at every corner.
-Each lane spreads its registers over 51.5 ps at SS, 38.5 ps at TT and 33.2 to 33.3 ps
-at FF. Clock gates
-(their pins lead the registers behind them by the gate's delay) and the SRAM
-clock pins (built early on purpose) are listed apart in the report and not
-counted in the skew.
+flat clock-tree report of runs L14 and T20 (``scripts/flat_timing.sh``, run
+by ``make flat-timing`` after T20's sign-off, summary in
+``runs/flat_T20.txt``), and are within the limits at every corner; T20 is
+not signed off (its clock-pin slew at TT on four pins). Each lane spreads
+its registers over 60.4 ps at SS, 42.3 ps at TT and 34.2 ps at FF. Clock
+gates (their pins lead the registers behind them by the gate's delay) and
+the SRAM clock pins (built early on purpose) are listed apart in the report
+and not counted in the skew.
 
 ======  =========================  ==================  =========================
 Corner  ``core_clk`` insertion     ``core_clk`` skew   ``axi_clk`` insertion
         range (ps)                 (ps)                range (ps)
 ======  =========================  ==================  =========================
-SS      427.8 to 499.5             71.7                428.3 to 452.0
-TT      327.9 to 384.2             56.4                323.7 to 347.0
-FF      268.4 to 320.2             51.8                264.5 to 289.3
+SS      434.7 to 505.6             70.9                431.2 to 459.8
+TT      332.5 to 387.6             55.1                328.2 to 353.0
+FF      271.8 to 320.8             49.1                270.1 to 296.4
 ======  =========================  ==================  =========================
 
 ========
@@ -487,22 +489,24 @@ The static drop limit of 3% per rail is shared out as 2.2% for the top and
 0.8% for the lane, because the lane's current passes the top's mesh first and
 the drops of the two levels add. The figures below rest on the bump plan above
 and on the macro powers of *Ballast-BRC Specification*, section 8, which
-sign-off takes as each SRAM's whole power (section 8.1). They come from
-``SIGNOFF_RELEASE=1 make signoff`` on commit e99427f in the clean build of
-release 1.0 (``runs/release_101.rst``, section 4): the lane of run L9 and the
-top of run T16, built on it, in two forms: as sign-off draws each lane's power, at one column
-of points in the middle of the lane, and as ``scripts/top_ir.tcl`` draws it,
-spread over the lane's 462 pin crossings a rail (lanes at their sign-off
-power, spine cells at the power that the top's sign-off computes for each on
-the workload). Both are within the top's share.
+sign-off takes as each SRAM's whole power (section 8.1). They come from the
+sign-off runs of lane L14 (the release run on ``a5de18f``) and top T20,
+built on L14's views after that run (``runs/port_repairs.rst``, section 8),
+and from ``scripts/top_ir.tcl`` on T20, in two forms: as sign-off draws
+each lane's power, at one column of points in the middle of the lane, and
+as ``scripts/top_ir.tcl`` draws it, spread over the lane's 462 pin
+crossings a rail (lanes at their sign-off power, spine cells at the power
+that the top's sign-off computes for each on the workload). Both are within
+the top's share. T20 is not signed off (its clock-pin slew at TT on four
+pins).
 
-=====  ==================================  ==================================  ============================
-Rail   Top, sign-off (lanes lumped)        Top, ``scripts/top_ir.tcl``         Lane, limit 0.8% (5.6 mV)
-                                           (lanes, spine)
-=====  ==================================  ==================================  ============================
-VDD    1.50% at ``u_lane2``      0.33%, 0.76%   0.43%
-VSS    1.38% at ``u_lane3``      0.60%, 0.70%   0.37%
-=====  ==================================  ==================================  ============================
+=====  ==============================  ==================================  ============================
+Rail   Top, sign-off (lanes lumped)    Top, ``scripts/top_ir.tcl``         Lane, limit 0.8% (5.6 mV)
+                                       (worst over the lanes, spine)
+=====  ==============================  ==================================  ============================
+VDD    1.48% at ``u_lane2``            0.36%, 0.71%                        0.40%
+VSS    1.39% at ``u_lane3``            0.59%, 0.73%                        0.49%
+=====  ==============================  ==================================  ============================
 
 8.1 SRAM power
 --------------
@@ -528,7 +532,9 @@ top    window table 8.32 mW, each lane 71.70 mW  table 5.0 mW, each lane 41.76 m
 The release run of 1.0.1 read the same 41.76 mW for the lane (L9 built
 again) and 181.50 mW for its top T16e, with the drop at 1.50% (VDD,
 ``u_lane2``) and 1.38% (VSS, ``u_lane3``) against 2.2%
-(``runs/release_101.rst``, section 7).
+(``runs/release_101.rst``, section 7). On the repaired design, sign-off
+reads 41.26 mW for lane L14 and 179.57 mW for top T20
+(``runs/port_repairs.rst``, section 8).
 
 With the inflated SRAM power, sign-off read the top's drop at 2.58% (VDD,
 ``u_lane2``) and 2.37% (VSS, ``u_lane3``) on runs T11 to T16, above the top's

@@ -1161,15 +1161,19 @@ routed worst pin was 49.9 ps (``u_regs``' write data, on a leaf with 66 um
 of M3; 44.9 ps on the estimate), T19's 76.5 ps (``u_regs/arready``, on an
 ``axi_clk`` leaf with 104 um of M3; 69.1 ps on the estimate). On T19's
 global route the split gave that pin a buffer of its own and left no pin
-over 37.8 ps. Hold is repaired with a margin of 5 ps in sessions of one
+over 37.8 ps. In T20, with the split ahead of the hold sessions, no pin read
+over 46.2 ps on the estimate, and four pins of one ``axi_clk`` leaf read 63.4
+ps routed: the leaf's buffer sits 63 um from them, and the estimate read
+them under 45 ps. Hold is repaired with a margin of 5 ps in sessions of one
 corner each after the tree, and of 10 ps after global routing. Paths
 between ``axi_clk`` and ``core_clk`` are repaired in those sessions with
 25 ps more hold uncertainty than the constraints give, since their two
 leaves lie on different branches and their hold moved by 19.4 ps from the
 global-route estimate to detailed routing in T19. In every session where
-``scan_en`` is free, the top times its setup over seven core periods from
-its ``func`` budget, 444.8 ps under the allowance that ``shift`` gives it,
-so that repair bounds the enable's fanout to the lanes. Runs T11 to T13 brought the group means within
+``scan_en`` is free, the top bounds each path from it to seven core periods
+from its ``func`` budget by ``set_max_delay``, whichever clock captures
+it, 444.8 ps under the allowance that ``shift`` gives it, so that repair
+bounds the enable's fanout to the lanes. Runs T11 to T13 brought the group means within
 25.2 ps at SS and 19.8 ps at FF (``runs/top_T11.rst``). After routing, the
 ECO slows cells by threshold flavour for hold; an FF hold slack under 2 ps
 whose cells are all of the slowest flavour already is met by moving the

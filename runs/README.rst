@@ -57,6 +57,8 @@ L12    lane      repaired (3575e48)          GDS, sign-off FAIL    +7.1     0   
 T18    top       repaired, on L12            GDS, sign-off FAIL    +16.2    0           +8.0     0         0      41,763  6,543   port_repairs.rst
 L13    lane      repaired, leaf split        GDS, sign-off PASS    +7.7     0           +3.3     0         0      46,815  7,429   port_repairs.rst
 T19    top       repaired, on L13            GDS, sign-off FAIL    +16.5    0           -2.0     0         0      41,669  6,535   port_repairs.rst
+L14    lane      repaired, leaf split        GDS, sign-off PASS    +7.7     0           +3.3     0         0      46,815  7,429   port_repairs.rst
+T20    top       repaired, on L14            GDS, sign-off FAIL    +22.4    0           +4.1     0         0      41,718  6,514   port_repairs.rst
 =====  ========  ==========================  ====================  =======  ==========  =======  ========  =====  ======  ======  =====================
 
 L1 to T4 have no scan. From L6 and T5 on, every flop but the four reset
@@ -105,20 +107,24 @@ levels check, on L12's verdict, and the record. L13 and T19 are the lane
 and the top of the release run on commit 861ac60, the first with the lane's
 clock-leaf split (``port_repairs.rst``, section 7); their WNS and hold are
 sign-off's. L13 passes; T19 fails its hold at FF on one endpoint and its
-clock-pin slew at TT on one pin.
+clock-pin slew at TT on one pin. L14 is the lane of the release run on commit
+a5de18f, whose top did not build (``port_repairs.rst``, section 8); it
+repeated L13. T20 is the top's flow of commit 4406ce6 over L14's views,
+built in that run's ``build/`` after it ended; its WNS and hold are
+sign-off's, and it fails only its clock-pin slew at TT on four pins of one
+leaf (and the record, since written again, and the removed pending row).
 
 2. Current layouts
 ==================
 
 The layout picture of the routed top with its lanes is ``brc_top_layout.png``
-(run T18, with ``brc_top_small.png`` for the README; both written by
-``scripts/layout_picture.py`` from T18's GDS, the top of the release run on
-the repaired RTL). The layout picture of the routed lane is
-``brc_lane_layout.png`` (all routing layers up to M6, run L13, with
-``brc_lane_small.png``), and ``brc_lane_clock.png`` shows L13's clock nets
-alone (``--nets``), with the DCT store region's knot of gated-clock leaves
-at the upper left of the logic, where the clock-leaf split added two
-buffers. The top's pictures are of T18, not of T19. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
+(run T20, with ``brc_top_small.png`` for the README; both written by
+``scripts/layout_picture.py`` from T20's GDS). The layout picture of the
+routed lane is ``brc_lane_layout.png`` (all routing layers up to M6, run
+L13, with ``brc_lane_small.png``; L14 repeated L13), and
+``brc_lane_clock.png`` shows L13's clock nets alone (``--nets``), with the
+DCT store region's knot of gated-clock leaves at the upper left of the
+logic, where the clock-leaf split added two buffers. ``brc_lane_place.png`` (L5) and ``brc_top_place.png`` (T4) show
 the placements before scan.
 
 3. Sign-off runs
@@ -290,6 +296,24 @@ own checks        flat timing fails (hold -1.7 ps at FF, shift setup -120.9 ps a
                   and a Liberty-copy race since mended); scan flush and layout targets
                   at both levels, ``scripts/top_ir.tcl``, four-state check and reset
                   sweep pass
+================  =====================================================================
+
+T20, the top's flow of commit 4406ce6 on L14's views, built after the
+release run on a5de18f in its ``build/`` (``port_repairs.rst``, section 8),
+judged in full with the release bars:
+
+================  =====================================================================
+Check             Result
+================  =====================================================================
+L14               SIGNOFF PASS, 28 passed, the figures of L13 (release run on a5de18f)
+T20               SIGNOFF FAIL, 26 passed; clocks fails (slew 63.4 ps at TT on four
+                  pins of one ``axi_clk`` leaf); slack fails only on T19's pending
+                  hold row, now removed (hold +4.1 ps at FF); record fails on the
+                  wire length (+2.7%), since written again; DRC, LVS, levels and IR
+                  (1.48%) pass; setup +22.4 ps
+own checks        flat timing, scan flush and layout targets at both levels and
+                  ``scripts/top_ir.tcl`` pass on L14 and T20; the four-state check
+                  and the reset sweep pass in the release run on a5de18f
 ================  =====================================================================
 
 4. Verification runs

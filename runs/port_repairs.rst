@@ -574,20 +574,176 @@ the top's path above. The shift setup miss is from ``scan_en``, timed
 against the 4 ns scan budget, to the north lanes' SRAM address registers
 (T18: +105.9 ps); its cause has not been traced.
 
-8. What stays open
+8. The release run on a5de18f, and the top on 4406ce6
+=====================================================
+
+``SIGNOFF_RELEASE=1 make signoff`` ran once from an empty ``build/`` on a
+fresh clone of ``a5de18f`` (the top's flow with the clock-leaf split ahead
+of the global route's hold sessions, the 25 ps crossing hold margin and
+the shift enable's flow bound), from 15:01:51 to 18:13:17 UTC (191
+minutes). A ``.ci/run`` on a clean clone of the same commit ran beside the
+lane flow and a probe of one thread beside the lane's sign-off. Its lane is
+run L14; its top did not build. The tally:
+
+::
+
+   15:01:51 build lane
+   15:02:45 PASS xcheck (54 s)
+   15:03:28 built top_synth (97 s)
+   15:07:56 PASS reset-sweep (311 s)
+   17:17:35 built lane (8144 s)
+   17:20:07 built lane_views (152 s)
+   17:34:05 FAILED to build top (838 s)
+   18:13:17 PASS signoff-lane (3190 s)
+
+   PASS signoff-lane (3190 s)
+   FAIL signoff-top (not run: the top did not build)
+   FAIL flat-timing (not run: a level did not build)
+   PASS scan-flush-lane (129 s)
+   FAIL scan-flush-top (not run: the top did not build)
+   PASS layout-lane (21 s)
+   FAIL layout-top (not run: the top did not build)
+   FAIL top-ir (not run: a level did not build)
+   PASS xcheck (54 s)
+   PASS reset-sweep (311 s)
+   brc_lane: SIGNOFF PASS brc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   5 passed, 5 failed, wall time 191 min
+
+Lane L14
+--------
+
+L14 repeated L13: the same two clock leaves split at global route, the
+same detailed-routing course (13,334, 2,061, 1,376, 72, 11, 7, 7, 0
+violations; 105 minutes at 8 threads on this machine, against L13's 92),
+the same 455 threshold swaps in the routed ECO (FF hold from -4.4 to +3.3
+ps), and sign-off with the release bars gave the same figures as L13:
+SIGNOFF PASS, 28 checks passed, setup +7.737 ps at SS, hold +3.258 ps at
+FF, clock-pin slew 45.095 ps at TT, IR 0.49214% (VSS).
+
+The top that did not build
+--------------------------
+
+The first hold session after the top's tree (``func`` at SS) read hold
+-5,047.7 ps on 2,739 endpoints, the worst at ``u_regs/matrix[3][1]``'s
+scan enable, and ``repair_hold`` stopped with ``RSZ-3009``
+(``insert_buffer failed on drvr_pin 'u_regs/place4867/Y'``). a5de18f bound
+the shift enable by a multicycle pair, setup 7 and hold 6. SDC counts a
+setup multiplier in periods of the capturing clock and a hold multiplier
+in periods of the launching one, so for the AXI registers, captured by
+``axi_clk`` at two core periods in ``func``, the pair gave setup 14 core
+periods and put the hold check 6 core periods after the launch
+(6 x 841.7 = 5,050.2 ps). The small netlist on which a5de18f was checked
+had one clock only. Commit ``4406ce6`` bounds every path from ``scan_en``
+by ``set_max_delay`` of seven core periods instead, for whichever clock
+captures it, and leaves hold at the launch edge; the same small netlist
+with a second register on a divided clock read, in OpenSTA, hold required
+at 5,068.0 ps for that register under the multicycle pair and at 17.8 ps
+under ``set_max_delay``, and setup required at 5,888.0 ps for both
+registers.
+
+Top T20
+-------
+
+T20 is the top's flow of ``4406ce6`` over L14's views, built in the release
+run's ``build/`` after that run ended, with ``make final LEVEL=brc_top``
+and ``make views LEVEL=brc_top`` (18:04 to 20:11 UTC), not from an empty
+``build/``. ``4406ce6`` changes ``flow/session.tcl``, an input of every
+stage at both levels, only in a branch that the lane does not take (the
+lane names no ``flow_scan_en_cycles``). The lane's floorplan, scan swap and
+grid stages ran once more before that make was stopped; the lane's stage
+stamps were then rewritten for ``4406ce6`` (the stamp targets alone, then
+``make -t``), so that L14's databases and views were used as built on
+``a5de18f``. ``make signoff`` on ``4406ce6`` from an empty ``build/`` has
+not been run.
+
+- Placement: the enable's bound took part in timing repair, which went
+  from -135.0 to +11.4 ps at SS on the placement estimate.
+- Tree: the four hold sessions repaired with 35.0 ps of hold uncertainty
+  between ``axi_clk`` and ``core_clk``; none stopped.
+- Global route: the clock-leaf split found no register clock pin over 52
+  ps at TT on the estimate (worst 46.2 ps, ``u_regs/u_loader/
+  pending_inv_d[12]``) and split no leaf; setup -8.5 ps at SS on two
+  endpoints after repair.
+- Detailed routing converged in five passes (12,459, 1,539, 947, 25, 0
+  violations; 76 minutes at 12 threads).
+- Routed ECO: 14 cells one flavour faster took SS setup from -51.0 to
+  +21.5 ps, and 127 one flavour slower took FF hold to +3.1 ps; no endpoint
+  was under the launch step's 2 ps, so no launch clock moved. Its own
+  sessions read setup +22.4 ps at SS and hold +15.0 ps at TT and +3.1 ps
+  at FF. 41,718 cells.
+
+Sign-off with the release bars: SIGNOFF FAIL, 26 checks passed; slack,
+clocks and record failed:
+
+::
+
+   fail pending/hold/*/FF: nothing fails under the pending row brc_top:slack:hold/*/FF: remove the row
+   pass hold/func/FF: 0.004107 ns, s_axil_bready to u_regs/s_axil_bvalid$_SDFF_PN0_/D
+   pass setup/func/SS: 0.022393 ns, u_regs/u_loader/scale_min[0]$_SDFFE_PN0P_/QN to u_search/scale_offset[7]$_DFF_P_/D
+   pass setup/shift/SS: 2.617312 ns
+   fail slew/func/TT: 63.366 ps (at most 60), u_clock_reset/u_axi_reset_sync/stage2$_DFF_P_/CLK; 4 of 7728 pins over
+   fail slew/shift/TT: the same pin
+   fail record wire_length_um: 3.798e+05, recorded as 3.6985e+05 (within 7.4e+03)
+   pass drop/VDD: 1.4813 % at u_lane2; drop/VSS: 1.3914 % at u_lane3 (at most 2.2)
+   pass power: 179.57 mW; DRC, LVS, levels (L14's PASS) and the other record figures
+
+The slack check fails only on its pending row, whose path no longer misses;
+the row is removed. The record's wire length is 2.7% over T18's row, since
+the tree, the enable's buffering and the split moved; the top's rows of
+``runs/signoff.csv`` were written again from T20 by ``signoff run
+signoff/brc_top.toml --only size,placement,routing,power,slack,exceptions,
+constrained --record`` on its build.
+
+The four slow pins hang on one leaf, ``clknet_4_8__leaf_axi_clk_regs``
+(``scripts/clock_pin_slew.tcl`` on T20's SPEF: 63.4, 63.3, 63.1 and 62.8
+ps; the next pin in the die 45.7 ps). Its ``BUFx12f`` driver sits at y =
+65.6 um beside three of its seven registers (``u_regs/s_axil_rdata``
+bits), and the other four, ``u_regs/arready``, ``u_regs/s_axil_bvalid`` and
+both stages of ``u_axi_reset_sync``, sit at the south edge, y = 1.4 to
+3.0 um, 63 um away; the leaf has 84.6 um of wire, 57.6 um of it on M5
+(``scripts/clock_leaf_layers.py`` on T20's DEF). T19's worst pin,
+``u_regs/arready``, was on a leaf of the same kind. On the global-route
+estimate these pins read under 45 ps, so the split, which reads only the
+estimate against 52 ps, left the leaf whole.
+
+Own checks
+----------
+
+Run after T20's sign-off on its build, one make target each: flat timing
+passed in all nine runs (``runs/flat_T20.txt``): setup +22.0 ps in
+``func`` and +2,485.9 ps in ``shift`` at SS, the north lanes 200.5 ps under
+the south lanes' worst (T19: -120.9 ps, 1,841 ps apart), hold +3.3 ps at
+FF; the flat clock tree spreads ``core_clk``'s registers over 70.9 ps at
+SS, 55.1 at TT and 49.1 at FF (T19: 92.3 ps at SS). Scan flush (2,542
+cycles, 43,524 elements, 20 chains), layout targets (11 met; SLVT 21.3% of
+the top's cells and 22.5% of the die's 228,978) and ``scripts/top_ir.tcl``
+(at most 0.73% in the spine and, with the lane's own drop, 1.09% at the
+lanes) passed. The four-state check and the reset sweep passed in the
+release run on ``a5de18f``, whose RTL is the same.
+
+The lane's own scan enable path
+-------------------------------
+
+The lane's constraints give ``scan_en`` the ``func`` budget of 462.9 ps
+in ``shift`` as well, at the 10 ns period, so the lane's sign-off accepts
+a path inside the lane of up to about 9.5 ns, while the top leaves 6 ns
+less its own path. An OpenSTA session of one thread on L14's database and
+SPEF, in ``shift`` at SS, read 2,631.6 ps from the lane's ``scan_en`` pin
+to ``u_buffer/g_macro[0].u_sram/address_q[1]``'s scan enable through a
+hold buffer, an input buffer and 35 ``BUFx16f``
+repeaters in series (slack 6,758.1 ps
+against the lane's budget). The lane's flow does not time this path.
+
+9. What stays open
 ==================
 
-- T19's hold at FF (-2.0 ps) and clock-pin slew at TT (76.5 ps), both rows
-  of ``signoff/pending``. The clock-leaf split is now in the top's flow too
-  (``flow/clock_leaves.tcl``, run by both levels' global-route stages), and
-  was judged on T19's global route only: it split the leaf of
-  ``u_regs/arready`` (69.1 ps on the estimate) and gave the pin a buffer of
-  its own; a session of its own on the written database read no register
-  clock pin over 37.8 ps, setup at SS unchanged (+4.0 ps on the estimate)
-  and FF hold from +8.2 to +5.2 ps. The split session's own report after the
-  split still read 69.1 ps there, a stale reading.
-- Flat timing in ``shift`` at SS from ``scan_en`` to the north lanes.
-- The integration notes' port-slack, flat and clock tables are still T16's;
-  T18's and T19's flat figures are in ``runs/flat_T18.txt`` and
-  ``runs/flat_T19.txt``.
+- The top's clock-pin slew at TT: 63.4 ps on four pins of one ``axi_clk``
+  leaf in T20 (above), the row of ``signoff/pending``. The split's test
+  reads the global-route estimate alone, which put these pins under 45 ps.
+- The top's record was written again from T20, a layout that sign-off did
+  not pass.
+- ``make signoff`` on ``4406ce6`` from an empty ``build/`` has not been
+  run; T20 was built in the release run's ``build/`` on L14 as built on
+  ``a5de18f``.
+- The lane's ``shift`` budget for ``scan_en`` (above).
 - T17 was not finished; it is superseded by T18.

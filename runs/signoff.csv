@@ -25,16 +25,16 @@ brc_top,bench_gsamples_per_s,4.7527
 brc_top,bench_isolated_window_bits,316672
 brc_top,bench_isolated_window_lost_bits,319360
 brc_top,bench_search_latency_cycles,222
-brc_top,cell_area_um2,6542.98
+brc_top,cell_area_um2,6513.79
 brc_top,core_area_um2,131910
 brc_top,die_area_um2,131910
 brc_top,excepted_endpoints,6402
 brc_top,exceptions,5
-brc_top,hold_slack_ns,0.007953
+brc_top,hold_slack_ns,0.004107
 brc_top,max_delays_ns,10.8417
 brc_top,period_ns,0.8417
-brc_top,power_mw,179.559
-brc_top,setup_slack_ns,0.016215
+brc_top,power_mw,179.575
+brc_top,setup_slack_ns,0.022393
 brc_top,synth_cells,37872
 brc_top,timed_endpoints,40826
-brc_top,wire_length_um,369850
+brc_top,wire_length_um,379796

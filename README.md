@@ -12,29 +12,38 @@ The design is hardened at two levels on ASAP7: the lane partition `brc_lane`
 (9 SRAM macros) is placed four times, mirrored around the spine `brc_top`
 (one 2048x39 macro), 37 macros in all.
 
-![Routed top with its four lanes, run T18](runs/brc_top_small.png)
+![Routed top with its four lanes, run T20](runs/brc_top_small.png)
 
 **Status: not signed off.** The last release run, one
-`SIGNOFF_RELEASE=1 make signoff` from an empty `build/` on `861ac60`, ended
-with 8 passed and 2 failed in 282 minutes (`runs/port_repairs.rst`,
-section 7):
+`SIGNOFF_RELEASE=1 make signoff` from an empty `build/` on `a5de18f`, ended
+with 5 passed and 5 failed in 191 minutes (`runs/port_repairs.rst`,
+section 8): lane L14 passed sign-off with the release bars and the figures
+of L13, and the top did not build. Its first hold session after the tree
+stopped in the repair (`RSZ-3009`), because the flow's bound on the shift
+enable, a multicycle pair, timed hold into the AXI registers six core
+periods after the launch; `4406ce6` bounds the enable by `set_max_delay`
+instead. The last finished layout is top T20, the top's flow of `4406ce6`
+over L14's views, built in that run's `build/` after it ended and judged
+there with the release bars (same section); `make signoff` on `4406ce6`
+from an empty `build/` has not been run.
 
-- Lane L13: **SIGNOFF PASS** with the release bars, 28 checks passed. Setup
-  +7.7 ps at SS, hold +3.3 ps at FF, clock-pin slew at TT 45.1 ps (limit
-  60), IR 0.40% (VDD) and 0.49% (VSS), 41.26 mW, DRC and LVS clean, record
-  compared and passed.
-- Top T19: **SIGNOFF FAIL**, 27 checks passed, levels and record among
-  them. Hold at FF misses by 2.0 ps on one endpoint,
-  `u_regs/clear_mask[2]` (`axi_clk`) to `u_regs/u_status/status_nofit`
-  (`core_clk`), and the clock-pin slew at TT reads 76.5 ps on
-  `u_regs/arready`, whose leaf runs 104 um on M3. Setup +16.5 ps, IR 1.48%,
-  DRC and LVS pass.
-- The project's own checks: scan flush and layout targets at both levels,
-  `scripts/top_ir.tcl`, the four-state check and the every-cycle reset sweep
-  pass; flat timing fails (hold -1.7 ps at FF in the spine, on the top's
-  path above; setup -120.9 ps in `shift` at SS from `scan_en` to the north
-  lanes; and one run that read a Liberty copy while another wrote it, since
-  mended in `scripts/flat_session.tcl`).
+- Lane L14: **SIGNOFF PASS** with the release bars, 28 checks passed, the
+  figures of L13: setup +7.7 ps at SS, hold +3.3 ps at FF, clock-pin slew
+  at TT 45.1 ps (limit 60), IR 0.40% (VDD) and 0.49% (VSS), 41.26 mW, DRC
+  and LVS clean, record compared and passed.
+- Top T20: **SIGNOFF FAIL**, 26 checks passed. The clock-pin slew at TT
+  reads 63.4 ps on four pins of one `axi_clk` leaf, whose driver sits 63 um
+  from them. Setup +22.4 ps at SS, hold +4.1 ps at FF, IR 1.48%, DRC, LVS
+  and levels pass. The slack check failed only on T19's pending row for
+  hold, under which nothing fails any more (the row is removed), and the
+  record on the wire length, 2.7% over T18's row (the rows were written
+  again from T20).
+- The project's own checks on L14 and T20: flat timing passes in all nine
+  runs (setup +22.0 ps in `func` and +2,485.9 ps in `shift` at SS, hold
+  +3.3 ps at FF; flat clock tree 70.9 ps of skew at SS), as do scan flush
+  and layout targets at both levels and `scripts/top_ir.tcl`; the
+  four-state check and the every-cycle reset sweep passed in the release
+  run on `a5de18f`.
 
 Release 1.0.1 (`3c4fbd6`, RTL of `d421d82`) is the last design signed off
 (`runs/release_101.rst`, section 7). The RTL since carries three repairs at
@@ -46,24 +55,20 @@ either reset.
 
 The global router binds only non-leaf clock nets to the clock layers, so a
 clock leaf, which reaches register clock pins, is routed in the signal range
-and can loop on M2 and M3. The lane flow ends its global route with a split
-of each leaf whose register clock pins read over 52 ps at TT on the
-global-route estimate (`flow/clock_leaves.tcl`); in L13 it split two
-leaves of the DCT's store clocks, and the lane's worst pin went from 66.6 ps
-(L12) to 45.1 ps. The top's flow now has three changes that no routed
-top has been judged with, so `make signoff` on the current commit builds a
-top that no sign-off has judged:
-
-- its global route runs the same split after setup repair and ahead of the
-  hold sessions; on T19's global route it split the leaf of
-  `u_regs/arready` (69.1 ps on the estimate, 76.5 ps at sign-off), after
-  which no register clock pin read over 37.8 ps;
-- its hold sessions before detailed routing repair paths between
-  `axi_clk` and `core_clk` with 25 ps more hold uncertainty than the
-  constraints give (`flow_crossing_hold_margin`);
-- every session that frees `scan_en` times its setup over seven core
-  periods (`flow_scan_en_cycles`), 444.8 ps under the allowance that
-  `shift` gives it at sign-off, where T19's flow timed it in no session.
+and can loop on M2 and M3. Both levels' global routes split each leaf whose
+register clock pins read over 52 ps at TT on the global-route estimate
+(`flow/clock_leaves.tcl`); the top's runs the split after setup repair and
+ahead of its hold sessions. In L13 and L14 it split two leaves of the DCT's
+store clocks (lane's worst pin 45.1 ps, L12: 66.6 ps); in T20 no top pin
+read over 46.2 ps on the estimate and no leaf was split. The top's flow
+also repairs hold between `axi_clk` and `core_clk` before detailed routing
+with 25 ps more hold uncertainty than the constraints give
+(`flow_crossing_hold_margin`), and bounds each path from `scan_en` to seven
+core periods by `set_max_delay` (`flow_scan_en_cycles`), whichever clock
+captures it, 444.8 ps under the allowance that `shift` gives it at
+sign-off. In T20 the routed ECO needed no launch-clock step, and flat
+`shift` setup at SS went from -120.9 ps (T19) to +2,485.9 ps, the north
+and south lanes' worst now 200.5 ps apart (T19: 1,841 ps).
 
 Neither level's layout needs an ECO script or metal patch outside the
 flow: the routed ECO stages (`flow/brc_lane/eco.tcl`, `flow/brc_top/eco.tcl`)
@@ -71,38 +76,42 @@ are part of every build.
 
 What stays open (rows of `signoff/pending` where sign-off judges them):
 
-- The top's clock-pin slew at TT: 76.5 ps on `u_regs/arready` in T19 (T18:
-  49.9 ps), on an `axi_clk` leaf with 104 um of M3. The clock-leaf split is
-  now in the top's flow as well, judged at global route only (above).
-- The top's hold at FF: -2.0 ps from `u_regs/clear_mask[2]` to
-  `u_regs/u_status/status_nofit`, a path whose data cells are all RVT and
-  whose launching leaf the routed ECO had already moved to RVT. Moving the
-  capturing register's leaf one flavour faster, tried on T19's routed
-  database, left it at -0.5 ps, and was not kept.
-- Flat timing in `shift` at SS: -120.9 ps from `scan_en` to the north
-  lanes' SRAM address registers in T19 (T18: +105.9 ps), 1,841 ps under the
-  south lanes' worst; T19's flow timed the enable's setup in no session.
-  The top's flow now bounds it (above), not yet judged by a routed top.
-- The bench's runs take 43 s together, over the 40 s that the sign-off
-  advises.
+- The top's clock-pin slew at TT: 63.4 ps in T20 on `u_axi_reset_sync`'s
+  two stages, `u_regs/arready` and `u_regs/s_axil_bvalid`, at the south
+  edge, on the leaf `clknet_4_8__leaf_axi_clk_regs`, whose `BUFx12f` sits
+  63 um north of them beside its other three registers (T19: 76.5 ps on
+  `u_regs/arready`, a leaf of the same kind). On the global-route estimate
+  these pins read under 45 ps, so the split, which reads the estimate
+  alone, left the leaf whole. Two placings of the split have now been
+  judged (at the end of the global route on T19's global route, and ahead
+  of the hold sessions in T20); a test on the leaf's reach from its driver
+  has not been tried.
+- `make signoff` on `4406ce6` from an empty `build/` has not been run, and
+  T20 was not built from an empty `build/` (above).
+- The lane's constraints give `scan_en` its `func` budget of 462.9 ps in
+  `shift` too, so the lane's sign-off accepts up to about 9.5 ns inside the
+  lane where the top leaves 6 ns less its own path, and the lane's flow does
+  not time the enable. L14's path is 2,631.6 ps through 35 repeaters in
+  series (`runs/port_repairs.rst`, section 8); flat timing, which times
+  the whole path, passes with +2,485.9 ps.
+- The top's rows of `runs/signoff.csv` are T20's, a layout that sign-off
+  did not pass.
+- The bench's runs take 41 s together in T20's sign-off, over the 40 s
+  that the sign-off advises.
 - Three mutants survive that no run can reach (`runs/README.rst`).
 - The top does not repeat exactly from one build to the next: its detailed
   routing takes another course from its track assignment on. T18 and T19,
   the same top flow on the same spine netlist over the views of L12 and
   L13, ended at hold +8.0 and -2.0 ps at FF. The cause of the databases'
-  differing bytes was not traced.
-- The flat clock tree of L13 and T19 spreads `core_clk`'s registers over
-  92.3 ps at SS (limit 100; T18: 67.8 ps): the south lanes' registers
-  arrive 28 ps after the north lanes' (`runs/flat_T19.txt`).
-- The integration notes' port-slack, flat-timing, clock-tree and IR tables
-  are still those of release 1.0.1's T16; they wait for a signed-off layout
-  of the repaired design. Their outline, pin and scan tables are read from
-  L13 and T19, which equal L12 and T18 there.
+  differing bytes was not traced. The lane repeats: L14 repeated L13's
+  routing passes and sign-off figures.
+- The integration notes' outline, port-slack, flat-timing, clock-tree and
+  IR tables are read from L14 and T20, a top that sign-off did not pass.
 - `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
   (5 mW plus the view's 0.129 mW of leakage).
-- `.ci/run` passed on a clean clone of `c08f507` with an empty home (6
-  passed, 0 failed) in 24 min 44 s, alone; on `b4000bd`, beside the lane's
-  detailed routing, it took 22 min 35 s. Its aim is 20 minutes.
+- `.ci/run` passed on clean clones of `a5de18f` with an empty home (6
+  passed, 0 failed) in 20 min 14 s and in 26 min 26 s, each run beside a
+  lane flow, on two machines; its aim is 20 minutes.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
@@ -112,37 +121,40 @@ area reduction is planned before release.
 
 The table below compares the specification's targets with the latest
 measured figure; each figure names the run that produced it (records and the
-table of runs in `runs/README.rst`). L13 and T19 are the lane and the top of
-the last release run: one `SIGNOFF_RELEASE=1 make signoff` from an empty
-`build/` on `861ac60` (`runs/port_repairs.rst`, section 7); flat figures are
-from `scripts/flat_timing.sh` run again on its builds (`runs/flat_T19.txt`).
+table of runs in `runs/README.rst`). L14 is the lane of the last release
+run, one `SIGNOFF_RELEASE=1 make signoff` from an empty `build/` on
+`a5de18f`, whose top did not build; it repeated L13. T20 is the top's flow
+of `4406ce6` over L14's views, built and judged with the release bars in
+that run's `build/` after it ended (`runs/port_repairs.rst`, section 8);
+flat figures are from `make flat-timing` on L14's and T20's sign-off builds
+(`runs/flat_T20.txt`).
 Figures that rest on the SRAMs' typical-only views or on the lane abstract
 are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +7.7 ps; top +16.5 ps; flat +16.1 ps in `func`; **missed** flat in `shift`: -120.9 ps from `scan_en` to the north lanes | L13 and T19 sign-off, flat timing of L13 and T19 |
-| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +3.3 ps (FF) in func and shift; **missed** at the top: -2.0 ps (FF) on one endpoint, `u_regs/clear_mask[2]` to `u_regs/u_status/status_nofit`; flat -1.7 ps at FF on that path, +9.6 ps at TT | L13 and T19 sign-off, flat timing of L13 and T19 |
-| Clock-pin slew at TT | at most 60 ps | lane 45.1 ps; **missed** at the top: 76.5 ps on 1 of 7,728 pins (`u_regs/arready`) | L13 and T19 sign-off (clocks) |
-| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T19 sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 1.188 GHz (841.7 ps), slack >= 0 | lane +7.7 ps; top +22.4 ps; flat +22.0 ps in `func` and +2,485.9 ps in `shift` | L14 and T20 sign-off, flat timing of L14 and T20 |
+| Hold (10 ps uncertainty), SS, TT and FF | slack >= 0 | lane +3.3 ps (FF) in func and shift; top +4.1 ps (FF); flat +3.3 ps at FF, +9.6 ps at TT | L14 and T20 sign-off, flat timing of L14 and T20 |
+| Clock-pin slew at TT | at most 60 ps | lane 45.1 ps; **missed** at the top: 63.4 ps on 4 of 7,728 pins, all on the `axi_clk` leaf `clknet_4_8__leaf_axi_clk_regs` | L14 and T20 sign-off (clocks) |
+| AXI4-Lite clock `axi_clk` | 594 MHz, core clock / 2 | generated clock at the AXI clock gate, own branch of the top tree | T20 sign-off |
 | Sustained throughput (bench, `pix_valid` high) | >= 4.75 Gsample/s | 4.7527 Gsample/s | bench run test=workload, in both sign-off runs |
-| Window search latency | <= 256 cycles | 222 cycles in every window of the slowest search (`SCALE_MAX` evaluated, then five steps), at NUM_EVALUATORS 2 | bench run test=search, `FIGURE search_latency_cycles`; sign-off goal `bench_search_latency_cycles` passes in T19's sign-off |
+| Window search latency | <= 256 cycles | 222 cycles in every window of the slowest search (`SCALE_MAX` evaluated, then five steps), at NUM_EVALUATORS 2 | bench run test=search, `FIGURE search_latency_cycles`; sign-off goal `bench_search_latency_cycles` passes in T20's sign-off |
 | Rice parameter update | one-cycle loop | one-cycle loop (RTL) | `lane_rice_estimator`, `lane_rice_coder` |
-| Lane utilization | 56% | 55.98% (window 55.5% to 56.5%) | run L13, `scripts/check_floorplan.tcl` |
-| Lane outline | at most 28,000 um2 | 152.172 x 181.710 um, 27,651 um2 | run L13 |
-| Lane aspect, pin side | 1.2, spine-facing edge | 181.710 / 152.172 um = 1.194, every signal pin on the west edge | run L13, `scripts/check_floorplan.tcl` |
-| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T19, `scripts/check_top.tcl` |
-| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T19, `scripts/check_top.tcl` |
-| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L13 and T19 sign-off |
-| SLVT share | <= 32% of cells | lane 22.7% (L13), spine 21.2%, die 22.4% (T19) | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl` |
-| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 92.3 ps at SS, 70.4 at TT, 61.8 at FF; insertion up to 521.5 ps (`core_clk`) and 475.8 ps (`axi_clk`) at SS; the south lanes' registers arrive 28 ps after the north lanes' | flat clock tree of L13 and T19, `scripts/clock_tree.tcl` |
-| Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.40% (VDD) and 0.49% (VSS); top 1.48% (VDD, `u_lane2`) and 1.39% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` at most 0.59% in the spine and, with the lane's own drop, 0.76% (VDD) and 1.09% (VSS) at the lanes | L13 and T19 sign-off, `scripts/top_ir.tcl` in the release run |
-| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L13) and the top's 20 chains with the four lanes (T19, 2,542 cycles, 43,524 elements) | `scripts/scan_flush.sh` |
-| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,815 standard cells (L13; limit 43,000 counts synthesis: 42,616), top 41,669 (T19), 228,929 standard cells in all, 37 macros | runs L13, T19 |
-| Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); 100% lines, 99.2% branches | L13 and T19 sign-off |
+| Lane utilization | 56% | 55.98% (window 55.5% to 56.5%) | run L14, `scripts/check_floorplan.tcl` |
+| Lane outline | at most 28,000 um2 | 152.172 x 181.710 um, 27,651 um2 | run L14 |
+| Lane aspect, pin side | 1.2, spine-facing edge | 181.710 / 152.172 um = 1.194, every signal pin on the west edge | run L14, `scripts/check_floorplan.tcl` |
+| Channel between partitions | <= 8 um | 2.226 um between lanes, 0.204 um to the die edge | run T20, `scripts/check_top.tcl` |
+| Sensor input north, output and AXI south | edges within the spine | met; the north lanes' scan bits 0 to 7 are on the north edge, the other scan pins south | run T20, `scripts/check_top.tcl` |
+| Routing layers | lane M1-M6, top to M7, M8/M9 power | lane on M2-M6, top on M2-M7; routing, DRC and LVS pass at both levels | L14 and T20 sign-off |
+| SLVT share | <= 32% of cells | lane 22.7% (L14), spine 21.3%, die 22.5% (T20) | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl` |
+| Skew, insertion delay across the hierarchy | 100 ps; 595 ps (714 ps `axi_clk`) | skew 70.9 ps at SS, 55.1 at TT, 49.1 at FF; insertion up to 505.6 ps (`core_clk`) and 459.8 ps (`axi_clk`) at SS | flat clock tree of L14 and T20, `scripts/clock_tree.tcl` |
+| Static IR drop, SRAMs at 2.5, 4 and 5 mW | 3% per rail (top 2.2%, lane 0.8%) | lane 0.40% (VDD) and 0.49% (VSS); top 1.48% (VDD, `u_lane2`) and 1.39% (VSS, `u_lane3`) as sign-off draws the lanes' power; `scripts/top_ir.tcl` at most 0.73% in the spine and, with the lane's own drop, 0.76% (VDD) and 1.09% (VSS) at the lanes | L14 and T20 sign-off, `scripts/top_ir.tcl` on T20 |
+| Modes | `func`, `shift`; full scan, clock gating | every flop but the four reset synchronizer flops on 20 chains; scan flush passes through the lane's 4 chains (L14) and the top's 20 chains with the four lanes (T20, 2,542 cycles, 43,524 elements) | `scripts/scan_flush.sh` |
+| Size | about 114,000 cells, 37 macros as placed; planned size is the trial synthesis | lane 46,815 standard cells (L14; limit 43,000 counts synthesis: 42,616), top 41,718 (T20), 228,978 standard cells in all, 37 macros | runs L14, T20 |
+| Bench, coverage | passes; 90% lines and branches | 15 of 15 items pass (12 runs, one of them the strided reset sweep); 100% lines, 99.2% branches | L14 and T20 sign-off |
 | Resets in every cycle of the register transfers | each clause tested | every clause has its run (`tb/README.rst`); the every-cycle sweep passes | `make reset-sweep` in the release run |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in control logic | L13 and T19 sign-off |
-| Sign-off | SIGNOFF PASS at both levels | **not met**: lane L13 SIGNOFF PASS; top T19 SIGNOFF FAIL (slack: hold at FF; clocks: clock-pin slew at TT); flat timing fails, the other seven own checks pass; 8 passed, 2 failed, from an empty `build/` in one invocation, 282 minutes | `SIGNOFF_RELEASE=1 make signoff` on `861ac60`, `runs/port_repairs.rst`, section 7 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in control logic | L14 and T20 sign-off |
+| Sign-off | SIGNOFF PASS at both levels | **not met**: lane L14 SIGNOFF PASS; top T20 SIGNOFF FAIL (clocks: clock-pin slew at TT; slack only on a pending row since removed; record on the wire length, since written again); the project's own checks pass on L14 and T20. The release run on `a5de18f` ended 5 passed, 5 failed in 191 minutes: its top did not build | `SIGNOFF_RELEASE=1 make signoff` on `a5de18f`, T20 on `4406ce6`, `runs/port_repairs.rst`, section 8 |
 
 ## Layout of the repository
 
