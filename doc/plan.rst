@@ -1164,7 +1164,9 @@ global route the split gave that pin a buffer of its own and left no pin
 over 37.8 ps. In T20, with the split ahead of the hold sessions, no pin read
 over 46.2 ps on the estimate, and four pins of one ``axi_clk`` leaf read 63.4
 ps routed: the leaf's buffer sits 63 um from them, and the estimate read
-them under 45 ps. Hold is repaired with a margin of 5 ps in sessions of one
+them under 45 ps. The top's split therefore also takes every register clock
+pin over 50 um from its leaf's driver; on T20's global route that split 8
+leaves and left no pin over 45 ps on the estimate. Hold is repaired with a margin of 5 ps in sessions of one
 corner each after the tree, and of 10 ps after global routing. Paths
 between ``axi_clk`` and ``core_clk`` are repaired in those sessions with
 25 ps more hold uncertainty than the constraints give, since their two

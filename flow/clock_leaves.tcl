@@ -11,7 +11,12 @@
 # estimate gets a second buffer of its driver's cell, driven from the same
 # net and placed at the centre of the sinks that lie nearer the slow pins
 # than the driver; those sinks move to it. Only the new buffers are
-# legalized, and only the changed nets are routed again.
+# legalized, and only the changed nets are routed again. A level whose
+# settings name clock_leaf_split_reach (um) also treats as slow every
+# register clock pin farther than that from its leaf's driver (instance
+# centres, Manhattan), on leaves that clock registers alone: the estimate
+# can read such a pin well under its routed slew (T20: under 45 ps on the
+# estimate, 63.4 ps routed, 63 um from the driver).
 # Settings come from the environment:
 #   LEAF_LEVEL         brc_lane or brc_top
 #   LEAF_IN, LEAF_OUT  databases to read and to write
@@ -84,6 +89,55 @@ set leaves [dict create]
 foreach row [slow_clock_pins $limit] {
   set iterm [sta::sta_to_db_pin [lindex $row 1]]
   dict lappend leaves [[$iterm getNet] getName] $iterm
+}
+
+# Register clock pins beyond the reach, on buffer-driven leaves whose sinks
+# are all register clock pins
+if { [info exists clock_leaf_split_reach] } {
+  set reach [expr { round($clock_leaf_split_reach * [$block getDbUnitsPerMicron]) }]
+  set far_pins 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set far {}
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] || ![$master isSequential] || ![$iterm isClocked] } {
+        set registers_only 0
+        break
+      }
+      if { [manhattan [inst_centre $iterm] [inst_centre $driver]] > $reach } {
+        lappend far $iterm
+      }
+    }
+    if { !$registers_only || [llength $far] == 0 } {
+      continue
+    }
+    set name [$net getName]
+    set known [expr { [dict exists $leaves $name] ? [dict get $leaves $name] : {} }]
+    foreach iterm $far {
+      if { [lsearch -exact $known $iterm] < 0 } {
+        dict lappend leaves $name $iterm
+      }
+      incr far_pins
+    }
+    puts [format "Clock leaf %s: %d register clock pins over %.1f um from its driver" $name [llength $far] $clock_leaf_split_reach]
+  }
+  puts [format "Register clock pins over %.1f um from their leaf's driver: %d" $clock_leaf_split_reach $far_pins]
 }
 
 global_route -start_incremental

@@ -740,6 +740,13 @@ against the lane's budget). The lane's flow does not time this path.
 - The top's clock-pin slew at TT: 63.4 ps on four pins of one ``axi_clk``
   leaf in T20 (above), the row of ``signoff/pending``. The split's test
   reads the global-route estimate alone, which put these pins under 45 ps.
+  The top's split now also takes every register clock pin over 50 um from
+  its leaf's driver. Run on T20's global-route database outside the build,
+  it split 8 leaves, ``clknet_4_8__leaf_axi_clk_regs`` among them (4 of 7
+  sinks to a buffer at 157.6, 2.5 um), and ``scripts/clock_pin_slew.tcl``
+  on the written database read no register clock pin over 45 ps on the
+  estimate (before: one, 46.2 ps; the four pins 43.0 ps, after: 34.0 ps or
+  less). It has not been routed.
 - The top's record was written again from T20, a layout that sign-off did
   not pass.
 - ``make signoff`` on ``4406ce6`` from an empty ``build/`` has not been

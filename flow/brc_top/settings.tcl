@@ -198,6 +198,12 @@ set route_adjustments { M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.10 }
 # lane. On T19's global route u_regs/arready read 69.1 ps there and 76.5 ps
 # at sign-off (limit 60), and no other pin over 37.8 ps.
 set clock_leaf_split_slew 52
+# Register clock pins farther than this from their leaf's driver (um) are
+# split off as well. In T20 the tree hung four registers at the south edge
+# on a BUFx12f 63 um north of them (69.6 um to the farthest); they read under
+# 45 ps on the estimate and 63.4 ps routed. 9 of T20's 1,294 register leaves
+# reach over 50 um; on the others no routed pin read over 41.5 ps.
+set clock_leaf_split_reach 50
 set congestion_rounds 100
 
 # Electrical repair on global routes, in percent of each limit. Detailed

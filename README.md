@@ -60,7 +60,9 @@ register clock pins read over 52 ps at TT on the global-route estimate
 (`flow/clock_leaves.tcl`); the top's runs the split after setup repair and
 ahead of its hold sessions. In L13 and L14 it split two leaves of the DCT's
 store clocks (lane's worst pin 45.1 ps, L12: 66.6 ps); in T20 no top pin
-read over 46.2 ps on the estimate and no leaf was split. The top's flow
+read over 46.2 ps on the estimate and no leaf was split; the top's split
+now also takes register clock pins over 50 um from their leaf's driver
+(below). The top's flow
 also repairs hold between `axi_clk` and `core_clk` before detailed routing
 with 25 ps more hold uncertainty than the constraints give
 (`flow_crossing_hold_margin`), and bounds each path from `scan_en` to seven
@@ -82,10 +84,15 @@ What stays open (rows of `signoff/pending` where sign-off judges them):
   63 um north of them beside its other three registers (T19: 76.5 ps on
   `u_regs/arready`, a leaf of the same kind). On the global-route estimate
   these pins read under 45 ps, so the split, which reads the estimate
-  alone, left the leaf whole. Two placings of the split have now been
-  judged (at the end of the global route on T19's global route, and ahead
-  of the hold sessions in T20); a test on the leaf's reach from its driver
-  has not been tried.
+  alone, left the leaf whole. Two placings of the split have been judged
+  (at the end of the global route on T19's global route, and ahead of the
+  hold sessions in T20). The top's split now also takes every register
+  clock pin over 50 um from its leaf's driver (`clock_leaf_split_reach`):
+  on T20's global route it split 8 leaves, this one among them, after
+  which no register clock pin read over 45 ps on the estimate (these four
+  from 43.0 ps to 34.0 ps or less). No top has been routed with it, so
+  `make signoff` on the current commit builds a top that no sign-off has
+  judged.
 - `make signoff` on `4406ce6` from an empty `build/` has not been run, and
   T20 was not built from an empty `build/` (above).
 - The lane's constraints give `scan_en` its `func` budget of 462.9 ps in
