@@ -116,9 +116,9 @@ What stays open (rows of `signoff/pending` where sign-off judges them):
   IR tables are read from L14 and T20, a top that sign-off did not pass.
 - `scripts/top_ir.tcl` reads the platform's SRAM view for the window table
   (5 mW plus the view's 0.129 mW of leakage).
-- `.ci/run` passed on clean clones of `a5de18f` with an empty home (6
-  passed, 0 failed) in 20 min 14 s and in 26 min 26 s, each run beside a
-  lane flow, on two machines; its aim is 20 minutes.
+- `.ci/run` passed on a clean clone of `6414021` with an empty home (6
+  passed, 0 failed) in 22 min 43 s, alone; on `a5de18f` it took 20 min 14 s
+  and 26 min 26 s, each beside a lane flow. Its aim is 20 minutes.
 
 The planned size is that of the trial synthesis (42,647 cells a lane, 37,903
 for the spine), which the requirements make the estimate of record, and no
